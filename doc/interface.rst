@@ -230,7 +230,7 @@ the register is preset to zero, the data are fed most significant bit first,
 starting with bit 511 of flit 0 and ending with bit 0 of flit 127, and there is
 neither reflection nor a final inversion. The CRC covers the 65,536 data bits
 of the chunk and no header. Appending it makes the remainder of the whole
-message zero. Two examples, for checking an implementation:
+message zero. Three examples, for checking an implementation:
 
 .. list-table::
    :header-rows: 1
@@ -239,17 +239,19 @@ message zero. Two examples, for checking an implementation:
      - CRC-32
    * - all zero
      - ``0x00000000``
-   * - flit 0 bit 0 set, all else zero
-     - the remainder of ``x^(32 + 127*512)`` modulo the polynomial
+   * - flit 0 data bit 0 set, all else zero
+     - ``0x15CB3C5C``
+   * - every byte ``0xA5``
+     - ``0x3E5A8556``
 
-The receiver checks every flit that it consumes against the descriptor that
-consumes it: the step tag must equal the descriptor's receive tag, the chunk
-number the chunk being processed, the flit index the flit's position, and the
-data type the descriptor's. A mismatch sets ``ERROR.rx_header`` and stops the
-tile. At flit 127 the receiver checks the CRC. A mismatch sets
-``ERROR.rx_crc``, counts in ``CRC_ERRORS``, and, if the chunk is forwarded, the
-tile sends that chunk with its CRC inverted, so every tile downstream flags
-the same chunk. A CRC mismatch does not stop the tile.
+The receiver checks the header of every flit 0 to 126 that it consumes against
+the descriptor that consumes it: the step tag must equal the descriptor's
+receive tag, the chunk number the chunk being processed, the flit index the
+flit's position, and the data type the descriptor's. A mismatch sets
+``ERROR.rx_header`` and stops the tile. At flit 127 the receiver checks the
+CRC. A mismatch sets ``ERROR.rx_crc``, counts in ``CRC_ERRORS``, and, if the
+chunk is forwarded, the tile sends that chunk with its CRC inverted, so every
+tile downstream flags the same chunk. A CRC mismatch does not stop the tile.
 
 Descriptors
 -----------
@@ -382,8 +384,9 @@ AXI4 manager
   ``ERROR.axi_write`` and is taken as if its ID matched.
 * ``axi_wstrb`` is all ones, except for beats sent to complete a burst after
   the tile stopped (below), which have ``axi_wstrb`` all zero.
-* ``axi_rready`` and ``axi_bready`` are high whenever the core is out of reset:
-  staging slots are reserved before a read is issued.
+* ``axi_rready`` and ``axi_bready`` are high whenever the core is out of reset,
+  apart from the 2 cycles after reset given in `Resets`_, because staging
+  slots are reserved before a read is issued.
 * ``RRESP`` or ``BRESP`` of SLVERR or DECERR sets ``ERROR.axi_read`` or
   ``ERROR.axi_write``. The beat's data are used as delivered, and the group
   goes on, so the ring stays framed.
@@ -557,15 +560,15 @@ is lost when it goes down while a group is active, whether or not a chunk is in
 progress.
 
 When the tile stops it issues no more flits, drops ``rx_ready`` and
-``tx_active`` at once, and keeps them low until software restarts it. The
-drop is seen by both neighbors as a lost link, so they stop too, and the stop
+``tx_active`` at once, and keeps them low until software restarts it. The drop
+is seen by both neighbors as a lost link, so they stop too, and the stop
 spreads around the ring. Flits already issued finish in the lanes and are
-discarded. Write bursts already issued are completed with ``axi_wstrb`` all
-zero for the beats whose data had not been issued. Reads already issued
-complete and their data are discarded. The receive buffer, the send queue,
-the staging banks and the write stations are emptied, and the active group is
-abandoned, with its descriptors left in the queue. STATUS.drained is set when
-no AXI4 transfer is outstanding.
+discarded. Write bursts whose address has been presented on the AW channel are
+completed, and their beats not yet presented on the W channel go out with
+``axi_wstrb`` all zero. Reads already issued complete and their data are
+discarded. The receive buffer, the send queue, the staging banks and the write
+stations are emptied, and the active group is abandoned, with its descriptors
+left in the queue. STATUS.drained is set when no AXI4 transfer is outstanding.
 
 Writing CONTROL.restart while STATUS.stopped and STATUS.drained are set
 leaves the stopped state. ``rx_ready`` and ``tx_active`` rise, the links come

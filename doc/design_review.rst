@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through
+it: area and pin counts against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Every finding
+below comes with a case that fails without its fix. R1 to R9 are from that
+review, and C1 to C3 from a second reading of the plan. The fixes stand in the
+design plan (doc/plan.rst) and the interface specification (doc/interface.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - R1
+     - Ring deadlock on a PUT longer than one chunk. Three tiles each run a
+       two-chunk PUT and then a REDUCE_PUT, descriptor by descriptor. Each PUT
+       fills its own send queue and the east tile's receive buffer, then waits
+       for credits that only the east tile's REDUCE_PUT would return.
+     - serious
+     - Groups run chunk-major, chunk j of every descriptor of the group before
+       chunk j+1 of any.
+     - Murphi link model (three tiles, two-chunk PUT), testbench ring run
+       (planned)
+   * - R2
+     - Credits lost across a one-tile reset. Tile A resets while its east
+       neighbor B runs. The credit pulses that B sends during A's reset are
+       lost, so A holds too few credits from then on, or none.
+     - serious
+     - A link is up while ``active`` and ``ready`` are both high. A sender
+       counts credits only while it is up, and a receiver returns all 8 each
+       time it comes up.
+     - Murphi link model (resets of either tile at any offset), testbench
+       resets run (planned)
+   * - R3
+     - Framing lost on a link reset inside a chunk. The west tile resets after
+       flit 63 of chunk 5 of a REDUCE_PUT. Dropping the partial chunk shifts
+       every later chunk, and every tile downstream fails every CRC.
+     - serious
+     - First fix: complete the chunk with zero flits and an inverted CRC.
+       Superseded by C1. The register node resynchronizes on a gap in
+       ``reg_in_valid``.
+     - Murphi link model, testbench linkloss run and errors run with a
+       register packet cut short (planned)
+   * - R4
+     - AXI4 burst cut by a core reset. The address of a 16-beat write has been
+       accepted and 5 beats have gone when ``core_rst_n`` falls. W has no ID,
+       so the next burst's beats land in the old one, and stale R beats of
+       open reads are taken as new operands.
+     - serious
+     - ``core_rst_n`` is the port's ARESETn, and the scratchpad's port is reset
+       with it (integration notes). The testbench's memory model resets with
+       it.
+     - testbench resets run, with a core reset inside a write and a read
+       burst and the first access after it (planned)
+   * - R5
+     - Output budgets charged with the clock insertion. Counted from the clock
+       pin, a ring output register that the clock reaches 300 ps late has
+       714 - 360 - 300 = 54 ps for its clock-to-output and path.
+     - serious
+     - Budgets count from the mean clock arrival at the registers, with the
+       port registers within the port skew bar.
+     - sign-off timing at the top, port budgets and port skew at SS and FF
+       (planned)
+   * - R6
+     - Chip M7 tracks over the monitor. Every third M7 track is the chip's, but
+       no signal wire may cross the monitor. M7 is vertical and M8 and M9 carry
+       power, so about 125 reserved tracks are cut over 18 um.
+     - serious
+     - None inside the tile, because two requirements conflict. The abstract
+       carries an M7 blockage over the monitor and the integration notes list
+       the cut tracks.
+     - own check of free M7 tracks and of wires over the monitor on the routed
+       top, and the blockage in the LEF abstract (planned)
+   * - R7
+     - Send queue bank conflict. In a ring pass the queue holds about 116
+       flits and is never empty, so the lanes' write and the tx read meet in
+       one bank at every even occupancy, and each lost cycle is a bubble that
+       travels around the ring.
+     - minor
+     - The staging rule. The read wins and the write waits in a 512-bit hold
+       register.
+     - Murphi pipeline model and the testbench workload run with
+       ``ring_gbps`` at 89.6 (both planned)
+   * - R8
+     - SRAM timing at SS understated. The typical-only views with sign-off's
+       10% give 240 ps clock-to-output, while the kit's flops slow 1.47 times
+       from typical to SS, which suggests about 320 ps.
+     - minor
+     - The flow derates the SRAM arcs by 1.5 late at SS and 0.7 early at FF,
+       and figures on these views are marked as estimates.
+     - routed timing with the derates and sign-off timing at SS and FF
+       (planned)
+   * - R9
+     - ``VDD_MON`` drop. One via stack from M8 to M4 is about 46 ohm, and
+       1.9 mA drops 88 mV, 14% of the supply.
+     - minor
+     - At least seven cuts at every via level (drawn for fourteen, 6.3 mV),
+       and straps sized to the 2%.
+     - sign-off IR on ``VDD_MON`` at the top (planned)
+   * - C1
+     - Restarting a group after a link loss mixes old flits into new chunks.
+       The west tile resets during chunk 5, our tile stops, and software
+       restarts the group. The old flits still in our receive buffer, send
+       queue and lanes are taken as the first flits of the new chunk 0.
+     - serious
+     - Any stop empties the receive buffer, the send queue, the staging banks
+       and the W stations, holds ``rx_ready`` and ``tx_active`` low until
+       restart, and the drop spreads around the ring.
+     - testbench linkloss run (planned), Murphi link model
+   * - C2
+     - A neighbor reset between two chunks raised no error. The west tile
+       resets after chunk 3 and before chunk 4. Only a drop inside a chunk was
+       an error, so our tile waited for credits and went on, while the
+       neighbor restarted and sent chunk 0 where chunk 4 was due, with a good
+       CRC.
+     - serious
+     - Any link drop while a group is active stops the tile, and the receive
+       header check compares the chunk number.
+     - testbench linkloss run (planned), Murphi link model
+   * - C3
+     - Ring budgets against the clock offset between tiles. With the rx group
+       at 260 ps and the tx group at 320 ps, the 60 ps between one tile's tx
+       registers and the next tile's rx registers was in neither tile's check.
+     - serious
+     - Every port budget counts from the tile's one common mean clock
+       arrival, and both groups are held within the 30 ps port skew bar at
+       each corner.
+     - sign-off port skew at the top and a flat timing run of two adjoining
+       tiles (both planned)
+
+R3's first fix, completing an interrupted chunk with zero flits, is superseded
+by C1's stop-and-flush rule. Zero filling kept one link framed, but the flits
+that were already in the receive buffer, the send queue and the lanes when the
+link dropped still belonged to the broken run, and after a restart they mixed
+into the new chunks. It also left a reset between chunks unseen (C2). Stopping
+every tile and emptying every buffer removes the old flits where they are, and
+the restarted group begins framed at chunk 0 in every tile.
+
+Several cases were worked through without finding a fault: the staging bank
+rule with one hold register, latency of 12 and 14 cycles against 16, the
+throttle stop in 4 cycles, the outline area (with no slack in the south
+strip), the SRAM fit, the pin counts, the 12 um channels, the monitor distance,
+the IR split, the registered partition boundaries, 127 descriptors of a 64-tile
+all-reduce in the 128-entry queue, and the CRC's zero remainder.
+
+At the time of writing the Murphi link model has been run at its smallest size
+(three tiles, one-entry receive buffers, two-flit chunks) without an error. No
+testbench, layout or sign-off run exists yet, so those entries are planned.
