@@ -604,7 +604,9 @@ Latency is counted from the later of two events, the flit at the rx pins and
 the last operand beat for it at the R pins, to the reduced flit at the tx pins.
 Without contention (send queue empty, credits at hand, no throttle) it is 12
 cycles when the flit is later and 14 cycles when the operand is later, and
-never more than 16.
+never more than 16. Flit 127 of a chunk that reaches an empty receive buffer
+takes one cycle more when it is the later event (13), because its CRC check
+result is registered before the flit can be issued.
 
 With ``ADDERS_PER_LANE`` = 8 the engine issues one flit per cycle in BF16 and
 FP32. With N adders it issues one flit every ``ceil(8/N)`` cycles in BF16 and
