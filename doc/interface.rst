@@ -198,6 +198,11 @@ falling as the link going down.
 * A flit that arrives while the receive buffer is full, or while the link is
   down, is discarded and sets ``ERROR.rx_overrun``.
 
+Once ``ready`` or ``active`` falls, it stays low for at least 16 cycles,
+longer than the link's round trip. Every flit and credit pulse sent before the
+other side saw the fall then arrives while the link is still down, and is
+discarded rather than counted after the link comes up again.
+
 Tiles may leave reset at any offset from each other. A link that is down
 before a group starts is not an error: the sender waits for credits.
 
@@ -575,7 +580,9 @@ leaves the stopped state. ``rx_ready`` and ``tx_active`` rise, the links come
 up with full credits, and the sequencer starts the group at the queue head
 again if CONTROL.run is set. A restart while not drained is ignored. Software
 restarts every tile of the ring, and can clear the queue and push new
-descriptors before it does.
+descriptors before it does. A tile whose group had completed before a
+neighbor stopped is not stopped itself, so software pushes the group again
+there, and every tile then runs it from its start.
 
 Monitor and throttle
 --------------------
