@@ -389,6 +389,11 @@ AXI4 manager
   ``ERROR.axi_write`` and is taken as if its ID matched.
 * ``axi_wstrb`` is all ones, except for beats sent to complete a burst after
   the tile stopped (below), which have ``axi_wstrb`` all zero.
+* The W beats of a burst follow its address: the first one is presented at
+  the earliest one cycle after ``axi_awvalid`` rises for that burst. The
+  manager never waits for ``axi_awready`` before it presents W beats, as the
+  AXI4 handshake dependencies require, so a subordinate may wait for
+  ``axi_wvalid`` before it gives ``axi_awready``.
 * ``axi_rready`` and ``axi_bready`` are high whenever the core is out of reset,
   apart from the 2 cycles after reset given in `Resets`_, because staging
   slots are reserved before a read is issued.

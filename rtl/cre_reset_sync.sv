@@ -1,0 +1,36 @@
+// Reset synchronizer, asserted at once and released after two clock edges
+module cre_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic first_n;
+  logic second_d;
+  logic second_n;
+
+  // SETN low forces QN low, which is the asserted reset. The scan flops of the
+  // kit have no asynchronous reset, so both stages use the set/reset flop.
+  DFFASRHQNx1_ASAP7_75t_R u_first (
+    .CLK    (clk),
+    .D      (1'b0),
+    .RESETN (1'b1),
+    .SETN   (rst_in_n),
+    .QN     (first_n)
+  );
+
+  assign second_d = ~first_n;
+
+  DFFASRHQNx1_ASAP7_75t_R u_second (
+    .CLK    (clk),
+    .D      (second_d),
+    .RESETN (1'b1),
+    .SETN   (rst_in_n),
+    .QN     (second_n)
+  );
+
+  // scan bypass
+  assign rst_out_n = test_mode ? rst_in_n : second_n;
+
+endmodule
