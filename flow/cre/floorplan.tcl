@@ -1,0 +1,162 @@
+# cre: link strip north, four lanes with the centre column below it, AXI4 stations south
+
+set block_db [ord::get_db_block]
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set link [$block_db findInst u_link]
+set lanes [lmap k {0 1 2 3} {$block_db findInst u_lane$k}]
+set monitor [$block_db findInst u_monitor]
+set link_height [expr {[[$link getMaster] getHeight] / double($microns)}]
+set lane_height [expr {[[[lindex $lanes 0] getMaster] getHeight] / double($microns)}]
+
+# outline
+# The die is 3:2. What the link strip, the channels and the lanes leave of its
+# height goes to the south strip, which holds the AXI4 manager and stations.
+set die_height [snap_up [expr {$die_width / 1.5}] [expr {2 * $row_height}]]
+set south_strip [expr {$die_height - 2 * $core_margin - $link_height - $lane_height - 2 * $channel}]
+if {$south_strip < $least_south_strip} {
+  set die_height [snap_up [expr {$die_height + $least_south_strip - $south_strip}] [expr {2 * $row_height}]]
+  set south_strip [expr {$die_height - 2 * $core_margin - $link_height - $lane_height - 2 * $channel}]
+}
+puts [format "floorplan: die %.3f x %.3f um, south strip %.2f um" $die_width $die_height $south_strip]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# M7 tracks
+# The chip keeps every third vertical M7 track for its own routes across the
+# tile. The track grid of M7 is rebuilt with two of every three tracks, so
+# the router cannot use the third.
+set m7 [[ord::get_db_tech] findLayer M7]
+set old_grid [$block_db findTrackGrid $m7]
+set y_patterns {}
+for {set i 0} {$i < [$old_grid getNumGridPatternsY]} {incr i} {
+  lappend y_patterns [$old_grid getGridPatternY $i]
+}
+set x_origin [lindex [$old_grid getGridPatternX 0] 0]
+set x_step [lindex [$old_grid getGridPatternX 0] 2]
+set x_count [lindex [$old_grid getGridPatternX 0] 1]
+odb::dbTrackGrid_destroy $old_grid
+set grid [odb::dbTrackGrid_create $block_db $m7]
+set kept [expr {($x_count + 2) / 3}]
+$grid addGridPatternX $x_origin $kept [expr {3 * $x_step}]
+$grid addGridPatternX [expr {$x_origin + $x_step}] $kept [expr {3 * $x_step}]
+foreach pattern $y_patterns {
+  $grid addGridPatternY {*}$pattern
+}
+puts [format "floorplan: chip M7 tracks from x = %.3f um every %.3f um" \
+  [expr {($x_origin + 2 * $x_step) / double($microns)}] [expr {3 * $x_step / double($microns)}]]
+
+# partitions
+set link_y [expr {$die_height - $core_margin - $link_height}]
+set lane_y [expr {$link_y - $channel - $lane_height}]
+place_macro -macro_name u_link -location [list $core_margin $link_y] -orientation R0 -exact
+for {set k 0} {$k < 4} {incr k} {
+  place_macro -macro_name u_lane$k -location [list [expr {$core_margin + [lane_offset $k]}] $lane_y] -orientation R0 -exact
+}
+
+# monitor
+# In the centre column at the height of the lanes' middle, so that its
+# distance to the lanes' centre is nil. Its pins face north, toward the
+# monitor interface and the throttle.
+set monitor_width [expr {[[$monitor getMaster] getWidth] / double($microns)}]
+set monitor_height [expr {[[$monitor getMaster] getHeight] / double($microns)}]
+set centre_west [expr {$core_margin + [lane_offset 1] + $lane_width}]
+set centre_east [expr {$core_margin + [lane_offset 2]}]
+set centre_x [expr {($centre_west + $centre_east) / 2}]
+set centre_y [expr {$lane_y + $lane_height / 2}]
+set monitor_x [expr {round(($centre_x - $monitor_width / 2) / $site_width) * $site_width}]
+set monitor_y [expr {round(($centre_y - $monitor_height / 2) / $row_height) * $row_height}]
+place_macro -macro_name u_monitor -location [list $monitor_x $monitor_y] -orientation R0 -exact
+foreach inst [concat $link $lanes $monitor] {
+  $inst setPlacementStatus FIRM
+}
+set monitor_box [list [expr {$monitor_x - $monitor_keepout}] [expr {$monitor_y - $monitor_keepout}] \
+  [expr {$monitor_x + $monitor_width + $monitor_keepout}] [expr {$monitor_y + $monitor_height + $monitor_keepout}]]
+create_blockage -region $monitor_box
+puts [format "floorplan: monitor at %.2f %.2f um, %.2f um from the lanes' centre" $monitor_x $monitor_y \
+  [expr {hypot($monitor_x + $monitor_width / 2 - $centre_x, $monitor_y + $monitor_height / 2 - $centre_y)}]]
+
+# channels
+# Channels between partitions carry wires and buffers, not logic.
+set lane_boxes {}
+for {set k 0} {$k < 4} {incr k} {
+  set west [expr {$core_margin + [lane_offset $k]}]
+  lappend lane_boxes [list $west [expr {$west + $lane_width}]]
+}
+create_blockage -soft -region [list $core_margin [expr {$lane_y + $lane_height}] [expr {$die_width - $core_margin}] $link_y]
+foreach pair {{0 1} {2 3}} {
+  lassign $pair a b
+  create_blockage -soft -region [list [lindex $lane_boxes $a 1] $lane_y [lindex $lane_boxes $b 0] [expr {$lane_y + $lane_height}]]
+}
+
+# stations
+# Each lane's R and W stations are held to the south strip right below that
+# lane, where its operand and store pins stand.
+for {set k 0} {$k < 4} {incr k} {
+  set region [odb::dbRegion_create $block_db station_$k]
+  lassign [lindex $lane_boxes $k] west east
+  odb::dbBox_create $region {*}[micron_box [list $west $core_margin $east [expr {$lane_y - $channel}]]]
+  set group [odb::dbGroup_create $region station_$k]
+  foreach inst [$block_db getInsts] {
+    if {[string match "u_axi.g_lane?$k?.u_*_station*" [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+}
+
+# rows and taps
+tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The rows are cut at the macro halo, so taps and end caps that fall in the
+# monitor's keep-out go again.
+lassign [micron_box $monitor_box] keep_x0 keep_y0 keep_x1 keep_y1
+foreach inst [$block_db getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] > $keep_x0 && [$box xMin] < $keep_x1 && [$box yMax] > $keep_y0 && [$box yMin] < $keep_y1} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+source $flow/cre/grid.tcl
+
+# No signal wire may cross the monitor. Its pins on the north edge stay open
+# on M4, and M5 to M7 are closed over the whole macro. The blockages come
+# after the grid, which would else leave out the monitor's own straps.
+set over_monitor [list $monitor_x $monitor_y [expr {$monitor_x + $monitor_width}] [expr {$monitor_y + $monitor_height}]]
+foreach layer {M4 M5 M6 M7} {
+  set box $over_monitor
+  if {$layer eq "M4"} {
+    lset box 3 [expr {[lindex $box 3] - 1.0}]
+  }
+  odb::dbObstruction_create $block_db [[ord::get_db_tech] findLayer $layer] {*}[micron_box $box]
+}
+
+
+# pins
+# Ring receive on the west edge and ring send on the east, both within the
+# link strip. The AXI4 data slices of each lane stand right below it, the
+# rest of AXI4 below the centre column. Register ring, clocks, resets and
+# test on the north edge above the centre column.
+set link_box [list $link_y [expr {$link_y + $link_height}]]
+set_io_pin_constraint -pin_names [get_ports {rx_*}] -region left:[join $link_box -]
+set_io_pin_constraint -pin_names [get_ports {tx_*}] -region right:[join $link_box -]
+for {set k 0} {$k < 4} {incr k} {
+  set slice {}
+  for {set bit [expr {128 * $k}]} {$bit < 128 * $k + 128} {incr bit} {
+    lappend slice "axi_rdata\[$bit\]" "axi_wdata\[$bit\]"
+  }
+  for {set bit [expr {16 * $k}]} {$bit < 16 * $k + 16} {incr bit} {
+    lappend slice "axi_wstrb\[$bit\]"
+  }
+  set_io_pin_constraint -pin_names [get_ports $slice] -region bottom:[join [lindex $lane_boxes $k] -]
+}
+set axi_rest [lsearch -all -inline -not -regexp [lmap port [get_ports axi_*] {get_full_name $port}] {axi_(rdata|wdata|wstrb)}]
+set_io_pin_constraint -pin_names [get_ports $axi_rest] -region bottom:$centre_west-$centre_east
+set north [get_ports {reg_* core_clk core_rst_n reg_clk reg_rst_n scan_* test_mode}]
+set_io_pin_constraint -pin_names $north -region top:[expr {$centre_west - 60}]-[expr {$centre_east + 60}]
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks

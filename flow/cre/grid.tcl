@@ -1,0 +1,39 @@
+# Power grid of the top: rails and M5 straps for its own cells, a VDD and VSS mesh on M8 and M9
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_MON -inst_pattern {^u_monitor$} -pin_pattern {^VDD_MON$} -power
+set_voltage_domain -power VDD -ground VSS -secondary_power VDD_MON
+
+# rails and straps
+define_pdn_grid -name core -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -nets {VDD VSS}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+# The kit's default via arrays between M8 and M9 break the spacing rule.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions
+# Their supplies come up as M6 straps, which via stacks join to the M9 straps
+# that cross them.
+define_pdn_grid -name partitions -macro -cells {cre_lane cre_link} -starts_with POWER
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.078
+
+# monitor
+# VDD_MON has straps of its own over the monitor, fed from above at M9, and
+# drops to the monitor's M4 pin by M5 straps. The monitor's VSS pin takes the
+# core grid's M5 straps.
+define_pdn_grid -name monitor -macro -instances {^u_monitor$} -starts_with POWER -halo {1.08 1.08}
+add_pdn_stripe -grid monitor -layer M5 -width 0.504 -pitch 3.024 -offset 1.008 -nets {VDD_MON}
+add_pdn_stripe -grid monitor -layer M8 -width 1.6 -pitch 6.4 -offset 1.6 -nets {VDD_MON}
+add_pdn_stripe -grid monitor -layer M9 -width 1.6 -pitch 6.4 -offset 1.6 -nets {VDD_MON}
+add_pdn_connect -grid monitor -layers {M4 M5}
+add_pdn_connect -grid monitor -layers {M5 M8}
+add_pdn_connect -grid monitor -layers {M8 M9} -cut_pitch 0.114
+
+pdngen

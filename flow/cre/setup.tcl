@@ -1,0 +1,17 @@
+# cre settings by stage
+
+# floorplan
+set macro_halo 1.08
+set monitor_keepout 4.0
+set tap_distance 25
+set least_south_strip 20.0
+
+# routing: signals up to M7, M8 and M9 for the supplies
+set signal_layers M2-M7
+
+# scan: the top's own four chains
+set scan_ports {{scan_in[20] scan_out[20]} {scan_in[21] scan_out[21]} {scan_in[22] scan_out[22]} {scan_in[23] scan_out[23]}}
+set synchronizer_first_stages *.first*
+
+# placement
+set place_density 0.65

@@ -1,0 +1,31 @@
+# Placement stage: scan stitching, timing-driven global placement, repair, legalization
+
+source $::env(FLOW)/lib/setup.tcl
+source $flow/lib/scan.tcl
+load_design floorplan
+set_routing_layers -signal $signal_layers
+source $flow/$block/eco.tcl
+
+# first placement, for the chain order
+global_placement -density $place_density -skip_io
+stitch_scan_chains $scan_ports $synchronizer_first_stages
+
+# timing-driven placement
+buffer_ports -buffer_cell BUFx3_ASAP7_75t_L
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# repair and legalization
+# scan_en stays at 0 by case analysis in the functional mode, so its tree is
+# only built when repair is told to take such ports too.
+repair_design -case_ports
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $flow/lib/report.tcl
+report_stage place
+
+write_db $results/place/$block.odb
+write_def $results/place/$block.def

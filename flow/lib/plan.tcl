@@ -1,0 +1,28 @@
+# Tile plan shared by the levels, in um
+
+# placement site
+set site_width 0.054
+set row_height 0.270
+
+# die of the top, 3:2, and its margin to the core
+set die_width 400.032
+set core_margin 2.7
+
+# lanes: L0 L1 | centre column | L2 L3, all of one width
+set lane_width 84.24
+set lane_gap 8.1
+set channel 8.1
+
+# The link partition spans the core of the top.
+set link_width [expr {$die_width - 2 * $core_margin}]
+
+# west edge of lane k, counted from the west edge of the top's core
+proc lane_offset {k} {
+  global link_width lane_width lane_gap
+  switch $k {
+    0 { return 0.0 }
+    1 { return [expr {$lane_width + $lane_gap}] }
+    2 { return [expr {$link_width - 2 * $lane_width - $lane_gap}] }
+    3 { return [expr {$link_width - $lane_width}] }
+  }
+}
