@@ -1,0 +1,2 @@
+# cre_lane settings
+set signal_layers M2-M6
