@@ -1,0 +1,89 @@
+# cre_lane partition, func and shift modes (ps, fF)
+
+set constraint_mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set constraint_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set constraint_mode $::env(SIGNOFF_MODE)
+}
+
+set corner_role slow
+if {[info exists ::SIGNOFF_ROLE]} {
+  set corner_role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+  set corner_role $::env(SIGNOFF_ROLE)
+}
+
+# clock
+if {$constraint_mode eq "shift"} {
+  create_clock -name core_clk -period 10000 [get_ports core_clk]
+} else {
+  create_clock -name core_clk -period 714 [get_ports core_clk]
+}
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
+
+# Hold scan_en and test_mode at the mode's value. In func the chains are
+# off, and in shift they shift with the clock gates held open.
+if {$constraint_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# ports by interface
+set reset_inputs [get_ports rst_n]
+set link_inputs [get_ports {
+  issue_valid issue_op* issue_fp32 issue_slot* issue_to_send issue_to_store issue_data*
+  flush throttle
+}]
+set link_outputs [get_ports {send_valid send_data*}]
+set station_inputs [get_ports {operand_valid operand_data*}]
+set station_outputs [get_ports {store_valid store_data*}]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set data_inputs [concat $reset_inputs $link_inputs $station_inputs $scan_inputs]
+set data_outputs [concat $link_outputs $station_outputs $scan_outputs]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en test_mode}]
+set_load 5 $data_outputs
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SRAM margin
+# The SRAMs have typical views only. Stretch them by 1.5 at the slow corner
+# and shrink them to 0.7 at the fast one, because the kit's own flops are
+# 1.47 times slower at SS than at typical.
+set sram_cells [get_lib_cells */fakeram_256x64]
+if {$corner_role eq "fast"} {
+  set_timing_derate -early -cell_delay 0.7 $sram_cells
+  set_timing_derate -late -cell_delay 1.1 $sram_cells
+} elseif {$corner_role eq "typical"} {
+  set_timing_derate -early -cell_delay 0.9 $sram_cells
+  set_timing_derate -late -cell_delay 1.1 $sram_cells
+} else {
+  set_timing_derate -early -cell_delay 0.9 $sram_cells
+  set_timing_derate -late -cell_delay 1.5 $sram_cells
+}
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+# Every boundary is registered on both sides, so each port takes 60% of the
+# period and leaves 40% inside, and the top's wire between two partitions
+# gets what is left of the outside share. Every port keeps this budget in
+# shift mode, where it is easily met.
+set_input_delay {*}$core_outside -max 428 $data_inputs
+set_input_delay {*}$core_outside -min 0 $data_inputs
+set_output_delay {*}$core_outside -max 428 $data_outputs
+set_output_delay {*}$core_outside -min 0 $data_outputs

@@ -1,0 +1,173 @@
+Timing constraints
+==================
+
+Each level has one SDC in ``constraints/`` (``cre.sdc``, ``cre_link.sdc``,
+``cre_lane.sdc``) that serves both modes. Sign-off sets ``SIGNOFF_MODE``
+(``func`` or ``shift``) and ``SIGNOFF_ROLE`` (``slow``, ``typical`` or
+``fast``) as Tcl or environment variables. Without them the files give the
+flow ``func`` at the slow role. Times are in ps and loads in fF, the units of
+the ASAP7 Liberty files.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - levels
+     - func
+     - shift
+   * - ``core_clk``
+     - all
+     - 714 ps (1.40 GHz)
+     - 10,000 ps
+   * - ``reg_clk``
+     - top
+     - 5,000 ps (200 MHz)
+     - 10,000 ps
+
+Every clock has 21 ps of setup and 8 ps of hold uncertainty. In ``func`` the
+SDC holds ``scan_en`` and ``test_mode`` at 0 by case analysis, so the chains
+are idle and the reset synchronizers are in use. In ``shift`` both are held
+at 1. The chains then shift, the clock gates are open and the reset pins
+bypass the synchronizers. The switch between shift and capture is not timed
+by either mode.
+
+Port budgets
+------------
+
+Every input and output delay counts from the mean clock arrival at the
+registers, through ``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``. The
+tile's own clock insertion is therefore not charged to the budget, and each
+interface's registers must be balanced within the port skew bar. Minimum
+delays are 0. The functional budgets stay in force in shift mode, where they
+are easily met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - max delay outside
+     - driver
+     - load
+   * - ring links (``rx_*``, ``tx_*``)
+     - ``core_clk``
+     - 360 ps
+     - BUFx4_ASAP7_75t_R
+     - 20 fF
+   * - AXI4 manager (``axi_*``)
+     - ``core_clk``
+     - 270 ps
+     - BUFx4_ASAP7_75t_R
+     - 10 fF
+   * - register ring (``reg_in_*``, ``reg_node_id``, ``reg_out_*``, ``reg_irq``)
+     - ``reg_clk``
+     - 2,000 ps
+     - BUFx2_ASAP7_75t_R
+     - 5 fF
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``
+     - ``core_clk``
+     - 357 ps
+     - BUFx2_ASAP7_75t_R
+     - 5 fF
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - ``reg_clk``
+     - 357 ps
+     - BUFx2_ASAP7_75t_R
+     - 5 fF
+   * - ``core_rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode``
+     -
+     - none (see below)
+     - BUFx2_ASAP7_75t_R
+     -
+   * - ``core_clk``, ``reg_clk``
+     -
+     -
+     - BUFx8_ASAP7_75t_R
+     -
+
+The top's ring, AXI4 and register ring budgets are the locked limits. The
+scan budget is half a ``core_clk`` period. We take chain 23 to be the top's
+own chain on ``reg_clk`` and every other chain to be on ``core_clk``.
+
+Every partition port is registered on its side of the boundary, except
+``rst_n``. So every partition input and output, scan ports included, gets a
+maximum delay of 428 ps, 60% of 714 ps. That leaves 286 ps inside each
+partition between its pin and its register. Between two partitions the top
+keeps 714 - 2 x 286 = 142 ps, about 20% of the period, for its wire and
+buffers. A ring port of the link partition faces the die edge, where the top
+needs 360 ps outside plus its own short wire, which fits in the 428 ps.
+Partition ports are driven by BUFx2_ASAP7_75t_R and loaded with 5 fF, and
+their ``core_clk`` by BUFx8_ASAP7_75t_R. ``rst_n`` fans out to every flop of a
+partition without a register, so its tree has the 286 ps inside.
+
+Derates
+-------
+
+Cells and nets are derated by 5% early and late at every corner. The three
+SRAMs (``fakeram_256x64``, ``fakeram7_64x256``, ``fakeram7_128x64``) have
+typical views only. The kit's own flops are 1.47 times slower at SS than at
+typical, so we stretch the SRAMs' cell delays to 1.5 at the slow role and
+shrink them to 0.7 at the fast role. The other side of each role, and both
+sides at the typical role, take the 10% that sign-off requires of a
+typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - slow
+     - typical
+     - fast
+   * - standard cells and nets
+     - 0.95 / 1.05
+     - 0.95 / 1.05
+     - 0.95 / 1.05
+   * - SRAMs (in the partitions)
+     - 0.9 / 1.5
+     - 0.9 / 1.1
+     - 0.7 / 1.1
+   * - ``droop_temp_monitor``
+     - 0.9 / 1.1
+     - 0.9 / 1.1
+     - 0.9 / 1.1
+
+The monitor's SS, TT and FF views carry the same figures, because the analog
+team gave one set. Sign-off therefore treats it as a typical-only view, and
+it gets 10% each way. The SRAMs sit inside the partitions, so only their SDCs
+carry the SRAM derates. The top times the partitions by their own timing
+views.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - levels
+     - reason
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode`` (0 in func, 1 in shift)
+     - all
+     - the mode's test settings
+   * - ``set_max_delay -ignore_clock_latency`` 714 ps between ``reg_clk`` and ``core_clk``, both ways, with ``set_false_path -hold``
+     - top
+     - the register ring handshake. Request, acknowledge, interrupt and core
+       reset state cross through two-flop synchronizers, and the fields they
+       qualify are held meanwhile. One ``core_clk`` period keeps the skew
+       between bits well inside the synchronizer delay.
+   * - ``set_max_delay -ignore_clock_latency`` from ``core_rst_n`` and ``reg_rst_n`` (714 ps in func, 5,000 ps in shift), with ``set_false_path -hold``
+     - top
+     - asynchronous resets. In func they reach only their synchronizers and
+       the outputs that are forced low during reset. In shift the bypass takes
+       them to every flop while they are held inactive.
+   * - ``set_max_delay -ignore_clock_latency`` 5,000 ps from ``reg_rst_n`` to ``reg_out_valid`` and ``reg_irq``
+     - top
+     - the node forces these low straight from the reset pin. The general
+       714 ps bound less the 2,000 ps outside share would be negative, so this
+       path gets one ``reg_clk`` period at the next node's pins.
+
+The SDCs set no maximum transition, capacitance or fanout beyond the
+Liberty limits. The clock-tree slew is left to sign-off's own bar.

@@ -1,0 +1,164 @@
+include = "signoff/cre.limits.toml"
+design = "designs/cre.json"
+
+[files]
+synth = "build/cre/synth/cre.v"
+def = "build/cre/final/cre.def"
+gds = "build/cre/final/cre.gds"
+
+# drivers and loads of the tile's neighbors
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "reg_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rx_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "tx_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "axi_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+# The SDC keeps the functional budgets in shift mode, where they are easily met.
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.27]
+output_ns = [0.0, 0.27]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cre.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cre.sdc"]
+
+# memories inside the partitions
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+# droop and temperature monitor, a black box from the analog team's figures
+[[macro]]
+name = "droop_temp_monitor"
+lef = "macros/droop_temp_monitor.lef"
+lib = { slow = "macros/droop_temp_monitor_ss.lib", typical = "macros/droop_temp_monitor_tt.lib", fast = "macros/droop_temp_monitor_ff.lib" }
+model = ["macros/cre_monitor_stim_pkg.sv", "macros/droop_temp_monitor.sv"]
+
+# hardened partitions
+[[macro]]
+name = "cre_link"
+lef = "build/cre_link/views/cre_link.lef"
+gds = "build/cre_link/final/cre_link.gds"
+lib = { slow = "build/cre_link/views/cre_link_ss.lib", typical = "build/cre_link/views/cre_link_tt.lib", fast = "build/cre_link/views/cre_link_ff.lib" }
+
+[[macro]]
+name = "cre_lane"
+lef = "build/cre_lane/views/cre_lane.lef"
+gds = "build/cre_lane/final/cre_lane.gds"
+lib = { slow = "build/cre_lane/views/cre_lane_ss.lib", typical = "build/cre_lane/views/cre_lane_tt.lib", fast = "build/cre_lane/views/cre_lane_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Shift mode comes first: test_mode bypasses the synchronizers, so the reset
+# pins reach the flops directly, and they are held inactive while shifting.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers; both resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each asserted at once and released through its own two-flop synchronizer"
+
+# register ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_node.request", "u_reg_bridge.ack", "link_irq", "u_core_reset_sync.u_second"]
+reason = "request, acknowledge, interrupt and core reset state each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_node.word0", "u_reg_node.word1", "u_reg_node.word2", "u_reg_bridge.rdata", "u_reg_bridge.error"]
+reason = "packet fields and read results are held stable while the request or acknowledge that qualifies them is up"
+
+# AXI4 fields that the specification fixes
+[[allow]]
+what = "constant_output"
+names = [
+  "axi_arlen", "axi_arsize", "axi_arburst",
+  "axi_awlen", "axi_awsize", "axi_awburst",
+  "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+  "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]", "axi_araddr[9]",
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+  "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]", "axi_awaddr[8]", "axi_awaddr[9]",
+]
+reason = "every burst is 16 beats of 64 bytes, INCR, on a 1 KB aligned address"
+
+# Supply feed points for VDD, VSS and VDD_MON (a dedicated one above the
+# monitor) are added under [power] sources once the floorplan fixes them.

@@ -1,0 +1,38 @@
+include = "signoff/cre_lane.limits.toml"
+design = "designs/cre_lane.json"
+
+[files]
+synth = "build/cre_lane/synth/cre_lane.v"
+def = "build/cre_lane/final/cre_lane.def"
+gds = "build/cre_lane/final/cre_lane.gds"
+
+# port budgets: every boundary is registered, 60% of the period outside
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.428]
+output_ns = [0.0, 0.428]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cre_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cre_lane.sdc"]
+
+# staging banks
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
