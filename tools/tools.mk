@@ -39,6 +39,18 @@ define run_layout
 	  > $(abspath $(@D))/$(1).log 2>&1 || { tail -30 $(abspath $(@D))/$(1).log; exit 1; }
 endef
 
+# Views of a partition: one laypnr session a corner, because with several
+# corners loaded every view gets the slow clock-to-output.
+define run_views
+	@mkdir -p $(@D)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views $(BLOCK) $$corner"; \
+	  ( cd $(@D) && $(LAYOUT_ENVIRONMENT) VIEW_CORNER=$$corner VIEWS_STAGE=$(VIEWS_STAGE) \
+	    $(LAYPNR) -exit $(abspath flow/lib/views.tcl) > $(abspath $(@D))/views_$$corner.log 2>&1 ) \
+	  || { tail -30 $(abspath $(@D))/views_$$corner.log; exit 1; }; \
+	done
+endef
+
 # laypnr draws no pictures and its .odb is its own, so openroad draws them
 # from the stage's DEF.
 define run_picture
@@ -47,6 +59,68 @@ define run_picture
 	  $(OPENROAD) -no_init -exit $(abspath flow/lib/picture.tcl) > $(abspath $(@D))/picture.log 2>&1
 endef
 
+# Equivalence of the level's last netlist with its RTL. eqcheck refuses paths
+# through symbolic links and inputs in its working folder, so it runs in the
+# real folder of build/BLOCK/equiv with its inputs in in/. The scan outputs
+# are taken off the reference and off a copy of the netlist, and scan_en and
+# test_mode are held at 0.
+EQUIV_CLOCKS_cre_lane = core_clk
+EQUIV_CLOCKS_cre_link = core_clk
+EQUIV_CLOCKS_cre = core_clk reg_clk
+EQUIV_RESET_cre_lane = rst_n
+EQUIV_RESET_cre_link = rst_n
+EQUIV_RESET_cre = core_rst_n reg_rst_n
+EQUIV_BUDGET ?= 1800
+EQUIV_LIBERTY = $(foreach vt,$(LAYOUT_VT_LIST),$(call kit_liberty,$(vt),SS))
+comma = ,
+define run_equivalence
+	@set -e; build=$(abspath $(BUILD)); equiv=$$(realpath -m $$build/$(BLOCK)/equiv); \
+	netlist=$$(for stage in $(LAYOUT_STAGES); do [ -f $$build/$(BLOCK)/$$stage/$(BLOCK).v ] && echo $$build/$(BLOCK)/$$stage/$(BLOCK).v; done | tail -1); \
+	netlist=$${netlist:-$$build/$(BLOCK)/synth/$(BLOCK).v}; \
+	echo "equivalence $(BLOCK): $$netlist"; \
+	rm -rf $$equiv; mkdir -p $$equiv/in; \
+	$(GATESYN) ref --top $(BLOCK) $(foreach file,$(EQUIV_LIBERTY) $(abspath $(MACRO_LIBERTY_$(BLOCK))),--lib $(file)) \
+	  $(foreach module,$(BLACKBOXES_$(BLOCK)),--blackbox $(module)) \
+	  --remove-port scan_out \
+	  --findings $$equiv/in/findings.txt -o $$equiv/in/reference.v $(abspath $(RTL_$(BLOCK))) > $$equiv/reference.log 2>&1 \
+	  || { tail -20 $$equiv/reference.log; exit 1; }; \
+	tclsh $(abspath flow/lib/strip_ports.tcl) $$(realpath $$netlist) $$equiv/in/netlist.v scan_out; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(BLOCK)'"; \
+	  echo "verilog_design2_top: '$(BLOCK)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach file,$(EQUIV_LIBERTY) $(abspath $(MACRO_LIBERTY_$(BLOCK))),'$(file)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(EQUIV_CLOCKS_$(BLOCK)))]"; \
+	  echo "reset: {$(subst |, ,$(subst $(eval) ,$(comma) ,$(foreach port,$(EQUIV_RESET_$(BLOCK)),$(port):|0)))}"; \
+	  echo "reset_cycles: 2"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "control_rule: $(if $(word 2,$(EQUIV_CLOCKS_$(BLOCK))),off,on)"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $$equiv/job.yaml; \
+	cp -r $$(realpath $$build/$(BLOCK)/synth/stages) $$equiv/in/stages; \
+	status=0; ( cd $$equiv && $(EQCHECK) --config job.yaml > run.log 2>&1 ) || status=$$?; \
+	tail -5 $$equiv/run.log; \
+	if [ $$status -ne 0 ]; then echo "equivalence $(BLOCK): FAIL (exit $$status)"; exit 1; fi; \
+	echo "equivalence $(BLOCK): PASS"
+endef
+
 # versions of the tools, for the records in runs/
 tool-versions:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do $$tool --version 2>&1 | head -1; done
+
+# four-state simulation of one harness: $(call SIM4,FILE_LIST,HARNESS,TOP)
+SIM4 = $(POPPY) sim -f $(1) $(2) --top $(3) --seed 1
+
+# every tool that the flow and the checks call must be installed
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD) signoff verilator yosys klayout; do \
+	  command -v $$tool >/dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools-check: all tools found"
