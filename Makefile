@@ -6,7 +6,17 @@ BLOCK ?= cre_lane
 PARTITIONS = cre_lane cre_link
 BLOCKS = $(PARTITIONS) cre
 
-.PHONY: FORCE all-synth all-floorplan all-place synth floorplan place abstract picture
+# stages of the layout, each restarting from the database of the one before
+LAYOUT_STAGES = floorplan place clock route eco final
+previous_floorplan = synth
+previous_place = floorplan
+previous_clock = place
+previous_route = clock
+previous_eco = route
+previous_final = eco
+
+.PHONY: FORCE synth floorplan place clock route eco final views equiv picture slack-gate \
+  $(foreach stage,synth $(LAYOUT_STAGES) views,all-$(stage))
 FORCE:
 
 # kit
@@ -28,40 +38,69 @@ kit_liberty = $(KIT_LIB)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
 VT_LIST = LVT RVT
 LAYOUT_VT_LIST = LVT RVT SLVT
 CELL_LEFS = $(foreach vt,$(LAYOUT_VT_LIST),$(KIT_LEF)/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
-LAYOUT_LIBERTY = $(foreach vt,$(LAYOUT_VT_LIST),$(call kit_liberty,$(vt),SS))
+CELL_GDS = $(foreach vt,$(LAYOUT_VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+LAYOUT_LIBERTY_SLOW = $(foreach vt,$(LAYOUT_VT_LIST),$(call kit_liberty,$(vt),SS))
+LAYOUT_LIBERTY_FAST = $(foreach vt,$(LAYOUT_VT_LIST),$(call kit_liberty,$(vt),FF))
+LAYOUT_LIBERTY_TYPICAL = $(foreach vt,$(LAYOUT_VT_LIST),$(call kit_liberty,$(vt),TT))
 
-# sources
+# sources: each level's RTL is the file list of its design description
 PACKAGES = $(sort $(wildcard rtl/*_pkg.sv))
 RTL = $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
-$(foreach block,$(BLOCKS),$(eval RTL_$(block) ?= $(RTL)))
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+$(foreach block,$(BLOCKS),$(eval RTL_$(block) ?= $(or $(call design_files,$(block)),$(RTL))))
 SDC_cre_lane ?= constraints/cre_lane.sdc
 SDC_cre_link ?= constraints/cre_link.sdc
 SDC_cre ?= constraints/cre.sdc
 MONITOR_LEF ?= macros/droop_temp_monitor.lef
-MONITOR_LIBERTY ?= macros/droop_temp_monitor_ss.lib
 
-# macros of each level
+# macros of each level; the kit's SRAMs have a typical view only, which
+# serves every corner with the SDC's derates
 MACRO_LEFS_cre_lane = $(KIT_LEF)/fakeram_256x64.lef
 MACRO_LIBERTY_cre_lane = $(KIT_LIB)/fakeram_256x64.lib
 MACRO_LEFS_cre_link = $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram7_128x64.lef
 MACRO_LIBERTY_cre_link = $(KIT_LIB)/fakeram7_64x256.lib $(KIT_LIB)/fakeram7_128x64.lib
 MACRO_LEFS_cre = $(MONITOR_LEF)
-MACRO_LIBERTY_cre = $(MONITOR_LIBERTY)
+MACRO_LIBERTY_cre = macros/droop_temp_monitor_ss.lib
+MACRO_LIBERTY_FAST_cre = macros/droop_temp_monitor_ff.lib
+MACRO_LIBERTY_TYPICAL_cre = macros/droop_temp_monitor_tt.lib
 BLACKBOXES_cre = $(PARTITIONS)
+$(foreach block,$(PARTITIONS),$(eval MACRO_LIBERTY_FAST_$(block) = $(MACRO_LIBERTY_$(block))))
+$(foreach block,$(PARTITIONS),$(eval MACRO_LIBERTY_TYPICAL_$(block) = $(MACRO_LIBERTY_$(block))))
 
-# The top places the partitions by the abstracts of their placed layouts.
-ABSTRACTS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef $(BUILD)/$(block)/abstract/$(block).lib)
+# The top places the partitions by their views. These come from the routed
+# partitions; VIEWS_STAGE=place lets the top start from placed ones.
+VIEWS_STAGE ?= final
+VIEW_CORNERS = ss tt ff
+VIEWS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/views/$(block)_$(corner).lib))
 
 include tools/tools.mk
 -include murphi/model.mk
 -include tb/bench.mk
+-include scripts/checks.mk
 
 SDC = $(SDC_$(BLOCK))
-FLOW_FILES = $(wildcard flow/lib/*.tcl) $(wildcard flow/$(BLOCK)/*.tcl)
+
+# Flow files that every stage reads, and those of one stage.
+COMMON_FLOW = flow/lib/setup.tcl flow/lib/plan.tcl flow/lib/report.tcl flow/lib/checks.tcl \
+  $(wildcard flow/$(BLOCK)/*.tcl)
+STAGE_FLOW_floorplan = flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/partition_grid.tcl
+STAGE_FLOW_place = flow/lib/place.tcl flow/lib/scan.tcl
+STAGE_FLOW_clock = flow/lib/clock.tcl
+STAGE_FLOW_route = flow/lib/route.tcl
+STAGE_FLOW_eco = flow/lib/eco.tcl
+STAGE_FLOW_final = flow/lib/final.tcl flow/lib/gds.py
+STAGE_FLOW_views = flow/lib/views.tcl
+
 LAYOUT_ENVIRONMENT = BLOCK=$(BLOCK) FLOW=$(abspath flow) RESULTS=$(abspath $(BUILD)/$(BLOCK)) \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SIGNOFF_MODE=func SDC=$(abspath $(SDC)) \
-  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBERTY="$(LAYOUT_LIBERTY)" \
-  MACRO_LEFS="$(abspath $(MACRO_LEFS_$(BLOCK)))" MACRO_LIBERTY="$(abspath $(MACRO_LIBERTY_$(BLOCK)))" \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CELL_GDS="$(CELL_GDS)" \
+  LIBERTY_SLOW="$(LAYOUT_LIBERTY_SLOW)" LIBERTY_FAST="$(LAYOUT_LIBERTY_FAST)" \
+  LIBERTY_TYPICAL="$(LAYOUT_LIBERTY_TYPICAL)" \
+  MACRO_LEFS="$(abspath $(MACRO_LEFS_$(BLOCK)))" \
+  MACRO_LIBERTY_SLOW="$(abspath $(MACRO_LIBERTY_$(BLOCK)))" \
+  MACRO_LIBERTY_FAST="$(abspath $(MACRO_LIBERTY_FAST_$(BLOCK)))" \
+  MACRO_LIBERTY_TYPICAL="$(abspath $(MACRO_LIBERTY_TYPICAL_$(BLOCK)))" \
   PARTITIONS="$(if $(BLACKBOXES_$(BLOCK)),$(PARTITIONS))" BUILD=$(abspath $(BUILD))
 
 # A stage runs again only when the content of its inputs changes. Each stage
@@ -72,42 +111,55 @@ define hash_inputs
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@D): inputs changed"; fi
 endef
 
+# $(1) block, $(2) stage
+define stage_rules
+$(BUILD)/$(1)/$(2)/inputs.sha: $(BUILD)/$(1)/$(previous_$(2))/$(1).$(if $(filter floorplan,$(2)),v,odb) \
+  $(if $(and $(filter floorplan,$(2)),$(BLACKBOXES_$(1))),$(VIEWS)) FORCE
+	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(MACRO_LEFS_$(1)) $$(COMMON_FLOW) $$(STAGE_FLOW_$(2)),$$(LAYOUT_VT_LIST) $$(THREADS))
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
+	$$(call run_layout,$(2))
+$(BUILD)/$(1)/$(2)/$(1).png: $(BUILD)/$(1)/$(2)/$(1).odb
+	$$(run_picture)
+$(1)-$(2): $(BUILD)/$(1)/$(2)/$(1).odb $(BUILD)/$(1)/$(2)/$(1).png
+endef
+
 define block_rules
 $(BUILD)/$(1)/%: BLOCK = $(1)
 
 $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
-$(1)-floorplan: $(BUILD)/$(1)/floorplan/$(1).odb
-$(1)-place: $(BUILD)/$(1)/place/$(1).def $(BUILD)/$(1)/place/$(1).png
-$(1)-abstract: $(BUILD)/$(1)/abstract/$(1).lef
 
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
 	$$(call hash_inputs,$$(RTL_$(1)) $$(SDC) $$(MACRO_LIBERTY_$(1)) tools/synth.tcl,$$(VT_LIST) $$(DONT_USE_CELLS) $$(SYNTH_EFFORT) $$(BLACKBOXES_$(1)))
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	$$(run_synthesis)
 
-$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $(if $(BLACKBOXES_$(1)),$(ABSTRACTS)) FORCE
-	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(MACRO_LEFS_$(1)) $$(FLOW_FILES),$$(LAYOUT_VT_LIST))
-$(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/floorplan/inputs.sha
-	$$(call run_layout,floorplan)
+# views for the level above, one corner a session
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/$(VIEWS_STAGE)/$(1).odb FORCE
+	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(COMMON_FLOW) $$(STAGE_FLOW_views),$$(VIEW_CORNERS))
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
+	$$(call run_views)
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
+$(1)-views: $(BUILD)/$(1)/views/$(1).lef
 
-$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).odb FORCE
-	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(FLOW_FILES),$$(THREADS))
-$(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
-	$$(call run_layout,place)
-$(BUILD)/$(1)/place/$(1).png: $(BUILD)/$(1)/place/$(1).def
-	$$(run_picture)
-
-$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/place/$(1).def
-	$$(call run_layout,abstract)
-$(BUILD)/$(1)/abstract/$(1).lib: $(BUILD)/$(1)/abstract/$(1).lef
+$(1)-equiv: $(BUILD)/$(1)/synth/$(1).v
+	$$(run_equivalence)
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+$(foreach block,$(BLOCKS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(block),$(stage)))))
 
-# one block: make place BLOCK=cre_lane
-synth floorplan place abstract: %: $(BLOCK)-%
+# one block: make route BLOCK=cre_lane
+synth floorplan place clock route eco final views equiv: %: $(BLOCK)-%
 
 # every level, partitions first
-all-synth: $(foreach block,$(BLOCKS),$(block)-synth)
-all-floorplan: $(foreach block,$(BLOCKS),$(block)-floorplan)
-all-place: $(foreach block,$(BLOCKS),$(block)-place)
+$(foreach stage,synth $(LAYOUT_STAGES) views,$(eval all-$(stage): $(foreach block,$(BLOCKS),$(block)-$(stage))))
+
+# picture of the level's latest stage
+picture:
+	@stage=$$(for stage in $(LAYOUT_STAGES); do [ -f $(BUILD)/$(BLOCK)/$$stage/$(BLOCK).odb ] && echo $$stage; done | tail -1); \
+	  test -n "$$stage" || { echo "picture: $(BLOCK) has no layout yet"; exit 1; }; \
+	  $(MAKE) --no-print-directory $(BUILD)/$(BLOCK)/$$stage/$(BLOCK).png
+
+# Negative slack of each level's latest stage needs its row in signoff/pending.
+slack-gate:
+	@tclsh flow/lib/slack_gate.tcl $(BUILD) signoff/pending "$(BLOCKS)" "$(LAYOUT_STAGES)"

@@ -185,6 +185,11 @@ of every three and cannot use the third. The chip's tracks are then at
 x = 0.144 + 0.192 k um. We chose this over routing blockages, which would
 also close the M7 vias of the power grid and cost a shape per track.
 
+M5 to M7 are closed over the monitor (x 188.028 to 212.028 um, y 142.020 to
+160.020 um), so the chip's M7 tracks that cross it are interrupted there.
+These are the tracks k = 979 to 1103, 125 tracks from x = 188.112 um to
+x = 211.920 um. Every other chip track runs the full height of the tile.
+
 Power grid
 ----------
 
@@ -200,7 +205,8 @@ join the M9 straps by via stacks where they cross. The M8 to M9 vias use a
 cut pitch of 0.114 um and the M6 stacks 0.078 um, because the kit's default
 via arrays break the spacing rules there.
 
-``VDD_MON`` is a net of its own. Straps on M9 and M8 over the monitor form
+The top's VDD and VSS pins are its M9 straps, where the chip's bumps feed
+them. ``VDD_MON`` is a net of its own. Straps on M9 and M8 over the monitor form
 its feed point, and M5 straps drop from them to the monitor's M4 pin.
 
 Scan
@@ -223,7 +229,9 @@ What is not done yet
 
 - The link floorplan runs on a stand-in netlist with the final port list and
   SRAM count, because the link RTL is not in yet.
-- The monitor's VSS pin is not yet joined to the core grid (the grid report
-  shows it cut off), and ``VDD_MON`` has no block pin for the chip's feed yet.
-- The tile abstract does not yet carry the M7 blockage over the monitor, and
-  the interrupted chip tracks are not yet listed.
+- The monitor's VSS pin is not yet joined to the core grid. The core's M5
+  and M8 straps stop at the monitor's grid, so VSS straps of the monitor's
+  own on M5 are cut off as well. ``VDD_MON`` has no block pin for the chip's
+  feed yet. The floorplan stage stops on both, so the top does not pass its
+  floorplan until they are done.
+- The tile abstract does not yet carry the M7 blockage over the monitor.

@@ -6,7 +6,7 @@ add_global_connection -net VDD_MON -inst_pattern {^u_monitor$} -pin_pattern {^VD
 set_voltage_domain -power VDD -ground VSS -secondary_power VDD_MON
 
 # rails and straps
-define_pdn_grid -name core -starts_with POWER
+define_pdn_grid -name core -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16 -nets {VDD VSS}

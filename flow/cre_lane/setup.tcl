@@ -14,3 +14,10 @@ set synchronizer_first_stages *.first*
 
 # placement
 set place_density 0.70
+
+# repair behind the tree and on routes
+set setup_margin 5
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25

@@ -16,3 +16,10 @@ set synchronizer_first_stages *.first*
 
 # placement
 set place_density 0.68
+
+# repair behind the tree and on routes
+set setup_margin 5
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25

@@ -8,7 +8,7 @@ foreach file [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $file
 }
 foreach partition $::env(PARTITIONS) {
-  read_lef $::env(BUILD)/$partition/abstract/$partition.lef
+  read_lef $::env(BUILD)/$partition/views/$partition.lef
 }
 read_def $def
 

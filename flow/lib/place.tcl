@@ -1,6 +1,8 @@
 # Placement stage: scan stitching, timing-driven global placement, repair, legalization
 
+set stage place
 source $::env(FLOW)/lib/setup.tcl
+source $flow/lib/checks.tcl
 source $flow/lib/scan.tcl
 load_design floorplan
 set_routing_layers -signal $signal_layers
@@ -21,11 +23,16 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 improve_placement
-check_placement -verbose
 estimate_parasitics -placement
+
+check_cells
+check_macros
+check_supplies
+check_constraints
 
 source $flow/lib/report.tcl
 report_stage place
 
 write_db $results/place/$block.odb
 write_def $results/place/$block.def
+write_verilog $results/place/$block.v

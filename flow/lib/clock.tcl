@@ -1,0 +1,100 @@
+# Clock stage: register tree, SRAM clock pins on its leaves, repair at the slow and fast corners
+
+set stage clock
+set corners {slow fast}
+source $::env(FLOW)/lib/setup.tcl
+source $flow/lib/checks.tcl
+load_design place
+set_routing_layers -signal $signal_layers
+source $flow/$block/eco.tcl
+source $flow/$block/clock.tcl
+
+# SRAM clock pins off their nets
+set block_db [ord::get_db_block]
+set sram_clock_terms {}
+foreach pin $sram_clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend sram_clock_terms $iterm
+  $iterm disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
+  -max_skew $clock_skew -apply_ndr half
+
+# Each SRAM clock pin joins the leaf net of the tree whose driver stands
+# nearest, so the SRAM is clocked with the registers around it. Leaves
+# behind a clock gate are passed over.
+proc ungated_leaf {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set leaf_nets {}
+foreach net [$block_db getNets] {
+  set driver ""
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr sinks
+    }
+  }
+  if {$driver ne "" && $sinks > 0 && [ungated_leaf $net]} {
+    lappend leaf_nets $net [$driver getInst]
+  }
+}
+foreach iterm $sram_clock_terms {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach {net driver} $leaf_nets {
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "clock: [[$iterm getInst] getName] on [$best getName], driver %.1f um off" \
+    [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+
+# Port budgets now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+
+# repair behind the tree
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+
+check_cells
+check_macros
+check_supplies
+check_constraints
+
+source $flow/lib/report.tcl
+report_stage clock
+
+write_db $results/clock/$block.odb
+write_def $results/clock/$block.def
+write_verilog $results/clock/$block.v

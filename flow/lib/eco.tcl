@@ -1,0 +1,41 @@
+# ECO stage: repair of what routing left, on extracted wires, then the block's own edits
+
+set stage eco
+set corners {slow fast}
+source $::env(FLOW)/lib/setup.tcl
+source $flow/lib/checks.tcl
+load_design route
+source $flow/$block/eco.tcl
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# Routed repair runs only where slack is missing, because each round
+# routes again.
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 0 \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -output_drc $results/eco/drc.rpt]
+  set markers [check_markers $results/eco/drc.rpt]
+  if {$markers > 0} {
+    flow_error "$markers router markers after the ECO, listed in $results/eco/drc.rpt"
+  }
+}
+
+# edits of the block
+if {[llength [info procs block_eco]] > 0} {
+  block_eco
+}
+
+check_cells
+check_routes
+check_macros
+check_supplies
+check_constraints
+
+source $flow/lib/report.tcl
+report_stage eco
+
+write_db $results/eco/$block.odb
+write_def $results/eco/$block.def
+write_verilog $results/eco/$block.v
