@@ -1,10 +1,11 @@
 // AXI4 manager of the engine. The link partition asks for whole 1 KB bursts,
 // which pass a request station and the address register to the AR and AW
 // channels. R beats are registered in one station per lane and go on to the
-// lanes' staging banks. Results fill one write station per lane, and a W beat
-// leaves once every station holds a slice and its burst's address is on the
-// AW channel. While the link flushes, queued requests and R data are dropped
-// and bursts already on the bus are finished with empty strobes.
+// lanes' staging banks. Results fill one write station per lane, whose two
+// presented registers take turns on the W channel, and a beat is presented
+// once its burst's address is on the AW channel. While the link flushes,
+// queued requests and R data are dropped and bursts already on the bus are
+// finished with empty strobes.
 module cre_axi_manager
   import cre_pkg::*;
 (
@@ -103,12 +104,21 @@ module cre_axi_manager
   logic [3:0]            bursts_owed;
   logic [3:0]            w_beat;
   logic                  w_valid;
-  logic                  w_strobe;
-  logic                  w_next;
-  logic                  refill;
+  logic                  w_select;
+  logic [1:0]            w_full;
+  logic [1:0]            w_has_data;
+  logic [1:0]            w_drop;
+  logic [1:0]            w_keep;
+  logic [1:0]            w_load;
+  logic [1:0]            w_held;
+  logic                  w_source;
+  logic                  w_accept;
+  logic                  w_advance;
+  logic                  w_next_ready;
+  logic                  w_present;
+  logic [3:0]            owed_stay;
+  logic [3:0]            owed_leave;
   logic                  data_taken;
-  logic                  bank_ahead;
-  logic [1:0]            bank_count;
   logic                  burst_end;
   logic [LANES-1:0]      station_has_data;
   logic                  b_take;
@@ -213,40 +223,57 @@ module cre_axi_manager
     end
   end
 
-  // write data control
-  assign refill = bank_count != 2'd2 && &station_has_data && !flush_q;
-  assign data_taken = w_valid && axi_wready && w_strobe;
-  assign bank_ahead = w_valid ? (bank_count == 2'd2 || refill) : (bank_count != 2'd0 || refill);
-  assign burst_end = w_beat == 4'(BURST_BEATS - 1);
-  assign w_next = (!w_valid || axi_wready) && bursts_owed != '0 && (flush_q || bank_ahead);
+  // A beat that is not on the bus is dropped when it does not fit the mode,
+  // a data beat once flushing starts or an empty one once it ends. Loads and
+  // drops depend on registers only, so axi_wready stays off the wide enables.
+  assign w_source = flush_q || &station_has_data;
 
+  for (genvar r = 0; r < 2; r++) begin : g_register
+    assign w_drop[r] = w_full[r] && !(w_valid && w_select == 1'(r)) && w_has_data[r] == flush_q;
+    assign w_keep[r] = w_full[r] && !w_drop[r];
+    assign w_load[r] = !w_keep[r] && (w_select == 1'(r) || w_keep[w_select]) && w_source;
+    assign w_held[r] = w_keep[r] || w_load[r];
+  end
+
+  // A taken beat hands the pins to the other register, which loads at the
+  // latest on the edge that takes the beat. The freed register loads on the
+  // next edge, so beats leave at one per cycle while axi_wready stays high.
+  assign w_accept = w_valid && axi_wready;
+  assign w_advance = !w_valid || axi_wready;
+  assign w_next_ready = (w_valid ? w_held[!w_select] : w_held[w_select]) && bursts_owed != '0;
+  assign w_present = w_advance && w_next_ready;
+  assign burst_end = w_beat == 4'(BURST_BEATS - 1);
+  assign data_taken = w_accept && w_has_data[w_select];
+
+  // presented registers
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      w_select <= 1'b0;
+      w_full <= '0;
+      w_has_data <= '0;
+    end else begin
+      w_select <= w_select ^ w_accept;
+      for (int r = 0; r < 2; r++) begin
+        w_full[r] <= w_held[r] && !(w_accept && w_select == 1'(r));
+        if (w_load[r]) begin
+          w_has_data[r] <= !flush_q;
+        end
+      end
+    end
+  end
+
+  // beat on the bus
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       w_valid <= 1'b0;
       w_beat <= '0;
-    end else if (w_next) begin
+      axi_wlast <= 1'b0;
+    end else if (w_present) begin
       w_valid <= 1'b1;
       w_beat <= w_beat + 4'd1;
+      axi_wlast <= burst_end;
     end else if (axi_wready) begin
       w_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (w_next) begin
-      w_strobe <= !flush_q;
-      axi_wlast <= burst_end;
-    end
-  end
-
-  assign axi_wstrb = {64{w_strobe}};
-
-  // full station banks
-  always_ff @(posedge core_clk) begin
-    if (!rst_n || flush_q) begin
-      bank_count <= '0;
-    end else begin
-      bank_count <= bank_count + 2'(refill) - 2'(data_taken);
     end
   end
 
@@ -261,13 +288,15 @@ module cre_axi_manager
   end
 
   // bursts waiting for W beats
+  // Both next counts are prepared ahead of axi_wready, which only selects one.
+  assign owed_stay = bursts_owed + 4'(aw_start);
+  assign owed_leave = owed_stay - 4'(w_next_ready && burst_end);
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       bursts_owed <= '0;
-    end else if (aw_start && !(w_next && burst_end)) begin
-      bursts_owed <= bursts_owed + 4'd1;
-    end else if (w_next && burst_end && !aw_start) begin
-      bursts_owed <= bursts_owed - 4'd1;
+    end else begin
+      bursts_owed <= w_advance ? owed_leave : owed_stay;
     end
   end
 
@@ -321,10 +350,11 @@ module cre_axi_manager
       .flush       (flush_q),
       .store_valid (store_valid[k]),
       .store_data  (store_data[SLICE_BITS*k +: SLICE_BITS]),
-      .refill      (refill),
-      .taken       (data_taken),
+      .load        (w_load),
+      .accept      (w_accept),
       .has_data    (station_has_data[k]),
-      .wdata       (axi_wdata[SLICE_BITS*k +: SLICE_BITS])
+      .wdata       (axi_wdata[SLICE_BITS*k +: SLICE_BITS]),
+      .wstrb       (axi_wstrb[SLICE_BITS/8*k +: SLICE_BITS/8])
     );
   end
 

@@ -1,46 +1,52 @@
 // W data station of one lane. Result slices queue in a FIFO and move on into
-// two data banks, which take turns driving the lane's slice of the W channel.
-// The banks are refilled only on registered conditions, so axi_wready never
-// reaches the wide enables; it only moves the bank that drives the bus.
+// two presented registers, A and B, which take turns driving the lane's slice
+// of the W channel through one mux. The manager loads a register only while it
+// is free, on registered conditions, so axi_wready reaches only the select.
 module cre_axi_write_station
   import cre_pkg::*;
 (
-  input  logic                  core_clk,
-  input  logic                  rst_n,
-  input  logic                  flush,
-  input  logic                  store_valid,
-  input  logic [SLICE_BITS-1:0] store_data,
-  input  logic                  refill,
-  input  logic                  taken,
-  output logic                  has_data,
-  output logic [SLICE_BITS-1:0] wdata
+  input  logic                    core_clk,
+  input  logic                    rst_n,
+  input  logic                    flush,
+  input  logic                    store_valid,
+  input  logic [SLICE_BITS-1:0]   store_data,
+  input  logic [1:0]              load,
+  input  logic                    accept,
+  output logic                    has_data,
+  output logic [SLICE_BITS-1:0]   wdata,
+  output logic [SLICE_BITS/8-1:0] wstrb
 );
 
-  // The two banks count towards the station's WRITE_ENTRIES.
+  // The presented registers count towards the lane's WRITE_ENTRIES together
+  // with the FIFO, because they take beats before the burst's address is out
+  // and hold them until they are taken on the bus.
   localparam int FIFO_ENTRIES = WRITE_ENTRIES - 2;
   localparam int POINTER_BITS = $clog2(FIFO_ENTRIES);
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(FIFO_ENTRIES - 1);
 
-  // The bank select drives the W pins through one mux, so it is kept in
-  // eight copies of 16 bits each to hold the fanout down ahead of the port.
+  // The select drives the W pins through one mux, so it is kept in eight
+  // copies of 16 data bits and 2 strobe bits each to hold its fanout down.
   // Synthesis must keep the copies apart.
   localparam int SELECT_COPIES = 8;
   localparam int GROUP_BITS = SLICE_BITS / SELECT_COPIES;
+  localparam int GROUP_BYTES = GROUP_BITS / 8;
 
   logic [SLICE_BITS-1:0]    entries [FIFO_ENTRIES];
-  logic [SLICE_BITS-1:0]    banks [2];
+  logic [SLICE_BITS-1:0]    presented [2];
+  logic [SLICE_BITS/8-1:0]  strobes [2];
   logic [POINTER_BITS-1:0]  write_pointer;
   logic [POINTER_BITS-1:0]  read_pointer;
   logic [POINTER_BITS:0]    count;
   logic [POINTER_BITS:0]    count_left;
   logic                     push;
-  logic                     bank_write;
-  logic [SELECT_COPIES-1:0] bank_read;
+  logic                     pop;
+  logic [SELECT_COPIES-1:0] select;
 
   assign push = store_valid && !flush;
+  assign pop = |load && !flush;
 
   // The lane's store_valid arrives late, so the count is prepared without it.
-  assign count_left = count - (POINTER_BITS+1)'(refill);
+  assign count_left = count - (POINTER_BITS+1)'(pop);
 
   // entries
   always_ff @(posedge core_clk) begin
@@ -49,34 +55,39 @@ module cre_axi_write_station
     end
   end
 
-  // banks
+  // presented registers
   always_ff @(posedge core_clk) begin
-    if (refill) begin
-      banks[bank_write] <= entries[read_pointer];
+    for (int r = 0; r < 2; r++) begin
+      if (load[r]) begin
+        presented[r] <= entries[read_pointer];
+      end
     end
   end
 
-  // bank select
-  for (genvar g = 0; g < SELECT_COPIES; g++) begin : g_group
-    assign wdata[GROUP_BITS*g +: GROUP_BITS] = bank_read[g] ? banks[1][GROUP_BITS*g +: GROUP_BITS] : banks[0][GROUP_BITS*g +: GROUP_BITS];
+  // A beat loaded while flushing completes a burst, so it has no strobes.
+  always_ff @(posedge core_clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (!rst_n) begin
+        strobes[r] <= '0;
+      end else if (load[r]) begin
+        strobes[r] <= {(SLICE_BITS/8){!flush}};
+      end
+    end
   end
 
-  // The banks stay untouched while flushing, so a beat already on the bus
-  // keeps its data until it is taken.
+  // select copies
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      bank_write <= 1'b0;
-      bank_read <= '0;
-    end else if (flush) begin
-      bank_write <= bank_read[0];
-    end else begin
-      if (refill) begin
-        bank_write <= !bank_write;
-      end
-      if (taken) begin
-        bank_read <= ~bank_read;
-      end
+      select <= '0;
+    end else if (accept) begin
+      select <= ~select;
     end
+  end
+
+  // W pins
+  for (genvar g = 0; g < SELECT_COPIES; g++) begin : g_group
+    assign wdata[GROUP_BITS*g +: GROUP_BITS] = select[g] ? presented[1][GROUP_BITS*g +: GROUP_BITS] : presented[0][GROUP_BITS*g +: GROUP_BITS];
+    assign wstrb[GROUP_BYTES*g +: GROUP_BYTES] = select[g] ? strobes[1][GROUP_BYTES*g +: GROUP_BYTES] : strobes[0][GROUP_BYTES*g +: GROUP_BYTES];
   end
 
   // pointers
@@ -90,7 +101,7 @@ module cre_axi_write_station
       if (push) begin
         write_pointer <= write_pointer == LAST_ENTRY ? '0 : write_pointer + 1'b1;
       end
-      if (refill) begin
+      if (pop) begin
         read_pointer <= read_pointer == LAST_ENTRY ? '0 : read_pointer + 1'b1;
       end
       count <= push ? count_left + 1'b1 : count_left;
