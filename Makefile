@@ -78,6 +78,7 @@ include tools/tools.mk
 -include murphi/model.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/scan.mk
 
 SDC = $(SDC_$(BLOCK))
 
@@ -160,6 +161,11 @@ picture:
 	  test -n "$$stage" || { echo "picture: $(BLOCK) has no layout yet"; exit 1; }; \
 	  $(MAKE) --no-print-directory $(BUILD)/$(BLOCK)/$$stage/$(BLOCK).png
 
-# Negative slack of each level's latest stage needs its row in signoff/pending.
+# Negative slack of each level's latest stage, or of STAGE when it is given on
+# the command line, needs its row in signoff/pending. The includes set STAGE
+# by default, so only a STAGE from the command line or environment counts.
+SLACK_STAGES = $(if $(filter command line environment,$(origin STAGE)),$(STAGE),$(LAYOUT_STAGES))
 slack-gate:
-	@tclsh flow/lib/slack_gate.tcl $(BUILD) signoff/pending "$(BLOCKS)" "$(LAYOUT_STAGES)"
+	@tclsh flow/lib/slack_gate.tcl $(BUILD) signoff/pending "$(BLOCKS)" "$(SLACK_STAGES)"
+
+-include ci.mk

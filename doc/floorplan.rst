@@ -25,50 +25,59 @@ and W stations sit right below that lane. The scripts that build it are
      - 266.760
    * - ``u_link``
      - 2.700
-     - 212.760
+     - 187.920
      - 394.632
-     - 51.300
+     - 76.140
    * - ``u_lane0`` .. ``u_lane3``
      - 2.700, 95.040, 220.752, 313.092
-     - 97.200
+     - 69.660
      - 84.240
-     - 107.460
+     - 110.160
    * - centre column
      - 179.280
-     - 97.200
+     - 69.660
      - 41.472
-     - 107.460
+     - 110.160
    * - ``u_monitor``
      - 188.028
-     - 142.020
+     - 115.830
      - 24.000
      - 18.000
    * - south strip
      - 2.700
      - 2.700
      - 394.632
-     - 86.400
+     - 58.860
 
-The lane and link figures come from the placed stand-in link and the first
-lane netlist (see below), so they move with the RTL. The scripts derive them
-again at every run.
+The lane and link figures come from the current netlists, so they move with
+the RTL. The scripts derive them again at every run.
 
 Sizes
 -----
 
 The lane width is fixed by the tile, so the lane height follows from its
-area. We take the synthesized cell area after the scan swap, add the four
-staging SRAMs, and divide by the 64% utilization target::
+area. The utilization target holds for the placed lane, so we take the
+synthesized cell area after the scan swap, add the 5% that taps, port buffers
+and repair added at placement, add the four staging SRAMs, and divide by the
+64% target::
 
-    cells 2,962 um2 + SRAMs 4 x 16.72 x 42.0 = 2,809 um2  ->  5,771 um2
-    5,771 / 0.64 = 9,017 um2
-    9,017 / 84.24 = 107.04 um  ->  107.46 um (two rows of 0.27 um)
+    cells 2,992 x 1.05 + SRAMs 4 x 16.72 x 42.0 = 2,809 um2  ->  5,951 um2
+    5,951 / 0.64 = 9,298 um2
+    9,298 / 84.24 = 110.4 um  ->  110.16 um (two rows of 0.27 um)
 
-The link strip spans the top's core (394.632 um), and its height follows from
-its area at 62% in the same way. It can never be lower than the send queue
-SRAMs (46.8 um) with a halo of 1.08 um on both sides, so at least 51.12 um,
-which rounds to 51.30 um. The link RTL is not in yet, and the stand-in that
-we placed is small enough that the SRAMs set the height.
+The link strip spans the top's core (394.632 um). At 62% of its placed area
+(6,666 um2 of cells grown by 12%, and 6,946 um2 of SRAMs) it would be 59.4
+um tall. That strip did not route. The send queue SRAMs close M1 to M4 over
+46.8 um of its height and about 170 um of its width, and the low half of each
+flit (256 bits from lanes 0 and 1 to the tx pins) and the issue data of lanes
+2 and 3 must pass them on M6 or in the rows below. With 11.3 um of rows there,
+global routing counted 2,886 nets for 1,826 tracks. The height is therefore
+set by the wiring::
+
+    SRAM 46.8 + halos 2 x 1.08 + rows below 27.0 = 75.96 um  ->  76.14 um
+
+The placed strip then stands at 47%, below the 62% target (``runs/``,
+r010 to r015).
 
 Across the tile, the four lanes take 4 x 84.24 = 336.96 um and the two lane
 gaps 2 x 8.1 = 16.2 um. That leaves 394.632 - 336.96 - 16.2 = 41.472 um for
@@ -78,11 +87,11 @@ both sides and about 4.7 um of room beside that.
 Down the tile, the 3:2 outline gives 400.032 / 1.5 = 266.69 um, rounded to
 266.76 um. The south strip gets what is left::
 
-    266.76 - 2 x 2.7 - 51.30 - 8.1 - 107.46 - 8.1 = 86.40 um
+    266.76 - 2 x 2.7 - 76.14 - 8.1 - 110.16 - 8.1 = 58.86 um
 
 The plan assumed 56,000 cells per lane and about 55 um for the link. The
-first lane netlist has 17,344 cells (area 5,384 um2 with the SRAMs), so the
-lanes come out shorter than planned and the south strip taller. If the lanes
+lanes came out shorter than planned and the link taller, and the south strip
+still holds the AXI4 manager with room to spare. If the lanes
 grow, the south strip shrinks; below 20 um the script makes the die taller
 and prints the new ratio.
 
@@ -104,9 +113,9 @@ Cells per level
      - 5,384
    * - ``cre_link``
      - 58,000
-     - not yet (RTL is a port list)
-     -
-     -
+     - 40,170
+     - 9,391
+     - 12,739
    * - ``cre`` (partitions as black boxes)
      - 28,000
      - 30,725
@@ -123,10 +132,13 @@ They are placed so that this edge faces the logic that uses it:
   mirrored (MY) and bank 1 (``[2]`` and ``[3]``) on the east edge (R0), both
   stacked around the lane's middle. The adders lie between the two banks.
 - In the link, the send queue SRAMs stand in two facing pairs along the north
-  edge east of the middle (MY, R0, MY, R0), each pair with a 12.96 um column
-  of logic for its hold register and read mux, and 25.9 um left free at the
-  east end for the tx port. The descriptor SRAMs form a facing pair just west
-  of them, by the sequencer.
+  edge east of the middle, each pair around a 21.6 um column of logic, and
+  25.9 um are left free at the east end for the tx port. SRAM k holds flit
+  half k % 2 of bank k / 2, so a pair is one half of the flit in both banks:
+  0 (MY) and 2 (R0) face the west column, 1 (MY) and 3 (R0) the east one.
+  Each column holds that half's slots, hold register and write muxes. The
+  two descriptor SRAMs are stacked at the north edge just west of the send
+  queue, both R0, with their pins toward the sequencer.
 - The monitor sits in the centre column with its middle at the lanes' centre.
   A 4 um hard placement blockage surrounds it, and M5 to M7 (M4 but for the
   pin row on its north edge) are blocked over it, so no signal wire crosses it.
@@ -185,8 +197,11 @@ of every three and cannot use the third. The chip's tracks are then at
 x = 0.144 + 0.192 k um. We chose this over routing blockages, which would
 also close the M7 vias of the power grid and cost a shape per track.
 
-M5 to M7 are closed over the monitor (x 188.028 to 212.028 um, y 142.020 to
-160.020 um), so the chip's M7 tracks that cross it are interrupted there.
+M5 to M7 are closed over the monitor (x 188.028 to 212.028 um, y 115.830 to
+133.830 um), so the chip's M7 tracks that cross it are interrupted there. The
+tile abstract closes M1 to M6 over the die and shows M7 to M9 as drawn, so the
+chip's M7 tracks stay open in it except over the monitor, where it carries the
+M7 blockage.
 These are the tracks k = 979 to 1103, 125 tracks from x = 188.112 um to
 x = 211.920 um. Every other chip track runs the full height of the tile.
 
@@ -206,8 +221,33 @@ cut pitch of 0.114 um and the M6 stacks 0.078 um, because the kit's default
 via arrays break the spacing rules there.
 
 The top's VDD and VSS pins are its M9 straps, where the chip's bumps feed
-them. ``VDD_MON`` is a net of its own. Straps on M9 and M8 over the monitor form
-its feed point, and M5 straps drop from them to the monitor's M4 pin.
+them. ``VDD_MON`` is a net of its own. Over the monitor the core straps stop,
+and the monitor's own grid takes their place: ``VDD_MON`` and ``VSS`` straps
+alternate on M5 (0.504 um, pitch 3.024 um) and on M8 (1.6 um, pitch 6.4 um),
+and four ``VDD_MON`` straps on M9 (1.6 um) are the top's ``VDD_MON`` pins and
+its feed point. The monitor's VSS pin joins the core through an M8 VSS strap
+that pdngen lengthens to the nearest core VSS strap on M9. Every via level
+from M9 down to the M4 pin has far more than the fourteen cuts that the IR
+budget asks for.
+
+Feed points for the IR analysis lie on the M9 straps, in a grid like the
+chip's bumps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 6.7 + 43.2 i, i = 0 to 9
+     - 30, 80, 130, 180, 230
+   * - ``VSS``
+     - 31.5 + 43.2 i, i = 0 to 8
+     - 55, 105, 155, 205, 255
+   * - ``VDD_MON``
+     - 202.428
+     - 123.830
 
 Scan
 ----
@@ -227,11 +267,12 @@ case analysis in the functional mode, so its buffer tree is built by
 What is not done yet
 --------------------
 
-- The link floorplan runs on a stand-in netlist with the final port list and
-  SRAM count, because the link RTL is not in yet.
-- The monitor's VSS pin is not yet joined to the core grid. The core's M5
-  and M8 straps stop at the monitor's grid, so VSS straps of the monitor's
-  own on M5 are cut off as well. ``VDD_MON`` has no block pin for the chip's
-  feed yet. The floorplan stage stops on both, so the top does not pass its
-  floorplan until they are done.
-- The tile abstract does not yet carry the M7 blockage over the monitor.
+- The link floorplan rests on RTL that is still changing. Its height is set
+  by routing, so the strip is below its utilization target.
+- The feed points above are not yet in the sign-off configuration, and IR
+  drop has not been run.
+- ``u_lane0``, ``u_lane3``, ``u_link`` and the monitor stand off the 0.048 um
+  grid of M4 and M5, so the router finds no access to their pins. Every
+  partition must stand on a multiple of 0.432 um in x, which needs a core
+  margin of 2.592 um and a lane gap of 8.208 um.
+- The top has not been routed, so its tile abstract has not been written.

@@ -8,3 +8,12 @@ r006,cre_lane,clock,0.0,0.0,+10.0,not run,not run,6014,uncommitted on 7f72fba,SR
 r007,cre_lane,clock,0.0,0.0,+10.0,not run,not run,6080,uncommitted on 7f72fba,SRAM clock pins on ungated register leaves; +5.8 ps setup; 1763 hold cells
 r008,cre_lane,final,0.0,0.0,+11.8,0,0,6122,uncommitted on 7f72fba,routed and extracted at SS and FF; +16.7 ps setup; GDS; equivalent to RTL
 r009,cre,floorplan,not timed,not timed,not timed,not run,not run,not measured,uncommitted on 7f72fba,stand-in link and placed views; stopped by the supply check: monitor VSS pin cut off from the grid
+r010,cre_link,clock,-29.8,-6328.8,0.0,239417,not run,14448,uncommitted on 6fce531,first link netlist (40170 cells); send SRAMs paired by bank; 56.16 um strip placed at 65.2%; global route stopped (67330 gcell edges short)
+r011,cre_link,clock,0.0,0.0,0.0,105381,not run,14301,uncommitted on 6fce531,send SRAMs paired by flit half; 59.40 um; global route stopped (10400 gcell edges short); place -39.2 ps
+r012,cre_link,clock,0.0,0.0,0.0,47877,not run,14287,uncommitted on 6fce531,column inside each SRAM pair 12.96 to 21.6 um; global route stopped (4722 gcell edges short)
+r013,cre_link,clock,0.0,0.0,0.0,19354,not run,14239,uncommitted on 6fce531,16.2 um of rows under the send SRAMs (65.34 um); global route stopped (52 gcell edges short)
+r014,cre_link,final,0.0,0.0,+8.8,0,0,15106,uncommitted on 6fce531,27 um under the send SRAMs (76.14 um strip at 50%); route -4.5 ps hold mended by 38 buffers in the ECO stage; +1.9 ps setup and +8.8 ps hold at final
+r015,cre_link,route,-18.5,-133.5,0.0,0,0,14208,uncommitted on 6fce531,trial of 21.6 um under the SRAMs and a 25.92 um column (70.74 um); routed clean but 18.5 ps short; not taken
+r016,cre_lane,final,0.0,0.0,+10.9,0,0,6135,uncommitted on 6c34157,lane sized for the placed design (5% growth): 110.16 um tall and 63.6% placed (65.2% before); +15.2 ps setup at final
+r017,cre,clock,-116.2,-738.2,not timed,not run,not run,73958,uncommitted on 6c34157,supply check passes (monitor VSS joined and VDD_MON pins on M9); clock stage stopped on axi_bresp[0] and axi_rresp[0] listed as unconstrained
+r018,cre,route,-72.5,-549.7,0.0,0,not run,75064,uncommitted on 6c34157,place -203.9 ps and clock -186.6 ps on scan_in ports wired unbuffered to u_lane0; detailed route stopped: DRT-0073 on 2766 partition and monitor pins off the top's tracks

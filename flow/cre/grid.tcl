@@ -25,15 +25,36 @@ define_pdn_grid -name partitions -macro -cells {cre_lane cre_link} -starts_with 
 add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.078
 
 # monitor
-# VDD_MON has straps of its own over the monitor, fed from above at M9, and
-# drops to the monitor's M4 pin by M5 straps. The monitor's VSS pin takes the
-# core grid's M5 straps.
+# VDD_MON and VSS alternate on M5 and M8 over the monitor, down to its M4
+# pins. VDD_MON rises to M9 straps of its own, which are its block pins and
+# its feed point. The core's straps stop at the monitor's grid, so pdngen
+# lengthens a VSS strap on M8 out to the nearest core VSS strap on M9.
 define_pdn_grid -name monitor -macro -instances {^u_monitor$} -starts_with POWER -halo {1.08 1.08}
-add_pdn_stripe -grid monitor -layer M5 -width 0.504 -pitch 3.024 -offset 1.008 -nets {VDD_MON}
-add_pdn_stripe -grid monitor -layer M8 -width 1.6 -pitch 6.4 -offset 1.6 -nets {VDD_MON}
+add_pdn_stripe -grid monitor -layer M5 -width 0.504 -pitch 3.024 -offset 1.008 -nets {VDD_MON VSS}
+add_pdn_stripe -grid monitor -layer M8 -width 1.6 -pitch 6.4 -offset 1.6 -nets {VDD_MON VSS}
 add_pdn_stripe -grid monitor -layer M9 -width 1.6 -pitch 6.4 -offset 1.6 -nets {VDD_MON}
 add_pdn_connect -grid monitor -layers {M4 M5}
 add_pdn_connect -grid monitor -layers {M5 M8}
 add_pdn_connect -grid monitor -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# VDD_MON block pins
+# pdngen makes pins only of the core grid, so the monitor's M9 straps become
+# the pins of the top's VDD_MON here.
+set block_db [ord::get_db_block]
+set monitor_net [$block_db findNet VDD_MON]
+set monitor_pin [odb::dbBTerm_create $monitor_net VDD_MON]
+$monitor_pin setSigType POWER
+$monitor_pin setIoType INOUT
+foreach swire [$monitor_net getSWires] {
+  foreach shape [$swire getWires] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9"} {
+      set pin_shape [odb::dbBPin_create $monitor_pin]
+      odb::dbBox_create $pin_shape [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      $pin_shape setPlacementStatus FIRM
+      puts [format "grid: VDD_MON pin on M9 at %.3f %.3f to %.3f %.3f um" \
+        [expr {[$shape xMin] / 1000.0}] [expr {[$shape yMin] / 1000.0}] [expr {[$shape xMax] / 1000.0}] [expr {[$shape yMax] / 1000.0}]]
+    }
+  }
+}

@@ -22,3 +22,8 @@ set hold_margin 10
 
 # routing
 set route_adjustment 0.25
+
+# views
+# The tile abstract closes M1 to M6 and shows M7 to M9 as drawn: the chip's
+# M7 tracks stay open but over the monitor, whose M7 blockage it carries.
+set abstract_closed_layers {M1 M2 M3 M4 M5 M6}

@@ -2,7 +2,8 @@
 
 # outline
 # The lane width is the tile's, so the height follows from the cell area at
-# the target utilization.
+# the target utilization. The target holds for the placed lane, so the
+# netlist's area is grown by what taps, port buffers and repair add.
 set block_db [ord::get_db_block]
 set macros {}
 set cells {}
@@ -13,7 +14,7 @@ foreach inst [$block_db getInsts] {
     lappend cells $inst
   }
 }
-set area [expr {([instance_area $cells] + [instance_area $macros]) / $utilization}]
+set area [expr {([instance_area $cells] * $placement_growth + [instance_area $macros]) / $utilization}]
 set lane_height [snap_up [expr {$area / $lane_width}] [expr {2 * $row_height}]]
 puts "floorplan: lane $lane_width x $lane_height um for [format %.0f $area] um2"
 initialize_floorplan -site asap7sc7p5t \

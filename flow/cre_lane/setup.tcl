@@ -2,6 +2,8 @@
 
 # floorplan
 set utilization 0.64
+# Taps, port buffers and repair grew the cell area by 5% at placement (r008).
+set placement_growth 1.05
 set macro_halo 1.08
 set tap_distance 25
 

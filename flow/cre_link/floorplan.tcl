@@ -2,7 +2,9 @@
 
 # outline
 # The strip spans the top's core, so its height follows from the cell area
-# at the target utilization, but no less than the send queue SRAMs need.
+# at the target utilization, but no less than the send queue SRAMs need. The
+# target holds for the placed strip, so the netlist's area is grown by what
+# taps, port buffers and repair add at placement.
 set block_db [ord::get_db_block]
 set macros {}
 set cells {}
@@ -13,12 +15,12 @@ foreach inst [$block_db getInsts] {
     lappend cells $inst
   }
 }
-set area [expr {([instance_area $cells] + [instance_area $macros]) / $utilization}]
+set area [expr {([instance_area $cells] * $placement_growth + [instance_area $macros]) / $utilization}]
 set sram_height 0.0
 foreach inst $macros {
   set sram_height [expr {max($sram_height, [[$inst getMaster] getHeight] / 1000.0)}]
 }
-set link_height [snap_up [expr {max($area / $link_width, $sram_height + 4 * $macro_halo)}] [expr {2 * $row_height}]]
+set link_height [snap_up [expr {max($area / $link_width, $sram_height + 2 * $macro_halo + $sram_channel)}] [expr {2 * $row_height}]]
 puts "floorplan: link $link_width x $link_height um for [format %.0f $area] um2"
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $link_width $link_height] \
@@ -26,11 +28,21 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # send queue SRAMs
-# Two facing pairs along the north edge, east of the sequencer, with a column
-# of logic inside each pair for the hold register and the read mux. The
-# mirrored one of a pair stands west, so both pin edges face the column, and
-# the pairs stand back to back.
-set send_rams [lsort -dictionary [lsearch -all -inline -regexp [lmap inst $macros {$inst getName}] {u_send_ram}]]
+# Two facing pairs along the north edge, east of the sequencer, each around a
+# column of logic for its slots, hold register and read mux. SRAM k holds
+# half k % 2 of the flits of bank k / 2, so a pair is one half of the flit in
+# both banks: 0 and 2 face the west column, 1 and 3 the east one. Bank 0
+# stands west in its pair, mirrored, so that both pin edges face the column.
+set send_rams {}
+set descriptor_rams {}
+foreach inst $macros {
+  switch [[$inst getMaster] getName] {
+    fakeram7_64x256 { lappend send_rams [$inst getName] }
+    fakeram7_128x64 { lappend descriptor_rams [$inst getName] }
+  }
+}
+set send_rams [lsort -dictionary $send_rams]
+set descriptor_rams [lsort -dictionary $descriptor_rams]
 set send_width [expr {[[[$block_db findInst [lindex $send_rams 0]] getMaster] getWidth] / 1000.0}]
 set send_height [expr {[[[$block_db findInst [lindex $send_rams 0]] getMaster] getHeight] / 1000.0}]
 set pair_width [expr {2 * $send_width + $sram_column}]
@@ -38,10 +50,10 @@ set x [expr {floor(($link_width - $tx_zone - 2 * $pair_width - 2 * $macro_halo) 
 set y [expr {floor(($link_height - $send_height - $macro_halo) / $row_height) * $row_height}]
 foreach name $send_rams {
   regexp {\[(\d)\\?\][^[]*$} $name -> index
-  set pair [expr {$index / 2}]
-  set half [expr {$index % 2}]
+  set pair [expr {$index % 2}]
+  set bank [expr {$index / 2}]
   set left [expr {$x + $pair * ($pair_width + 2 * $macro_halo)}]
-  if {$half == 0} {
+  if {$bank == 0} {
     place_macro -macro_name $name -location [list $left $y] -orientation MY
   } else {
     set right [expr {ceil(($left + $send_width + $sram_column) / $site_width) * $site_width}]
@@ -50,21 +62,16 @@ foreach name $send_rams {
 }
 
 # descriptor SRAMs
-# A facing pair at the north edge, west of the send queue by the sequencer.
-set descriptor_rams [lsort -dictionary [lsearch -all -inline -regexp [lmap inst $macros {$inst getName}] {u_descriptor_ram}]]
+# Stacked at the north edge just west of the send queue, back to back with
+# it, both with their pins west toward the sequencer that reads them.
 set descriptor_width [expr {[[[$block_db findInst [lindex $descriptor_rams 0]] getMaster] getWidth] / 1000.0}]
 set descriptor_height [expr {[[[$block_db findInst [lindex $descriptor_rams 0]] getMaster] getHeight] / 1000.0}]
-set middle [expr {$x - 2 * $macro_halo - $sram_column / 2 - $descriptor_width}]
-set y [expr {floor(($link_height - $descriptor_height - $macro_halo) / $row_height) * $row_height}]
+set left [expr {floor(($x - 2 * $macro_halo - $descriptor_width) / $site_width) * $site_width}]
+set top [expr {$link_height - $macro_halo}]
 foreach name $descriptor_rams {
-  regexp {\[(\d)\\?\][^[]*$} $name -> index
-  if {$index == 0} {
-    set left [expr {floor(($middle - $sram_column / 2 - $descriptor_width) / $site_width) * $site_width}]
-    place_macro -macro_name $name -location [list $left $y] -orientation MY
-  } else {
-    set left [expr {ceil(($middle + $sram_column / 2) / $site_width) * $site_width}]
-    place_macro -macro_name $name -location [list $left $y] -orientation R0
-  }
+  set y [expr {floor(($top - $descriptor_height) / $row_height) * $row_height}]
+  place_macro -macro_name $name -location [list $left $y] -orientation R0
+  set top [expr {$y - 2 * $macro_halo}]
 }
 foreach inst $macros {
   $inst setPlacementStatus FIRM

@@ -2,10 +2,20 @@
 
 # floorplan
 set utilization 0.62
+# Taps, port buffers and repair grew the cell area by 13% at the first
+# placement of the link netlist.
+set placement_growth 1.12
 set macro_halo 1.08
 set tap_distance 25
-set sram_column 12.96
+# The column inside a facing pair of send queue SRAMs holds the slots, hold
+# register and write muxes of one flit half. At 12.96 um its mouth below the
+# SRAMs overflowed.
+set sram_column 21.6
 set tx_zone 25.92
+# Rows under the send queue SRAMs carry what crosses them east and west: the
+# low flit half on its way to the tx pins and the issue data of lanes 2 and 3.
+# With 11.3 um there, global routing found 2,886 nets for 1,826 tracks.
+set sram_channel 27.0
 
 # routing, M1 to M6
 set signal_layers M2-M6

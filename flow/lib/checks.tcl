@@ -1,9 +1,27 @@
 # Checks that stop a stage: constraints, macros, supplies, routes and router markers
 
 # Every endpoint timed, every clock pin clocked, no loop left uncut.
+# Behind the tree an input port that drives nothing is listed as an
+# unconstrained endpoint, because its delay counts from a reference pin. Such
+# ports are named but do not stop the stage.
 proc check_constraints {} {
   with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
-  if {[string trim $text] ne ""} {
+  set block [ord::get_db_block]
+  set gaps {}
+  set unloaded {}
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+      lappend unloaded $name
+    } elseif {$name ne "" && ![string match "Warning: There are * unconstrained endpoints." $name]} {
+      lappend gaps $line
+    }
+  }
+  if {[llength $unloaded] > 0} {
+    puts "check: input ports that drive nothing: [join $unloaded]"
+  }
+  if {[llength $gaps] > 0} {
     flow_error "constraints leave gaps:\n[string range $text 0 4000]"
   }
   puts "check: every endpoint constrained"

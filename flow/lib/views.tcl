@@ -26,9 +26,21 @@ if {$::env(VIEWS_STAGE) in {route eco final}} {
 }
 write_timing_model -library_name ${block}_$view_corner $results/views/${block}_$view_corner.lib
 
-# Every layer in use is closed over the die, so the top routes only over M7.
+# A partition closes every layer in use over the die, so the top routes
+# only over it. A level that names its closed layers shows its wires on the
+# others as they are, so that free tracks stay free in the abstract.
 if {$view_corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $results/views/$block.lef
+  if {[info exists abstract_closed_layers]} {
+    set block_db [ord::get_db_block]
+    set die [$block_db getDieArea]
+    foreach layer $abstract_closed_layers {
+      odb::dbObstruction_create $block_db [[ord::get_db_tech] findLayer $layer] \
+        [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+    write_abstract_lef -bloat_factor 0 $results/views/$block.lef
+  } else {
+    write_abstract_lef -bloat_occupied_layers $results/views/$block.lef
+  }
   if {[file exists $results/$::env(VIEWS_STAGE)/$block.gds]} {
     file copy -force $results/$::env(VIEWS_STAGE)/$block.gds $results/views/$block.gds
   }
