@@ -1,0 +1,7 @@
+# Netlist of a placed or routed DEF, for a level whose stage wrote none
+
+foreach lef $::env(SCAN_LEFS) {
+  read_lef $lef
+}
+read_def $::env(SCAN_DEF)
+write_verilog $::env(SCAN_NETLIST)
