@@ -226,7 +226,8 @@ a flop, and an input goes into a flop before any logic. Only ``rst_n``,
    * - ``rd_req_valid``, ``rd_req_block[21:0]``, ``rd_req_ready``
      - out
      - one 16-beat read of the 1 KB block ``{block, 10'b0}``, valid held
-       until ready
+       until ready; the link registers ``ready``, so the top drops it for at
+       least one cycle after it takes a request (the same for writes)
    * - ``wr_req_valid``, ``wr_req_block[21:0]``, ``wr_req_ready``
      - out
      - one 16-beat write, presented no later than the issue of its first flit
