@@ -184,8 +184,9 @@ Link state
 The receiver drives ``ready`` high while it is out of reset and not stopped
 (see `Errors and the stopped state`_). The sender drives ``active`` high under
 the same condition. A link is up in a cycle in which both are high, as
-registered by each side at its inputs. Either side treats the other's signal
-falling as the link going down.
+registered by each side at its inputs. Each side judges a flit or a credit
+pulse by the levels on the pins in the cycle in which it arrived. Either side
+treats the other's signal falling as the link going down.
 
 * The sender holds zero credits while the link is down, and counts credit
   pulses only while it is up.
@@ -643,11 +644,22 @@ Resets
      - the register node on ``reg_clk``
 
 Both resets are asserted asynchronously and released synchronously, each
-through its own synchronizer. While the core is in reset and for 2 cycles
-after, ``rx_ready``, ``rx_credit``, ``tx_active``, ``tx_valid``, every AXI4
-valid, ``axi_rready`` and ``axi_bready`` are low, and the register node answers
-core register accesses with an error response. No port accepts a transfer
-while the logic behind it is in reset.
+through its own two-flop synchronizer. Edges are counted from the first rising
+edge of the clock after the reset pin rises, which is edge 1. The logic behind
+the pin leaves reset at edge 3. A pin that rises within the recovery time
+before an edge can be counted from the next edge instead.
+
+While the core is in reset, the register node answers core register accesses
+with an error response. ``rx_ready``, ``rx_credit``, ``tx_active``,
+``tx_valid``, every AXI4 valid, ``axi_rready`` and ``axi_bready`` stay low
+until edge 3 of ``core_clk`` after ``core_rst_n`` rises. ``rx_ready`` and
+``tx_active`` rise at edge 3, and ``axi_rready`` and ``axi_bready`` at edge 4.
+No port accepts a transfer while the logic behind it is in reset, and a flit
+that arrives before ``rx_ready`` is high at the pins is discarded.
+
+The register node must see ``reg_in_valid`` low out of reset before it takes
+a packet, so the first word of a packet is taken at edge 4 of ``reg_clk``
+after ``reg_rst_n`` rises at the earliest.
 
 While ``reg_rst_n`` is low the node drives ``reg_out_valid`` and ``reg_irq``
 low, ignores ``reg_in_valid``, and discards any packet in progress. A register

@@ -38,17 +38,22 @@ module cre_rx_port
   // input register
   logic                   in_valid;
   logic                   in_active;
+  logic                   in_ready;
   logic [HEADER_BITS-1:0] in_header;
   logic [FLIT_BITS-1:0]   in_data;
 
+  // A flit is judged by the rx_ready that was on the pins with it, so in_ready
+  // keeps that level for the cycle in which the flit sits in the register.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_active <= 1'b0;
+      in_ready <= 1'b0;
       rx_ready <= 1'b0;
     end else begin
       in_valid <= rx_valid;
       in_active <= rx_active;
+      in_ready <= rx_ready;
       rx_ready <= !stop;
     end
   end
@@ -61,7 +66,7 @@ module cre_rx_port
   // link state
   logic running;
 
-  assign link_up = in_active && rx_ready;
+  assign link_up = in_active && in_ready;
   assign running = link_up && !stop;
 
   // accept or discard

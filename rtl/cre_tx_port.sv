@@ -59,23 +59,28 @@ module cre_tx_port
   // link state and credits
   logic                   tx_ready_in;
   logic                   tx_credit_in;
+  logic                   tx_active_in;
   logic [CREDIT_BITS-1:0] credits;
   logic                   can_send;
   logic                   send;
 
+  // A credit pulse counts only if tx_active was high on the pins with it, so
+  // tx_active_in keeps that level next to the registered credit.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       tx_ready_in <= 1'b0;
       tx_credit_in <= 1'b0;
+      tx_active_in <= 1'b0;
       tx_active <= 1'b0;
     end else begin
       tx_ready_in <= tx_ready;
       tx_credit_in <= tx_credit;
+      tx_active_in <= tx_active;
       tx_active <= !stop;
     end
   end
 
-  assign link_up = tx_ready_in && tx_active;
+  assign link_up = tx_ready_in && tx_active_in;
   assign can_send = link_up && !stop && credits != '0;
 
   always_ff @(posedge core_clk) begin

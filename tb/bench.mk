@@ -4,12 +4,11 @@ BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 4
 PERIOD_NS ?= 0.714
 SEED ?= 1
-KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # packages first, in the order they import each other
 BENCH_PACKAGES := rtl/cre_pkg.sv macros/cre_monitor_stim_pkg.sv tb/cre_ref_pkg.sv
 BENCH_DESIGN := $(filter-out $(BENCH_PACKAGES),$(wildcard rtl/*.sv) $(wildcard macros/*.sv) $(wildcard macros/*.v))
-BENCH_SOURCES := $(BENCH_PACKAGES) $(BENCH_DESIGN) $(KIT_VERILOG) tb/cre_axi_memory.sv tb/cre_tb.sv
+BENCH_SOURCES := $(BENCH_PACKAGES) $(BENCH_DESIGN) tb/cre_kit_cells.sv tb/cre_axi_memory.sv tb/cre_tb.sv
 BENCH_BINARY := $(BENCH_DIR)/Vcre_tb
 
 # one line per run, as the sign-off configuration lists them

@@ -665,6 +665,8 @@ module cre_tb;
       hold_reg_reset(10);
     join
     core_cycles(10);
+    // the node takes its first word at the fourth reg_clk edge after reset
+    reg_cycles(1);
     configure_ids(4'h3, 4'hA);
   endtask
 
