@@ -187,9 +187,7 @@ bench.
 Measured figures
 ----------------
 
-These come from the RTL in the tree on the day this page was written, with
-the reset-port check of miss 1 relaxed in a scratch copy so that every run
-reaches its end.
+These come from commit f4fbc94, with every run passing.
 
 .. list-table::
    :header-rows: 1
@@ -237,41 +235,33 @@ reaches its end.
 Results
 -------
 
-.. list-table::
-   :header-rows: 1
+All twelve runs pass at commit f4fbc94 (``make bench``, 7.7 s of run time in
+Verilator).
 
-   * - run
-     - result
-     - cause
-   * - every run
-     - fail
-     - miss 1
-   * - reset_traffic
-     - fail
-     - miss 2
-   * - all others with miss 1 relaxed
-     - pass
-     -
+Misses found and fixed
+----------------------
 
-Misses
-------
+Two misses were found on the first complete RTL. Both are fixed, and the runs
+that found them stay in the list.
 
-1. After ``core_rst_n`` rises, ``rx_ready`` and ``tx_active`` are already high
-   in the second cycle (seen at cycle 72 of every run, the first reset
-   releasing at cycle 70). Resets requires them low while the core is in
-   reset and for 2 cycles after.
-2. A flit presented on ``rx_`` in the first cycle after ``core_rst_n`` rises,
-   while ``rx_ready`` is still low, is taken into the receive buffer. The next
-   group stops with ``ERROR`` = 0x102 (rx_header and rx_overrun) and
-   ``STATUS`` = 0x106. Ring link says such a flit is discarded, and Resets
-   says no port accepts a transfer while its logic is in reset.
+1. After ``core_rst_n`` rose, ``rx_ready`` and ``tx_active`` were high one
+   edge early. The cause was in the simulation, not the RTL: the kit's model
+   of the set/reset flop runs as blocking code, so the second flop of the
+   reset synchronizer took the first one's new value at the same edge. The
+   bench now uses its own models of the two kit cells that the RTL
+   instantiates (``tb/cre_kit_cells.sv``), and Resets gives the release in
+   clock edges.
+2. A flit presented on ``rx_`` in the cycle in which ``rx_ready`` rose was
+   taken into the receive buffer, although ``rx_ready`` was still low at the
+   pins when it was sent. The receive port now judges each flit by the
+   levels on the pins in its own cycle, and the send port does the same for
+   credits.
 
 Choices where the specification is open
 ---------------------------------------
 
-* The bench reads "released synchronously" and "for 2 cycles after" from the
-  rise of the pin, and expects the outputs idle from the second cycle of a
-  core reset.
+* The bench counts the reset release from the first rising edge after the
+  pin rises, as Resets now states.
 * ``STATUS`` resets to 0, but drained and the two link-up bits follow the
   port at once. The bench leaves those three bits out of the reset value and
   checks the link bits separately.
