@@ -162,3 +162,9 @@ reason = "every burst is 16 beats of 64 bytes, INCR, on a 1 KB aligned address"
 
 # Supply feed points for VDD, VSS and VDD_MON (a dedicated one above the
 # monitor) are added under [power] sources once the floorplan fixes them.
+
+# response bits that carry no meaning here
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]", "axi_bresp[0]"]
+reason = "SLVERR (10) and DECERR (11) both set bit 1 and are handled alike, and OKAY and EXOKAY both leave it clear, so bit 0 decides nothing"

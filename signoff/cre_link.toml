@@ -41,3 +41,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# inputs with no load
+[[allow]]
+what = "unread_input"
+names = ["send_valid[0]", "send_valid[1]", "send_valid[2]"]
+reason = "the four lanes run in lockstep and their send_valid bits are equal; the send port takes lane 3's, next to it, and the others are kept so the lanes stay identical blocks"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the link partition has no clock gate or reset bypass; the port is kept so every partition has the same test ports"
