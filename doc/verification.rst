@@ -110,8 +110,13 @@ below hold in every run.
        with the formats mixed in one group. Random stalls, credit delays and
        gaps; 30 to 50% special values and built-in rounding ties; flit 0 of
        every chunk carries a directed table (signed zeros, subnormals, opposite
-       infinities, NaN payloads, overflow, ties, cancellation to a subnormal)
-     - Arithmetic, Data layout, Framing, Descriptors
+       infinities, NaN payloads, overflow, ties, cancellation to a subnormal),
+       and flits 1 to 48 of every reduce chunk cancel in every element, at
+       every depth and with exponents equal or one apart. Then a group of 14
+       descriptors that takes the queue past entry 32, with bits 31:24 of both
+       addresses set, and a step_done interrupt while the east neighbor takes
+       3% of the flits, so the send queue is full when the step ends
+     - Arithmetic, Data layout, Framing, Descriptors, Groups and order
      -
    * - ``test=ring``
      - three-tile ring all-reduce (PUT, REDUCE_PUT, REDUCE_STORE_PUT,
@@ -125,15 +130,18 @@ below hold in every run.
    * - ``test=latency``
      - flit later (flits 0 to 3 and flit 127, BF16 and FP32), operand later
        (8 flits), droop in a full-rate pass and its release, ``MONITOR`` and
-       ``THROTTLE_CYCLES``, no throttle when disabled or with the monitor off
+       ``THROTTLE_CYCLES`` (509 cycles, so the low byte ends at 0xFD), no
+       throttle when disabled or with the monitor off, 40 short throttles in
+       a full-rate pass, and at most 32 read bursts ahead of a held ring
      - Latency and throughput, Monitor and throttle
      -
    * - ``test=errors``
      - CRC errors on a forwarded, a stored and a passed chunk (header and
        data damaged), each header field wrong, seven bad descriptors and two
        unused misaligned fields, queue overflow, SLVERR, DECERR and wrong IDs
-       on reads and writes, long stalls on every channel, overrun on a link
-       that is down and into a full buffer
+       on reads and writes, long stalls on every channel, long stalls of
+       ``axi_awready`` alone under stores, overrun on a link that is down and
+       into a full buffer
      - Framing and header, Descriptors, AXI4 manager, Errors and the stopped
        state
      -
@@ -171,7 +179,9 @@ below hold in every run.
      - reset values, read-write masks, read-only registers, W1C bits with
        ``reg_irq``, numbers outside the map, forwarding of other nodes and of
        responses with its delay, a request while busy, short and long packets,
-       a new node number through a register reset, queue count and clear
+       a new node number through a register reset, queue count and clear,
+       ``MONITOR_CONTROL``, ``THROTTLE`` and ``AXI_ID`` read back after writes
+       to the others
      - Registers, Register ring
      -
    * - ``test=random +seed=1``, ``+seed=2``
@@ -281,6 +291,10 @@ Choices where the specification is open
   link.
 * Whether a tile's own stop on rx_header also records a lost link is not
   said. The header cases accept either.
+* The specification does not order step_done and group_done when both
+  fall due on the same response. After group_done of a group with an
+  interrupting descriptor, the bench reads ``IRQ_STATUS`` once more before
+  it requires step_done. A group without one must not set step_done.
 * After an error response under a core reset, the bench requires only that
   the written value, when it is seen, came with a done response.
 * The plan's receiver that completes an interrupted chunk with zero flits is
@@ -291,7 +305,8 @@ What is not checked
 -------------------
 
 * Saturation of ``CRC_ERRORS`` and ``THROTTLE_CYCLES`` and the wrap of the
-  flit counters.
+  flit counters. The carry out of the low byte of ``THROTTLE_CYCLES`` is
+  checked.
 * ``ADDERS_PER_LANE`` below 8. The rate checks take the issue interval from
   the package, but the workload's 89.6 then fails by design.
 * Scan and ``test_mode``, which stay at 0.
@@ -299,5 +314,73 @@ What is not checked
 * The throttle on FP32 or on PUT-only traffic.
 * A random start state beyond what the simulator's random initialization and
   a phase of random inputs give. The bench cannot load flop state.
-* Coverage and mutants have not been run yet, and the runs have been made in
-  Verilator only.
+* Coverage has not been run, and the runs have been made in Verilator only.
+
+Mutants
+-------
+
+The sign-off mutants check was run at the top, the link and the lane level
+with the runs above. The first sign-off left 7 survivors at the top and 4 and
+4 at the link and lane levels. The bench then gained the cancelling flits, the
+step_done checks, the long descriptor list with high addresses, the short
+throttles, the read-ahead limit, the carry of ``THROTTLE_CYCLES`` and the
+register read-back, and caught 8 of them. The table gives the counts after
+that change. All twelve runs still pass, in 7.6 s of run time in Verilator.
+Gate-level runs and coverage were not repeated for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - ``cre``
+     - 27 of 30
+     - 20 of 20
+   * - ``cre_link``
+     - 30 of 30
+     - 19 of 20
+   * - ``cre_lane``
+     - 29 of 30
+     - 18 of 20
+
+The survivors that are left change nothing at the top's ports, for these
+reasons.
+
+* Top 2, the clock gate of lane 0's adder 7 held open. The gate is a
+  power saving. Every stage register of an adder loads in each cycle in which
+  a flit that uses the adder is in the stage before it, so a flit takes the
+  same path with the gate open. The extra loads reach the lane's result
+  register between flits, but the tx port takes lane data only with
+  send_valid and the write station only with store_valid. Adder 7 is a BF16
+  adder and is not selected in FP32.
+* Top 22, the link's registered ``wr_req_ready`` stuck at 1. It would lose a
+  write request only if the request were presented while the top's AW
+  station still held the one before. The issue stage keeps at most 16 store
+  flits between issue and the W channel, so the first flit of burst k+1
+  is issued only after a W beat of burst k was taken. That beat needs burst k's
+  address in the AW bus register, and moving it there empties the station.
+  Long ``axi_awready`` stalls in the errors run confirm that nothing is lost.
+* Top 30, bit 4 of the leading-zero count in lane 1's adder 5. The mutant
+  shows only when the highest set bit of the sum is bit 12 to 15 of the
+  28-bit adder. Adder 5 is a BF16 adder, so both mantissas have 8 bits. When
+  they cancel, the exponents are equal or one apart, and the sum keeps bit 18
+  or higher, or is zero. The cancelling flits of the steps run reach every
+  depth that BF16 and FP32 allow.
+* Link 106, the sequencer's ``record_valid`` no longer cleared by a stop, a
+  reset or the end of the run state. The run state ends only with a stop, a
+  reset or the group's end, and at the group's end no record is waiting. In a
+  stop or reset the issue stage has no current record, so it takes the
+  waiting one at the next edge and clears ``record_valid`` itself. The stop
+  blocks issue, so the record is never used.
+* Lane 3 and lane 105, the staging hold register's read term forced and its
+  index loaded every cycle. A beat is held only when a read of its bank
+  meets it, and the link never reads one bank twice in a row. In the next
+  cycle the lane's read slot is the next slot, in the other bank, whether or
+  not a read is issued, so the hold drains after exactly one cycle, with the
+  index it was loaded with.
+* Lane 103, ``send_valid`` not cleared by the lane's flush. The lane's own
+  output does change, for one cycle at the start of a stop. The link takes
+  lane results through a register that is cleared by its stop, which leads
+  the lane's flush by a cycle and lasts until the restart, so the flit never
+  reaches ``tx_``.

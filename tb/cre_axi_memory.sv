@@ -65,6 +65,7 @@ module cre_axi_memory (
   int w_stall = 0;
   int b_stall = 0;
   int long_stall = 0;
+  int aw_long_stall = 0;
   int read_latency = 4;
   int write_latency = 2;
   bit hold_reads = 0;
@@ -327,6 +328,7 @@ module cre_axi_memory (
       end
 
       // write address
+      if (aw_long_stall > 0 && aw_hold == 0 && random_below(1000) < aw_long_stall) aw_hold = 100 + random_below(200);
       awready = !stall(aw_hold, aw_stall);
       if (awvalid && awready) begin
         check_burst("AW", awaddr, awlen, awsize, awburst, awid, write_id);

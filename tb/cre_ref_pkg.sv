@@ -362,6 +362,41 @@ package cre_ref_pkg;
     end
   endfunction
 
+  // Opposite signs and nearly equal magnitudes, so the sum loses its leading bits.
+  // Selector s picks the exponent step (s % 2) and the depth of the cancellation.
+  function automatic logic [63:0] cancelling_pair(inout logic [63:0] state, input logic fp32, input int s);
+    /* verilator no_inline_task */
+    logic [63:0] r;
+    logic [31:0] a, b;
+    logic [24:0] larger, smaller, delta, low, top;
+    logic [7:0] exponent;
+    int width, step, depth;
+    r = next_random(state);
+    width = fp32 ? 24 : 8;
+    step = s % 2;
+    depth = (s / 2) % (step ? width : width - 1);
+    delta = (25'd1 << depth) | (25'(r[47:24]) & ((25'd1 << depth) - 25'd1));
+    low = 25'd1 << (width - 1);
+    top = (25'd1 << width) - 25'd1;
+    if (step == 0) begin
+      larger = low + delta + 25'(r[23:0]) % (top - low - delta + 25'd1);
+      smaller = larger - delta;
+    end else begin
+      low = (low + delta + 25'd1) / 2 > low ? (low + delta + 25'd1) / 2 : low;
+      larger = low + 25'(r[23:0]) % ((top + delta) / 2 - low + 25'd1);
+      smaller = 2 * larger - delta;
+    end
+    exponent = 8'(40 + r[55:48] % 170);
+    if (fp32) begin
+      a = {r[56], exponent, larger[22:0]};
+      b = {~r[56], exponent - 8'(step), smaller[22:0]};
+    end else begin
+      a = {16'b0, r[56], exponent, larger[6:0]};
+      b = {16'b0, ~r[56], exponent - 8'(step), smaller[6:0]};
+    end
+    return r[57] ? {b, a} : {a, b};
+  endfunction
+
   function automatic logic [511:0] random_flit(inout logic [63:0] state);
     /* verilator no_inline_task */
     logic [511:0] data;

@@ -715,6 +715,21 @@ module cre_tb;
     end
   endfunction
 
+  function automatic void cancelling_flit(input logic fp32, input int index, inout logic [511:0] ring,
+                                          inout logic [511:0] operand);
+    logic [31:0] a, b;
+    for (int e = 0; e < (fp32 ? 16 : 32); e++) begin
+      {a, b} = cancelling_pair(seed, fp32, index + e);
+      if (fp32) begin
+        ring[32*e +: 32] = a;
+        operand[32*e +: 32] = b;
+      end else begin
+        ring[16*e +: 16] = a[15:0];
+        operand[16*e +: 16] = b[15:0];
+      end
+    end
+  endfunction
+
   task automatic plan_group_work(input descriptor_t group[$], input int percent_special);
     logic [511:0] ring, operand, result, sent_ring;
     logic [511:0] written [int unsigned];
@@ -740,6 +755,7 @@ module cre_tb;
         for (int i = 0; i < FLITS; i++) begin
           special_pair(seed, d.fp32, percent_special, ring, operand);
           if (directed && i == 0) directed_pair(d.fp32, ring, operand);
+          if (directed && i >= 1 && i <= 48 && reduces(d.kind)) cancelling_flit(d.fp32, i, ring, operand);
 
           // operand from memory, or from an earlier step of this group
           if (reads_operand(d.kind)) begin
@@ -842,6 +858,9 @@ module cre_tb;
     if (status[bit_index] !== value) fail($sformatf("STATUS %h: %s not reached", status, what));
   endtask
 
+  // step_done expected with group_done, -1 for unknown
+  int step_done_want = -1;
+
   task automatic wait_group_done(input string what);
     logic [31:0] value;
     int k;
@@ -851,6 +870,12 @@ module cre_tb;
       k++;
     end while (!value[IRQ_GROUP_DONE] && k < 40);
     if (!value[IRQ_GROUP_DONE]) fail($sformatf("%s: group_done not set", what));
+
+    // Both events end on the same responses, so a second read allows for a cycle between them.
+    if (step_done_want == 1 && value[IRQ_GROUP_DONE] && !value[IRQ_STEP_DONE]) reg_read(REG_IRQ_STATUS, value);
+    if (step_done_want >= 0 && value[IRQ_GROUP_DONE] && value[IRQ_STEP_DONE] != step_done_want[0])
+      fail($sformatf("%s: IRQ_STATUS %h, step_done wanted %0d", what, value, step_done_want));
+    step_done_want = -1;
     reg_write(REG_IRQ_STATUS, 32'h7);
   endtask
 
@@ -875,6 +900,8 @@ module cre_tb;
     push_group(group);
     reg_write(REG_CONTROL, 32'h1);
     wait_streams(40000 + 3000 * group.size() * group[0].chunks, what);
+    step_done_want = 0;
+    foreach (group[n]) if (group[n].interrupt) step_done_want = 1;
     wait_group_done(what);
     check_stores(what);
     reg_read(REG_STATUS, value);

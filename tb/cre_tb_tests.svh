@@ -194,9 +194,10 @@
 
   task automatic test_steps();
     descriptor_t group[$];
+    descriptor_t d;
     logic [2:0] kinds[6];
     logic [2:0] swap;
-    int pick;
+    int pick, base, waited;
     watchdog_ns = 300000;
     start_up();
     directed = 1;
@@ -230,6 +231,45 @@
       run_group(group, 50, $sformatf("%s with %s", kind_name(kinds[n]), kind_name(kinds[(n + 1) % 6])));
       check_committed("mixed formats");
     end
+
+    // queue wrap and high addresses
+    group.delete();
+    for (int n = 0; n < 14; n++) begin
+      d = step(kinds[n % 6], n % 2, 1, 0, 8'h60 + 8'(n));
+      d.operand = 32'hF5A4_0000 + 32'h2000 * n;
+      d.result = 32'h9B68_0000 + 32'h2000 * n;
+      d.interrupt = n == 9;
+      group.push_back(d);
+    end
+    group[13].group_end = 1;
+    run_group(group, 20, "high addresses");
+    check_committed("high addresses");
+
+    // step_done with the send queue full
+    note("step_done behind held sends");
+    stall_all(0, 0);
+    west_gap_percent = 0;
+    east_consume_percent = 3;
+    reg_write(REG_IRQ_ENABLE, 1 << IRQ_STEP_DONE);
+    group.delete();
+    group.push_back(step(REDUCE_PUT, 0, 2, 30, 8'h70));
+    group[0].interrupt = 1;
+    group[0].group_end = 1;
+    base = east_received;
+    fork
+      run_group(group, 10, "step_done behind held sends");
+      begin
+        waited = 0;
+        while (reg_irq !== 1'b1 && waited < 60000) begin
+          core_cycles(1);
+          waited++;
+        end
+        if (reg_irq === 1'b1 && east_received - base < 2 * FLITS)
+          fail($sformatf("step_done with %0d of %0d sends out", east_received - base, 2 * FLITS));
+      end
+    join
+    reg_write(REG_IRQ_ENABLE, 0);
+    east_consume_percent = 100;
   endtask
 
   // ------------------------------------------------------------------
@@ -490,7 +530,8 @@
     core_cycles(20);
     reg_read(REG_MONITOR, value);
     if (value[7:0] != 200 || value[15:8] != 77 || !value[16]) fail($sformatf("MONITOR %h while throttled", value));
-    while (core_cycle < cycle0 + 400) core_cycles(1);
+    // The hold ends with the count's low byte at FD, just short of its carry.
+    while (core_cycle < cycle0 + 508) core_cycles(1);
     @(negedge core_clk);
     cre_monitor_stim_pkg::droop_code = 8'd50;
     release0 = core_cycle + 1;
@@ -541,6 +582,47 @@
       cre_monitor_stim_pkg::droop_code = 8'd0;
     end
     reg_write(REG_MONITOR_CONTROL, 32'h1);
+    reg_expect(REG_ERROR, 0);
+
+    // short throttles in a full-rate pass
+    reg_write(REG_THROTTLE, 32'h100 | 32'd100);
+    group.delete();
+    group.push_back(step(REDUCE_PUT, 0, 3, 6));
+    group[0].group_end = 1;
+    plan_group(group, 10);
+    start_streams();
+    base = east_received;
+    push_group(group);
+    reg_write(REG_CONTROL, 32'h1);
+    wait_until_sent(base + 20, 3000);
+    for (int k = 0; k < 40; k++) begin
+      cre_monitor_stim_pkg::droop_code = 8'd200;
+      core_cycles(2 + k % 5);
+      cre_monitor_stim_pkg::droop_code = 8'd50;
+      core_cycles(3 + k % 7);
+    end
+    wait_streams(5000, "pulsed throttle");
+    wait_group_done("pulsed throttle");
+    reg_write(REG_THROTTLE, 32'hFF);
+
+    // read-ahead limit of 32 bursts
+    group.delete();
+    group.push_back(step(REDUCE_PUT, 1, 6, 7));
+    group[0].group_end = 1;
+    plan_group(group, 10);
+    start_streams();
+    west_hold = 1;
+    west_release = 0;
+    base = u_memory.read_bursts;
+    push_group(group);
+    reg_write(REG_CONTROL, 32'h1);
+    core_cycles(2000);
+    note($sformatf("%0d read bursts ahead of a held ring", u_memory.read_bursts - base));
+    if (u_memory.read_bursts - base > 32) fail($sformatf("%0d read bursts ahead of a held ring, staging holds 32", u_memory.read_bursts - base));
+    if (u_memory.read_bursts - base < 8) fail($sformatf("only %0d read bursts ahead of a held ring", u_memory.read_bursts - base));
+    west_hold = 0;
+    wait_streams(8000, "reads ahead of a held ring");
+    wait_group_done("reads ahead of a held ring");
     reg_expect(REG_ERROR, 0);
   endtask
 
@@ -741,6 +823,18 @@
     stall_all(0, 0);
     east_consume_percent = 100;
     west_gap_percent = 0;
+
+    // address stalls under stores
+    note("address stalls");
+    u_memory.aw_stall = 40;
+    u_memory.aw_long_stall = 20;
+    group.delete();
+    group.push_back(step(REDUCE_STORE, 0, 2, 15));
+    group.push_back(step(STORE_PUT, 1, 2, 16));
+    group[1].group_end = 1;
+    run_group(group, 10, "address stalls");
+    u_memory.aw_stall = 0;
+    u_memory.aw_long_stall = 0;
 
     // overrun with the link down, then with the buffer full
     note("overrun");
@@ -1310,6 +1404,18 @@
     reg_write(REG_MONITOR_CONTROL, '1);
     reg_expect(REG_MONITOR_CONTROL, 32'h1F);
     reg_write(REG_MONITOR_CONTROL, 32'h1);
+
+    // fields kept through other writes
+    reg_write(REG_MONITOR_CONTROL, 32'h15);
+    reg_write(REG_THROTTLE, 32'h1E0);
+    reg_write(REG_AXI_ID, 32'h3C);
+    reg_expect(REG_MONITOR_CONTROL, 32'h15);
+    reg_write(REG_MONITOR_CONTROL, 32'h0A);
+    reg_expect(REG_THROTTLE, 32'h1E0);
+    reg_expect(REG_AXI_ID, 32'h3C);
+    reg_write(REG_MONITOR_CONTROL, 32'h1);
+    reg_write(REG_THROTTLE, 32'hFF);
+    configure_ids(4'h3, 4'hA);
     for (int w = 0; w < 4; w++) begin
       reg_write(REG_DESC_DATA0 + w, 32'hA5C3_0F00 ^ w);
       reg_expect(REG_DESC_DATA0 + w, 32'hA5C3_0F00 ^ w);
