@@ -6,7 +6,7 @@ CI_STAGE_cre_lane ?= final
 CI_STAGE_cre_link ?= final
 CI_STAGE_cre ?= place
 CI_OUT = $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-lock ci-function ci-flow ci-early ci-equiv ci-checks
 
