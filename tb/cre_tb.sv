@@ -491,9 +491,16 @@ module cre_tb;
   int last_in_cycle = 0;
 
   // output framing
+  // Nothing is judged before the first register reset: a random start state
+  // may send part of a packet.
+  bit reg_reset_seen = 0;
+
   always @(negedge reg_clk) begin
     if (!reg_rst_n) out_cut = 1;
-    if (reg_out_valid === 1'b1) begin
+    if (!reg_rst_n) reg_reset_seen = 1;
+    if (!reg_reset_seen) begin
+      out_run = 0;
+    end else if (reg_out_valid === 1'b1) begin
       if (out_run == 0) begin
         out_start = reg_cycle;
         out_start_time = $realtime;
