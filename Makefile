@@ -142,6 +142,7 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
 $(1)-views: $(BUILD)/$(1)/views/$(1).lef
 
+$(1)-equiv: BLOCK = $(1)
 $(1)-equiv: $(BUILD)/$(1)/synth/$(1).v
 	$$(run_equivalence)
 endef

@@ -60,6 +60,10 @@ set data_outputs [concat $ring_outputs $lane_outputs $axi_outputs $register_outp
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en test_mode}]
 set_load 5 $data_outputs
+# The ring outputs wire straight to the tile's ports, 3 um away, so they
+# carry the tile's ring load. With 5 fF their drivers left 490 ps of slew at
+# the tile.
+set_load 20 $ring_outputs
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

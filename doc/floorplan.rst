@@ -2,13 +2,14 @@ Floorplan
 =========
 
 The tile is a 3:2 rectangle, 400.032 um wide and 266.760 um tall, with a core
-margin of 2.7 um all round. The link partition runs as a strip along the
-whole north side of the core, so that its rx end meets the west edge and its
-tx end the east edge. Below it the four lanes stand in one row, L0 and L1 in
-the west, L2 and L3 in the east, with the top's centre column between L1 and
-L2. The south strip under the lanes holds the AXI4 manager, and each lane's R
-and W stations sit right below that lane. The scripts that build it are
-``flow/lib/plan.tcl`` (the numbers below) and ``flow/<block>/floorplan.tcl``.
+margin of 2.592 um on the west and east and 2.7 um on the south and north. The
+link partition runs as a strip along the whole north side of the core, so that
+its rx end meets the west edge and its tx end the east edge. Below it the four
+lanes stand in one row, L0 and L1 in the west, L2 and L3 in the east, with the
+top's centre column between L1 and L2. The south strip under the lanes holds
+the AXI4 manager, and each lane's R and W stations sit right below that lane.
+The scripts that build it are ``flow/lib/plan.tcl`` (the numbers below) and
+``flow/<block>/floorplan.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -24,30 +25,30 @@ and W stations sit right below that lane. The scripts that build it are
      - 400.032
      - 266.760
    * - ``u_link``
-     - 2.700
-     - 187.920
-     - 394.632
-     - 76.140
+     - 2.592
+     - 187.200
+     - 394.848
+     - 76.680
    * - ``u_lane0`` .. ``u_lane3``
-     - 2.700, 95.040, 220.752, 313.092
-     - 69.660
+     - 2.592, 95.040, 220.752, 313.200
+     - 64.530
      - 84.240
-     - 110.160
+     - 114.480
    * - centre column
      - 179.280
-     - 69.660
+     - 64.530
      - 41.472
-     - 110.160
+     - 114.480
    * - ``u_monitor``
-     - 188.028
-     - 115.830
+     - 187.920
+     - 112.752
      - 24.000
      - 18.000
    * - south strip
+     - 2.592
      - 2.700
-     - 2.700
-     - 394.632
-     - 58.860
+     - 394.848
+     - 53.730
 
 The lane and link figures come from the current netlists, so they move with
 the RTL. The scripts derive them again at every run.
@@ -56,16 +57,24 @@ Sizes
 -----
 
 The lane width is fixed by the tile, so the lane height follows from its
-area. The utilization target holds for the placed lane, so we take the
-synthesized cell area after the scan swap, add the 5% that taps, port buffers
-and repair added at placement, add the four staging SRAMs, and divide by the
-64% target::
+area. The utilization target holds for the routed lane, so we take the
+synthesized cell area after the scan swap, add the 12% that taps, port
+buffers, the clock tree and repair add up to the final stage, add the four
+staging SRAMs, and divide by the 64% target::
 
-    cells 2,992 x 1.05 + SRAMs 4 x 16.72 x 42.0 = 2,809 um2  ->  5,951 um2
-    5,951 / 0.64 = 9,298 um2
-    9,298 / 84.24 = 110.4 um  ->  110.16 um (two rows of 0.27 um)
+    cells 2,961 x 1.12 + SRAMs 4 x 16.72 x 42.0 = 2,809 um2  ->  6,125 um2
+    6,125 / 0.64 = 9,570 um2
+    9,570 / 84.24 = 113.6 um  ->  113.94 um of rows (pairs of 0.27 um rows)
+    113.94 + 2 x 0.27 = 114.48 um
 
-The link strip spans the top's core (394.632 um). At 62% of its placed area
+With 5% the routed lane came out at 65.8%.
+
+The rows of a partition stop one row short of its north and south edges.
+The grid's vias on a rail at the edge reach 23 nm past it, and the abstract
+then closed that strip of M5 and M6 over every pin on the edge, so that the
+top's router could reach none of them without a short.
+
+The link strip spans the top's core (394.848 um). At 62% of its placed area
 (6,666 um2 of cells grown by 12%, and 6,946 um2 of SRAMs) it would be 59.4
 um tall. That strip did not route. The send queue SRAMs close M1 to M4 over
 46.8 um of its height and about 170 um of its width, and the low half of each
@@ -74,20 +83,34 @@ flit (256 bits from lanes 0 and 1 to the tx pins) and the issue data of lanes
 global routing counted 2,886 nets for 1,826 tracks. The height is therefore
 set by the wiring::
 
-    SRAM 46.8 + halos 2 x 1.08 + rows below 27.0 = 75.96 um  ->  76.14 um
+    SRAM 46.8 + halos 2 x 1.08 + rows below 27.0 = 75.96 um  ->  76.14 um of rows
+    76.14 + 2 x 0.27 = 76.68 um
 
 The placed strip then stands at 47%, below the 62% target (``runs/``,
 r010 to r015).
 
+Every partition and the monitor stand on the top's routing tracks, or the
+router finds no access to their pins. The lanes' pins and the link's south
+pins are on M5, so their x must be a multiple of 0.432 um (the site and the
+M5 pitch). The link's rx and tx pins are on M4 and M6, so its y must be a
+multiple of 0.192 um. The monitor's pins are on M4, so its y is a multiple of
+0.048 um. The west and east margins are 2.592 um (6 x 0.432) for that
+reason, and the lane gap is 8.208 um (19 x 0.432).
+
 Across the tile, the four lanes take 4 x 84.24 = 336.96 um and the two lane
-gaps 2 x 8.1 = 16.2 um. That leaves 394.632 - 336.96 - 16.2 = 41.472 um for
-the centre column, which fits the monitor (24 um) with its 4 um keep-out on
-both sides and about 4.7 um of room beside that.
+gaps 2 x 8.208 = 16.416 um. That leaves 394.848 - 336.96 - 16.416 = 41.472
+um for the centre column, which fits the monitor (24 um) with its 4 um
+keep-out on both sides and about 4.7 um of room beside that.
 
 Down the tile, the 3:2 outline gives 400.032 / 1.5 = 266.69 um, rounded to
-266.76 um. The south strip gets what is left::
+266.76 um. The link strip stands as high as the 0.192 um step allows, and
+the lanes start on the first row at least a channel below it::
 
-    266.76 - 2 x 2.7 - 76.14 - 8.1 - 110.16 - 8.1 = 58.86 um
+    266.76 - 2.7 - 76.68 = 187.38  ->  187.200 (975 x 0.192)
+    187.2 - 8.1 - 114.48 = 64.62   ->  64.530 (a row from the core edge)
+
+The channel above the lanes is then 8.19 um, and the south strip gets what is
+left, 64.53 - 8.1 - 2.7 = 53.73 um.
 
 The plan assumed 56,000 cells per lane and about 55 um for the link. The
 lanes came out shorter than planned and the link taller, and the south strip
@@ -139,9 +162,13 @@ They are placed so that this edge faces the logic that uses it:
   Each column holds that half's slots, hold register and write muxes. The
   two descriptor SRAMs are stacked at the north edge just west of the send
   queue, both R0, with their pins toward the sequencer.
-- The monitor sits in the centre column with its middle at the lanes' centre.
-  A 4 um hard placement blockage surrounds it, and M5 to M7 (M4 but for the
-  pin row on its north edge) are blocked over it, so no signal wire crosses it.
+- The monitor sits in the centre column with its middle at the lanes' centre
+  (0.1 um off, from the track step). A 4 um hard placement blockage surrounds
+  it, and M4 to M7 are blocked over it, so no signal wire crosses it. The M4
+  blockage stops 1 um short of the north edge, where the pins are. The
+  monitor's own blockage closes M3 over the pins, so the top enters them from
+  M5, through a notch 0.072 um wide and 0.1 um deep over each pin in the M5
+  blockage. A notch holds the via and its wire and no other track.
 
 The lanes are identical and unmirrored. Their pins are all on the north and
 south edges and their SRAMs are placed symmetrically, so mirroring would not
@@ -170,13 +197,20 @@ Pins
      - all other ``axi_*``
    * - ``cre``
      - north, over the centre column
-     - ``reg_*``, clocks, resets, ``scan_*``, ``test_mode``
+     - ``reg_*``, clocks, resets, ``scan_en``, ``test_mode``, the top's own
+       ``scan_in`` and ``scan_out`` (chains 20 to 23)
+   * - ``cre``
+     - north, over the partition served
+     - ``scan_in`` and ``scan_out`` of the partitions' chains (0 to 19)
    * - ``cre_link``
      - south, above lane k
      - the issue and send slices of lane k
    * - ``cre_link``
      - south, above the centre column
-     - control, CSR, AXI4 events, clock, reset and scan
+     - control, CSR, AXI4 events, clock, reset, ``scan_en`` and ``test_mode``
+   * - ``cre_link``
+     - north, above the centre column
+     - ``scan_in`` and ``scan_out``
    * - ``cre_lane``
      - north
      - issue, send, ``flush``, ``throttle``, clock, reset and scan
@@ -186,6 +220,13 @@ Pins
 
 Top pins are on M5 (north and south) and on M4 and M6 (west and east).
 Partition pins are on M5 and on M4 and M6.
+
+The scan ports have 357 ps outside the tile, and a partition keeps 40% of the
+period inside, so the top's wire from a scan port to a partition gets about
+70 ps. From the centre column to ``u_lane0`` that wire took 150 ps, and from
+the north edge across the strip to the link's south edge 95 ps. Each
+partition's scan ports therefore stand over it, and the link's scan pins lie
+on its north edge under the top's ports, where the nets are 3 um long.
 
 Routing layers and the chip's M7 tracks
 ----------------------------------------
@@ -197,12 +238,12 @@ of every three and cannot use the third. The chip's tracks are then at
 x = 0.144 + 0.192 k um. We chose this over routing blockages, which would
 also close the M7 vias of the power grid and cost a shape per track.
 
-M5 to M7 are closed over the monitor (x 188.028 to 212.028 um, y 115.830 to
-133.830 um), so the chip's M7 tracks that cross it are interrupted there. The
+M6 and M7 are closed over the monitor (x 187.920 to 211.920 um, y 112.752 to
+130.752 um), so the chip's M7 tracks that cross it are interrupted there. The
 tile abstract closes M1 to M6 over the die and shows M7 to M9 as drawn, so the
 chip's M7 tracks stay open in it except over the monitor, where it carries the
 M7 blockage.
-These are the tracks k = 979 to 1103, 125 tracks from x = 188.112 um to
+These are the tracks k = 978 to 1103, 126 tracks from x = 187.920 um to
 x = 211.920 um. Every other chip track runs the full height of the tile.
 
 Power grid
@@ -228,7 +269,8 @@ and four ``VDD_MON`` straps on M9 (1.6 um) are the top's ``VDD_MON`` pins and
 its feed point. The monitor's VSS pin joins the core through an M8 VSS strap
 that pdngen lengthens to the nearest core VSS strap on M9. Every via level
 from M9 down to the M4 pin has far more than the fourteen cuts that the IR
-budget asks for.
+budget asks for. The last M8 strap ends 0.35 um below the pin row,
+because the M5 straps that rise to it would else cover pins.
 
 Feed points for the IR analysis lie on the M9 straps, in a grid like the
 chip's bumps:
@@ -240,14 +282,19 @@ chip's bumps:
      - x (um)
      - y (um)
    * - ``VDD``
-     - 6.7 + 43.2 i, i = 0 to 9
+     - 6.592 + 43.2 i, i = 0 to 9
      - 30, 80, 130, 180, 230
    * - ``VSS``
-     - 31.5 + 43.2 i, i = 0 to 8
+     - 31.392 + 43.2 i, i = 0 to 8
      - 55, 105, 155, 205, 255
    * - ``VDD_MON``
-     - 202.428
-     - 123.830
+     - 202.320
+     - 119.952
+
+Each x is the middle of a strap. The VSS strap at x = 204.192 um stops over
+the monitor (110.672 to 132.832 um), between its points at 105 and 155 um.
+The ``VDD_MON`` point is the middle of the third of the monitor's four M9
+straps (201.52 to 203.12 um, 112.752 to 127.152 um).
 
 Scan
 ----
@@ -271,8 +318,5 @@ What is not done yet
   by routing, so the strip is below its utilization target.
 - The feed points above are not yet in the sign-off configuration, and IR
   drop has not been run.
-- ``u_lane0``, ``u_lane3``, ``u_link`` and the monitor stand off the 0.048 um
-  grid of M4 and M5, so the router finds no access to their pins. Every
-  partition must stand on a multiple of 0.432 um in x, which needs a core
-  margin of 2.592 um and a lane gap of 8.208 um.
-- The top has not been routed, so its tile abstract has not been written.
+- The monitor has no layout of its own, so the tile's GDS holds its outline
+  only.

@@ -22,7 +22,7 @@ CHECK_BLOCKS ?= $(CHECK_PARTITIONS) cre
 STAGE ?= place
 CHECK_MODE = $(if $(filter final,$(STAGE)),final,placed)
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_cre_lane) $(MACRO_LEFS_cre_link) $(MONITOR_LEF) \
-  $(foreach block,$(CHECK_PARTITIONS),$(BUILD)/$(block)/abstract/$(block).lef)
+  $(foreach block,$(CHECK_PARTITIONS),$(BUILD)/$(block)/views/$(block).lef)
 check_floorplan = $(PYTHON) scripts/check_floorplan.py $(1) $(BUILD)/$(1)/$(STAGE)/$(1).def \
   --mode $(CHECK_MODE) --settings flow/$(1)/setup.tcl $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
   $(if $(filter cre,$(1)),$(foreach block,$(CHECK_PARTITIONS),--partition $(block)=$(BUILD)/$(block)/$(STAGE)/$(block).def))

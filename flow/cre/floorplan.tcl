@@ -9,18 +9,26 @@ set link_height [expr {[[$link getMaster] getHeight] / double($microns)}]
 set lane_height [expr {[[[lindex $lanes 0] getMaster] getHeight] / double($microns)}]
 
 # outline
-# The die is 3:2. What the link strip, the channels and the lanes leave of its
-# height goes to the south strip, which holds the AXI4 manager and stations.
+# The die is 3:2. The link strip stands at the north edge of the core, on the
+# step that keeps its pins on the top's tracks, and the lanes below it start
+# on a row. What is left of the height goes to the south strip, which holds
+# the AXI4 manager and stations.
+proc tile_rows {die_height} {
+  global core_margin_y link_height lane_height channel partition_step_y row_height
+  set link_y [expr {floor(($die_height - $core_margin_y - $link_height) / $partition_step_y + 1e-6) * $partition_step_y}]
+  set lane_y [expr {$core_margin_y + floor(($link_y - $channel - $lane_height - $core_margin_y) / $row_height + 1e-6) * $row_height}]
+  list $link_y $lane_y [expr {$lane_y - $channel - $core_margin_y}]
+}
 set die_height [snap_up [expr {$die_width / 1.5}] [expr {2 * $row_height}]]
-set south_strip [expr {$die_height - 2 * $core_margin - $link_height - $lane_height - 2 * $channel}]
+lassign [tile_rows $die_height] link_y lane_y south_strip
 if {$south_strip < $least_south_strip} {
   set die_height [snap_up [expr {$die_height + $least_south_strip - $south_strip}] [expr {2 * $row_height}]]
-  set south_strip [expr {$die_height - 2 * $core_margin - $link_height - $lane_height - 2 * $channel}]
+  lassign [tile_rows $die_height] link_y lane_y south_strip
 }
 puts [format "floorplan: die %.3f x %.3f um, south strip %.2f um" $die_width $die_height $south_strip]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source $platform/openRoad/make_tracks.tcl
 
 # M7 tracks
@@ -48,12 +56,12 @@ puts [format "floorplan: chip M7 tracks from x = %.3f um every %.3f um" \
   [expr {($x_origin + 2 * $x_step) / double($microns)}] [expr {3 * $x_step / double($microns)}]]
 
 # partitions
-set link_y [expr {$die_height - $core_margin - $link_height}]
-set lane_y [expr {$link_y - $channel - $lane_height}]
-place_macro -macro_name u_link -location [list $core_margin $link_y] -orientation R0 -exact
+place_macro -macro_name u_link -location [list $core_margin_x $link_y] -orientation R0 -exact
 for {set k 0} {$k < 4} {incr k} {
-  place_macro -macro_name u_lane$k -location [list [expr {$core_margin + [lane_offset $k]}] $lane_y] -orientation R0 -exact
+  place_macro -macro_name u_lane$k -location [list [expr {$core_margin_x + [lane_offset $k]}] $lane_y] -orientation R0 -exact
 }
+puts [format "floorplan: link at y = %.3f um, lanes at y = %.3f um, channel %.3f um" \
+  $link_y $lane_y [expr {$link_y - $lane_y - $lane_height}]]
 
 # monitor
 # In the centre column at the height of the lanes' middle, so that its
@@ -61,12 +69,12 @@ for {set k 0} {$k < 4} {incr k} {
 # monitor interface and the throttle.
 set monitor_width [expr {[[$monitor getMaster] getWidth] / double($microns)}]
 set monitor_height [expr {[[$monitor getMaster] getHeight] / double($microns)}]
-set centre_west [expr {$core_margin + [lane_offset 1] + $lane_width}]
-set centre_east [expr {$core_margin + [lane_offset 2]}]
+set centre_west [expr {$core_margin_x + [lane_offset 1] + $lane_width}]
+set centre_east [expr {$core_margin_x + [lane_offset 2]}]
 set centre_x [expr {($centre_west + $centre_east) / 2}]
 set centre_y [expr {$lane_y + $lane_height / 2}]
-set monitor_x [expr {round(($centre_x - $monitor_width / 2) / $site_width) * $site_width}]
-set monitor_y [expr {round(($centre_y - $monitor_height / 2) / $row_height) * $row_height}]
+set monitor_x [expr {round(($centre_x - $monitor_width / 2) / $partition_step_x) * $partition_step_x}]
+set monitor_y [expr {round(($centre_y - $monitor_height / 2) / $m4_pitch) * $m4_pitch}]
 place_macro -macro_name u_monitor -location [list $monitor_x $monitor_y] -orientation R0 -exact
 foreach inst [concat $link $lanes $monitor] {
   $inst setPlacementStatus FIRM
@@ -81,10 +89,10 @@ puts [format "floorplan: monitor at %.2f %.2f um, %.2f um from the lanes' centre
 # Channels between partitions carry wires and buffers, not logic.
 set lane_boxes {}
 for {set k 0} {$k < 4} {incr k} {
-  set west [expr {$core_margin + [lane_offset $k]}]
+  set west [expr {$core_margin_x + [lane_offset $k]}]
   lappend lane_boxes [list $west [expr {$west + $lane_width}]]
 }
-create_blockage -soft -region [list $core_margin [expr {$lane_y + $lane_height}] [expr {$die_width - $core_margin}] $link_y]
+create_blockage -soft -region [list $core_margin_x [expr {$lane_y + $lane_height}] [expr {$die_width - $core_margin_x}] $link_y]
 foreach pair {{0 1} {2 3}} {
   lassign $pair a b
   create_blockage -soft -region [list [lindex $lane_boxes $a 1] $lane_y [lindex $lane_boxes $b 0] [expr {$lane_y + $lane_height}]]
@@ -96,7 +104,7 @@ foreach pair {{0 1} {2 3}} {
 for {set k 0} {$k < 4} {incr k} {
   set region [odb::dbRegion_create $block_db station_$k]
   lassign [lindex $lane_boxes $k] west east
-  odb::dbBox_create $region {*}[micron_box [list $west $core_margin $east [expr {$lane_y - $channel}]]]
+  odb::dbBox_create $region {*}[micron_box [list $west $core_margin_y $east [expr {$lane_y - $channel}]]]
   set group [odb::dbGroup_create $region station_$k]
   foreach inst [$block_db getInsts] {
     if {[string match "u_axi.g_lane?$k?.u_*_station*" [$inst getName]]} {
@@ -124,11 +132,13 @@ foreach inst [$block_db getInsts] {
 
 source $flow/cre/grid.tcl
 
-# No signal wire may cross the monitor. Its pins on the north edge stay open
-# on M4, and M5 to M7 are closed over the whole macro. The blockages come
-# after the grid, which would else leave out the monitor's own straps.
+# No signal wire may cross the monitor. M4 is closed but for the pin row on
+# its north edge, M3, M6 and M7 over the whole macro. The blockages come after
+# the grid, which would else leave out the monitor's own straps. The router
+# took the monitor's own M3 blockage for no bar to entering the pins from
+# below, and left a short at every pin, so M3 is closed here as well.
 set over_monitor [list $monitor_x $monitor_y [expr {$monitor_x + $monitor_width}] [expr {$monitor_y + $monitor_height}]]
-foreach layer {M4 M5 M6 M7} {
+foreach layer {M3 M4 M6 M7} {
   set box $over_monitor
   if {$layer eq "M4"} {
     lset box 3 [expr {[lindex $box 3] - 1.0}]
@@ -136,12 +146,38 @@ foreach layer {M4 M5 M6 M7} {
   odb::dbObstruction_create $block_db [[ord::get_db_tech] findLayer $layer] {*}[micron_box $box]
 }
 
+# The pins are entered from M5. Near the north edge the M5 blockage is cut
+# into 0.024 um strips on the M5 tracks, and the strip on each pin's track
+# is left out. A wire to a pin then keeps the narrow spacing to the strips,
+# where a solid blockage would ask for the wide-metal spacing of 0.072 um and
+# leave no room, and no other wire fits between the strips.
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_grid [$block_db findTrackGrid $m5]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+set pin_tracks {}
+foreach iterm [$monitor getITerms] {
+  if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+    lappend pin_tracks [expr {round(([[$iterm getBBox] xCenter] - $track_origin) / double($track_step))}]
+  }
+}
+lassign [micron_box $over_monitor] west south east north
+set band_bottom [expr {$north - round(0.14 * $microns)}]
+odb::dbObstruction_create $block_db $m5 $west $south $east $band_bottom
+set half_width [expr {round(0.012 * $microns)}]
+for {set track [expr {($west - $track_origin) / $track_step}]} {$track_origin + $track * $track_step <= $east} {incr track} {
+  set x [expr {$track_origin + $track * $track_step}]
+  if {$track ni $pin_tracks && $x - $half_width >= $west} {
+    odb::dbObstruction_create $block_db $m5 [expr {$x - $half_width}] $band_bottom \
+      [expr {min($east, $x + $half_width)}] $north
+  }
+}
 
 # pins
 # Ring receive on the west edge and ring send on the east, both within the
 # link strip. The AXI4 data slices of each lane stand right below it, the
-# rest of AXI4 below the centre column. Register ring, clocks, resets and
-# test on the north edge above the centre column.
+# rest of AXI4 below the centre column. Register ring, clocks, resets, test
+# controls and the top's own scan chains on the north edge above the centre
+# column.
 set link_box [list $link_y [expr {$link_y + $link_height}]]
 set_io_pin_constraint -pin_names [get_ports {rx_*}] -region left:[join $link_box -]
 set_io_pin_constraint -pin_names [get_ports {tx_*}] -region right:[join $link_box -]
@@ -157,6 +193,29 @@ for {set k 0} {$k < 4} {incr k} {
 }
 set axi_rest [lsearch -all -inline -not -regexp [lmap port [get_ports axi_*] {get_full_name $port}] {axi_(rdata|wdata|wstrb)}]
 set_io_pin_constraint -pin_names [get_ports $axi_rest] -region bottom:$centre_west-$centre_east
-set north [get_ports {reg_* core_clk core_rst_n reg_clk reg_rst_n scan_* test_mode}]
+
+# The scan ports of the partitions may stand anywhere on the north edge, so
+# that each lies over the partition it serves. The port budgets leave about
+# 70 ps for the top's wire to a lane, and from the centre column to L0 or L3
+# it took 150.
+set partition_scan {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  set net [[$block_db findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend partition_scan [get_full_name $port]
+      break
+    }
+  }
+}
+set_io_pin_constraint -pin_names [get_ports $partition_scan] -region top:*
+set north {}
+foreach port [get_ports {reg_* core_clk core_rst_n reg_clk reg_rst_n scan_* test_mode}] {
+  if {[get_full_name $port] ni $partition_scan} {
+    lappend north $port
+  }
+}
 set_io_pin_constraint -pin_names $north -region top:[expr {$centre_west - 60}]-[expr {$centre_east + 60}]
+puts "floorplan: [llength $partition_scan] scan ports over their partitions"
+
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks

@@ -31,7 +31,9 @@ add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.078
 # lengthens a VSS strap on M8 out to the nearest core VSS strap on M9.
 define_pdn_grid -name monitor -macro -instances {^u_monitor$} -starts_with POWER -halo {1.08 1.08}
 add_pdn_stripe -grid monitor -layer M5 -width 0.504 -pitch 3.024 -offset 1.008 -nets {VDD_MON VSS}
-add_pdn_stripe -grid monitor -layer M8 -width 1.6 -pitch 6.4 -offset 1.6 -nets {VDD_MON VSS}
+# The last M8 strap stays clear of the pin row, because the M5 straps that
+# rise to it would cover pins.
+add_pdn_stripe -grid monitor -layer M8 -width 1.6 -pitch 6.4 -offset 0.8 -nets {VDD_MON VSS}
 add_pdn_stripe -grid monitor -layer M9 -width 1.6 -pitch 6.4 -offset 1.6 -nets {VDD_MON}
 add_pdn_connect -grid monitor -layers {M4 M5}
 add_pdn_connect -grid monitor -layers {M5 M8}

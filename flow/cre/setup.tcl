@@ -22,6 +22,11 @@ set hold_margin 10
 
 # routing
 set route_adjustment 0.25
+# Slew repair on the global routes put 15,000 buffers into the top, nearly
+# all for margin rather than for a broken limit, and the routes then
+# overflowed. The top leaves slews to the ECO stage, which repairs only the
+# limits that the extracted wires break.
+set route_repair_design 0
 
 # views
 # The tile abstract closes M1 to M6 and shows M7 to M9 as drawn: the chip's

@@ -15,11 +15,15 @@ foreach inst [$block_db getInsts] {
   }
 }
 set area [expr {([instance_area $cells] * $placement_growth + [instance_area $macros]) / $utilization}]
-set lane_height [snap_up [expr {$area / $lane_width}] [expr {2 * $row_height}]]
+# The rows stop one row short of the north and south edges. The grid's vias
+# on a rail at the edge reach 23 nm past it, and the abstract then closed
+# that strip over every pin, so the top could not enter them.
+set core_height [snap_up [expr {$area / $lane_width}] [expr {2 * $row_height}]]
+set lane_height [expr {$core_height + 2 * $row_height}]
 puts "floorplan: lane $lane_width x $lane_height um for [format %.0f $area] um2"
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $lane_width $lane_height] \
-  -core_area [list 0 0 $lane_width $lane_height]
+  -core_area [list 0 $row_height $lane_width [expr {$lane_height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # staging SRAMs

@@ -2,8 +2,10 @@
 
 # floorplan
 set utilization 0.64
-# Taps, port buffers and repair grew the cell area by 5% at placement (r008).
-set placement_growth 1.05
+# Taps, port buffers, the clock tree and hold buffers grew the cell area by
+# 11.5% from the floorplan to the routed lane (r019). The target holds for
+# the routed lane.
+set placement_growth 1.12
 set macro_halo 1.08
 set tap_distance 25
 
@@ -23,3 +25,4 @@ set hold_margin 10
 
 # routing
 set route_adjustment 0.25
+set route_repair_design 1

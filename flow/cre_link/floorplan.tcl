@@ -20,11 +20,14 @@ set sram_height 0.0
 foreach inst $macros {
   set sram_height [expr {max($sram_height, [[$inst getMaster] getHeight] / 1000.0)}]
 }
-set link_height [snap_up [expr {max($area / $link_width, $sram_height + 2 * $macro_halo + $sram_channel)}] [expr {2 * $row_height}]]
+# The rows stop one row short of the north and south edges, so that no via
+# of the grid reaches past the edge and closes the pins in the abstract.
+set core_height [snap_up [expr {max($area / $link_width, $sram_height + 2 * $macro_halo + $sram_channel)}] [expr {2 * $row_height}]]
+set link_height [expr {$core_height + 2 * $row_height}]
 puts "floorplan: link $link_width x $link_height um for [format %.0f $area] um2"
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $link_width $link_height] \
-  -core_area [list 0 0 $link_width $link_height]
+  -core_area [list 0 $row_height $link_width [expr {$link_height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # send queue SRAMs
@@ -108,6 +111,11 @@ for {set k 0} {$k < 4} {incr k} {
 }
 set centre_west [expr {[lane_offset 1] + $lane_width}]
 set centre_east [lane_offset 2]
-set centre_pins [get_ports {flush rd_* wr_* axi_idle throttle csr_* irq core_clk rst_n scan_* test_mode}]
+set centre_pins [get_ports {flush rd_* wr_* axi_idle throttle csr_* irq core_clk rst_n scan_en test_mode}]
 set_io_pin_constraint -pin_names $centre_pins -region bottom:$centre_west-$centre_east
+
+# The scan chains enter and leave on the north edge, right under the top's
+# scan ports. From the south edge the top's wire crossed the strip and missed
+# the port budget by 78 ps.
+set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] -region top:$centre_west-$centre_east
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks

@@ -33,3 +33,4 @@ set hold_margin 10
 
 # routing
 set route_adjustment 0.25
+set route_repair_design 1

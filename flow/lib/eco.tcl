@@ -10,9 +10,10 @@ source $flow/$block/eco.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-# Routed repair runs only where slack is missing, because each round
-# routes again.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+# Routed repair runs only where slack is missing or a limit is broken,
+# because each round routes again.
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 ||
+    [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 0 \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -output_drc $results/eco/drc.rpt]

@@ -4,17 +4,27 @@
 set site_width 0.054
 set row_height 0.270
 
+# Partitions and the monitor must stand on the top's tracks, or the router
+# finds no access to their pins. In x that takes a multiple of 0.432 um (site
+# and M5 pitch), so the west margin and the lane gap are multiples of it. In
+# y the margin stays whole rows, and the floorplan puts the link strip on a
+# multiple of 0.192 um (M4 and M6 pitch) and the monitor on the M4 pitch.
+set partition_step_x 0.432
+set partition_step_y 0.192
+set m4_pitch 0.048
+
 # die of the top, 3:2, and its margin to the core
 set die_width 400.032
-set core_margin 2.7
+set core_margin_x 2.592
+set core_margin_y 2.7
 
 # lanes: L0 L1 | centre column | L2 L3, all of one width
 set lane_width 84.24
-set lane_gap 8.1
+set lane_gap 8.208
 set channel 8.1
 
 # The link partition spans the core of the top.
-set link_width [expr {$die_width - 2 * $core_margin}]
+set link_width [expr {$die_width - 2 * $core_margin_x}]
 
 # west edge of lane k, counted from the west edge of the top's core
 proc lane_offset {k} {

@@ -16,7 +16,9 @@ global_route -congestion_report_file $results/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # repair on the routes
-repair_design
+if {$route_repair_design} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
