@@ -1,10 +1,10 @@
 # Landing checks and the whole sign-off run
 
-# Each level runs as far as its flow has gone: the partitions to their final
-# layout, the top to the last stage that it has passed.
+# Each level runs as far as its flow has gone; every level now reaches its
+# final layout.
 CI_STAGE_cre_lane ?= final
 CI_STAGE_cre_link ?= final
-CI_STAGE_cre ?= place
+CI_STAGE_cre ?= final
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 

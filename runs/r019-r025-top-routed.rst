@@ -152,6 +152,16 @@ rounds. The partitions at final: lane +13.8 and +12.0 ps, link +1.0 and
 The floorplan check passes at the placed and the final stage on all three
 levels, with no wire over the monitor and none on the chip's M7 tracks.
 
+The equivalence check of the final top netlist against the RTL ran for its
+whole budget and ended without an answer (exit 2, a failure)::
+
+    diagnosis: no trace: no run was found that reaches a case in which the designs part; 106 registers of the golden stayed unknown
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; the reset leaves registers unset
+
+No difference was found. The registers that no reset sets are left to power
+up as they will, which the check's default does not allow for. A trial that
+lets them be chosen after the reset was still running when this was written.
+
 Not checked: the monitor has no layout, so the merged GDS holds its outline
 only. IR drop, DRC and LVS of the tile have not been run, and neither has
 sign-off.
