@@ -158,9 +158,9 @@ whole budget and ended without an answer (exit 2, a failure)::
     diagnosis: no trace: no run was found that reaches a case in which the designs part; 106 registers of the golden stayed unknown
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; the reset leaves registers unset
 
-No difference was found. The registers that no reset sets are left to power
-up as they will, which the check's default does not allow for. A trial that
-lets them be chosen after the reset was still running when this was written.
+No difference was found. A trial that lets the registers without a reset
+be chosen after the reset also ended without an answer, after 1,004 s of
+search, with the same 106 registers unknown. The top's equivalence is open.
 
 Not checked: the monitor has no layout, so the merged GDS holds its outline
 only. IR drop, DRC and LVS of the tile have not been run, and neither has
