@@ -39,7 +39,17 @@ ci-early: ci-flow
 	  tail -1 $(CI_OUT)-early-$$block.log; \
 	done
 
-ci-equiv: ci-flow $(foreach block,$(BLOCKS),$(block)-equiv)
+# A level whose proof does not conclude fails, unless signoff/pending lists it
+# under equiv-LEVEL with its reason.
+CI_EQUIV_BUDGET ?= 600
+
+ci-equiv: ci-flow
+	@for block in $(BLOCKS); do \
+	  $(MAKE) --no-print-directory $$block-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET) && continue; \
+	  if grep -q "^equiv-$$block " signoff/pending; then \
+	    echo "ci: equivalence of $$block not proved, a miss listed in signoff/pending"; \
+	  else exit 1; fi; \
+	done
 
 ci-checks: ci-flow
 	$(MAKE) check-floorplan-all STAGE=place

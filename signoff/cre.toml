@@ -139,7 +139,7 @@ reason = "asynchronous resets, each asserted at once and released through its ow
 # register ring handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_node.request", "u_reg_bridge.ack", "link_irq", "u_core_reset_sync.u_second"]
+from = ["u_reg_node.request", "u_reg_bridge.ack", "u_link.irq", "u_core_reset_sync.u_second"]
 reason = "request, acknowledge, interrupt and core reset state each cross through a two-flop synchronizer"
 
 [[crossing]]
@@ -168,3 +168,23 @@ reason = "every burst is 16 beats of 64 bytes, INCR, on a 1 KB aligned address"
 what = "unread_input"
 names = ["axi_rresp[0]", "axi_bresp[0]"]
 reason = "SLVERR (10) and DECERR (11) both set bit 1 and are handled alike, and OKAY and EXOKAY both leave it clear, so bit 0 decides nothing"
+
+
+# Bumps on the M9 straps, one row of bumps a line. VDD_MON has its own bump
+# above the monitor.
+[power]
+sources.VDD = [
+  ["M9", 6.592, 30], ["M9", 49.792, 30], ["M9", 92.992, 30], ["M9", 136.192, 30], ["M9", 179.392, 30], ["M9", 222.592, 30], ["M9", 265.792, 30], ["M9", 308.992, 30], ["M9", 352.192, 30], ["M9", 395.392, 30],
+  ["M9", 6.592, 80], ["M9", 49.792, 80], ["M9", 92.992, 80], ["M9", 136.192, 80], ["M9", 179.392, 80], ["M9", 222.592, 80], ["M9", 265.792, 80], ["M9", 308.992, 80], ["M9", 352.192, 80], ["M9", 395.392, 80],
+  ["M9", 6.592, 130], ["M9", 49.792, 130], ["M9", 92.992, 130], ["M9", 136.192, 130], ["M9", 179.392, 130], ["M9", 222.592, 130], ["M9", 265.792, 130], ["M9", 308.992, 130], ["M9", 352.192, 130], ["M9", 395.392, 130],
+  ["M9", 6.592, 180], ["M9", 49.792, 180], ["M9", 92.992, 180], ["M9", 136.192, 180], ["M9", 179.392, 180], ["M9", 222.592, 180], ["M9", 265.792, 180], ["M9", 308.992, 180], ["M9", 352.192, 180], ["M9", 395.392, 180],
+  ["M9", 6.592, 230], ["M9", 49.792, 230], ["M9", 92.992, 230], ["M9", 136.192, 230], ["M9", 179.392, 230], ["M9", 222.592, 230], ["M9", 265.792, 230], ["M9", 308.992, 230], ["M9", 352.192, 230], ["M9", 395.392, 230],
+]
+sources.VSS = [
+  ["M9", 31.392, 55], ["M9", 74.592, 55], ["M9", 117.792, 55], ["M9", 160.992, 55], ["M9", 204.192, 55], ["M9", 247.392, 55], ["M9", 290.592, 55], ["M9", 333.792, 55], ["M9", 376.992, 55],
+  ["M9", 31.392, 105], ["M9", 74.592, 105], ["M9", 117.792, 105], ["M9", 160.992, 105], ["M9", 204.192, 105], ["M9", 247.392, 105], ["M9", 290.592, 105], ["M9", 333.792, 105], ["M9", 376.992, 105],
+  ["M9", 31.392, 155], ["M9", 74.592, 155], ["M9", 117.792, 155], ["M9", 160.992, 155], ["M9", 204.192, 155], ["M9", 247.392, 155], ["M9", 290.592, 155], ["M9", 333.792, 155], ["M9", 376.992, 155],
+  ["M9", 31.392, 205], ["M9", 74.592, 205], ["M9", 117.792, 205], ["M9", 160.992, 205], ["M9", 204.192, 205], ["M9", 247.392, 205], ["M9", 290.592, 205], ["M9", 333.792, 205], ["M9", 376.992, 205],
+  ["M9", 31.392, 255], ["M9", 74.592, 255], ["M9", 117.792, 255], ["M9", 160.992, 255], ["M9", 204.192, 255], ["M9", 247.392, 255], ["M9", 290.592, 255], ["M9", 333.792, 255], ["M9", 376.992, 255],
+]
+sources.VDD_MON = [["M9", 202.320, 119.952]]
