@@ -24,3 +24,6 @@ r022,cre,route,0.0,0.0,+10.0,9039,not run,74494,uncommitted on f03edb7,scan port
 r023,cre,route,0.0,0.0,-1.1,0,30,74759,uncommitted on f03edb7,no slew repair on global routes; 30 markers all at the monitor pins (entered from M3 under the monitor's own blockage)
 r024,cre,route,0.0,0.0,+8.5,0,0,74587,uncommitted on f03edb7,M3 closed over the monitor and the M5 blockage cut into strips at the pin row; +38.9 ps extracted; 83 slew violations (70 on u_link/tx_data at up to 490 ps)
 r025,cre,final,0.0,0.0,+10.6,2,0,75943,uncommitted on 9781193,link ring outputs loaded with 20 fF and lanes of r019; ECO repaired 26 slews; +3.1 ps setup at final; no limit broken; GDS merged with the partitions
+r026,cre_lane,final,0.0,0.0,+9.0,1,0,6141,uncommitted on 7e35bd6,M5 straps every 4.32 um from 0.672 um and M6 straps of 0.16 um every 5.4 um; static IR 0.40% on VDD and VSS (was 2.27% and 2.19%); +15.0 ps setup
+r027,cre_link,final,0.0,0.0,+8.0,3347,0,15217,uncommitted on 7e35bd6,grid of r026; static IR 0.66% on VDD and 0.64% on VSS (was 1.77% and 1.65%); +0.2 ps setup; the global route overflow on M4 and M6 under the send queue SRAMs was cleared by detailed routing
+r028,cre,final,0.0,0.0,+8.0,24,0,76225,uncommitted on 7e35bd6,partitions of r026 and r027; +0.9 ps setup at final; static IR from 50 VDD and 45 VSS bump points 17.83% on VDD and 10.85% on VSS against 2%; VDD_MON 0.20%

@@ -8,8 +8,11 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -starts_with POWER -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7 -extend_to_boundary
+# The M1 and M2 rails together have about 28 ohm/um, so no rail may run far
+# from a strap. A 4.32 um pitch from 0.672 um puts a strap of each net within
+# 2.3 um of the row ends of both partitions (3.1 um in six rows of the link).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.672
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 2.7 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
