@@ -1,10 +1,12 @@
 Floorplan
 =========
 
-The tile is a 3:2 rectangle, 400.032 um wide and 266.760 um tall, with a core
+The tile is a 3:2 rectangle, 407.808 um wide and 272.160 um tall, with a core
 margin of 2.592 um on the west and east and 2.7 um on the south and north. The
-link partition runs as a strip along the whole north side of the core, so that
-its rx end meets the west edge and its tx end the east edge. Below it the four
+link partition runs as a strip along the north side of the core, so that its
+rx end faces the west edge and its tx end the east edge. Between the link and
+each of these edges lies a port strip of rows, 3.888 um wide, which holds the
+buffers of the ring ports. Below it the four
 lanes stand in one row, L0 and L1 in the west, L2 and L3 in the east, with the
 top's centre column between L1 and L2. The south strip under the lanes holds
 the AXI4 manager, and each lane's R and W stations sit right below that lane.
@@ -22,33 +24,38 @@ The scripts that build it are ``flow/lib/plan.tcl`` (the numbers below) and
    * - die
      - 0
      - 0
-     - 400.032
+     - 407.808
+     - 272.160
+   * - port strips
+     - 2.592, 401.328
+     - 2.700
+     - 3.888
      - 266.760
    * - ``u_link``
-     - 2.592
-     - 187.200
+     - 6.480
+     - 192.768
      - 394.848
      - 76.680
    * - ``u_lane0`` .. ``u_lane3``
-     - 2.592, 95.040, 220.752, 313.200
-     - 64.530
+     - 6.480, 98.928, 224.640, 317.088
+     - 69.930
      - 84.240
      - 114.480
    * - centre column
-     - 179.280
-     - 64.530
+     - 183.168
+     - 69.930
      - 41.472
      - 114.480
    * - ``u_monitor``
-     - 187.920
-     - 112.752
+     - 191.808
+     - 118.176
      - 24.000
      - 18.000
    * - south strip
      - 2.592
      - 2.700
-     - 394.848
-     - 53.730
+     - 402.624
+     - 59.130
 
 The lane and link figures come from the current netlists, so they move with
 the RTL. The scripts derive them again at every run.
@@ -74,7 +81,7 @@ The grid's vias on a rail at the edge reach 23 nm past it, and the abstract
 then closed that strip of M5 and M6 over every pin on the edge, so that the
 top's router could reach none of them without a short.
 
-The link strip spans the top's core (394.848 um). At 62% of its placed area
+The link strip spans the top's core but for the port strips (394.848 um). At 62% of its placed area
 (6,666 um2 of cells grown by 12%, and 6,946 um2 of SRAMs) it would be 59.4
 um tall. That strip did not route. The send queue SRAMs close M1 to M4 over
 46.8 um of its height and about 170 um of its width, and the low half of each
@@ -94,23 +101,26 @@ router finds no access to their pins. The lanes' pins and the link's south
 pins are on M5, so their x must be a multiple of 0.432 um (the site and the
 M5 pitch). The link's rx and tx pins are on M4 and M6, so its y must be a
 multiple of 0.192 um. The monitor's pins are on M4, so its y is a multiple of
-0.048 um. The west and east margins are 2.592 um (6 x 0.432) for that
-reason, and the lane gap is 8.208 um (19 x 0.432).
+0.048 um. The partitions therefore start at 6.480 um (15 x 0.432), that is
+the west margin of 2.592 um (6 x 0.432) and the port strip of 3.888 um
+(9 x 0.432), and the lane gap is 8.208 um (19 x 0.432).
 
 Across the tile, the four lanes take 4 x 84.24 = 336.96 um and the two lane
 gaps 2 x 8.208 = 16.416 um. That leaves 394.848 - 336.96 - 16.416 = 41.472
 um for the centre column, which fits the monitor (24 um) with its 4 um
 keep-out on both sides and about 4.7 um of room beside that.
 
-Down the tile, the 3:2 outline gives 400.032 / 1.5 = 266.69 um, rounded to
-266.76 um. The link strip stands as high as the 0.192 um step allows, and
-the lanes start on the first row at least a channel below it::
+The die width is the link's width plus both port strips and margins,
+394.848 + 2 x (3.888 + 2.592) = 407.808 um. Down the tile, the 3:2 outline
+gives 407.808 / 1.5 = 271.87 um, rounded up to 272.16 um (pairs of rows). The
+link strip stands as high as the 0.192 um step allows, and the lanes start on
+the first row at least a channel below it::
 
-    266.76 - 2.7 - 76.68 = 187.38  ->  187.200 (975 x 0.192)
-    187.2 - 8.1 - 114.48 = 64.62   ->  64.530 (a row from the core edge)
+    272.16 - 2.7 - 76.68 = 192.78  ->  192.768 (1004 x 0.192)
+    192.768 - 8.1 - 114.48 = 70.188  ->  69.930 (a row from the core edge)
 
-The channel above the lanes is then 8.19 um, and the south strip gets what is
-left, 64.53 - 8.1 - 2.7 = 53.73 um.
+The channel above the lanes is then 8.358 um, and the south strip gets what is
+left, 69.93 - 8.1 - 2.7 = 59.13 um.
 
 The plan assumed 56,000 cells per lane and about 55 um for the link. The
 lanes came out shorter than planned and the link taller, and the south strip
@@ -221,6 +231,15 @@ Pins
 Top pins are on M5 (north and south) and on M4 and M6 (west and east).
 Partition pins are on M5 and on M4 and M6.
 
+Every ring port has one buffer (``BUFx4_ASAP7_75t_L``, named ``port_`` and
+the port) between it and the link's pin. The floorplan places it in the port
+strip, in the free site nearest the die edge of the row nearest the port, and
+fixes it there, with its nets kept from repair. A buffer left to placement
+went into the centre column, where the ring paths lost 900 ps (run r003).
+The ring ports have 360 ps outside the tile, measured from the mean clock
+arrival, and the buffer and its 3 um of wire on each side take about 20 ps
+of that.
+
 The scan ports have 357 ps outside the tile, and a partition keeps 40% of the
 period inside, so the top's wire from a scan port to a partition gets about
 70 ps. From the centre column to ``u_lane0`` that wire took 150 ps, and from
@@ -238,28 +257,112 @@ of every three and cannot use the third. The chip's tracks are then at
 x = 0.144 + 0.192 k um. We chose this over routing blockages, which would
 also close the M7 vias of the power grid and cost a shape per track.
 
-M6 and M7 are closed over the monitor (x 187.920 to 211.920 um, y 112.752 to
-130.752 um), so the chip's M7 tracks that cross it are interrupted there. The
+M6 and M7 are closed over the monitor (x 191.808 to 215.808 um, y 118.176 to
+136.176 um), so the chip's M7 tracks that cross it are interrupted there. The
 tile abstract closes M1 to M6 over the die and shows M7 to M9 as drawn, so the
 chip's M7 tracks stay open in it except over the monitor, where it carries the
 M7 blockage.
-These are the tracks k = 978 to 1103, 126 tracks from x = 187.920 um to
-x = 211.920 um. Every other chip track runs the full height of the tile.
+These are the tracks k = 999 to 1123, 125 tracks from x = 191.952 um to
+x = 215.760 um. Every other chip track runs the full height of the tile.
 
 Power grid
 ----------
 
-Each partition has M1 and M2 rails, M5 straps (0.12 um, pitch 10.8 um) and M6
-straps (0.288 um, pitch 10.8 um). Its VDD and VSS pins are the M6 straps.
-The kit's SRAMs have their supply pins on M4 across the whole macro, and the
-M5 straps pass over them, so the SRAM grid consists only of vias from M4 to
-M5 and from M5 to M6.
+Each partition has M1 and M2 rails, M5 straps of 0.12 um at a pitch of
+4.32 um and M6 straps of 0.16 um at a pitch of 5.4 um, with one VDD and one
+VSS strap in every pitch. Its VDD and VSS pins are the M6 straps. The kit's
+SRAMs have their supply pins on M4 across the whole macro, and the M5 straps
+pass over them, so the SRAM grid consists only of vias from M4 to M5 and from
+M5 to M6.
+
+A partition may drop 1% of the 0.7 V supply (7 mV) on VDD and on VSS. Its
+analysis holds every M6 strap at the supply, so the whole budget is spent
+below M6. The sign-off workload draws these currents:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - power
+     - current
+     - area
+     - density
+     - of which logic
+   * - ``cre_lane``
+     - 37.2 mW
+     - 53 mA
+     - 9,644 um2
+     - 5.5 uA/um2
+     - 11.5 mW on 6,481 um2 of rows, 2.5 uA/um2
+   * - ``cre_link``
+     - 78.0 mW
+     - 111 mA
+     - 30,277 um2
+     - 3.7 uA/um2
+     - 35.6 mW on 22,246 um2 of rows, 2.3 uA/um2
+
+The rest is the SRAMs, 6.4 mW each in the lane and 5.4 or 7.9 mW each in the
+link. The technology LEF carries no resistance, so the analysis takes the
+kit's sheet resistances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - sheet resistance
+     - grid shape
+     - resistance
+   * - M1
+     - 1.268 ohm/sq
+     - rail, 0.018 um
+     - 70 ohm/um
+   * - M2
+     - 0.832 ohm/sq
+     - rail, 0.018 um
+     - 46 ohm/um
+   * - M5
+     - 0.463 ohm/sq
+     - strap, 0.12 um
+     - 3.9 ohm/um
+   * - M6
+     - 0.380 ohm/sq
+     - strap, 0.16 um
+     - 2.4 ohm/um
+
+A cut has 17.2 ohm on V1 to V3 and 11.8 ohm on V4 and V5. The M1 and M2 rails
+lie on each other and are joined along their whole length, which gives 28
+ohm/um for the pair. The rails are therefore where the drop arises. The even
+load of the logic (2.5 uA/um2 over the 0.54 um of row that a rail feeds) drops
+only 0.55 mV midway between straps 10.8 um apart. The clock tree's leaf
+buffers are what count. A BUFx12 leaf draws 43 uW (62 uA), and every
+micrometre of rail between it and a strap costs 1.7 mV.
+
+The first grid had M5 straps every 10.8 um, and the routed lane dropped
+15.9 mV on VDD (2.27%) and 15.3 mV on VSS. Next to the east staging bank the
+strap fell into the bank's halo, where no rail reaches, so the rows there ran
+10.2 um past the last strap that fed them. A leaf buffer 7.3 um out
+(``clkbuf_leaf_26_core_clk``) took about 12 mV of the drop on the rail alone.
+
+At 4.32 um from an offset of 0.672 um, the rows of both partitions end within
+2.3 um of a strap of each net (in the lane, VDD straps stand at 17.952 and
+65.472 um in rows from 17.82 to 66.42 um), and no cell between two straps is
+more than 2.16 um from one. A leaf buffer at such a row end costs at most 4.0
+mV on the rail, and one between two straps at most 1.9 mV. Six short rows of
+the link, between its descriptor SRAMs, end 3.1 um out, where a leaf buffer
+would cost 5.3 mV. Per 4.32 x 5.4 um cell of the mesh, the M5 strap collects
+about 58 uA, which drops 0.15 mV along it and 0.3 mV in its two V5 cuts, and
+the M2 to M5 stack (20 ohm) adds 0.1 mV. The worst case is thus 4.6 mV
+(0.66%), or 5.9 mV (0.84%) in those six rows. The straps take 7% of the M5
+tracks and 8% of the M6 tracks.
 
 The top has the same rails and M5 straps in its own rows, with VDD and VSS
 straps of 1.6 um on M8 and M9 at a pitch of 21.6 um. The partitions' M6 pins
 join the M9 straps by via stacks where they cross. The M8 to M9 vias use a
-cut pitch of 0.114 um and the M6 stacks 0.078 um, because the kit's default
-via arrays break the spacing rules there.
+cut pitch of 0.114 um and the stacks from M5 and M6 a pitch of 0.078 um,
+because the kit's default via arrays break the spacing rules there. An
+intermediate shape of a stack may be at most 0.64 um wide on M6 and M7,
+while the crossing straps are 1.6 um wide. The stacks from M5 to M8 are
+therefore held to six rows of cuts, and those from M6 to M9 to six columns.
 
 The top's VDD and VSS pins are its M9 straps, where the chip's bumps feed
 them. ``VDD_MON`` is a net of its own. Over the monitor the core straps stop,
@@ -288,13 +391,13 @@ chip's bumps:
      - 31.392 + 43.2 i, i = 0 to 8
      - 55, 105, 155, 205, 255
    * - ``VDD_MON``
-     - 202.320
-     - 119.952
+     - 199.808
+     - 125.376
 
 Each x is the middle of a strap. The VSS strap at x = 204.192 um stops over
-the monitor (110.672 to 132.832 um), between its points at 105 and 155 um.
-The ``VDD_MON`` point is the middle of the third of the monitor's four M9
-straps (201.52 to 203.12 um, 112.752 to 127.152 um).
+the monitor (116.096 to 138.256 um), between its points at 105 and 155 um.
+The ``VDD_MON`` point is the middle of the second of the monitor's four M9
+straps (199.008 to 200.608 um, 118.176 to 132.576 um).
 
 Scan
 ----
@@ -316,7 +419,10 @@ What is not done yet
 
 - The link floorplan rests on RTL that is still changing. Its height is set
   by routing, so the strip is below its utilization target.
-- The feed points above are not yet in the sign-off configuration, and IR
-  drop has not been run.
+- The top drops 17.8% on VDD and 10.9% on VSS from the feed points above,
+  against its 2% (run r028). Even with every M9 strap held at the supply,
+  its own rows beside the monitor drop 4.8%, because their M5 straps are still
+  10.8 um apart. The rest arises on M9 and M8 between the bumps, where the
+  analysis draws each partition's whole current at the partition's centre.
 - The monitor has no layout of its own, so the tile's GDS holds its outline
   only.

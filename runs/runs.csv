@@ -27,3 +27,4 @@ r025,cre,final,0.0,0.0,+10.6,2,0,75943,uncommitted on 9781193,link ring outputs 
 r026,cre_lane,final,0.0,0.0,+9.0,1,0,6141,uncommitted on 7e35bd6,M5 straps every 4.32 um from 0.672 um and M6 straps of 0.16 um every 5.4 um; static IR 0.40% on VDD and VSS (was 2.27% and 2.19%); +15.0 ps setup
 r027,cre_link,final,0.0,0.0,+8.0,3347,0,15217,uncommitted on 7e35bd6,grid of r026; static IR 0.66% on VDD and 0.64% on VSS (was 1.77% and 1.65%); +0.2 ps setup; the global route overflow on M4 and M6 under the send queue SRAMs was cleared by detailed routing
 r028,cre,final,0.0,0.0,+8.0,24,0,76225,uncommitted on 7e35bd6,partitions of r026 and r027; +0.9 ps setup at final; static IR from 50 VDD and 45 VSS bump points 17.83% on VDD and 10.85% on VSS against 2%; VDD_MON 0.20%
+r029,cre,final,0.0,0.0,+8.6,2,0,76552,uncommitted on b7a1aa2,port strips of 3.888 um with a fixed BUFx4 at each of the 1096 ring ports; M5-M8 and M6-M9 stacks at 0.078 um cut pitch and six cuts across; +1.2 ps setup; IR 9.19% VDD and 12.51% VSS at the M9 feed points

@@ -187,4 +187,7 @@ sources.VSS = [
   ["M9", 31.392, 205], ["M9", 74.592, 205], ["M9", 117.792, 205], ["M9", 160.992, 205], ["M9", 204.192, 205], ["M9", 247.392, 205], ["M9", 290.592, 205], ["M9", 333.792, 205], ["M9", 376.992, 205],
   ["M9", 31.392, 255], ["M9", 74.592, 255], ["M9", 117.792, 255], ["M9", 160.992, 255], ["M9", 204.192, 255], ["M9", 247.392, 255], ["M9", 290.592, 255], ["M9", 333.792, 255], ["M9", 376.992, 255],
 ]
-sources.VDD_MON = [["M9", 202.320, 119.952]]
+sources.VDD_MON = [["M9", 199.808, 125.376]]
+# power of each partition at its own workload (runs r026 and r027)
+macro_mw.cre_lane = 37.3
+macro_mw.cre_link = 78.3

@@ -56,9 +56,10 @@ puts [format "floorplan: chip M7 tracks from x = %.3f um every %.3f um" \
   [expr {($x_origin + 2 * $x_step) / double($microns)}] [expr {3 * $x_step / double($microns)}]]
 
 # partitions
-place_macro -macro_name u_link -location [list $core_margin_x $link_y] -orientation R0 -exact
+set link_x [expr {$core_margin_x + $port_strip}]
+place_macro -macro_name u_link -location [list $link_x $link_y] -orientation R0 -exact
 for {set k 0} {$k < 4} {incr k} {
-  place_macro -macro_name u_lane$k -location [list [expr {$core_margin_x + [lane_offset $k]}] $lane_y] -orientation R0 -exact
+  place_macro -macro_name u_lane$k -location [list [expr {$link_x + [lane_offset $k]}] $lane_y] -orientation R0 -exact
 }
 puts [format "floorplan: link at y = %.3f um, lanes at y = %.3f um, channel %.3f um" \
   $link_y $lane_y [expr {$link_y - $lane_y - $lane_height}]]
@@ -69,8 +70,8 @@ puts [format "floorplan: link at y = %.3f um, lanes at y = %.3f um, channel %.3f
 # monitor interface and the throttle.
 set monitor_width [expr {[[$monitor getMaster] getWidth] / double($microns)}]
 set monitor_height [expr {[[$monitor getMaster] getHeight] / double($microns)}]
-set centre_west [expr {$core_margin_x + [lane_offset 1] + $lane_width}]
-set centre_east [expr {$core_margin_x + [lane_offset 2]}]
+set centre_west [expr {$link_x + [lane_offset 1] + $lane_width}]
+set centre_east [expr {$link_x + [lane_offset 2]}]
 set centre_x [expr {($centre_west + $centre_east) / 2}]
 set centre_y [expr {$lane_y + $lane_height / 2}]
 set monitor_x [expr {round(($centre_x - $monitor_width / 2) / $partition_step_x) * $partition_step_x}]
@@ -89,7 +90,7 @@ puts [format "floorplan: monitor at %.2f %.2f um, %.2f um from the lanes' centre
 # Channels between partitions carry wires and buffers, not logic.
 set lane_boxes {}
 for {set k 0} {$k < 4} {incr k} {
-  set west [expr {$core_margin_x + [lane_offset $k]}]
+  set west [expr {$link_x + [lane_offset $k]}]
   lappend lane_boxes [list $west [expr {$west + $lane_width}]]
 }
 create_blockage -soft -region [list $core_margin_x [expr {$lane_y + $lane_height}] [expr {$die_width - $core_margin_x}] $link_y]
@@ -219,3 +220,78 @@ set_io_pin_constraint -pin_names $north -region top:[expr {$centre_west - 60}]-[
 puts "floorplan: [llength $partition_scan] scan ports over their partitions"
 
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+
+# ring port buffers
+# Each ring port gets one buffer in the port strip beside the link, in the
+# row nearest the port. They are fixed here, because placement took such
+# buffers into the centre column and lost 900 ps on them.
+set port_buffer BUFx4_ASAP7_75t_L
+set buffer_width [[[ord::get_db] findMaster $port_buffer] getWidth]
+set site [expr {round($site_width * $microns)}]
+set link_box [$link getBBox]
+set strip_rows {west {} east {}}
+foreach row [$block_db getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= [$link_box xMin]} {
+    dict lappend strip_rows west [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  } elseif {[$box xMin] >= [$link_box xMax]} {
+    dict lappend strip_rows east [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+}
+set taken {}
+foreach inst [$block_db getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] <= [$link_box xMin] || [$box xMin] >= [$link_box xMax]} {
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Free site nearest the die edge in the row nearest y, or in the next rows
+# above and below.
+proc strip_site {side y} {
+  global strip_rows taken buffer_width site
+  set rows [lsort -integer -index 0 [dict get $strip_rows $side]]
+  set order [lsort -real -index 0 [lmap row $rows {list [expr {abs([lindex $row 0] - $y)}] $row}]]
+  foreach pair $order {
+    lassign [lindex $pair 1] row_y row_x0 row_x1 orient
+    set used [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+    set count [expr {($row_x1 - $row_x0 - $buffer_width) / $site}]
+    for {set step 0} {$step <= $count} {incr step} {
+      if {$side eq "west"} {
+        set x [expr {$row_x0 + $step * $site}]
+      } else {
+        set x [expr {$row_x0 + ($count - $step) * $site}]
+      }
+      set free 1
+      foreach interval $used {
+        if {$x < [lindex $interval 1] && $x + $buffer_width > [lindex $interval 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        dict lappend taken $row_y [list $x [expr {$x + $buffer_width}]]
+        return [list $x $row_y $orient]
+      }
+    }
+  }
+  error "no room for a port buffer in the $side strip"
+}
+
+set port_buffers 0
+foreach {side pattern} {west rx_* east tx_*} {
+  foreach port [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+    set bterm [$block_db findBTerm $port]
+    set net [$bterm getNet]
+    set name [string map {[ _ ] {}} $port]
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+      -buffer_name port_$name -net_name port_$name]
+    lassign [strip_site $side [[$bterm getBBox] yCenter]] x y orient
+    set inst [$block_db findInst [get_full_name $buffer]]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr port_buffers
+  }
+}
+puts "floorplan: $port_buffers ring port buffers in the port strips"

@@ -14,15 +14,18 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacks from M5 to M8 keep V6 at its own pitch, and stay under the
+# widest M6 shape that the rules allow (0.64 um) where M8 crosses.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 # The kit's default via arrays between M8 and M9 break the spacing rule.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # Their supplies come up as M6 straps, which via stacks join to the M9 straps
-# that cross them.
+# that cross them. The stacks are held to six columns, because M7 may be at
+# most 0.64 um wide and the M9 straps are 1.6.
 define_pdn_grid -name partitions -macro -cells {cre_lane cre_link} -starts_with POWER
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.078 -max_columns 6
 
 # monitor
 # VDD_MON and VSS alternate on M5 and M8 over the monitor, down to its M4
@@ -36,7 +39,7 @@ add_pdn_stripe -grid monitor -layer M5 -width 0.504 -pitch 3.024 -offset 1.008 -
 add_pdn_stripe -grid monitor -layer M8 -width 1.6 -pitch 6.4 -offset 0.8 -nets {VDD_MON VSS}
 add_pdn_stripe -grid monitor -layer M9 -width 1.6 -pitch 6.4 -offset 1.6 -nets {VDD_MON}
 add_pdn_connect -grid monitor -layers {M4 M5}
-add_pdn_connect -grid monitor -layers {M5 M8}
+add_pdn_connect -grid monitor -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid monitor -layers {M8 M9} -cut_pitch 0.114
 
 pdngen

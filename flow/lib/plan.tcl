@@ -14,19 +14,23 @@ set partition_step_y 0.192
 set m4_pitch 0.048
 
 # die of the top, 3:2, and its margin to the core
-set die_width 400.032
+set die_width 407.808
 set core_margin_x 2.592
 set core_margin_y 2.7
+
+# Rows between the core edge and the partitions on the west and east hold
+# the buffers of the ring ports.
+set port_strip 3.888
 
 # lanes: L0 L1 | centre column | L2 L3, all of one width
 set lane_width 84.24
 set lane_gap 8.208
 set channel 8.1
 
-# The link partition spans the core of the top.
-set link_width [expr {$die_width - 2 * $core_margin_x}]
+# The link partition spans the core of the top but for the port strips.
+set link_width [expr {$die_width - 2 * ($core_margin_x + $port_strip)}]
 
-# west edge of lane k, counted from the west edge of the top's core
+# west edge of lane k, counted from the west edge of the link
 proc lane_offset {k} {
   global link_width lane_width lane_gap
   switch $k {
