@@ -361,6 +361,15 @@ gates.
 Floorplan
 ---------
 
+The RTL was frozen at commit f4fbc94, and the outline is fixed from there.
+The synthesized netlists and the routed runs r026 to r029 set it at
+407.808 x 272.160 um for the tile (110,990 um2, 3:2 within 0.1%), 84.24 x
+114.48 um for each lane and 394.848 x 76.68 um for the link strip. The lane
+is a third of the planned cells, so the south strip took the height it left,
+and the link strip is taller than its 62% utilization asks because the
+wiring past its send-queue SRAMs needs the rows (doc/floorplan.rst).
+The estimate below is the one that the outline started from.
+
 The outline is a 3:2 rectangle, wide in the ring's east-west direction. Before
 synthesis we size it from the planned cells at an average of 0.16 um2 per cell
 (an estimate, between a NAND2 at 0.06 um2 and a scan flop at 0.36 um2) and the

@@ -10,54 +10,62 @@ level (`cre`), a link partition (`cre_link`) and four copies of a reduce lane
 
 ![the routed top level](runs/pictures/cre_final.png)
 
-The design is **not signed off**. Both partitions have had a whole sign-off
-run that fails only on the items listed in `signoff/pending`; the top has not
-yet had a clean whole run.
+The design is **not signed off**: no level has had a SIGNOFF PASS, and the
+items still open stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit ecfa990 and the runs named; runs are recorded in
-`runs/`. Timing at SS and FF is with extracted parasitics and 5% OCV. SRAM
-figures rest on typical-only views and are estimates.
+Figures come from commit 1b97212 and the runs named; runs are recorded in
+`runs/` (runs.csv and one record per deciding run). Timing is at SS and FF
+with extracted parasitics and 5% OCV. SRAM figures rest on typical-only
+views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup slack | >= 0 at 714 ps | lane +15.9 ps, link +6.7 ps, top +3.1 ps (flow) | s003, r025 |
-| hold slack at FF | >= 0 | lane +11.8 ps, link -0.013 ps (1 endpoint), top +10.6 ps (flow) | s003, r025 |
-| flat timing across the levels | >= 0 at SS and FF | -18.9 ps setup at SS, -7.3 ps hold at FF | make flat-timing |
+| core clock at SS, setup slack | >= 0 at 714 ps | lane +15.9 ps, link +6.7 ps (sign-off); top +9.0 ps (sign-off, s004), +1.2 ps (flow, r029) | s003, s004, r029 |
+| hold slack at FF | >= 0 | lane +11.8 ps, link -0.013 ps at one endpoint (sign-off); top +10.5 ps (s004), +8.6 ps (r029) | s003, s004, r029 |
+| flat timing across the levels | >= 0 at SS and FF | setup +4.7 ps at SS, hold -9.6 ps at FF | r029 |
 | ring throughput, sustained BF16 REDUCE_PUT | 89.6 GB/s | 89.6 GB/s | bench workload |
 | latency, flit or operand later | <= 16 cycles | 12 (13 for flit 127) and 14 | bench latency |
-| droop to adder stop | <= 5 cycles | last reduced flit at tx in cycle 9, so adds stop by cycle 4 | bench latency |
-| SLVT share | <= 32% | lane 3.8%, link 7.3%, top 4.0% (placed) | check-slvt |
-| utilization | lanes 64%, link 62% | lane 63.9%, link 50.5% (strip height set by wiring) | s003, r010 |
+| droop to adder stop | <= 5 cycles | no add after cycle 3; last reduced flit at tx in cycle 9 | bench latency |
+| SLVT share | <= 32% | lane 6.5%, link 7.8%, top 4.7%, tile 6.4% (placed) | CI at 7e35bd6 |
+| utilization | lanes 64%, link 62% | lane 63.9%, link 50.5% (strip height set by wiring, r010) | s003 |
 | channels between partitions | <= 12 um | 8.1 um | check-floorplan |
-| monitor distance, keep-out | <= 40 um, 4 um | 0.09 um from the lanes' centre, no cell within 4 um | check-floorplan |
-| static IR, partitions | 1% | lane 2.27%, link 1.77% | s003 |
-| static IR, top and VDD_MON | 2%, 2% | not yet run | |
-| cells (plan) | 56,000 lane, 58,000 link, 28,000 top | 17,590, 40,071, about 31,000 at synthesis | s003, r004 |
-| DRC, LVS, router markers | none beyond a stock block's | lane 0, link 0 | s003 |
-
+| monitor distance, keep-out | <= 40 um, 4 um | at the lanes' centre, no cell within 4 um, no wire over it | check-floorplan |
+| static IR | partitions 1%, top 2%, VDD_MON 2% | lane 0.40%, link 0.66%, top 9.19% VDD and 12.51% VSS, VDD_MON 0.27% | r026 to r029 |
+| clock-pin slew at TT | <= 60 ps | lane 52.7 ps, link 78.3 ps at 7 pins | s003 |
+| cells at synthesis (plan) | 56,000 lane, 58,000 link, 28,000 top | 17,590, 40,071, about 31,000 | s003, r004 |
+| DRC and router markers | none beyond a stock block's | 0 at every level | s003, r029 |
+| equivalence of the final netlist | proved | lane and link proved; top without an answer | CI at 7e35bd6 |
 
 ## Status
 
+The RTL is frozen at commit f4fbc94. The outline is fixed at 407.808 x
+272.160 um (110,990 um2) for the tile, 84.24 x 114.48 um for a lane and
+394.848 x 76.68 um for the link strip. From here an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design
-review table, the protocol models, the full RTL at N = 8 adders per lane,
-the testbench (twelve runs, passing, with coverage and mutants passing at
-every level), constraints by level and mode, and the flow from RTL to a
-routed GDS and views at every level.
+review table, the protocol models, the RTL at 8 adders per lane, the
+testbench (twelve runs; bench, coverage and mutants pass at every level),
+constraints by level and mode, the flow from RTL to routed GDS and views at
+every level, whole sign-off runs of every level (s003, s004), flat timing
+at both corners, the scan shift through all 24 chains, and the four-state
+reset check.
 
 Open, each with its figure in `signoff/pending`:
 
-* static IR drop inside both partitions (denser partition grid in progress);
-* seven clock pins of the link over the 60 ps slew limit, and one link hold
-  endpoint 0.013 ps short;
-* flat timing across the levels at SS and FF;
-* the top's whole sign-off run, its IR feed points, and the record of
-  figures in `runs/signoff.csv`;
+* static IR drop of the top (9.19% and 12.51% against 2%);
+* hold at FF in flat timing (-9.6 ps), one link hold endpoint (-0.013 ps)
+  and seven link clock pins over the slew limit (78 ps against 60);
+* four slew pins on one top channel net, and the raw reset's reach in
+  sign-off's reset crossing scheme;
+* the equivalence proof of the top, which ends without an answer;
+* LVS of the top on the new outline, the partitions' and the top's record
+  in `runs/signoff.csv`, and a clean whole run of each level after the
+  grid changes of r026 to r029;
 * the lane is 17,590 cells against the 56,000 of the plan with the sizing
   parameter at its maximum of 8, so the tile is smaller than planned.
-
-The RTL is not frozen yet.
 
 ## Building and testing
 
@@ -81,6 +89,9 @@ reset and slack checks. Other targets:
 | `make check-floorplan-all STAGE=place` | floorplan targets of every level |
 | `make checks-selftest` | each own check on its good and its bad case |
 | `make slack-gate` | negative slack not listed in `signoff/pending` fails |
+| `make flat-timing` | flat timing of all levels at SS and FF |
+| `make scan-shift BLOCK=<block> STAGE=final` | shift simulation through every scan chain |
+| `make signoff` | every level rebuilt and signed off, one at a time, then the own checks |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS counts), the team's synthesis, layout,
