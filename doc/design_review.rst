@@ -25,8 +25,8 @@ design plan (doc/plan.rst) and the interface specification (doc/interface.rst).
      - serious
      - Groups run chunk-major, chunk j of every descriptor of the group before
        chunk j+1 of any.
-     - Murphi link model (three tiles, two-chunk PUT), testbench ring run
-       (planned)
+     - Murphi link model (three tiles, two-chunk PUT, M1), testbench ring
+       run (passes)
    * - R2
      - Credits lost across a one-tile reset. Tile A resets while its east
        neighbor B runs. The credit pulses that B sends during A's reset are
@@ -35,8 +35,8 @@ design plan (doc/plan.rst) and the interface specification (doc/interface.rst).
      - A link is up while ``active`` and ``ready`` are both high. A sender
        counts credits only while it is up, and a receiver returns all 8 each
        time it comes up.
-     - Murphi link model (resets of either tile at any offset), testbench
-       resets run (planned)
+     - Murphi link model (resets of either tile at any offset, M2),
+       testbench reset_minimum and reset_traffic runs (pass)
    * - R3
      - Framing lost on a link reset inside a chunk. The west tile resets after
        flit 63 of chunk 5 of a REDUCE_PUT. Dropping the partial chunk shifts
@@ -45,8 +45,8 @@ design plan (doc/plan.rst) and the interface specification (doc/interface.rst).
      - First fix: complete the chunk with zero flits and an inverted CRC.
        Superseded by C1. The register node resynchronizes on a gap in
        ``reg_in_valid``.
-     - Murphi link model, testbench linkloss run and errors run with a
-       register packet cut short (planned)
+     - Murphi link model, testbench linkloss run with a register packet
+       cut short (passes)
    * - R4
      - AXI4 burst cut by a core reset. The address of a 16-beat write has been
        accepted and 5 beats have gone when ``core_rst_n`` falls. W has no ID,
@@ -56,8 +56,8 @@ design plan (doc/plan.rst) and the interface specification (doc/interface.rst).
      - ``core_rst_n`` is the port's ARESETn, and the scratchpad's port is reset
        with it (integration notes). The testbench's memory model resets with
        it.
-     - testbench resets run, with a core reset inside a write and a read
-       burst and the first access after it (planned)
+     - testbench reset_traffic run, with a core reset inside a write and a
+       read burst and the first access after it (passes)
    * - R5
      - Output budgets charged with the clock insertion. Counted from the clock
        pin, a ring output register that the clock reaches 300 ps late has
@@ -66,7 +66,7 @@ design plan (doc/plan.rst) and the interface specification (doc/interface.rst).
      - Budgets count from the mean clock arrival at the registers, with the
        port registers within the port skew bar.
      - sign-off timing at the top, port budgets and port skew at SS and FF
-       (planned)
+       (pass, run s004)
    * - R6
      - Chip M7 tracks over the monitor. Every third M7 track is the chip's, but
        no signal wire may cross the monitor. M7 is vertical and M8 and M9 carry
@@ -75,8 +75,9 @@ design plan (doc/plan.rst) and the interface specification (doc/interface.rst).
      - None inside the tile, because two requirements conflict. The abstract
        carries an M7 blockage over the monitor and the integration notes list
        the cut tracks.
-     - own check of free M7 tracks and of wires over the monitor on the routed
-       top, and the blockage in the LEF abstract (planned)
+     - own check of free M7 tracks and of wires over the monitor on the
+       routed top (passes, run r029); the blockage in the tile abstract is
+       written by the views stage and was not checked by a script
    * - R7
      - Send queue bank conflict. In a ring pass the queue holds about 116
        flits and is never empty, so the lanes' write and the tx read meet in
@@ -85,8 +86,8 @@ design plan (doc/plan.rst) and the interface specification (doc/interface.rst).
      - minor
      - The staging rule. The read wins and the write waits in a 512-bit hold
        register.
-     - Murphi pipeline model and the testbench workload run with
-       ``ring_gbps`` at 89.6 (both planned)
+     - Murphi issue model and the testbench workload run with
+       ``ring_gbps`` at 89.6 (both pass)
    * - R8
      - SRAM timing at SS understated. The typical-only views with sign-off's
        10% give 240 ps clock-to-output, while the kit's flops slow 1.47 times
@@ -95,14 +96,14 @@ design plan (doc/plan.rst) and the interface specification (doc/interface.rst).
      - The flow derates the SRAM arcs by 1.5 late at SS and 0.7 early at FF,
        and figures on these views are marked as estimates.
      - routed timing with the derates and sign-off timing at SS and FF
-       (planned)
+       (runs s003, s004; figures on SRAM paths are estimates)
    * - R9
      - ``VDD_MON`` drop. One via stack from M8 to M4 is about 46 ohm, and
        1.9 mA drops 88 mV, 14% of the supply.
      - minor
      - At least seven cuts at every via level (drawn for fourteen, 6.3 mV),
        and straps sized to the 2%.
-     - sign-off IR on ``VDD_MON`` at the top (planned)
+     - sign-off IR on ``VDD_MON`` at the top: 0.27% (run r029)
    * - C1
      - Restarting a group after a link loss mixes old flits into new chunks.
        The west tile resets during chunk 5, our tile stops, and software
@@ -112,7 +113,7 @@ design plan (doc/plan.rst) and the interface specification (doc/interface.rst).
      - Any stop empties the receive buffer, the send queue, the staging banks
        and the W stations, holds ``rx_ready`` and ``tx_active`` low until
        restart, and the drop spreads around the ring.
-     - testbench linkloss run (planned), Murphi link model
+     - testbench linkloss run (passes), Murphi link model
    * - C2
      - A neighbor reset between two chunks raised no error. The west tile
        resets after chunk 3 and before chunk 4. Only a drop inside a chunk was
@@ -122,7 +123,7 @@ design plan (doc/plan.rst) and the interface specification (doc/interface.rst).
      - serious
      - Any link drop while a group is active stops the tile, and the receive
        header check compares the chunk number.
-     - testbench linkloss run (planned), Murphi link model
+     - testbench linkloss run (passes), Murphi link model
    * - C3
      - Ring budgets against the clock offset between tiles. With the rx group
        at 260 ps and the tx group at 320 ps, the 60 ps between one tile's tx
@@ -131,8 +132,8 @@ design plan (doc/plan.rst) and the interface specification (doc/interface.rst).
      - Every port budget counts from the tile's one common mean clock
        arrival, and both groups are held within the 30 ps port skew bar at
        each corner.
-     - sign-off port skew at the top and a flat timing run of two adjoining
-       tiles (both planned)
+     - sign-off port skew at the top (passes, run s004); a flat timing run
+       of two adjoining tiles has not been run
 
 R3's first fix, completing an interrupted chunk with zero flits, is superseded
 by C1's stop-and-flush rule. Zero filling kept one link framed, but the flits
@@ -149,6 +150,7 @@ strip), the SRAM fit, the pin counts, the 12 um channels, the monitor distance,
 the IR split, the registered partition boundaries, 127 descriptors of a 64-tile
 all-reduce in the 128-entry queue, and the CRC's zero remainder.
 
-At the time of writing the Murphi link model has been run at its smallest size
-(three tiles, one-entry receive buffers, two-flit chunks) without an error. No
-testbench, layout or sign-off run exists yet, so those entries are planned.
+The results named in the last column come from the protocol models
+(``make model``), the testbench at commit f453d1a and later, and the runs
+recorded in ``runs/``. The two-tile flat timing run of C3 is the one entry
+that has not been run.
