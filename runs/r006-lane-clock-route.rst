@@ -9,7 +9,7 @@ own, so that each corner gets its own SRAM derates.
 
 In r006 the four staging SRAMs stayed on the clock source net while the tree
 was built. The query for their clock pins used the property ``is_macro``,
-which laypnr does not set, and it matched nothing::
+which the layout tool does not set, and it matched nothing::
 
     [WARNING STA-3486] get_cells -filter {is_macro} keeps nothing.
 
