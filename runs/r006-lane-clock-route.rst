@@ -11,7 +11,7 @@ In r006 the four staging SRAMs stayed on the clock source net while the tree
 was built. The query for their clock pins used the property ``is_macro``,
 which the layout tool does not set, and it matched nothing::
 
-    [WARNING STA-3486] get_cells -filter {is_macro} keeps nothing.
+    (the query for the SRAM clock pins kept nothing; the lines are in tools/log_excerpts.rst, r006)
 
 The tree therefore left the SRAMs clocked straight from the port, 190 ps
 ahead of the registers. We now find them with ``is_memory``, take their clock

@@ -7,8 +7,7 @@ um tall. It placed at 65.2% and missed the clock by 272 ps, and global routing
 stopped with 51% of the strip over capacity::
 
     u_tx.tx_data[403]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  621.24  893.37 -272.13 (VIOLATED)
-    [WARNING GRT-1285] 3322 nets must cross the edge of the area from (208.1, 0.0)
-      to (367.6, 56.2) um, but at these settings the router counts 1664 tracks across it
+    (3,322 nets had to cross an edge where the router counted 1,664 tracks; the lines are in tools/log_excerpts.rst, r010)
 
 The send queue SRAMs stood in facing pairs by bank (0 with 1, 2 with 3). The
 RTL puts flit half k % 2 of bank k / 2 in SRAM k, so the two SRAMs that share

@@ -6,16 +6,13 @@ and the lane (110.16 um). The monitor's VSS pin reaches the core grid and
 ``VDD_MON`` has pins of its own on M9, so the supply check passes::
 
     grid: VDD_MON pin on M9 at 201.628 116.630 to 203.228 131.030 um
-    [INFO PSM-0040] All shapes on net VSS are connected.
-    [INFO PSM-0040] All shapes on net VDD_MON are connected.
+    (VSS and VDD_MON each found connected; the lines are in tools/log_excerpts.rst, r017)
 
 In r017 the clock stage stopped on its constraint check. Behind the tree
 the input delays count from a reference pin, and the two input ports that
 drive nothing are then listed as unconstrained endpoints::
 
-    Warning: There are 2 unconstrained endpoints.
-      axi_bresp[0]
-      axi_rresp[0]
+    (two unconstrained endpoints, axi_bresp[0] and axi_rresp[0]; the lines are in tools/log_excerpts.rst, r017)
 
 The manager reads only bit 1 of each response (SLVERR and DECERR both have
 it set), so these ports have no load. The check now names input ports that
@@ -26,8 +23,7 @@ In r018 the top went through global routing without an edge short of tracks
 (14 tracks over the reserve), and detailed routing stopped before its first
 pass::
 
-    [ERROR DRT-0073] No access point for u_link/issue_fp32[0] (cre_link).
-      2766 pins have none (cre_lane/core_clk N: 2, ...)
+    (no access point for 2,766 partition pins, u_link/issue_fp32[0] first; the lines are in tools/log_excerpts.rst, r018)
 
 The pins that have no access point are those of ``u_lane0``, ``u_lane3``,
 ``u_link`` and a few of the monitor. Those instances stand at x = 2.700 and
@@ -89,7 +85,7 @@ within a few microns of its port.
      - -550
      - 0.0
      - 0 short (14 over the reserve)
-     - detailed route stopped (DRT-0073)
+     - detailed route stopped: pins without access
 
 Not run: the ECO and final stages, the tile views and sign-off. The tile
 abstract with its M7 blockage over the monitor is written by the views stage

@@ -19,8 +19,7 @@ strip is 394.848 um wide.
 The trial r021 then reached detailed routing and left 9,676 markers, nearly
 all shorts on M5 and M6 along the partitions' edges::
 
-    Short  srcs: net:net7758 inst:u_lane0  (4.597, 179.520) - (4.666, 179.552) on M6
-    Short  srcs: net:net14664 inst:u_link  (3.600, 187.753) - (3.624, 187.860) on M5
+    (shorts on M6 and M5 at the edges of u_lane0 and u_link; the lines are in tools/log_excerpts.rst, r021)
 
 A partition's rows ran to its edge, and the grid's M2 to M5 vias on the edge
 rails reach 23 nm past it. The abstract's blockage covers the bounding box of
@@ -54,10 +53,7 @@ Slew repair on global routes
 In r022 the repair after global routing inserted 15,160 buffers in 14,786
 nets, though only 79 nets broke a slew limit::
 
-    [INFO RSZ-9914] 4461 nets meet their limits too narrowly for what routing may add.
-    [INFO RSZ-9972] Found 8275 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 15160 buffers in 14786 nets.
-    [ERROR GRT-0232] Routing congestion too high.
+    (15,160 buffers inserted in 14,786 nets, then global routing stopped on congestion; the lines are in tools/log_excerpts.rst, r022)
 
 In r018 the same step had added about 12,800 cells and just fitted. The top's route stage now
 repairs timing only (``route_repair_design 0``), and the ECO stage repairs
@@ -105,7 +101,7 @@ floorplan check at the final stage found it at 65.8%.
      - 0.0
      - 0
      - not run
-     - DRT-0073, 2,766 pins without access
+     - 2,766 pins without access
    * - r021
      - route
      - -57.8 (clock)
@@ -119,7 +115,7 @@ floorplan check at the final stage found it at 65.8%.
      - +10.0
      - 9,039
      - not run
-     - GRT-0232 after 15,160 slew buffers
+     - congestion stop after 15,160 slew buffers
    * - r023
      - route
      - +4.5 (global)
@@ -155,8 +151,7 @@ levels, with no wire over the monitor and none on the chip's M7 tracks.
 The equivalence check of the final top netlist against the RTL ran for its
 whole budget and ended without an answer (exit 2, a failure)::
 
-    diagnosis: no trace: no run was found that reaches a case in which the designs part; 106 registers of the golden stayed unknown
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; the reset leaves registers unset
+    (no answer: 106 registers of the RTL stayed unknown from reset; the lines are in tools/log_excerpts.rst, r025)
 
 No difference was found. A trial that lets the registers without a reset
 be chosen after the reset also ended without an answer, after 1,004 s of

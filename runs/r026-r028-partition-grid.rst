@@ -143,7 +143,7 @@ Not checked
 -----------
 
 - The top's grid was not changed. Redrawing it on the sign-off database, to
-  try M5 straps every 4.32 um in its rows, stopped in pdngen (PDN-0233, no
+  try M5 straps every 4.32 um in its rows, stopped in the grid generator (no
   shapes for the link's grid) with the present settings as well, so the share
   that such straps would remove is not known.
 - The top's whole sign-off run (``cre_whole_2``) started while the lane was

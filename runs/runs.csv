@@ -16,11 +16,11 @@ r014,cre_link,final,0.0,0.0,+8.8,0,0,15106,uncommitted on 6fce531,27 um under th
 r015,cre_link,route,-18.5,-133.5,0.0,0,0,14208,uncommitted on 6fce531,trial of 21.6 um under the SRAMs and a 25.92 um column (70.74 um); routed clean but 18.5 ps short; not taken
 r016,cre_lane,final,0.0,0.0,+10.9,0,0,6135,uncommitted on 6c34157,lane sized for the placed design (5% growth): 110.16 um tall and 63.6% placed (65.2% before); +15.2 ps setup at final
 r017,cre,clock,-116.2,-738.2,not timed,not run,not run,73958,uncommitted on 6c34157,supply check passes (monitor VSS joined and VDD_MON pins on M9); clock stage stopped on axi_bresp[0] and axi_rresp[0] listed as unconstrained
-r018,cre,route,-72.5,-549.7,0.0,0,not run,75064,uncommitted on 6c34157,place -203.9 ps and clock -186.6 ps on scan_in ports wired unbuffered to u_lane0; detailed route stopped: DRT-0073 on 2766 partition and monitor pins off the top's tracks
+r018,cre,route,-72.5,-549.7,0.0,0,not run,75064,uncommitted on 6c34157,place -203.9 ps and clock -186.6 ps on scan_in ports wired unbuffered to u_lane0; detailed route stopped: no pin access on 2766 partition and monitor pins off the top's tracks
 r019,cre_lane,final,0.0,0.0,+12.0,0,0,6135,uncommitted on 9781193,rows one row short of the north and south edges; 84.24 x 114.48 um sized for the routed lane (growth 1.12); +13.8 ps setup; 63.9% at final
 r020,cre_link,final,0.0,0.0,+9.8,0,0,15196,uncommitted on 9781193,RTL of f03edb7; 394.848 x 76.68 um; scan pins on the north edge; ring outputs loaded with 20 fF; route -4.9 ps mended in the ECO stage; +1.0 ps setup
 r021,cre,route,-57.8,-586.2,+10.0,not measured,9676,not measured,uncommitted on cd71916,trial in the flow folder: partitions on the 0.432 and 0.192 um steps reach detailed routing; partition abstracts closed 23 nm past their edges and monitor pins entered through M3; clock stage figures
-r022,cre,route,0.0,0.0,+10.0,9039,not run,74494,uncommitted on f03edb7,scan ports over their partitions and link scan pins north (clock +6.4 ps); slew repair on global routes added 15160 buffers and global routing stopped (GRT-0232)
+r022,cre,route,0.0,0.0,+10.0,9039,not run,74494,uncommitted on f03edb7,scan ports over their partitions and link scan pins north (clock +6.4 ps); slew repair on global routes added 15160 buffers and global routing stopped (congestion)
 r023,cre,route,0.0,0.0,-1.1,0,30,74759,uncommitted on f03edb7,no slew repair on global routes; 30 markers all at the monitor pins (entered from M3 under the monitor's own blockage)
 r024,cre,route,0.0,0.0,+8.5,0,0,74587,uncommitted on f03edb7,M3 closed over the monitor and the M5 blockage cut into strips at the pin row; +38.9 ps extracted; 83 slew violations (70 on u_link/tx_data at up to 490 ps)
 r025,cre,final,0.0,0.0,+10.6,2,0,75943,uncommitted on 9781193,link ring outputs loaded with 20 fF and lanes of r019; ECO repaired 26 slews; +3.1 ps setup at final; no limit broken; GDS merged with the partitions
