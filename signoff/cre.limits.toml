@@ -76,3 +76,12 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_ring_gbps"
 min = 89.6
+
+# Outline at RTL freeze, from the utilization targets: lanes at 64% (4 x 9,644 um2),
+# the link partition at 62% (23,454 um2 of its placed cells and SRAMs), the monitor
+# with its 4 um keep-out (832 um2), the top's own cells (7,268 um2 after routing)
+# at 60% in its strips, channels of about 8 um, 3:2. That fits in about 88,700 um2;
+# the bound leaves about 3.5% for rows, tracks and partition steps.
+[[goal]]
+figure = "die_area_um2"
+max = 92000
