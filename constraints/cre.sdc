@@ -115,22 +115,16 @@ set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$reg_outside -max 357 [get_ports {scan_out[23]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[23]}]
 
-# Bound the asynchronous resets instead of giving them a budget. Each is
-# asserted at once and released through its own two-flop synchronizer, and
-# core_rst_n also forces the AXI4 valids and readies low. In shift mode the
-# bypass takes both to every flop while they are held inactive, so half the
-# shift period is enough there.
+# Bound the asynchronous resets instead of giving them a budget. Each pin
+# reaches only the set and clear pins of its own two-flop synchronizer. In
+# shift mode the bypass takes both to every flop while they are held
+# inactive, so half the shift period is enough there.
 if {$constraint_mode eq "shift"} {
   set_max_delay -ignore_clock_latency 5000 -from $reset_inputs
 } else {
   set_max_delay -ignore_clock_latency 714 -from $reset_inputs
 }
 set_false_path -hold -from $reset_inputs
-
-# The register node holds reg_out_valid and reg_irq low straight from
-# reg_rst_n. Give that path one reg_clk period at the next node's pins
-# (the 714 ps bound less the 2000 ps outside share would be negative).
-set_max_delay -ignore_clock_latency 5000 -from [get_ports reg_rst_n] -to [get_ports {reg_out_valid reg_irq}]
 
 # Bound the register ring handshake between the two asynchronous clocks.
 # Request and acknowledge cross through two-flop synchronizers, and the

@@ -53,11 +53,11 @@ set register_inputs [get_ports {csr_valid csr_write csr_addr* csr_wdata*}]
 set register_outputs [get_ports {csr_ready csr_rdata* csr_error irq}]
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set data_inputs [concat $reset_inputs $ring_inputs $lane_inputs $axi_inputs $throttle_input $register_inputs $scan_inputs]
+set data_inputs [concat $ring_inputs $lane_inputs $axi_inputs $throttle_input $register_inputs $scan_inputs]
 set data_outputs [concat $ring_outputs $lane_outputs $axi_outputs $register_outputs $scan_outputs]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $reset_inputs $data_inputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en test_mode}]
 set_load 5 $data_outputs
 # The ring outputs wire straight to the tile's ports, 3 um away, so they
@@ -99,3 +99,14 @@ set_input_delay {*}$core_outside -max 428 $data_inputs
 set_input_delay {*}$core_outside -min 0 $data_inputs
 set_output_delay {*}$core_outside -max 428 $data_outputs
 set_output_delay {*}$core_outside -min 0 $data_outputs
+
+# The top's synchronized reset reaches rst_n from another clock tree, so it
+# is taken as asynchronous and goes only to our own two-flop synchronizer.
+# Bound it like the top's reset pins. In shift mode the bypass takes it to
+# every flop while it is held inactive, so half the shift period is enough.
+if {$constraint_mode eq "shift"} {
+  set_max_delay -ignore_clock_latency 5000 -from $reset_inputs
+} else {
+  set_max_delay -ignore_clock_latency 714 -from $reset_inputs
+}
+set_false_path -hold -from $reset_inputs

@@ -7,7 +7,8 @@
     "rtl/cre_lane_skid.sv",
     "rtl/cre_lane_staging.sv",
     "rtl/cre_clock_gate.sv",
-    "rtl/cre_sram_256x64.sv"
+    "rtl/cre_sram_256x64.sv",
+    "rtl/cre_reset_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -20,7 +21,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "cre_tb",
@@ -31,7 +32,6 @@
       "rtl/cre_monitor_if.sv",
       "rtl/cre_reg_bridge.sv",
       "rtl/cre_reg_node.sv",
-      "rtl/cre_reset_sync.sv",
       "rtl/cre_top_csr.sv",
       "rtl/cre_axi_read_station.sv",
       "rtl/cre_axi_request.sv",

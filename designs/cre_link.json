@@ -13,7 +13,8 @@
     "rtl/cre_sram_128x64.sv",
     "rtl/cre_crc32_flit.sv",
     "rtl/cre_send_queue.sv",
-    "rtl/cre_sram_64x256.sv"
+    "rtl/cre_sram_64x256.sv",
+    "rtl/cre_reset_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -26,7 +27,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "cre_tb",
@@ -37,7 +38,6 @@
       "rtl/cre_monitor_if.sv",
       "rtl/cre_reg_bridge.sv",
       "rtl/cre_reg_node.sv",
-      "rtl/cre_reset_sync.sv",
       "rtl/cre_top_csr.sv",
       "rtl/cre_axi_read_station.sv",
       "rtl/cre_axi_request.sv",

@@ -396,8 +396,8 @@ AXI4 manager
   AXI4 handshake dependencies require, so a subordinate may wait for
   ``axi_wvalid`` before it gives ``axi_awready``.
 * ``axi_rready`` and ``axi_bready`` are high whenever the core is out of reset,
-  apart from the 2 cycles after reset given in `Resets`_, because staging
-  slots are reserved before a read is issued.
+  apart from the first 6 edges after reset given in `Resets`_, because
+  staging slots are reserved before a read is issued.
 * ``RRESP`` or ``BRESP`` of SLVERR or DECERR sets ``ERROR.axi_read`` or
   ``ERROR.axi_write``. The beat's data are used as delivered, and the group
   goes on, so the ring stays framed.
@@ -629,46 +629,148 @@ adders it sends 64 bytes per cycle, 89.6 GB/s at 1.40 GHz.
 Resets
 ------
 
+The tile has two resets, one for each clock domain. Both are active low and
+may be asserted at any time. Each reset pin goes only to a two-flop
+synchronizer on its own clock, which asserts its output at once and releases
+it after two clock edges. The core reset then passes a second synchronizer
+of the same kind at the entry of the link partition and of each lane, so the
+partitions leave reset two ``core_clk`` edges after the top-level logic
+(the AXI4 manager, the register bridge, the top registers and the monitor
+interface). Every output is driven by a flop on a synchronized reset, so no
+reset pin reaches an output without a clock edge in between.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must be held for at least the lengths below, with both clocks
+running. Both columns apply, so a reset lasts whichever is longer in time.
+
 .. list-table::
    :header-rows: 1
 
    * - reset
-     - minimum length
+     - ``core_clk`` cycles
+     - ``reg_clk`` cycles
      - what it clears
    * - ``core_rst_n``
-     - 64 ``core_clk`` cycles with ``core_clk`` running, and 8 ``reg_clk`` cycles
-     - all core logic: link partition, lanes, AXI4 manager, CSRs, monitor
-       interface; the descriptor queue is emptied
+     - 64
+     - 8
+     - all core logic, the link partition and the lanes included, and
+       empties the descriptor queue
    * - ``reg_rst_n``
-     - 8 ``reg_clk`` cycles with ``reg_clk`` running
+     -
+     - 8
      - the register node on ``reg_clk``
 
-Both resets are asserted asynchronously and released synchronously, each
-through its own two-flop synchronizer. Edges are counted from the first rising
-edge of the clock after the reset pin rises, which is edge 1. The logic behind
-the pin leaves reset at edge 3. A pin that rises within the recovery time
-before an edge can be counted from the next edge instead.
+The lengths cover the following. Every flop on a synchronized reset needs
+one edge with its reset asserted. Once ``rx_ready`` and ``tx_active`` fall
+they must stay low for 16 cycles (see `Link state`_), and a core reset keeps
+them low for its own length plus 4 cycles, which needs at least 12 cycles.
+The register node sees the core reset through a two-flop synchronizer on
+``reg_clk`` and must see it low at one ``reg_clk`` edge at least to end an
+access in progress with an error, which 2 ``reg_clk`` cycles ensure. The
+scratchpad's AXI4 port is reset by the same pin. The 64 and 8 cycles leave
+margin over all of these.
+``reg_rst_n`` has no ``core_clk`` requirement, because the core side of an
+interrupted register access finishes on its own.
 
-While the core is in reset, the register node answers core register accesses
-with an error response. ``rx_ready``, ``rx_credit``, ``tx_active``,
-``tx_valid``, every AXI4 valid, ``axi_rready`` and ``axi_bready`` stay low
-until edge 3 of ``core_clk`` after ``core_rst_n`` rises. ``rx_ready`` and
-``tx_active`` rise at edge 3, and ``axi_rready`` and ``axi_bready`` at edge 4.
-No port accepts a transfer while the logic behind it is in reset, and a flit
-that arrives before ``rx_ready`` is high at the pins is discarded.
+Assertion
+~~~~~~~~~
+
+When ``core_rst_n`` falls, the core logic is reset at the first rising edge
+of ``core_clk`` after the fall. From that edge until the release below,
+``rx_ready``, ``rx_credit``, ``tx_active``, ``tx_valid``, ``axi_arvalid``,
+``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and ``axi_bready`` are low.
+Between the fall and that edge the outputs may still show their last values,
+and at power-up they are unknown until that edge. A subordinate that is reset
+by the same pin samples none of them.
+
+When ``reg_rst_n`` falls, ``reg_out_valid`` and ``reg_irq`` are low from the
+first rising edge of ``reg_clk`` after the fall until the release.
+
+Release
+~~~~~~~
+
+Edges are counted from the first rising edge of the clock after the reset
+pin rises, which is edge 1. A pin that rises within the recovery time before
+an edge can be counted from the next edge instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` edge after ``core_rst_n`` rises
+     - event
+   * - 3
+     - the top-level logic leaves reset
+   * - 5
+     - the link partition and the lanes leave reset; ``rx_ready`` and
+       ``tx_active`` rise (unless the tile is stopped by software later)
+   * - 6
+     - ``axi_rready`` and ``axi_bready`` rise
+
+The partitions take the top's reset as an asynchronous input, so in silicon
+a partition may leave reset at edge 6 instead of 5. A check of the pins must
+therefore accept ``rx_ready`` and ``tx_active`` rising at edge 5 or 6. In
+simulation, RTL and netlist alike, they rise at edge 5. ``axi_rready`` and
+``axi_bready`` rise at edge 6 in every case. No AXI4 valid and no
+``rx_credit`` pulse comes before edge 6.
 
 The register node must see ``reg_in_valid`` low out of reset before it takes
 a packet, so the first word of a packet is taken at edge 4 of ``reg_clk``
 after ``reg_rst_n`` rises at the earliest.
 
-While ``reg_rst_n`` is low the node drives ``reg_out_valid`` and ``reg_irq``
-low, ignores ``reg_in_valid``, and discards any packet in progress. A register
-access that had reached the core domain completes there on its own (a write
-takes effect), and its response is not sent. After the reset ends the node
-takes the first word after a gap as the start of a packet.
+No transfer into reset
+~~~~~~~~~~~~~~~~~~~~~~
 
-The core reset also resets the neighbor's view of our links: both drop, and
-both neighbors, if a group is active there, stop with a lost link.
+No port accepts a transfer while the logic behind it is in reset. This holds
+in the edges in which the top has left reset and the partitions have not.
 
-In ``test_mode`` the reset synchronizers are bypassed, so the reset pins reach
-the flops directly during scan.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - rule
+   * - ``rx_``
+     - ``rx_ready`` is low until the link partition is out of reset. A flit
+       that arrives before ``rx_ready`` is high at the pins is discarded.
+   * - ``tx_credit``, ``tx_ready``
+     - ignored until ``tx_active`` is high at the pins
+   * - ``axi_r*``, ``axi_b*``
+     - ``axi_rready`` and ``axi_bready`` are low until the lanes and the
+       link partition are out of reset, so no R beat or B response is taken
+       before the lanes can stage it and the link can count it
+   * - ``axi_ar*``, ``axi_aw*``, ``axi_w*``
+     - no valid is raised before edge 6
+   * - register ring
+     - while the core is in reset the node answers core register accesses
+       with an error response; while ``reg_rst_n`` is low it takes nothing
+
+A register access that reaches the link partition's registers in the two
+edges before the partition leaves reset waits for it and then completes
+normally.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone leaves the register node running. The node answers core
+register accesses with an error response while it sees the core in reset,
+and an access that is in the core domain when the reset comes ends with an
+error response. The core reset also drops both ring links, so both
+neighbors, if a group is active there, stop with a lost link. Read and write
+bursts that were open on the AXI4 port are abandoned, which is why the
+scratchpad's port must be reset with the same pin.
+
+A register reset alone leaves the core running, groups included. The node
+drops its outputs as given above, ignores ``reg_in_valid`` and discards any
+packet in progress. A register access that had reached the core domain
+completes there on its own (a write takes effect), and its response is not
+sent. After the reset ends the node takes the first word after a gap as the
+start of a packet.
+
+Test mode
+~~~~~~~~~
+
+In ``test_mode`` every reset synchronizer, at the top and in the
+partitions, passes its reset pin straight through, so the reset pins reach
+the flops without a clock edge during scan. Both resets are held high while
+the chains shift.

@@ -325,7 +325,6 @@ module cre
   cre_axi_manager u_axi (
     .core_clk      (core_clk),
     .rst_n         (core_rst_sync_n),
-    .port_rst_n    (core_rst_n),
     .flush         (flush),
     .read_id       (read_id),
     .write_id      (write_id),
@@ -380,7 +379,6 @@ module cre
   cre_reg_node u_reg_node (
     .reg_clk    (reg_clk),
     .rst_n      (reg_rst_sync_n),
-    .port_rst_n (reg_rst_n),
     .node_id    (reg_node_id),
     .in_valid   (reg_in_valid),
     .in_data    (reg_in_data),

@@ -11,7 +11,6 @@ module cre_axi_manager
 (
   input  logic                   core_clk,
   input  logic                   rst_n,
-  input  logic                   port_rst_n,
   input  logic                   flush,
   input  logic [3:0]             read_id,
   input  logic [3:0]             write_id,
@@ -85,14 +84,12 @@ module cre_axi_manager
   localparam logic [1:0] RESP_DECERR = 2'b11;
 
   logic                  flush_q;
-  logic [1:0]            enable_delay;
+  logic [3:0]            enable_delay;
   logic                  enable;
-  logic                  ar_valid;
   logic [BLOCK_BITS-1:0] ar_block;
   logic                  ar_start;
   logic                  ar_allow;
   logic                  ar_busy;
-  logic                  aw_valid;
   logic [BLOCK_BITS-1:0] aw_block;
   logic                  aw_start;
   logic                  aw_allow;
@@ -123,16 +120,19 @@ module cre_axi_manager
   logic [LANES-1:0]      station_has_data;
   logic                  b_take;
 
-  // Ports stay quiet during reset and 2 cycles after it.
+  // The lanes and the link synchronize this reset again and leave it two
+  // edges after us, or three when their first stage resolves late. Readies
+  // and requests wait four edges, so nothing is taken while a lane or the
+  // link that must count it is still in reset.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      enable_delay <= 2'b00;
+      enable_delay <= '0;
     end else begin
-      enable_delay <= {enable_delay[0], 1'b1};
+      enable_delay <= {enable_delay[2:0], 1'b1};
     end
   end
 
-  assign enable = enable_delay[1];
+  assign enable = enable_delay[3];
 
   // The stations and the W control take flush one cycle late from a local
   // register, because it comes from the link partition and has a wide fanout.
@@ -158,7 +158,7 @@ module cre_axi_manager
     .req_block (rd_req_block),
     .req_ready (rd_req_ready),
     .id        (read_id),
-    .bus_valid (ar_valid),
+    .bus_valid (axi_arvalid),
     .bus_block (ar_block),
     .bus_id    (axi_arid),
     .bus_ready (axi_arready),
@@ -184,7 +184,7 @@ module cre_axi_manager
     .req_block (wr_req_block),
     .req_ready (wr_req_ready),
     .id        (write_id),
-    .bus_valid (aw_valid),
+    .bus_valid (axi_awvalid),
     .bus_block (aw_block),
     .bus_id    (axi_awid),
     .bus_ready (axi_awready),
@@ -358,13 +358,9 @@ module cre_axi_manager
     );
   end
 
-  // The reset pin drops valids and readys as soon as it asserts, ahead of
-  // the next clock edge, as the AXI4 reset rule asks. The pin is used rather
-  // than the synchronized reset to keep the reset tree off the port paths.
-  assign axi_arvalid = ar_valid && port_rst_n;
-  assign axi_awvalid = aw_valid && port_rst_n;
-  assign axi_wvalid = w_valid && port_rst_n;
-  assign axi_rready = enable && port_rst_n;
-  assign axi_bready = enable && port_rst_n;
+  // port controls, straight from registers
+  assign axi_wvalid = w_valid;
+  assign axi_rready = enable;
+  assign axi_bready = enable;
 
 endmodule

@@ -64,6 +64,17 @@ module cre_lane
 
   assign unused_scan = scan_en ^ (^scan_in);
 
+  // Reset synchronized on our own clock tree. The top's reset arrives as an
+  // asynchronous input, so its release is retimed here.
+  logic rst_sync_n;
+
+  cre_reset_sync u_reset_sync (
+    .clk       (core_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_sync_n)
+  );
+
   // input registers
   logic                  in_valid;
   lane_op_t              in_op;
@@ -78,7 +89,7 @@ module cre_lane
   logic [SLICE_BITS-1:0] beat_data;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_sync_n) begin
       in_valid <= 1'b0;
       flush_q <= 1'b0;
       throttle_q <= 1'b0;
@@ -106,7 +117,7 @@ module cre_lane
 
   cre_lane_staging u_staging (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_sync_n),
     .flush      (flush_q),
     .beat_valid (beat_valid),
     .beat_data  (beat_data),
@@ -124,7 +135,7 @@ module cre_lane
   logic [SLICE_BITS-1:0] read_ring;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_sync_n) begin
       read_valid <= 1'b0;
     end else begin
       read_valid <= in_valid & ~flush_q;
@@ -144,7 +155,7 @@ module cre_lane
   flit_t staged_flit;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_sync_n) begin
       staged_valid <= 1'b0;
     end else begin
       staged_valid <= read_valid & ~flush_q;
@@ -177,7 +188,7 @@ module cre_lane
     .ENTRIES (SKID_ENTRIES)
   ) u_skid (
     .clk       (core_clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_sync_n),
     .flush     (flush_q),
     .push      (skid_push),
     .push_data (staged_flit),
@@ -225,7 +236,7 @@ module cre_lane
   logic                  last_4;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_sync_n) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
@@ -266,7 +277,7 @@ module cre_lane
     logic [INDEX_BITS-1:0] pass_count;
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n || flush_q) begin
+      if (!rst_sync_n || flush_q) begin
         pass_count <= '0;
       end else if (issue) begin
         pass_count <= last_0 ? '0 : pass_count + 1'b1;
@@ -377,7 +388,7 @@ module cre_lane
   logic [SLICE_BITS-1:0] result_q;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_sync_n) begin
       send_valid <= 1'b0;
       store_valid <= 1'b0;
     end else begin

@@ -79,7 +79,18 @@ module cre_link
   logic unused_scan;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign unused_scan = scan_en ^ test_mode ^ (^scan_in);
+  assign unused_scan = scan_en ^ (^scan_in);
+
+  // Reset synchronized on our own clock tree. The top's reset arrives as an
+  // asynchronous input, so its release is retimed here.
+  logic rst_sync_n;
+
+  cre_reset_sync u_reset_sync (
+    .clk       (core_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_sync_n)
+  );
 
   // input registers
   logic rd_beat_q;
@@ -93,7 +104,7 @@ module cre_link
   logic wr_req_ready_q;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_sync_n) begin
       rd_beat_q <= 1'b0;
       rd_error_q <= 1'b0;
       wr_beat_done_q <= 1'b0;
@@ -133,7 +144,7 @@ module cre_link
 
   cre_rx_port u_rx (
     .core_clk     (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_sync_n),
     .stop         (stopped),
     .rx_valid     (rx_valid),
     .rx_header    (rx_header),
@@ -170,7 +181,7 @@ module cre_link
 
   cre_tx_port u_tx (
     .core_clk   (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_sync_n),
     .stop       (stopped),
     .lane_valid (send_valid[LANES-1]),
     .lane_data  (send_data),
@@ -208,7 +219,7 @@ module cre_link
 
   cre_link_csr u_csr (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_sync_n),
     .csr_valid       (csr_valid),
     .csr_write       (csr_write),
     .csr_addr        (csr_addr),
@@ -255,7 +266,7 @@ module cre_link
 
   cre_desc_queue u_queue (
     .core_clk     (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_sync_n),
     .push_valid   (push_valid),
     .push_data    (push_data),
     .push_done    (push_done),
@@ -295,7 +306,7 @@ module cre_link
 
   cre_sequencer u_sequencer (
     .core_clk           (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_sync_n),
     .stopped            (stopped),
     .run                (run),
     .clear_request      (clear_request),
@@ -345,7 +356,7 @@ module cre_link
 
   cre_issue u_issue (
     .core_clk           (core_clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_sync_n),
     .stopped            (stopped),
     .record_valid       (record_valid),
     .record_take        (record_take),
@@ -399,7 +410,7 @@ module cre_link
   // operand read-ahead
   cre_seq_read_ahead u_read_ahead (
     .core_clk       (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_sync_n),
     .stopped        (stopped),
     .read_valid     (read_valid),
     .read_take      (read_take),

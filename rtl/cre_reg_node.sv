@@ -6,7 +6,6 @@
 module cre_reg_node (
   input  logic        reg_clk,
   input  logic        rst_n,
-  input  logic        port_rst_n,
   input  logic [5:0]  node_id,
 
   // ring
@@ -48,12 +47,10 @@ module cre_reg_node (
   logic        match;
   logic        core_up;
   logic        ack_sync;
-  logic        irq_sync;
   logic        set_status;
   logic        status_error;
   logic        load_rdata;
   logic [1:0]  send_index;
-  logic        out_valid_q;
 
   cre_reg_parser u_parser (
     .reg_clk     (reg_clk),
@@ -83,7 +80,7 @@ module cre_reg_node (
     .clk   (reg_clk),
     .rst_n (rst_n),
     .d     (core_irq),
-    .q     (irq_sync)
+    .q     (irq)
   );
 
   // requests are operations 000 and 001
@@ -176,9 +173,9 @@ module cre_reg_node (
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       send_index <= '0;
-      out_valid_q <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      out_valid_q <= state == SEND;
+      out_valid <= state == SEND;
       if (state == SEND) begin
         send_index <= send_index == 2'd2 ? 2'd0 : send_index + 2'd1;
       end
@@ -192,10 +189,5 @@ module cre_reg_node (
       default: out_data <= word2;
     endcase
   end
-
-  // The reset pin drops the outputs as soon as it asserts, not at the next
-  // clock edge.
-  assign out_valid = out_valid_q && port_rst_n;
-  assign irq = irq_sync && port_rst_n;
 
 endmodule

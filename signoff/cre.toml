@@ -122,19 +122,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-# Shift mode comes first: test_mode bypasses the synchronizers, so the reset
-# pins reach the flops directly, and they are held inactive while shifting.
+# Shift mode comes first: test_mode opens the synchronizers' set and clear
+# pins to the reset pins, which reach the flops directly and are held
+# inactive while shifting.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers; both resets are held inactive while the chains shift"
+reason = "test_mode passes both resets through the set and clear pins of their synchronizers; both are held inactive while the chains shift"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each asserted at once and released through its own two-flop synchronizer"
+reason = "asynchronous resets, each taken only by its own two-flop synchronizer, which asserts at once and releases after two edges; every output comes from a flop on the synchronized reset"
 
 # register ring handshake
 [[crossing]]

@@ -36,3 +36,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Shift mode comes first: test_mode opens the synchronizer's set and clear
+# pins to rst_n, which then reaches the flops directly and is held inactive
+# while shifting.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode passes rst_n through the set and clear pins of the partition's reset synchronizer; it is held inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is the top's synchronized core reset, timed on another clock tree, so it is taken as asynchronous here; only the partition's own two-flop synchronizer takes it, asserting at once and releasing after two edges of our clock"

@@ -42,13 +42,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# Shift mode comes first: test_mode opens the synchronizer's set and clear
+# pins to rst_n, which then reaches the flops directly and is held inactive
+# while shifting.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode passes rst_n through the set and clear pins of the partition's reset synchronizer; it is held inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is the top's synchronized core reset, timed on another clock tree, so it is taken as asynchronous here; only the partition's own two-flop synchronizer takes it, asserting at once and releasing after two edges of our clock"
+
 # inputs with no load
 [[allow]]
 what = "unread_input"
 names = ["send_valid[0]", "send_valid[1]", "send_valid[2]"]
 reason = "the four lanes run in lockstep and their send_valid bits are equal; the send port takes lane 3's, next to it, and the others are kept so the lanes stay identical blocks"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the link partition has no clock gate or reset bypass; the port is kept so every partition has the same test ports"
