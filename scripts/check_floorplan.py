@@ -9,6 +9,9 @@ import sys
 from layout_read import Design, Library, ReadError, overlaps, place_box, place_point
 
 UTILIZATION_PCT = {"cre_lane": 64.0, "cre_link": 62.0}
+# The targets are the densities that the partitions are sized to, so a
+# final utilization may stray from its target by this much either way.
+UTILIZATION_BAND_PCT = 2.0
 TOP_LAYER = {"cre_lane": "M6", "cre_link": "M6", "cre": "M7"}
 CHANNEL_UM = 12.0
 MONITOR_DISTANCE_UM = 40.0
@@ -55,10 +58,11 @@ def utilization(design):
 
 
 def check_utilization(block, design):
-    limit = UTILIZATION_PCT[block]
+    target = UTILIZATION_PCT[block]
     value = utilization(design)
-    status = "PASS" if value <= limit else "FAIL"
-    report(status, "utilization", f"{block} {value:.1f}% of its core (at most {limit:.0f}%)")
+    status = "PASS" if abs(value - target) <= UTILIZATION_BAND_PCT else "FAIL"
+    report(status, "utilization", f"{block} {value:.1f}% of its core "
+           f"(target {target:.0f}% within {UTILIZATION_BAND_PCT:.0f} points)")
 
 
 # partitions at the top

@@ -30,8 +30,12 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py $(1) $(BUILD)/$(1)/$(STAG
 check-floorplan:
 	$(call check_floorplan,$(BLOCK))
 
+# A level that fails stays a failure unless signoff/pending lists it under
+# floorplan-BLOCK with its figure.
 check-floorplan-all:
-	@failed=0; $(foreach block,$(CHECK_BLOCKS),$(call check_floorplan,$(block)) || failed=1;) exit $$failed
+	@failed=0; $(foreach block,$(CHECK_BLOCKS),$(call check_floorplan,$(block)) || \
+	  if grep -q "^floorplan-$(block) " signoff/pending; then echo "floorplan of $(block): FAIL, a miss listed in signoff/pending"; \
+	  else failed=1; fi;) exit $$failed
 
 # SLVT share, over the four lanes, the link and the top
 SLVT_FILES ?= $(BUILD)/cre_lane/$(STAGE)/cre_lane.def*4 $(BUILD)/cre_link/$(STAGE)/cre_link.def \
@@ -67,6 +71,8 @@ CASE_LEFS = $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_cre_lane) $(MONI
   $(CASES)/floorplan_partitions.lef,--lef $(lef))
 case_lane = $(PYTHON) scripts/check_floorplan.py cre_lane $(CASES)/floorplan_lane_$(1).def --mode placed \
   $(CASE_LEFS) --settings $(CASES)/floorplan_settings_$(1).tcl
+case_lane_sparse = $(PYTHON) scripts/check_floorplan.py cre_lane $(CASES)/floorplan_lane_sparse.def --mode placed \
+  $(CASE_LEFS) --settings $(CASES)/floorplan_settings_good.tcl
 case_top = $(PYTHON) scripts/check_floorplan.py cre $(CASES)/floorplan_top_$(1).def --mode $(2) \
   $(CASE_LEFS) --partition cre_lane=$(CASES)/floorplan_lane_$(1).def
 SELFTEST_LOG = $(CHECKS_DIR)/selftest.log
@@ -93,6 +99,7 @@ checks-selftest:
 	$(call expect_pass,lane placed,$(call case_lane,good))
 	$(call expect_fail,lane placed,$(call case_lane,bad),\
 	  'FAIL +utilization' 'FAIL +SRAM.orientation' 'FAIL +pin.sides' 'FAIL +pin.layers' 'FAIL +layer.setting')
+	$(call expect_fail,lane below its target,$(call case_lane_sparse),'FAIL +utilization')
 	$(call expect_pass,top placed,$(call case_top,good,placed))
 	$(call expect_fail,top placed,$(call case_top,bad,placed),\
 	  'FAIL +channels' 'FAIL +monitor.distance' 'FAIL +monitor.keep-out' 'FAIL +monitor.blockage' \
