@@ -59,11 +59,16 @@ define run_picture
 	  $(OPENROAD) -no_init -exit $(abspath flow/lib/picture.tcl) > $(abspath $(@D))/picture.log 2>&1
 endef
 
-# Equivalence of the level's last netlist with its RTL. eqcheck refuses paths
-# through symbolic links and inputs in its working folder, so it runs in the
-# real folder of build/BLOCK/equiv with its inputs in in/. The scan outputs
-# are taken off the reference and off a copy of the netlist, and scan_en and
-# test_mode are held at 0.
+# Equivalence of the level's last netlist with its RTL, by the job in
+# equiv_job.yaml. eqcheck refuses paths through symbolic links and inputs in
+# its working folder, so it runs in the real folder of build/BLOCK/equiv with
+# its inputs in in/. The scan outputs are taken off the reference and off a
+# copy of the netlist, and scan_en and test_mode are held at 0.
+#
+# The control rule is off at every level, because eqcheck counts each
+# set/reset flop of a reset synchronizer as a clock of its own and, with the
+# rule on, refuses free registers beside several clocks. Glitches and
+# crossings are left to the sign-off checks.
 EQUIV_CLOCKS_cre_lane = core_clk
 EQUIV_CLOCKS_cre_link = core_clk
 EQUIV_CLOCKS_cre = core_clk reg_clk
@@ -73,6 +78,14 @@ EQUIV_RESET_cre = core_rst_n reg_rst_n
 EQUIV_BUDGET ?= 1800
 EQUIV_LIBERTY = $(foreach vt,$(LAYOUT_VT_LIST),$(call kit_liberty,$(vt),SS))
 comma = ,
+equiv_list = $(subst $(eval) ,$(comma) ,$(strip $(1)))
+
+# The RTL leaves some values open, such as a read past the 14th entry of the
+# write station's FIFO. Synthesis may give them any value, so where the
+# reference's findings name such values the job takes golden_x: dont_care and
+# the findings are printed.
+EQUIV_OPEN_FINDINGS = x undriven full_case parallel_case
+
 define run_equivalence
 	@set -e; build=$(abspath $(BUILD)); equiv=$$(realpath -m $$build/$(BLOCK)/equiv); \
 	netlist=$$(for stage in $(LAYOUT_STAGES); do [ -f $$build/$(BLOCK)/$$stage/$(BLOCK).v ] && echo $$build/$(BLOCK)/$$stage/$(BLOCK).v; done | tail -1); \
@@ -85,29 +98,25 @@ define run_equivalence
 	  --findings $$equiv/in/findings.txt -o $$equiv/in/reference.v $(abspath $(RTL_$(BLOCK))) > $$equiv/reference.log 2>&1 \
 	  || { tail -20 $$equiv/reference.log; exit 1; }; \
 	tclsh $(abspath flow/lib/strip_ports.tcl) $$(realpath $$netlist) $$equiv/in/netlist.v scan_out; \
-	{ echo "input_paths:"; \
-	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
-	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
-	  echo "verilog_design1_top: '$(BLOCK)'"; \
-	  echo "verilog_design2_top: '$(BLOCK)'"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach file,$(EQUIV_LIBERTY) $(abspath $(MACRO_LIBERTY_$(BLOCK))),'$(file)'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$(subst $(eval) ,$(comma) ,$(EQUIV_CLOCKS_$(BLOCK)))]"; \
-	  echo "reset: {$(subst |, ,$(subst $(eval) ,$(comma) ,$(foreach port,$(EQUIV_RESET_$(BLOCK)),$(port):|0)))}"; \
-	  echo "reset_cycles: 2"; \
-	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "control_rule: $(if $(word 2,$(EQUIV_CLOCKS_$(BLOCK))),off,on)"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > $$equiv/job.yaml; \
 	cp -r $$(realpath $$build/$(BLOCK)/synth/stages) $$equiv/in/stages; \
+	open_findings=$$(grep -E '^($(subst $(eval) ,|,$(EQUIV_OPEN_FINDINGS))) ' $$equiv/in/findings.txt | sort -u | paste -sd ';' - | sed 's/;/; /g'); \
+	golden_x=free; \
+	if [ -n "$$open_findings" ]; then \
+	  golden_x=dont_care; echo "equivalence $(BLOCK): golden_x dont_care for $$open_findings"; \
+	fi; \
+	sed -e "s|@TOP@|$(BLOCK)|" \
+	  -e "s|@LIBERTY@|$(call equiv_list,$(foreach file,$(EQUIV_LIBERTY) $(abspath $(MACRO_LIBERTY_$(BLOCK))),'$(file)'))|" \
+	  -e "s|@GOLDEN_X@|$$golden_x|" \
+	  -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS_$(BLOCK)))|" \
+	  -e "s|@RESETS@|$(subst |, ,$(call equiv_list,$(addsuffix :|0,$(EQUIV_RESET_$(BLOCK)))))|" \
+	  -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
+	  -e "s|@THREADS@|$(THREADS)|" \
+	  $(abspath tools/equiv_job.yaml) > $$equiv/job.yaml; \
 	status=0; ( cd $$equiv && $(EQCHECK) --config job.yaml > run.log 2>&1 ) || status=$$?; \
-	tail -5 $$equiv/run.log; \
-	if [ $$status -ne 0 ]; then echo "equivalence $(BLOCK): FAIL (exit $$status)"; exit 1; fi; \
+	if grep -qE 'Verdict:' $$equiv/run.log; then \
+	  grep -E 'Found difference for|Verdict:' $$equiv/run.log | sed 's/^.*\[eqcheck\] //'; \
+	else tail -5 $$equiv/run.log; fi; \
+	if [ $$status -ne 0 ]; then echo "equivalence $(BLOCK): FAIL (exit $$status, $$equiv/report.json)"; exit 1; fi; \
 	echo "equivalence $(BLOCK): PASS"
 endef
 
@@ -135,3 +144,6 @@ define run_flat_timing
 	  $(LAYPNR) -exit scripts/flat_timing.tcl > $(BUILD)/flat/$(1).log 2>&1 \
 	  || { tail -20 $(BUILD)/flat/$(1).log; exit 1; }
 endef
+
+# a Tcl script in the layout tool, which exits at its end: $(LAYOUT_SCRIPT) FILE
+LAYOUT_SCRIPT = $(LAYPNR) -exit
