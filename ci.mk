@@ -52,13 +52,14 @@ ci-equiv: ci-flow
 	done
 
 ci-checks: ci-flow
-	$(MAKE) check-floorplan-all STAGE=place
-	$(MAKE) check-slvt STAGE=place
+	$(MAKE) check-floorplan-all STAGE=final
+	$(MAKE) check-slvt STAGE=final
 	$(MAKE) check-xprop
 	$(MAKE) checks-selftest
 	$(MAKE) scan-shift BLOCK=cre_lane STAGE=$(CI_STAGE_cre_lane)
 	$(MAKE) scan-shift BLOCK=cre_link STAGE=$(CI_STAGE_cre_link)
 	$(MAKE) scan-shift-selftest
+	$(MAKE) two-tile-selftest
 	$(MAKE) slack-gate
 
 # Whole sign-off of every level from a clean build, partitions first, then
@@ -84,6 +85,8 @@ signoff-own:
 	$(MAKE) check-xprop
 	$(foreach block,$(BLOCKS),$(MAKE) scan-shift BLOCK=$(block) STAGE=final &&) true
 	$(MAKE) slack-gate
+	$(MAKE) flat-timing
+	$(MAKE) two-tile
 
 # Flat timing across the levels at both corners, from the final netlists and
 # each copy's parasitics. Negative slack fails unless signoff/pending lists it

@@ -171,3 +171,97 @@ Exceptions
 
 The SDCs set no maximum transition, capacitance or fanout beyond the
 Liberty limits. The clock-tree slew is left to sign-off's own bar.
+
+Margins for flat timing
+-----------------------
+
+The top is timed with the partitions as their timing views, so its port
+budgets count from the mean clock arrival of the top's own 9,248 registers.
+Flat timing (``make flat-timing``) reads every partition copy with its own
+netlist and parasitics, and the same SDC then averages all 36,759 registers
+of the tile. The clock reaches the partitions' registers earlier than the
+top's stations on the south edge, so the mean moves earlier. The means below
+are the midpoint of the early and late arrival at each register clock pin,
+in ps, from run r030.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top's registers
+     - lanes
+     - link
+     - whole tile
+     - shift
+   * - FF
+     - 220.2
+     - 195.5 to 199.6
+     - 190.6
+     - 201.2
+     - -19.0
+   * - SS
+     - 369.2
+     - 332.4 to 337.1
+     - 322.6
+     - 339.9
+     - -29.3
+
+With the earlier mean every input arrives earlier and every output is
+required earlier. Hold on paths from the top's input ports and setup on paths
+to its output ports lose the shift, while the other two checks gain it. The
+register that ``at_mean_arrival`` takes as the reference moved by 18.2 ps at
+FF and 27.7 ps at SS, and the worst port paths lost exactly that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - check
+     - top alone
+     - flat
+   * - ``axi_rdata[42]`` to ``u_axi.g_lane[0].u_read_station.operand_data[42]``
+     - hold, FF
+     - +11.6 ps
+     - -6.6 ps
+   * - ``u_axi.g_lane[0].u_write_station.select[6]`` to ``axi_wdata[101]``
+     - setup, SS
+     - +55.8 ps
+     - +28.0 ps
+
+The read station is a register of the top, so the partitions play no part in
+the hold miss. Inside the partitions flat timing agrees with each partition
+alone: the worst loss is 0.3 ps of hold at FF (``u_link/u_rx.frame_index[1]``)
+and 3.8 ps of setup at SS (``u_lane1/g_adder[1].u_add.inf_1``). The views are
+safe as well. Through them the top reads hold within 0.4 ps of flat timing at
+FF (``u_link`` to ``tx_data``), and setup 10.3 ps pessimistic at SS
+(``u_lane2`` to ``scan_out[12]``).
+
+Until the top's own timing counts from the mean of the whole tile, every level
+keeps the margins below in its own timing, so that flat timing passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - paths
+     - hold at FF
+     - setup at SS
+   * - ``cre``
+     - from input ports (hold), to output ports (setup)
+     - 20 ps
+     - 30 ps
+   * - ``cre_lane``
+     - inside the partition
+     - 1 ps
+     - 4 ps
+   * - ``cre_link``
+     - inside the partition
+     - 1 ps
+     - 1 ps
+
+Flat timing reads the parasitics before the SDC, as sign-off does, so that
+the reference register is chosen from extracted arrivals. Read after it, the
+choice rested on arrivals without wires, and the reference lay a further
+4.9 ps (FF) and 11.0 ps (SS) before the mean. That order gave -11.5 ps of
+hold at FF and -13.7 ps of setup at SS on the layout of run r030, against
+-6.6 ps and +3.9 ps now.

@@ -21,18 +21,36 @@ foreach level {cre_lane cre_link cre} {
 }
 link_design cre
 
-# The top's SDC, with the SRAM derates of this corner's role.
+# parasitics of the top and of each partition copy
+proc read_parasitics {build corner} {
+  read_spef $build/cre/final/cre_$corner.spef
+  read_spef -path u_link $build/cre_link/final/cre_link_$corner.spef
+  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    read_spef -path $lane $build/cre_lane/final/cre_lane_$corner.spef
+  }
+}
+
+# Read the parasitics before the SDC, as sign-off does, so that the port
+# budgets count from the register nearest the mean of the extracted clock
+# arrivals. Read them again after it, because the timer drops the SDC's
+# later loads until then.
+read_parasitics $build $corner
 set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
 read_sdc constraints/cre.sdc
 set_propagated_clock [all_clocks]
+read_parasitics $build $corner
 
-# parasitics of the top and of each partition copy
-read_spef $build/cre/final/cre_$corner.spef
-read_spef -path u_link $build/cre_link/final/cre_link_$corner.spef
-foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-  read_spef -path $lane $build/cre_lane/final/cre_lane_$corner.spef
+# The top's SDC leaves the SRAMs to the partitions' constraints, so give
+# them the partitions' derates of this corner's role here.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256 */fakeram7_128x64}]
+if {$corner eq "fast"} {
+  set_timing_derate -early -cell_delay 0.7 $sram_cells
+  set_timing_derate -late -cell_delay 1.1 $sram_cells
+} else {
+  set_timing_derate -early -cell_delay 0.9 $sram_cells
+  set_timing_derate -late -cell_delay 1.5 $sram_cells
 }
 
 # slack, in ps
