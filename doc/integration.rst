@@ -5,37 +5,400 @@ fagersta-cre is handed to tile integration as one hardened block, ``cre``,
 with its two partitions and the monitor macro inside. It sits between the
 tile's west and east neighbors on the ring, next to the tile scratchpad's AXI4
 port, and on the register ring. The adjoining tiles are identical copies of the
-same block. The behaviour at the pins is given in the interface specification
-(doc/interface.rst), and the implementation with its budgets in the design plan
-(doc/plan.rst).
+same block. The behaviour at the pins is given in the interface specification,
+and the implementation with its budgets in the design plan.
 
 Hand-off views
 --------------
 
-The block is handed off as the views below, all built from the routed top.
+The block is handed off as the views below. ``make handoff`` builds all of
+them into ``build/handoff/``, one folder a level (``cre``, ``cre_link``,
+``cre_lane``) and one for the monitor (``droop_temp_monitor``). It starts from
+the final stage of every level, so make rebuilds through the flow whatever is
+out of date, and it ends with the check of the timing model below. The layout
+sessions that write the views leave their logs in ``build/handoff/logs``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 14 26 34 26
 
    * - view
-     - contents
+     - files
+     - used for
+     - made by
    * - GDS
-     - the merged layout of the top, both partitions, the SRAMs and the monitor
+     - ``cre/cre.gds``
+     - chip assembly, DRC and LVS of the chip
+     - the final stage's merge of the top with both partitions' GDS, then
+       ``flow/lib/handoff_gds.py``, which draws the monitor's outline
    * - LEF abstract
-     - outline, pins, obstructions on M1 to M7, the M8 and M9 supply pins, the
-       ``VDD_MON`` feed pin, and an M7 blockage over the monitor
+     - ``cre/cre.lef``, ``cre_link/cre_link.lef``, ``cre_lane/cre_lane.lef``
+     - placing the block and routing over it
+     - ``flow/lib/handoff_abstract.tcl`` for the top, the views stage
+       (``make cre_link-views``, ``make cre_lane-views``) for the partitions
    * - Liberty
-     - a timing model of the block at SS, TT and FF
+     - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing the block as one cell in chip timing
+     - the views stage (``make cre-views`` and so on), one layout session a
+       corner, from the level's SDC without its ``set_driving_cell`` lines
    * - netlist
-     - Verilog of the top with the partitions and macros as instances
+     - ``cre/cre.v`` (all three modules), ``cre_link/cre_link.v``,
+       ``cre_lane/cre_lane.v``
+     - chip timing with the SPEF, equivalence with the RTL
+     - the final stage of each level (``make <level>-final``)
    * - SPEF
-     - parasitics of the routed top
+     - ``<level>_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - timing the netlists with their routed wires
+     - the final stage's extraction
    * - SDC
-     - the top's constraints in the ``func`` and ``shift`` modes
+     - ``<level>_func_<corner>.sdc``, ``<level>_shift_<corner>.sdc``
+     - constraints of each mode for timing the netlists
+     - ``flow/lib/handoff_sdc.tcl``, one layout session a mode and corner
+   * - monitor
+     - ``droop_temp_monitor.lef``, ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the monitor inside the block, for chip LVS and timing
+     - the generator ``macros/monitor_views.py``
+   * - checks
+     - ``timing_model_ss.txt``, ``timing_model_ff.txt``,
+       ``partition_budgets.rst``
+     - evidence for the Liberty model and the partition budgets
+     - ``make handoff-check``, part of ``make handoff``
 
-Timing in the Liberty model rests in part on the SRAMs' typical-only views and
-on the monitor's written views, so its figures are estimates.
+Note that the kit has one set of extraction rules. The three SPEF files of a
+level therefore hold the same parasitics, and only the Liberty views and the
+SDC differ by corner.
+
+The GDS holds every standard cell and the routing of all three levels. The
+monitor has no layout of its own, so its cell holds only its 24 x 18 um
+outline on the outline layer (235/0). The kit's SRAMs have no layout either,
+and their cells are empty. The chip must replace both before sign-off.
+
+The abstract closes M1 to M6 over the whole outline, because the top and the
+partitions route there. M7 is closed over the two tracks of every three that
+the top's router uses, so the chip's own tracks at x = 0.144 + 0.192 k um
+stay open, at the layer's spacing, wherever the top has drawn nothing on them.
+The M7 blockage over the monitor and the top's drawn M7 shapes come out as
+they are, and so do the supply shapes on M8. The M9 straps are the ``VDD``
+and ``VSS`` pins, and the four M9 straps over the monitor are the ``VDD_MON``
+pin. Not every chip track runs free over the whole height. In the build of
+commit 7c222cb with the new outline not yet committed (368.496 x 247.860 um),
+the abstract shows these tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip M7 tracks
+     - count
+   * - over the outline
+     - 1,919
+   * - free over the full height
+     - 1,484
+   * - cut by the M7 blockage over the monitor
+     - 126
+   * - cut only by M7 shapes of the supply stacks under the M8 and M9 straps
+     - 309
+
+The stacks from M5 to M8 and from M6 to M9 leave M7 pads of 0.42 to 0.48 um
+by 0.13 um, and a via array under a strap covers two or three chip tracks.
+The grid was not drawn to the chip's track pattern, so these tracks are cut
+wherever a strap crossing lies on them.
+
+The SDC files stand alone. They name no helper of the sign-off command, and
+every port budget names the register whose clock arrival it counts from
+(``-reference_pin``). That register is the one nearest the mean clock
+arrival at the corner, with the extracted wires read first, as sign-off
+reads them. It differs from corner to corner, and the partitions' SRAM
+derates differ too, so each mode comes in one file a corner. The func and
+shift files differ only in the clock periods, the reset bounds and the
+values of ``scan_en`` and ``test_mode``.
+
+Using the timing model
+----------------------
+
+The Liberty model's delay arcs carry no derate, so the chip's own 5% OCV
+derate applies to the ``cre`` instance as to any cell. Its setup and hold
+arcs already hold the block's clock tree and its internal derates. Every arc
+counts from the clock edge at the ``core_clk`` or ``reg_clk`` pin, and the
+clock pins' own drivers are left out, so the chip's driver is counted once.
+The model leaves out path exceptions with ``-through`` or ``-to``. In the
+top's SDC these are the bounds between ``reg_clk`` and ``core_clk``, which
+concern paths between registers inside the block.
+
+We compare the model with flat timing at SS and FF before it is handed off
+(``make handoff-check``). Flat timing reads every level's final netlist and
+each copy's SPEF. The model side reads only the Liberty view, instantiated
+in a wrapper with the same ports. Both read the top's SDC with the port
+delays counted from the clock edge at the clock port, and both write the
+setup and hold slack of every ``rx_``, ``tx_``, ``axi_`` and ``reg_`` port.
+For each interface the five worst ports of each arc in flat timing are
+compared. The difference of slack is the model's error on that arc, because
+both sides run the same constraints.
+
+The tolerance is 6 ps. A sound model still differs from flat timing by a few
+ps, because it times the partitions through their own Liberty views and
+reads its arcs from tables, where flat timing runs through the partitions'
+netlists and wires. The errors that the check is meant to catch are far
+larger. A view written with several corners loaded takes the slow
+clock-to-output at every corner, and a clock driver counted into the arcs
+adds that driver's delay to each of them.
+6 ps stays below the 8 ps hold uncertainty of every clock, so a model that
+passes still leaves the chip a hold margin.
+
+.. list-table:: Model less flat timing, largest difference of slack (``make handoff-check``, build of commit 7c222cb with the new outline)
+   :header-rows: 1
+
+   * - interface
+     - setup at SS
+     - hold at SS
+     - clock-to-output max at SS
+     - clock-to-output min at SS
+     - setup at FF
+     - hold at FF
+     - clock-to-output max at FF
+     - clock-to-output min at FF
+   * - ``rx_``
+     - +2.8
+     - -1.4
+     - -4.0
+     - +2.7
+     - +2.3
+     - -0.8
+     - -3.2
+     - +2.2
+   * - ``tx_``
+     - +1.9
+     - -2.5
+     - -5.3
+     - +2.7
+     - +1.7
+     - -2.0
+     - -4.5
+     - +2.2
+   * - ``axi_``
+     - +1.8
+     - -2.0
+     - -3.5
+     - +1.8
+     - +1.6
+     - -1.7
+     - -2.8
+     - +1.6
+   * - ``reg_``
+     - +0.5
+     - -0.6
+     - -2.2
+     - +1.6
+     - -0.3
+     - -0.1
+     - -2.1
+     - +1.5
+
+Figures are in ps. A positive difference means the model shows more slack
+than flat timing. Both corners pass, with 5.3 ps at SS and 4.5 ps at FF as the
+largest difference. The model is optimistic by at most 2.8 ps (setup of
+``rx_data`` at SS). Its longest clock-to-output is up to 5.3 ps late, which
+is on the safe side for setup, and its shortest is up to 2.7 ps late, which
+the neighbor's hold margin must cover.
+
+The check was seen to fail on two bad inputs. On a small case
+(``make handoff-check-selftest``) a copy of the case's model with the setup
+arc of ``rx_valid`` raised by 30 ps fails on exactly that arc. On the block,
+the SS model checked against flat timing at FF, as if the fast view had been
+written with the slow corner's delays, differs by up to 311 ps (an AXI4
+clock-to-output) and fails on every interface.
+
+Partition budgets
+-----------------
+
+Every partition port is registered on its side of the boundary, except the
+partitions' ``rst_n``, which is bounded like the top's reset pins. Every
+input and output of ``cre_link`` and ``cre_lane`` therefore has 428 ps
+outside the partition (60% of the 714 ps period) and 0 ps as its minimum
+delay, counted from the mean clock arrival at the partition's registers.
+That leaves 286 ps inside. Between two partitions the top keeps
+714 - 2 x 286 = 142 ps for its wires and buffers. A port whose far end is a
+register of the top gets the whole 428 ps for the top's wire, logic and
+setup.
+
+The floorplan sets the lengths that these shares must cover. The link's
+issue slices stand right above their lanes and the lanes' send pins right
+below the link, with an 8.27 um channel between them, but ``flush`` and some
+issue bits fan out from the middle of the link to the outer lanes, about
+150 um. The throttle runs from the monitor interface in the centre column to
+the outer lanes (about 160 um), and the lanes' stores run to the write
+stations and the write data mux in the south strip (up to about 260 um). The
+ring ports of the link face the die edge, 6.5 um from the tile's pins
+through the port buffer. The table gives, for each port group, the longest
+of these connections in the routed top, the time that the worst setup path
+through the group spends in the top's cells and wires, and the flat slack
+at the boundary. It is written by ``make handoff-check`` to
+``build/handoff/partition_budgets.rst`` and pasted here.
+
+The issue and flush wires from the link to the lanes take up to 212 ps in
+the top at SS and the send wires 160 ps, more than the 142 ps share. The
+partitions' own ends take far less than their 286 ps, so every path through
+these groups keeps at least 88 ps of setup slack. The tightest
+groups are the lanes' stores (+17.4 ps of setup at SS) and the link's ring
+inputs (+21.7 ps of hold at FF).
+
+.. list-table:: Partition budgets and flat timing at the boundary (``make handoff-check``, build of commit 7c222cb with the new outline)
+   :header-rows: 1
+
+   * - level
+     - ports
+     - direction
+     - budget max / min (ps)
+     - longest top connection (um)
+     - time in the top (ps)
+     - setup slack at SS (ps)
+     - hold slack at FF (ps)
+   * - ``cre_lane``
+     - ``issue_*``, ``flush``
+     - input
+     - 428 / 0
+     - 151
+     - 212
+     - +156.3
+     - +54.5
+   * - ``cre_lane``
+     - ``throttle``
+     - input
+     - 428 / 0
+     - 161
+     - 222
+     - +155.1
+     - +137.7
+   * - ``cre_lane``
+     - ``send_*``
+     - output
+     - 428 / 0
+     - 68
+     - 160
+     - +94.2
+     - +98.4
+   * - ``cre_lane``
+     - ``operand_*``
+     - input
+     - 428 / 0
+     - 119
+     - 238
+     - +133.6
+     - +84.9
+   * - ``cre_lane``
+     - ``store_*``
+     - output
+     - 428 / 0
+     - 258
+     - 498
+     - +17.4
+     - +30.6
+   * - ``cre_lane``
+     - ``scan_in``
+     - input
+     - 428 / 0
+     - 88
+     - 93
+     - +127.0
+     - +30.0
+   * - ``cre_lane``
+     - ``scan_out``
+     - output
+     - 428 / 0
+     - 88
+     - 182
+     - +60.3
+     - +66.9
+   * - ``cre_link``
+     - ``rx_valid``, ``rx_header``, ``rx_data``, ``rx_active``, ``tx_credit``, ``tx_ready``
+     - input
+     - 428 / 0
+     - 6
+     - 46
+     - +53.4
+     - +21.7
+   * - ``cre_link``
+     - ``rx_credit``, ``rx_ready``, ``tx_valid``, ``tx_header``, ``tx_data``, ``tx_active``
+     - output
+     - 428 / 0
+     - 6
+     - 107
+     - +91.7
+     - +42.3
+   * - ``cre_link``
+     - ``send_*``
+     - input
+     - 428 / 0
+     - 68
+     - 160
+     - +94.2
+     - +98.4
+   * - ``cre_link``
+     - ``issue_*``, ``flush``
+     - output
+     - 428 / 0
+     - 151
+     - 450
+     - +87.9
+     - +54.5
+   * - ``cre_link``
+     - ``rd_req_ready``, ``wr_req_ready``, ``rd_beat``, ``rd_error``, ``wr_beat_done``, ``wr_resp``, ``wr_error``, ``axi_idle``
+     - input
+     - 428 / 0
+     - 33
+     - 188
+     - +127.3
+     - +127.0
+   * - ``cre_link``
+     - ``rd_req_valid``, ``rd_req_block``, ``wr_req_valid``, ``wr_req_block``
+     - output
+     - 428 / 0
+     - 27
+     - 265
+     - +271.5
+     - +89.3
+   * - ``cre_link``
+     - ``throttle``
+     - input
+     - 428 / 0
+     - 29
+     - 84
+     - +209.8
+     - +142.1
+   * - ``cre_link``
+     - ``csr_valid``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - input
+     - 428 / 0
+     - 31
+     - 92
+     - +167.2
+     - +119.8
+   * - ``cre_link``
+     - ``csr_ready``, ``csr_rdata``, ``csr_error``, ``irq``
+     - output
+     - 428 / 0
+     - 31
+     - 23
+     - +37.7
+     - +90.8
+   * - ``cre_link``
+     - ``scan_in``
+     - input
+     - 428 / 0
+     - 3
+     - 62
+     - +77.5
+     - +62.6
+   * - ``cre_link``
+     - ``scan_out``
+     - output
+     - 428 / 0
+     - 3
+     - 230
+     - +63.0
+     - +89.1
+
+The figures will change with the outline and must be refreshed from a new
+build before they are quoted.
 
 Ports and their place on the outline
 ------------------------------------
@@ -141,8 +504,8 @@ delay.
      - ``BUFx2_ASAP7_75t_R``
      -
 
-The 20 fF ring load stands for the neighbor's input buffer and about 150 um of
-wire. Tiles placed farther apart need a repeater that keeps the neighbor's pin
+The 20 fF ring load stands for the neighbor's input buffer and about 105 um of
+wire on M4 or 110 um on M6 (the kit's RC on the pin layers, run r030). Tiles placed farther apart need a repeater that keeps the neighbor's pin
 within this load, or a new budget. The 10 fF AXI4 load assumes that the
 scratchpad port sits next to the block's south edge.
 
@@ -161,26 +524,35 @@ Power and routing
 -----------------
 
 The block carries VDD and VSS on a mesh of M8 and M9 straps over its whole
-outline, which the abstract shows as supply pins for the chip's grid. The
-block routes signals on M1 to M7 and leaves every third M7 track
-free for the chip's routes across the tile.
+outline. The abstract shows the M9 straps as supply pins for the chip's grid
+and the M8 straps as obstructions. The block routes signals on M1 to M7 and
+leaves every third M7 track to the chip's routes across the tile, but for the
+tracks that the monitor and the supply stacks cut (section Hand-off views).
 
-``VDD_MON`` is the monitor's own supply at core voltage. The chip feeds it at a
-dedicated pin on M8 directly above the monitor in the centre of the block, and
-the block carries it from there to the monitor. The monitor draws 1.2 mW, about
-1.9 mA at 0.63 V, and the block's share of the static drop on ``VDD_MON`` is
-2%.
+``VDD_MON`` is the monitor's own supply at core voltage. The chip feeds it at
+the four ``VDD_MON`` straps on M9 directly above the monitor in the centre of
+the block, and the block carries it from there to the monitor. The monitor
+draws 1.2 mW, about 1.9 mA at 0.63 V, and the block's share of the static drop
+on ``VDD_MON`` is 2%.
 
 No signal wire may cross the monitor, and M7 is vertical, so the chip's
 reserved M7 tracks cannot pass over it either. About 125 reserved tracks
-(24 um / 64 nm / 3) are interrupted over the monitor's 18 um height. This is a
-conflict between two requirements, the chip's free M7 tracks and the monitor's
-keep-out. The abstract records it as an M7 blockage over the monitor, and the
-chip must route those tracks around it.
+(24 um / 64 nm / 3) are interrupted over the monitor's 18 um height, and the
+abstract of the current build shows 126. This is a conflict between two
+requirements, the chip's free M7 tracks and the monitor's keep-out. The
+abstract records it as an M7 blockage over the monitor, and the chip must
+route those tracks around it.
 
-Figures to come
----------------
+What is not done yet
+--------------------
 
-No layout of the block exists yet. The outline, pin positions, the monitor's
-position and the ``VDD_MON`` feed point, the clock insertion, the power and the
-Liberty figures will be filled in here from the routed runs.
+- The figures above come from a build whose outline is still changing. They
+  must be taken again from the next build, with ``make handoff``, before they
+  are quoted, and the budget table pasted again from
+  ``build/handoff/partition_budgets.rst``.
+- The supply stacks cut 309 of the chip's M7 tracks outside the monitor. The
+  grid would have to keep its M7 pads off the chip's tracks to leave every
+  third track free.
+- The GDS holds no layout of the monitor or the SRAMs.
+- The ring budgets between two adjoining tiles are not yet checked by a flat
+  run of both tiles.
