@@ -15,7 +15,7 @@ previous_route = clock
 previous_eco = route
 previous_final = eco
 
-.PHONY: FORCE synth floorplan place clock route eco final views equiv picture slack-gate \
+.PHONY: FORCE outline synth floorplan place clock route eco final views equiv picture slack-gate \
   $(foreach stage,synth $(LAYOUT_STAGES) views,all-$(stage))
 FORCE:
 
@@ -79,6 +79,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
+-include scripts/flat.mk
 
 SDC = $(SDC_$(BLOCK))
 
@@ -106,15 +107,27 @@ LAYOUT_ENVIRONMENT = BLOCK=$(BLOCK) FLOW=$(abspath flow) RESULTS=$(abspath $(BUI
 
 # A stage runs again only when the content of its inputs changes. Each stage
 # keeps a hash of its inputs and settings, rewritten only when it differs.
+# The scratch name is per process, so that runs of two levels side by side
+# can both check the netlists that the outline reads.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@D): inputs changed"; fi
+	@next=$@.next.$$$$; { echo "$(2)"; sha256sum $(1); } | sha256sum > $$next; \
+	  if cmp -s $$next $@; then rm -f $$next; else mv -f $$next $@; echo "$(@D): inputs changed"; fi
 endef
+
+# Tile outline: the die and lane widths follow from every level's netlist.
+OUTLINE = $(BUILD)/plan/outline.tcl
+OUTLINE_LEFS = $(CELL_LEFS) $(foreach block,$(BLOCKS),$(MACRO_LEFS_$(block)))
+$(OUTLINE): $(foreach block,$(BLOCKS),$(BUILD)/$(block)/synth/$(block).v) flow/lib/outline.tcl \
+  flow/lib/plan.tcl $(foreach block,$(BLOCKS),flow/$(block)/setup.tcl)
+	@mkdir -p $(@D)
+	tclsh flow/lib/outline.tcl $@ flow $(filter %.v,$^) $(OUTLINE_LEFS)
+outline: $(OUTLINE)
 
 # $(1) block, $(2) stage
 define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.sha: $(BUILD)/$(1)/$(previous_$(2))/$(1).$(if $(filter floorplan,$(2)),v,odb) \
+  $(if $(filter floorplan,$(2)),$(OUTLINE)) \
   $(if $(and $(filter floorplan,$(2)),$(BLACKBOXES_$(1))),$(VIEWS)) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(MACRO_LEFS_$(1)) $$(COMMON_FLOW) $$(STAGE_FLOW_$(2)),$$(LAYOUT_VT_LIST) $$(THREADS))
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
@@ -170,3 +183,4 @@ slack-gate:
 	@tclsh flow/lib/slack_gate.tcl $(BUILD) signoff/pending "$(BLOCKS)" "$(SLACK_STAGES)"
 
 -include ci.mk
+include flow/handoff.mk

@@ -4,7 +4,11 @@
 set macro_halo 1.08
 set monitor_keepout 4.0
 set tap_distance 25
-set least_south_strip 20.0
+# The tile outline gives the top's own cells room at this density. Port
+# buffers, scan, the tree and repair grew them 1.515 times from synthesis to
+# the routed top (r029).
+set utilization 0.55
+set routed_growth 1.515
 
 # routing: signals up to M7, M8 and M9 for the supplies
 set signal_layers M2-M7
@@ -19,6 +23,17 @@ set place_density 0.65
 # repair behind the tree and on routes
 set setup_margin 5
 set hold_margin 10
+
+# Flat timing counts the port budgets from the mean clock arrival of every
+# register of the tile, which the partitions' early registers pull 19 ps
+# earlier at FF than the top's own mean (r030). The top's AXI4 input paths end
+# at its own registers and lose that much hold there, so the flow, and not
+# sign-off, gives them 20 ps less minimum input delay at the fast corner.
+proc block_constraints {corner} {
+  if {$corner eq "fast" && $::clock_tree_built} {
+    set_input_delay {*}$::core_outside -min -20 $::axi_inputs
+  }
+}
 
 # routing
 set route_adjustment 0.25

@@ -1,10 +1,10 @@
-# cre_link: a strip over the full core of the top, rx west, send queue east, sequencer between
+# cre_link: a strip over the full core of the top, rx west, send queue and tx east, sequencer between
 
 # outline
 # The strip spans the top's core, so its height follows from the cell area
-# at the target utilization, but no less than the send queue SRAMs need. The
-# target holds for the placed strip, so the netlist's area is grown by what
-# taps, port buffers and repair add at placement.
+# at the target utilization. The target holds for the routed strip, so the
+# scan-swapped netlist is grown by what taps, port buffers, the clock tree
+# and repair add up to the final stage.
 set block_db [ord::get_db_block]
 set macros {}
 set cells {}
@@ -15,27 +15,24 @@ foreach inst [$block_db getInsts] {
     lappend cells $inst
   }
 }
-set area [expr {([instance_area $cells] * $placement_growth + [instance_area $macros]) / $utilization}]
-set sram_height 0.0
-foreach inst $macros {
-  set sram_height [expr {max($sram_height, [[$inst getMaster] getHeight] / 1000.0)}]
-}
+set area [expr {([instance_area $cells] * $layout_growth + [instance_area $macros]) / $utilization}]
 # The rows stop one row short of the north and south edges, so that no via
 # of the grid reaches past the edge and closes the pins in the abstract.
-set core_height [snap_up [expr {max($area / $link_width, $sram_height + 2 * $macro_halo + $sram_channel)}] [expr {2 * $row_height}]]
+set core_height [snap_up [expr {$area / $link_width}] [expr {2 * $row_height}]]
 set link_height [expr {$core_height + 2 * $row_height}]
-puts "floorplan: link $link_width x $link_height um for [format %.0f $area] um2"
+puts [format "floorplan: link %.3f x %.3f um for %.0f um2" $link_width $link_height $area]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $link_width $link_height] \
   -core_area [list 0 $row_height $link_width [expr {$link_height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # send queue SRAMs
-# Two facing pairs along the north edge, east of the sequencer, each around a
-# column of logic for its slots, hold register and read mux. SRAM k holds
-# half k % 2 of the flits of bank k / 2, so a pair is one half of the flit in
-# both banks: 0 and 2 face the west column, 1 and 3 the east one. Bank 0
-# stands west in its pair, mirrored, so that both pin edges face the column.
+# SRAM k holds half k % 2 of the flits of bank k / 2. The two halves stand
+# in facing pairs along the north edge, each around a column of logic for its
+# slots, hold register and write muxes: 0 and 2 for the low half, 1 and 3 for
+# the high half. The high pair stands at the east edge and the low pair west
+# of it, with the tx port between them, so that each half reaches the tx
+# register from its own side and no half passes under the other pair.
 set send_rams {}
 set descriptor_rams {}
 foreach inst $macros {
@@ -44,36 +41,46 @@ foreach inst $macros {
     fakeram7_128x64 { lappend descriptor_rams [$inst getName] }
   }
 }
-set send_rams [lsort -dictionary $send_rams]
-set descriptor_rams [lsort -dictionary $descriptor_rams]
-set send_width [expr {[[[$block_db findInst [lindex $send_rams 0]] getMaster] getWidth] / 1000.0}]
-set send_height [expr {[[[$block_db findInst [lindex $send_rams 0]] getMaster] getHeight] / 1000.0}]
-set pair_width [expr {2 * $send_width + $sram_column}]
-set x [expr {floor(($link_width - $tx_zone - 2 * $pair_width - 2 * $macro_halo) / $site_width) * $site_width}]
-set y [expr {floor(($link_height - $send_height - $macro_halo) / $row_height) * $row_height}]
 foreach name $send_rams {
   regexp {\[(\d)\\?\][^[]*$} $name -> index
-  set pair [expr {$index % 2}]
-  set bank [expr {$index / 2}]
-  set left [expr {$x + $pair * ($pair_width + 2 * $macro_halo)}]
-  if {$bank == 0} {
-    place_macro -macro_name $name -location [list $left $y] -orientation MY
-  } else {
-    set right [expr {ceil(($left + $send_width + $sram_column) / $site_width) * $site_width}]
-    place_macro -macro_name $name -location [list $right $y] -orientation R0
-  }
+  set send_ram($index) $name
+}
+set send_master [[$block_db findInst $send_ram(0)] getMaster]
+set send_width [expr {[$send_master getWidth] / 1000.0}]
+set send_height [expr {[$send_master getHeight] / 1000.0}]
+set pair_width [expr {2 * $send_width + $sram_column}]
+
+proc snap_down {length step} {
+  expr {floor($length / $step + 1e-6) * $step}
 }
 
+# The west SRAM of a pair is mirrored, so that both pin edges face the column.
+proc place_pair {west east left y} {
+  global send_width sram_column site_width
+  place_macro -macro_name $west -location [list $left $y] -orientation MY
+  set right [snap_up [expr {$left + $send_width + $sram_column}] $site_width]
+  place_macro -macro_name $east -location [list $right $y] -orientation R0
+}
+
+set y [snap_down [expr {$link_height - $send_height - $macro_halo}] $row_height]
+set high_left [snap_down [expr {$link_width - $macro_halo - $pair_width}] $site_width]
+set low_left [snap_down [expr {$high_left - 2 * $macro_halo - $tx_zone - $pair_width}] $site_width]
+place_pair $send_ram(0) $send_ram(2) $low_left $y
+place_pair $send_ram(1) $send_ram(3) $high_left $y
+
 # descriptor SRAMs
-# Stacked at the north edge just west of the send queue, back to back with
-# it, both with their pins west toward the sequencer that reads them.
-set descriptor_width [expr {[[[$block_db findInst [lindex $descriptor_rams 0]] getMaster] getWidth] / 1000.0}]
-set descriptor_height [expr {[[[$block_db findInst [lindex $descriptor_rams 0]] getMaster] getHeight] / 1000.0}]
-set left [expr {floor(($x - 2 * $macro_halo - $descriptor_width) / $site_width) * $site_width}]
+# Stacked at the north edge west of the send queue, mirrored so that their
+# pins face east into a column of their own. Their logic settled east of
+# them, under the low pair's west edge, even with the pins west.
+set descriptor_rams [lsort -dictionary $descriptor_rams]
+set descriptor_master [[$block_db findInst [lindex $descriptor_rams 0]] getMaster]
+set descriptor_width [expr {[$descriptor_master getWidth] / 1000.0}]
+set descriptor_height [expr {[$descriptor_master getHeight] / 1000.0}]
+set left [snap_down [expr {$low_left - 2 * $macro_halo - $descriptor_column - $descriptor_width}] $site_width]
 set top [expr {$link_height - $macro_halo}]
 foreach name $descriptor_rams {
-  set y [expr {floor(($top - $descriptor_height) / $row_height) * $row_height}]
-  place_macro -macro_name $name -location [list $left $y] -orientation R0
+  set y [snap_down [expr {$top - $descriptor_height}] $row_height]
+  place_macro -macro_name $name -location [list $left $y] -orientation MY
   set top [expr {$y - 2 * $macro_halo}]
 }
 foreach inst $macros {

@@ -2,20 +2,22 @@
 
 # floorplan
 set utilization 0.62
-# Taps, port buffers and repair grew the cell area by 13% at the first
-# placement of the link netlist.
-set placement_growth 1.12
+# From the synthesized netlist to the routed link, scan flops included (r027)
+set routed_growth 1.38
+# The floorplan sees the netlist after the scan swap, which grew 1.24 and
+# 1.25 times to the routed link in r027 and r031. At 1.25 the routed strip
+# stood at 62.1%, so we size with 1.26 to stay under the limit.
+set layout_growth 1.26
 set macro_halo 1.08
 set tap_distance 25
 # The column inside a facing pair of send queue SRAMs holds the slots, hold
 # register and write muxes of one flit half. At 12.96 um its mouth below the
 # SRAMs overflowed.
 set sram_column 21.6
+# tx port between the two pairs
 set tx_zone 25.92
-# Rows under the send queue SRAMs carry what crosses them east and west: the
-# low flit half on its way to the tx pins and the issue data of lanes 2 and 3.
-# With 11.3 um there, global routing found 2,886 nets for 1,826 tracks.
-set sram_channel 27.0
+# column east of the descriptor SRAMs
+set descriptor_column 21.6
 
 # routing, M1 to M6
 set signal_layers M2-M6

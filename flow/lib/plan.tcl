@@ -13,8 +13,7 @@ set partition_step_x 0.432
 set partition_step_y 0.192
 set m4_pitch 0.048
 
-# die of the top, 3:2, and its margin to the core
-set die_width 407.808
+# margin of the die to the core
 set core_margin_x 2.592
 set core_margin_y 2.7
 
@@ -23,12 +22,21 @@ set core_margin_y 2.7
 set port_strip 3.888
 
 # lanes: L0 L1 | centre column | L2 L3, all of one width
-set lane_width 84.24
 set lane_gap 8.208
 set channel 8.1
 
+# The centre column holds the monitor with its keep-out (32 um) and 4 um on
+# either side for the register node's and the monitor interface's wires. The
+# south strip holds at least the AXI4 stations' two rows of registers.
+set centre_least 40.0
+set least_south_strip 20.0
+
+# The die and lane widths come from the synthesized netlists (outline.tcl).
 # The link partition spans the core of the top but for the port strips.
-set link_width [expr {$die_width - 2 * ($core_margin_x + $port_strip)}]
+if {[info exists outline_file]} {
+  source $outline_file
+  set link_width [expr {$die_width - 2 * ($core_margin_x + $port_strip)}]
+}
 
 # west edge of lane k, counted from the west edge of the link
 proc lane_offset {k} {

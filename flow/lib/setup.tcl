@@ -38,6 +38,7 @@ foreach corner $corners {
   }
 }
 
+set outline_file $::env(BUILD)/plan/outline.tcl
 source $flow/lib/plan.tcl
 source $flow/$block/setup.tcl
 
@@ -78,6 +79,12 @@ proc read_constraints {} {
     set unmatched [lsearch -all -inline -regexp [split $messages "\n"] {not found|does nothing}]
     if {[llength $unmatched] > 0} {
       flow_error "[llength $unmatched] constraints match nothing at the $corner corner:\n[join $unmatched \n]"
+    }
+    if {[llength [info procs block_constraints]] > 0} {
+      if {[llength $corners] > 1} {
+        set_mode $corner
+      }
+      block_constraints $corner
     }
     if {$::clock_tree_built} {
       if {[llength $corners] > 1} {
