@@ -99,20 +99,23 @@ set_output_delay {*}$reg_outside -min 0 $register_outputs
 
 # scan chains
 # Chain 23 is taken to be the top's own chain on reg_clk, and the others to
-# be on core_clk.
+# be on core_clk. The chains are quiet in the functional mode, so their ports
+# get 250 ps outside the tile there. That leaves the top's wire from the north
+# edge across the link strip to a lane about 150 ps within the lane's own
+# 428 ps input budget.
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 23} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max 357 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -max 250 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
-set_output_delay {*}$core_outside -max 357 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -max 250 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$reg_outside -max 357 [get_ports {scan_in[23]}]
+set_input_delay {*}$reg_outside -max 250 [get_ports {scan_in[23]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$reg_outside -max 357 [get_ports {scan_out[23]}]
+set_output_delay {*}$reg_outside -max 250 [get_ports {scan_out[23]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[23]}]
 
 # Bound the asynchronous resets instead of giving them a budget. Each pin

@@ -41,8 +41,8 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.357]
-output_ns = [0.0, 0.357]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
