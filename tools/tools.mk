@@ -127,6 +127,10 @@ tool-versions:
 # four-state simulation of one harness: $(call SIM4,FILE_LIST,HARNESS,TOP)
 SIM4 = $(POPPY) sim -f $(1) $(2) --top $(3) --seed 1
 
+# Two-state simulation from a random start of one module's state:
+# $(call SIM2,FILE_LIST,PLUSARGS,TOP,RANDOM_MODULE,SEED)
+SIM2 = $(POPPY) sim -f $(1) $(2) --top $(3) --seed $(5) --two-state=random:$(5) --two-state-module $(4)
+
 # every tool that the flow and the checks call must be installed
 tools-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD) signoff verilator yosys klayout; do \
