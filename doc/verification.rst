@@ -6,7 +6,9 @@ reference model written from the interface specification alone. The design
 stands once as ``dut``, and everything around it is modelled in the bench: the
 west neighbor that sends to our ``rx_`` port, the east neighbor that receives
 from ``tx_``, two further tiles that close a three-tile ring, the scratchpad
-behind the AXI4 port and the software that masters the register ring.
+behind the AXI4 port and the software that masters the register ring. The
+bench never looks inside the design, because sign-off runs the same bench on
+the netlists and with each partition as the design under test.
 
 .. list-table::
    :header-rows: 1
@@ -18,17 +20,22 @@ behind the AXI4 port and the software that masters the register ring.
        rules, BF16 through binary32, the bit-serial CRC-32, random operands
        with special values
    * - ``tb/cre_axi_memory.sv``
-     - AXI4 subordinate: random and long stalls on every channel, chosen
-       SLVERR, DECERR and wrong IDs, reset with ``core_rst_n``, checks of every
-       burst and store
+     - AXI4 subordinate with random and long stalls on every channel, chosen
+       SLVERR, DECERR and wrong IDs, reset with ``core_rst_n``, and checks of
+       every burst and store
    * - ``tb/cre_tb.sv``
-     - clocks, port rules in reset, neighbor and ring tile models, register
-       ring master, group planner
+     - clocks, port rules in and after reset, neighbor and ring tile models,
+       register ring master, group planner, the BF16 table
    * - ``tb/cre_tb_tests.svh``
      - the runs
+   * - ``tb/cre_kit_cells.sv``
+     - models of the two kit cells that the RTL instantiates (see `Misses
+       found and fixed`_)
    * - ``tb/bench.mk``
-     - ``make -f tb/bench.mk bench`` builds into ``build/bench`` and runs all
-       twelve runs; ``bench-run RUN=test=ring`` runs one
+     - ``make bench`` runs the twelve runs in Verilator, ``make bench-sim``
+       runs them in the team simulator, ``make bench-cases`` runs the bad
+       designs of ``tests/cases``, and ``make bench-run RUN=test=ring`` runs
+       one in Verilator. ``BENCH_DIR`` sets the build folder.
 
 How the bench works
 -------------------
@@ -59,7 +66,7 @@ data. After each group the bench checks ``STATUS``, ``ERROR``,
 ``FLITS_SENT`` and ``FLITS_RECEIVED``.
 
 The neighbor models follow the link rules as a receiving or sending tile
-would: each registers the other side's level and credit before use, counts
+would. Each registers the other side's level and credit before use, counts
 credits only while the link is up, returns 8 credits each time the link comes
 up, and keeps its own level low for at least 16 cycles once it falls. The east
 model fails the run on a flit sent without a credit or while ``tx_active`` is
@@ -68,23 +75,110 @@ receive buffer of 8, a send queue of one chunk and its own chunk-major issue
 order, and tile C feeds the west model. The register ring master keeps one
 request in the ring at a time and checks the framing of every packet out.
 
+Resets are applied at the specification's minimum lengths in time, which at
+1.40 GHz are 45.696 ns for ``core_rst_n`` (64 core cycles, longer than 8
+register cycles) and 40 ns for ``reg_rst_n``. Both ends of every reset pulse
+are kept at least 30 ps away from an edge of either clock, so the edge counts
+of the release rules are exact in a simulation without delays. The first
+reset of a run falls after time 0, so that no process of the design misses
+the edge.
+
 The reference is checked at the start of every run: the three CRC examples of
-the specification, a zero remainder with the CRC appended, directed sums, and
-2,000 binary32 sums against the simulator's double arithmetic, whose
-precision is more than twice binary32's, so that rounding once more gives the
-correctly rounded sum.
+the specification, a zero remainder with the CRC appended, directed sums, the
+BF16 table below in both operand orders, and 2,000 binary32 sums against the
+simulator's double arithmetic, whose precision is more than twice binary32's,
+so that rounding once more gives the correctly rounded sum.
+
+BF16 sums
+---------
+
+In BF16 each lane adds eight elements, and adders 4 to 7 of a lane are
+BF16-width, so they see BF16 elements only. The table below is typed in from
+the specification's rounding of the binary32 sum, and the reference must give
+the same results. In the steps run, flits 49 to 106 of every BF16 reduce
+chunk carry the table, rotated by one element per flit, so every adder of
+every lane meets every case once with the ring value first and once with the
+operand first. Flit 0 carries a further 16 directed pairs in elements 0 to 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ring
+     - operand
+     - sum
+   * - tie, even kept
+     - ``3F80``
+     - ``3B80``
+     - ``3F80``
+   * - tie, odd rounded up
+     - ``3F81``
+     - ``3B80``
+     - ``3F82``
+   * - negative ties
+     - ``BF80``, ``BF83``
+     - ``BB80``, ``BB80``
+     - ``BF80``, ``BF84``
+   * - just above a tie, and a tie reached by subtraction
+     - ``3F80``, ``3F81``
+     - ``3B81``, ``BB80``
+     - ``3F81``, ``3F80``
+   * - rounding carry into the exponent
+     - ``3FFF``, ``407F``
+     - ``3B80``, ``3C00``
+     - ``4000``, ``4080``
+   * - rounding overflow to infinity, and a tie at the largest value
+     - ``7F7F``, ``FF7F``, ``7F7E``
+     - ``7B00``, ``FB00``, ``7B00``
+     - ``7F80``, ``FF80``, ``7F7E``
+   * - sum overflow
+     - ``7F7F``
+     - ``7F7F``
+     - ``7F80``
+   * - subnormal result flushed to signed zero
+     - ``00C0``, ``80C0``, ``0080``
+     - ``8080``, ``0080``, ``8081``
+     - ``0000``, ``8000``, ``8000``
+   * - smallest normal result
+     - ``0100``
+     - ``8080``
+     - ``0080``
+   * - subnormal inputs
+     - ``0040``, ``8040``, ``3F80``
+     - ``8040``, ``8040``, ``0001``
+     - ``0000``, ``8000``, ``3F80``
+   * - NaN in, and opposite infinities
+     - ``7F81``, ``FFC1``, ``7F80``
+     - ``3F80``, ``0000``, ``FF80``
+     - ``7FC0``
+   * - infinity and a finite value
+     - ``FF80``
+     - ``3F80``
+     - ``FF80``
+   * - signed zeros
+     - ``0000``, ``8000``
+     - ``8000``, ``8000``
+     - ``0000``, ``8000``
+   * - cancellation
+     - ``3F80``, ``4000``, ``C2F7``, ``3F80``
+     - ``BF80``, ``BFFF``, ``42F6``, ``BF7F``
+     - ``0000``, ``3C00``, ``BF00``, ``3B80``
 
 Runs
 ----
 
 Every run has a watchdog that ends it with ``BENCH FAIL``. The port rules
-below hold in every run.
+below hold in every run. An edge number counts rising edges of the pin's own
+clock from the first one after the reset pin rises.
 
-* While ``core_rst_n`` is low (from the second cycle) and for 2 cycles after
+* From the first rising edge of ``core_clk`` after ``core_rst_n`` falls until
   it rises, ``rx_ready``, ``rx_credit``, ``tx_active``, ``tx_valid``, every
-  AXI4 valid, ``axi_rready`` and ``axi_bready`` are low. Later,
-  ``axi_rready`` and ``axi_bready`` are high, and no control output is unknown.
-* While ``reg_rst_n`` is low, ``reg_out_valid`` and ``reg_irq`` are low.
+  AXI4 valid, ``axi_rready`` and ``axi_bready`` are low.
+* After edges 1 to 4 all nine are low. After edge 5 only ``rx_ready`` and
+  ``tx_active`` may be high, and after edge 6 they and ``axi_rready`` and
+  ``axi_bready`` must be high. From edge 9 on no control output is unknown.
+* From the first rising edge of ``reg_clk`` after ``reg_rst_n`` falls until
+  it rises, ``reg_out_valid`` and ``reg_irq`` are low.
 * ``rx_ready`` and ``tx_active`` stay low for at least 16 cycles each time
   they fall.
 * AXI4 valids hold until ready, and a W beat is presented only after its
@@ -107,23 +201,25 @@ below hold in every run.
      - R7
    * - ``test=steps +seed=1``
      - all six step types in BF16 and in FP32 (two chunks each), then pairs
-       with the formats mixed in one group. Random stalls, credit delays and
-       gaps; 30 to 50% special values and built-in rounding ties; flit 0 of
-       every chunk carries a directed table (signed zeros, subnormals, opposite
-       infinities, NaN payloads, overflow, ties, cancellation to a subnormal),
-       and flits 1 to 48 of every reduce chunk cancel in every element, at
-       every depth and with exponents equal or one apart. Then a group of 14
-       descriptors that takes the queue past entry 32, with bits 31:24 of both
-       addresses set, and a step_done interrupt while the east neighbor takes
-       3% of the flits, so the send queue is full when the step ends
+       with the formats mixed in one group, with random stalls, credit delays
+       and gaps. Operands have 30 to 50% special values and built-in rounding
+       ties. Flit 0 of every chunk carries directed pairs (signed zeros,
+       subnormals, opposite infinities, NaN payloads, overflow, ties,
+       cancellation to a subnormal), flits 1 to 48 of every reduce chunk
+       cancel in every element at every depth with exponents equal or one
+       apart, and flits 49 to 106 of every BF16 reduce chunk carry the BF16
+       table. Then a group of 14 descriptors that takes the queue past entry
+       32, with bits 31:24 of both addresses set, and a step_done interrupt
+       while the east neighbor takes 3% of the flits, so the send queue is
+       full when the step ends.
      - Arithmetic, Data layout, Framing, Descriptors, Groups and order
      -
    * - ``test=ring``
      - three-tile ring all-reduce (PUT, REDUCE_PUT, REDUCE_STORE_PUT,
        STORE_PUT, STORE, two chunks each) with step_done and group_done
-       interrupts; the group PUT, REDUCE_PUT, REDUCE_STORE of two chunks that
-       deadlocks in descriptor order, within 6,000 cycles; a fenced PUT of
-       what a REDUCE_STORE_PUT stored, with B responses 50 cycles late; a
+       interrupts, the group PUT, REDUCE_PUT, REDUCE_STORE of two chunks that
+       deadlocks in descriptor order (within 6,000 cycles), a fenced PUT of
+       what a REDUCE_STORE_PUT stored with B responses 50 cycles late, and a
        fenced REDUCE_STORE_PUT on a STORE
      - Groups and order, Registers
      - R1, M1, M3
@@ -148,31 +244,42 @@ below hold in every run.
    * - ``test=linkloss``
      - west and east link lost in mid-chunk and between chunks, with the stop,
        drain, zero-strobe completion, restart from the queue head and full
-       rate after it; links down before a group (no error); an idle link
-       bounce; register packets cut after 1 and 2 words and one of 5 words
+       rate after it, links down before a group (no error), an idle link
+       bounce, and register packets cut after 1 and 2 words and one of 5 words
      - Link state, Errors and the stopped state, Register ring
      - R2, R3
    * - ``test=reset_traffic``
-     - core reset with a read and a write burst open, a flit and a register
-       access in the first cycle after it, then a full-rate group; register
-       reset in mid-packet while a group runs, with an access in its first
-       cycle after; register reset while a response goes out
+     - a minimum-length core reset with a read and a write burst open. From
+       the third cycle of the reset the west neighbor sends a flit in every
+       cycle until ``rx_ready`` is high at the pins, and the east neighbor
+       drives ``tx_ready`` and a credit pulse in every cycle until
+       ``tx_active`` is. A write to ``IRQ_ENABLE`` starts in the first
+       register cycle after the reset, and its effect must agree with its
+       answer. The next group then starts with the east neighbor holding its
+       buffer, so exactly 8 flits must go out before it frees an entry.
+       Then a minimum-length register reset in mid-packet while a group runs,
+       with an access in its first cycle after, and one while a response goes
+       out.
      - Resets
      - R2, R4
    * - ``test=reset_minimum``
      - random inputs from the start with no reset, then both resets at their
        minimum together, each alone, and overlapping in both orders, each
-       followed by every reset value and a group; the core reset keeps the
-       register node, the register reset keeps the core; neighbor resets at
-       every offset from -16 to 16 cycles from ours, after which the west
-       neighbor must hold exactly 8 credits
+       followed by every reset value and a group. After the register reset
+       alone the first word is sent for edge 4 and must be answered. The core
+       reset keeps the register node, and the register reset keeps the core.
+       Then neighbor resets at every offset from -16 to 16 cycles from ours,
+       after which the west neighbor must hold exactly 8 credits.
      - Resets, Registers
      - M2
    * - ``test=reset_sweep``
-     - the core reset edge at every core cycle of one register read and one
-       write, then the register reset edge at every core cycle of a write:
-       every answer is well formed, errors when the reset came first, no
-       response after a register reset, and the write's effect agrees
+     - a minimum-length reset that starts at every core cycle of one register
+       access: the core reset over a read of ``ID`` (link), a write of
+       ``THROTTLE`` (top) and a write of ``DESC_DATA1`` (link), the register
+       reset over a write of ``THROTTLE``, and both resets together over a
+       write of ``DESC_DATA1``. Every answer is well formed, an error when the
+       core reset came first, no response after a register reset, and a
+       write's effect agrees with its answer.
      - Register ring, Resets
      -
    * - ``test=registers``
@@ -194,10 +301,58 @@ The review findings R5, R6, R8 and R9 concern timing, layout and IR drop.
 They are covered by the sign-off runs and the floorplan checks, not by the
 bench.
 
+Simulators
+----------
+
+Sign-off runs the bench in Verilator, and ``make bench`` does the same, from
+random flop and memory contents (``+verilator+rand+reset+2``). ``make
+bench-sim`` runs the same twelve runs in the team simulator, two-state from a
+random start of ``cre``, with ``SEED`` as the seed of that start. Its command
+is ``SIM2`` of the tools' make include, whose versions are listed in the
+Team tools document.
+
+The team simulator's four-state mode is not a passing configuration. Runs
+with a STORE or STORE_PUT (steps, ring, errors and both random runs) fail
+there on unknown data in the passed ring flits. The operand slice of a pass
+step is read from a staging slot that was never written, and its exponent
+reaches the align shift amount in ``cre_fp32_add``. A shift by an unknown
+amount is unknown in four-state RTL simulation even though it shifts zero,
+and the pass result then goes unknown. The real operand value cannot change
+the result, so this is not a fault of the design at the ports.
+
+Bad designs
+-----------
+
+``make bench-cases`` copies ``rtl/``, applies one patch of ``tests/cases``,
+builds the bench on it and requires the run named in the patch to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change
+     - run
+     - caught by
+   * - ``bench_bf16_ties_away``
+     - BF16-width adders round a tie away from zero
+     - steps
+     - flit 49, element 5 (the BF16 table, ``3F81 + BB80``)
+   * - ``bench_ready_early``
+     - ``axi_rready`` and ``axi_bready`` rise at edge 4
+     - registers
+     - the release rule at edge 4 of the first reset
+   * - ``bench_credit_in_reset``
+     - the sender's ready and credit registers are not reset, and a credit
+       counts without ``tx_active``
+     - reset_traffic
+     - the east model, a ninth flit sent on 8 credits
+
 Measured figures
 ----------------
 
-These come from commit f4fbc94, with every run passing.
+These come from ``make bench`` and ``make bench-sim`` on the RTL of commit
+70653f0 and the bench described here, with every run passing in both
+simulators.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +384,9 @@ These come from commit f4fbc94, with every run passing.
    * - stop reaching the other link after a link loss
      - 4 cycles
      - linkloss
+   * - ``rx_ready`` and ``tx_active`` after a core reset
+     - high after edge 5
+     - every run
    * - rate after a restart, a link bounce and each reset
      - 1.000 flit per cycle
      - linkloss, reset_traffic
@@ -239,14 +397,20 @@ These come from commit f4fbc94, with every run passing.
      - 133 core cycles
      - reset_sweep
    * - all twelve runs in Verilator
-     - 5.4 s (reset_sweep 3.1 s); build 55 s
+     - 3.9 to 4.3 s (reset_sweep 1.9 s), build 76 s
+     -
+   * - all twelve runs in the team simulator
+     - 4.6 s, each run compiled afresh
      -
 
 Results
 -------
 
-All twelve runs pass at commit f4fbc94 (``make bench``, 7.7 s of run time in
-Verilator).
+All twelve runs pass in Verilator and in the team simulator, with seeds 1 to
+4 of the random start in each. The sign-off bench check passes with them at
+all three levels (runs ``h_tb_cov_top``, ``h_tb_cov_link`` and
+``h_tb_cov_lane``, with the partition as the design under test in the last
+two). All three bad designs of `Bad designs`_ are caught.
 
 Misses found and fixed
 ----------------------
@@ -259,19 +423,26 @@ that found them stay in the list.
    of the set/reset flop runs as blocking code, so the second flop of the
    reset synchronizer took the first one's new value at the same edge. The
    bench now uses its own models of the two kit cells that the RTL
-   instantiates (``tb/cre_kit_cells.sv``), and Resets gives the release in
-   clock edges.
+   instantiates, and Resets gives the release in clock edges.
 2. A flit presented on ``rx_`` in the cycle in which ``rx_ready`` rose was
    taken into the receive buffer, although ``rx_ready`` was still low at the
    pins when it was sent. The receive port now judges each flit by the
    levels on the pins in its own cycle, and the send port does the same for
    credits.
 
+The reset runs of the new reset scheme found no miss in the RTL. The bad
+design ``bench_credit_in_reset`` found one in the bench: the neighbors' stale
+flits and credits stopped at once, because ``rx_ready`` and ``tx_active`` were
+still high when the reset began. They now start in the third cycle of the
+reset.
+
 Choices where the specification is open
 ---------------------------------------
 
-* The bench counts the reset release from the first rising edge after the
-  pin rises, as Resets now states.
+* ``rx_ready`` and ``tx_active`` may rise at edge 5 or 6, as Resets allows for
+  the pins. Both simulators show edge 5.
+* A reset pin that is low from time 0 has not fallen, so the port rules
+  judge that first reset only from its release.
 * ``STATUS`` resets to 0, but drained and the two link-up bits follow the
   port at once. The bench leaves those three bits out of the reset value and
   checks the link bits separately.
@@ -283,7 +454,7 @@ Choices where the specification is open
   pins.
 * A write to a read-only register may be answered done or error. The bench
   accepts both and requires the value unchanged.
-* A packet whose first word comes in the first ``reg_clk`` cycle after
+* A packet whose first word comes before edge 4 of ``reg_clk`` after
   ``reg_rst_n`` rises may find the node still in reset. The bench accepts no
   response or a correct one, never a wrong one, and then retries.
 * "At once" for the stop has no cycle count. The bench allows 4 cycles from
@@ -297,6 +468,9 @@ Choices where the specification is open
   it requires step_done. A group without one must not set step_done.
 * After an error response under a core reset, the bench requires only that
   the written value, when it is seen, came with a done response.
+* A flit sent while our ``rx_ready`` is low may or may not set
+  ``ERROR.rx_overrun`` once the link partition is out of reset. The bench
+  accepts either after a core reset.
 * The plan's receiver that completes an interrupted chunk with zero flits is
   not in the specification. The bench follows the specification: any link
   loss during a group stops the tile.
@@ -309,24 +483,82 @@ What is not checked
   checked.
 * ``ADDERS_PER_LANE`` below 8. The rate checks take the issue interval from
   the package, but the workload's 89.6 then fails by design.
-* Scan and ``test_mode``, which stay at 0.
+* Scan and ``test_mode``, which stay at 0. The reset bypass of test mode is
+  not run.
 * The contents of a full queue after an overflow are not run.
 * The throttle on FP32 or on PUT-only traffic.
-* A random start state beyond what the simulator's random initialization and
+* A random start state beyond what the simulators' random initialization and
   a phase of random inputs give. The bench cannot load flop state.
-* Coverage has not been run, and the runs have been made in Verilator only.
+* A reset pin that moves within the recovery time of an edge. The bench keeps
+  every reset edge 30 ps clear of both clocks.
+* Gate-level runs of this bench, which only the whole sign-off runs make
+  (gatesim). They were not repeated for the changes here.
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over all twelve runs.
+The last figures are those of the whole sign-off runs recorded in run records
+s003 and s004, on commit ecfa990 and the bench of that time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off run
+     - lines
+     - branches
+   * - ``cre``
+     - ``cre_whole_2``
+     - 99.6% (1,133 of 1,137)
+     - 98.6% (492 of 499)
+   * - ``cre_link``
+     - ``cre_link_whole_2``
+     - 100% (584 of 584)
+     - 99.6% (237 of 238)
+   * - ``cre_lane``
+     - ``cre_lane_whole_2``
+     - 100% (218 of 218)
+     - 97.7% (85 of 87)
+
+The same check was run again with ``--only bench,coverage`` on the RTL of
+commit 70653f0 and this bench. The figures hardly move. The lines and
+branches left are the same as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off run
+     - lines
+     - branches
+   * - ``cre``
+     - ``h_tb_cov_top``
+     - 99.6% (1,132 of 1,136)
+     - 98.8% (491 of 497)
+   * - ``cre_link``
+     - ``h_tb_cov_link``
+     - 100% (584 of 584)
+     - 99.6% (237 of 238)
+   * - ``cre_lane``
+     - ``h_tb_cov_lane``
+     - 100% (218 of 218)
+     - 97.7% (85 of 87)
+
+The top's misses are the register bridge's abandoned access (a register
+reset that drops the request while the core side is busy, a window of one
+or two core cycles that the sweeps do not hit), two branches of the register
+node, the sequencer's check step without a grant, and two ``else`` arms of
+loops in ``cre_lane`` that constants make unreachable with 8 adders.
 
 Mutants
 -------
 
 The sign-off mutants check was run at the top, the link and the lane level
-with the runs above. The first sign-off left 7 survivors at the top and 4 and
-4 at the link and lane levels. The bench then gained the cancelling flits, the
-step_done checks, the long descriptor list with high addresses, the short
-throttles, the read-ahead limit, the carry of ``THROTTLE_CYCLES`` and the
-register read-back, and caught 8 of them. The table gives the counts after
-that change. All twelve runs still pass, in 7.6 s of run time in Verilator.
-Gate-level runs and coverage were not repeated for it.
+with the twelve runs on commit 70653f0, the new reset scheme, and the bench
+as described here (runs ``h_tb_mut2_top``, ``h_tb_mut2_link`` and
+``h_tb_mut2_lane``). The bar is 26 of 30 over all modules and 14 of 20 in
+control logic.
 
 .. list-table::
    :header-rows: 1
@@ -334,18 +566,30 @@ Gate-level runs and coverage were not repeated for it.
    * - level
      - all modules
      - control logic
+     - before the reset scheme and these tests
    * - ``cre``
-     - 27 of 30
+     - 26 of 30 (1 proved equivalent, 1 set aside)
      - 20 of 20
+     - 27 of 30, 20 of 20
    * - ``cre_link``
-     - 30 of 30
+     - 30 of 30 (1 proved equivalent)
      - 19 of 20
+     - 30 of 30, 19 of 20
    * - ``cre_lane``
-     - 29 of 30
-     - 18 of 20
+     - 28 of 30
+     - 17 of 20 (2 proved equivalent)
+     - 29 of 30, 18 of 20
 
-The survivors that are left change nothing at the top's ports, for these
-reasons.
+The new tests killed none of the earlier survivors, and the two-flop reset
+synchronizer that each partition now holds added three (top 23, lane 6 and
+lane 102). The top now meets its bar with no mutant to spare.
+
+No test at the ports can see any survivor. Each changes only internal state
+that no port shows. An assertion in the bench on the internal signal would see
+most of them (an adder's clock enable, the request station's ready, a lane's
+reset), but the bench must not reach inside the design. Sign-off runs the
+same bench with each partition as the design under test and on the netlists,
+where those names are gone. The reasons follow.
 
 * Top 2, the clock gate of lane 0's adder 7 held open. The gate is a
   power saving. Every stage register of an adder loads in each cycle in which
@@ -361,6 +605,13 @@ reasons.
   is issued only after a W beat of burst k was taken. That beat needs burst k's
   address in the AW bus register, and moving it there empties the station.
   Long ``axi_awready`` stalls in the errors run confirm that nothing is lost.
+* Top 23, lane 6 and lane 102, a lane's own reset synchronizer passing
+  ``rst_n`` straight through, as it does in test mode. The lane then leaves
+  reset with the top at edge 3 instead of edge 5. Nothing reaches a lane
+  before edge 6. The link is still in reset and issues nothing,
+  ``axi_rready`` is low, so no operand beat comes, and the throttle is off
+  after every core reset. The lane's registers at edge 5 are therefore the
+  same either way.
 * Top 30, bit 4 of the leading-zero count in lane 1's adder 5. The mutant
   shows only when the highest set bit of the sum is bit 12 to 15 of the
   28-bit adder. Adder 5 is a BF16 adder, so both mantissas have 8 bits. When
@@ -373,13 +624,13 @@ reasons.
   stop or reset the issue stage has no current record, so it takes the
   waiting one at the next edge and clears ``record_valid`` itself. The stop
   blocks issue, so the record is never used.
-* Lane 3 and lane 105, the staging hold register's read term forced and its
+* Lane 3 and lane 106, the staging hold register's read term forced and its
   index loaded every cycle. A beat is held only when a read of its bank
   meets it, and the link never reads one bank twice in a row. In the next
   cycle the lane's read slot is the next slot, in the other bank, whether or
   not a read is issued, so the hold drains after exactly one cycle, with the
   index it was loaded with.
-* Lane 103, ``send_valid`` not cleared by the lane's flush. The lane's own
+* Lane 104, ``send_valid`` not cleared by the lane's flush. The lane's own
   output does change, for one cycle at the start of a stop. The link takes
   lane results through a register that is cleared by its stop, which leads
   the lane's flush by a cycle and lasts until the restart, so the flit never

@@ -40,8 +40,10 @@ module cre_tb;
   end
 
   // The register clock starts at an odd offset so that its edges walk across the core clock.
+  localparam real REG_CLOCK_START = 1.37;
+
   initial begin
-    #1.37;
+    #(REG_CLOCK_START);
     forever begin
       #(reg_period / 2.0);
       reg_clk = ~reg_clk;
@@ -186,34 +188,82 @@ module cre_tb;
 
   bit reset_checks = 0;
   bit reset_reported = 0;
-  int core_low_count = 0;
-  int core_high_count = 0;
+  bit release_reported = 0;
+  bit ready_edge_shown = 0;
+  bit core_reset_edge = 0;
+  bit reg_reset_edge = 0;
+  int core_release_edge = 0;
   int reg_low_count = 0;
 
-  always @(negedge core_clk) begin
-    if (!core_rst_n) begin
-      if (core_low_count == 0) reset_reported = 0;
-      core_low_count++;
-      core_high_count = 0;
-      reset_checks = 1;
-    end else begin
-      core_high_count++;
-      core_low_count = 0;
+  // Release edges count from the first rising edge after the pin rises. The
+  // bench never moves a reset pin at a clock edge, so there is no race here.
+  // A pin that starts low has not fallen, and the synchronizer models act on
+  // the fall, so such a first reset is not judged until it has been released.
+  bit core_fell = 0;
+  bit reg_fell = 0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_edge = 0;
+    core_fell = 1;
+  end
+
+  always @(negedge reg_rst_n) begin
+    reg_reset_edge = 0;
+    reg_fell = 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      core_reset_edge = core_fell;
+      core_release_edge = 0;
+    end else if (core_release_edge < 1000000) begin
+      core_release_edge++;
     end
-    if (reset_checks && (core_low_count >= 2 || (core_rst_n && core_high_count <= 2))) begin
-      if (rx_ready !== 0 || rx_credit !== 0 || tx_active !== 0 || tx_valid !== 0 || axi_arvalid !== 0 ||
-          axi_awvalid !== 0 || axi_wvalid !== 0 || axi_rready !== 0 || axi_bready !== 0) begin
-        if (!reset_reported)
-          fail($sformatf("port not idle in core reset, %0d cycles low, %0d high: rx_ready %b rx_credit %b tx_active %b tx_valid %b arvalid %b awvalid %b wvalid %b rready %b bready %b",
-                       core_low_count, core_high_count,
-                         rx_ready, rx_credit, tx_active, tx_valid, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
+  end
+
+  always @(posedge reg_clk) if (reg_rst_n !== 1'b1) reg_reset_edge = reg_fell;
+
+  // Each output is judged as registered at the last rising edge: low from the
+  // first edge of a core reset, readies and links up at edge 5 or 6, the AXI4
+  // readies at edge 6, and no valid or credit before edge 6.
+  always @(negedge core_clk) begin
+    logic [8:0] quiet;
+    quiet = {rx_ready, tx_active, rx_credit, tx_valid, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready};
+    if (core_rst_n !== 1'b1) begin
+      if (!reset_checks || core_release_edge != 0) reset_reported = 0;
+      reset_checks = 1;
+      if (core_reset_edge && quiet !== 0 && !reset_reported) begin
+        fail($sformatf("port not idle in core reset: rx_ready tx_active rx_credit tx_valid arvalid awvalid wvalid rready bready %b", quiet));
         reset_reported = 1;
       end
-    end
-    if (reset_checks && core_rst_n && core_high_count > 8) begin
-      if ($isunknown({rx_ready, rx_credit, tx_active, tx_valid, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready}))
+      release_reported = 0;
+    end else if (reset_checks && !release_reported) begin
+      if (core_release_edge <= 4 && quiet !== 0) begin
+        fail($sformatf("edge %0d after the core reset: rx_ready tx_active rx_credit tx_valid arvalid awvalid wvalid rready bready %b",
+                       core_release_edge, quiet));
+        release_reported = 1;
+      end
+      if (core_release_edge == 5 && quiet[6:0] !== 0) begin
+        fail($sformatf("edge 5 after the core reset: rx_credit tx_valid arvalid awvalid wvalid rready bready %b", quiet[6:0]));
+        release_reported = 1;
+      end
+      if (core_release_edge == 5 && !ready_edge_shown) begin
+        $display("FIGURE link_ready_edge %0d", rx_ready === 1'b1 && tx_active === 1'b1 ? 5 : 6);
+        ready_edge_shown = 1;
+      end
+      if (core_release_edge == 6 && (rx_ready !== 1'b1 || tx_active !== 1'b1 || axi_rready !== 1'b1 || axi_bready !== 1'b1)) begin
+        fail($sformatf("edge 6 after the core reset: rx_ready %b tx_active %b axi_rready %b axi_bready %b",
+                       rx_ready, tx_active, axi_rready, axi_bready));
+        release_reported = 1;
+      end
+      if (core_release_edge > 8 && $isunknown(quiet)) begin
         fail("unknown control output after reset");
-      if (axi_rready !== 1 || axi_bready !== 1) fail("axi_rready or axi_bready low out of reset");
+        release_reported = 1;
+      end
+      if (core_release_edge > 8 && (axi_rready !== 1 || axi_bready !== 1)) begin
+        fail("axi_rready or axi_bready low out of reset");
+        release_reported = 1;
+      end
     end
   end
 
@@ -235,7 +285,7 @@ module cre_tb;
   always @(negedge reg_clk) begin
     if (!reg_rst_n) reg_low_count++;
     else reg_low_count = 0;
-    if (reset_checks && reg_low_count >= 2 && (reg_out_valid !== 0 || reg_irq !== 0))
+    if (reset_checks && !reg_rst_n && reg_reset_edge && (reg_out_valid !== 0 || reg_irq !== 0))
       fail($sformatf("register node not idle in reset: reg_out_valid %b reg_irq %b", reg_out_valid, reg_irq));
     if (reset_checks && reg_rst_n && reg_low_count == 0 && $isunknown({reg_out_valid, reg_irq}) && reg_cycle > 40)
       fail("unknown register ring output");
@@ -249,6 +299,7 @@ module cre_tb;
   bit west_hold = 0;
   int west_release = 0;
   bit west_force = 0;
+  bit west_junk = 0;
   bit west_follow_stop = 0;
   int west_gap_percent = 0;
   int west_credits = 0;
@@ -280,6 +331,7 @@ module cre_tb;
   int east_active_fall_cycle = 0;
   realtime east_time_of [int];
   bit east_ready_out = 0;
+  bit east_junk = 0;
   int east_ready_fall_cycle = -100;
   bit scramble = 0;
 
@@ -364,7 +416,7 @@ module cre_tb;
     east_up = up;
 
     // east arrival; the port rules in reset are checked on their own
-    if (tx_valid === 1'b1 && core_rst_n === 1'b1 && core_high_count > 2) begin
+    if (tx_valid === 1'b1 && core_rst_n === 1'b1 && core_release_edge > 5) begin
       f.header = tx_header;
       f.data = tx_data;
       if (tx_active !== 1'b1) fail("tx_valid while tx_active is low");
@@ -430,6 +482,13 @@ module cre_tb;
       east_credits_due--;
     end
 
+    // ready and a credit in every cycle until tx_active is high at the pins
+    if (east_junk && tx_active === 1'b1) east_junk = 0;
+    if (east_junk) begin
+      tx_ready = 1;
+      tx_credit = 1;
+    end
+
     // west link state, on the ready and credit registered last cycle
     if (west_active_out && !west_enable) west_active_fall_cycle = core_cycle;
     west_active_out = west_enable && (west_active_out || core_cycle - west_active_fall_cycle >= LOW_CYCLES);
@@ -461,6 +520,14 @@ module cre_tb;
     if (!rx_valid) begin
       rx_header = f.header ^ 32'h5A5A_0001;
       rx_data = ~f.data;
+    end
+
+    // a flit in every cycle until rx_ready is high at the pins
+    if (west_junk && rx_ready === 1'b1) west_junk = 0;
+    if (west_junk) begin
+      rx_valid = 1;
+      rx_header = 32'hFFFF_FFFF;
+      rx_data = {16{32'hA5A5_0000 | 32'(core_cycle)}};
     end
     if (west_ready_seen && rx_ready !== 1'b1) begin
       west_ready_fall_cycle = core_cycle;
@@ -652,6 +719,65 @@ module cre_tb;
     reg_rst_n = 1;
   endtask
 
+  // The minimum lengths in time. The core reset needs 64 core and 8 register
+  // cycles, whichever is longer.
+  function automatic realtime core_reset_minimum();
+    return 64.0 * core_period > 8.0 * reg_period ? 64.0 * core_period : 8.0 * reg_period;
+  endfunction
+
+  function automatic realtime reg_reset_minimum();
+    return 8.0 * reg_period;
+  endfunction
+
+  function automatic bit near_edge(input realtime t);
+    real core_phase, reg_phase;
+    core_phase = t - $floor(t / (core_period / 2.0)) * (core_period / 2.0);
+    reg_phase = (t - REG_CLOCK_START) - $floor((t - REG_CLOCK_START) / (reg_period / 2.0)) * (reg_period / 2.0);
+    return core_phase < 0.03 || core_phase > core_period / 2.0 - 0.03 ||
+           reg_phase < 0.03 || reg_phase > reg_period / 2.0 - 0.03;
+  endfunction
+
+  // A pin that moves at a clock edge may be counted at that edge or the next,
+  // so both ends of a pulse are kept 30 ps clear of either clock's edges.
+  task automatic clear_of_edges(input realtime length, input realtime other_length = 0.0);
+    int tries;
+    tries = 0;
+    while ((near_edge($realtime) || near_edge($realtime + length) || near_edge($realtime + other_length)) && tries < 100) begin
+      #0.011;
+      tries++;
+    end
+  endtask
+
+  task automatic pulse_core_reset(input realtime length);
+    clear_of_edges(length);
+    core_rst_n = 0;
+    #(length);
+    core_rst_n = 1;
+  endtask
+
+  task automatic pulse_reg_reset(input realtime length);
+    clear_of_edges(length);
+    reg_rst_n = 0;
+    #(length);
+    reg_rst_n = 1;
+  endtask
+
+  task automatic pulse_both_resets();
+    clear_of_edges(core_reset_minimum(), reg_reset_minimum());
+    fork
+      begin
+        core_rst_n = 0;
+        #(core_reset_minimum());
+        core_rst_n = 1;
+      end
+      begin
+        reg_rst_n = 0;
+        #(reg_reset_minimum());
+        reg_rst_n = 1;
+      end
+    join
+  endtask
+
   task automatic start_up();
     scan_en = 0;
     test_mode = 0;
@@ -665,8 +791,16 @@ module cre_tb;
     rx_active = 0;
     tx_credit = 0;
     tx_ready = 0;
+
+    // The resets fall after time 0. A fall at time 0 can come before the
+    // design's processes wait for it, and the synchronizers then miss it.
+    u_memory.quiet = 1;
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    #(core_period * 1.25);
     core_rst_n = 0;
     reg_rst_n = 0;
+    u_memory.quiet = 0;
     fork
       hold_core_reset(70);
       hold_reg_reset(10);
@@ -722,6 +856,42 @@ module cre_tb;
     end
   endfunction
 
+  // BF16 sums with their results typed in, {ring, operand, sum}
+  localparam int BF16_CASES = 29;
+  localparam logic [47:0] BF16_TABLE [BF16_CASES] = '{
+    // ties to even, kept and rounded up, and just above a tie
+    {16'h3F80, 16'h3B80, 16'h3F80}, {16'h3F81, 16'h3B80, 16'h3F82}, {16'hBF80, 16'hBB80, 16'hBF80},
+    {16'hBF83, 16'hBB80, 16'hBF84}, {16'h3F80, 16'h3B81, 16'h3F81}, {16'h3F81, 16'hBB80, 16'h3F80},
+    // rounding carry into the exponent, and overflow
+    {16'h3FFF, 16'h3B80, 16'h4000}, {16'h407F, 16'h3C00, 16'h4080}, {16'h7F7F, 16'h7B00, 16'h7F80},
+    {16'hFF7F, 16'hFB00, 16'hFF80}, {16'h7F7F, 16'h7F7F, 16'h7F80}, {16'h7F7E, 16'h7B00, 16'h7F7E},
+    // subnormal results and inputs
+    {16'h00C0, 16'h8080, 16'h0000}, {16'h80C0, 16'h0080, 16'h8000}, {16'h0100, 16'h8080, 16'h0080},
+    {16'h0040, 16'h8040, 16'h0000}, {16'h8040, 16'h8040, 16'h8000}, {16'h3F80, 16'h0001, 16'h3F80},
+    // NaN and infinities
+    {16'h7F81, 16'h3F80, 16'h7FC0}, {16'hFFC1, 16'h0000, 16'h7FC0}, {16'h7F80, 16'hFF80, 16'h7FC0},
+    {16'hFF80, 16'h3F80, 16'hFF80},
+    // signed zeros and cancellation
+    {16'h0000, 16'h8000, 16'h0000}, {16'h8000, 16'h8000, 16'h8000}, {16'h3F80, 16'hBF80, 16'h0000},
+    {16'h4000, 16'hBFFF, 16'h3C00}, {16'hC2F7, 16'h42F6, 16'hBF00}, {16'h3F80, 16'hBF7F, 16'h3B80},
+    {16'h0080, 16'h8081, 16'h8000}};
+
+  // Over 2 * BF16_CASES flits every element, so every adder of every lane, meets
+  // every case once in each operand order.
+  function automatic void bf16_table_flit(input int index, inout logic [511:0] ring, inout logic [511:0] operand);
+    logic [47:0] entry;
+    for (int e = 0; e < 32; e++) begin
+      entry = BF16_TABLE[(index + e) % BF16_CASES];
+      if (index < BF16_CASES) begin
+        ring[16*e +: 16] = entry[47:32];
+        operand[16*e +: 16] = entry[31:16];
+      end else begin
+        ring[16*e +: 16] = entry[31:16];
+        operand[16*e +: 16] = entry[47:32];
+      end
+    end
+  endfunction
+
   function automatic void cancelling_flit(input logic fp32, input int index, inout logic [511:0] ring,
                                           inout logic [511:0] operand);
     logic [31:0] a, b;
@@ -763,6 +933,8 @@ module cre_tb;
           special_pair(seed, d.fp32, percent_special, ring, operand);
           if (directed && i == 0) directed_pair(d.fp32, ring, operand);
           if (directed && i >= 1 && i <= 48 && reduces(d.kind)) cancelling_flit(d.fp32, i, ring, operand);
+          if (directed && i >= 49 && i < 49 + 2 * BF16_CASES && reduces(d.kind) && !d.fp32)
+            bf16_table_flit(i - 49, ring, operand);
 
           // operand from memory, or from an earlier step of this group
           if (reads_operand(d.kind)) begin

@@ -66,6 +66,18 @@
     if (bf16_add(16'h7F81, 16'h3F80) != 16'h7FC0) good = 0;
     if (!good) $display("reference: directed sums differ");
 
+    // the BF16 table in both operand orders
+    foreach (BF16_TABLE[k]) begin
+      for (int order = 0; order < 2; order++) begin
+        a[15:0] = order ? BF16_TABLE[k][31:16] : BF16_TABLE[k][47:32];
+        b[15:0] = order ? BF16_TABLE[k][47:32] : BF16_TABLE[k][31:16];
+        if (bf16_add(a[15:0], b[15:0]) != BF16_TABLE[k][15:0]) begin
+          $display("reference: BF16 %h + %h gives %h, table %h", a[15:0], b[15:0], bf16_add(a[15:0], b[15:0]), BF16_TABLE[k][15:0]);
+          good = 0;
+        end
+      end
+    end
+
     // normal operands against the simulator's double arithmetic
     state = 64'h0123_4567_89AB_CDEF;
     for (int k = 0; k < 2000; k++) begin
@@ -1010,9 +1022,7 @@
     logic [31:0] value;
     bit answered;
     logic [2:0] response;
-    int waited, base, garbage_delay;
-    garbage_delay = 0;
-    void'($value$plusargs("garbage_delay=%d", garbage_delay));
+    int waited, base;
     watchdog_ns = 250000;
     start_up();
 
@@ -1034,40 +1044,35 @@
       waited++;
     end
     if (waited >= 20000) fail("no moment with a read and a write burst open");
+
+    // Both neighbors misbehave once our outputs are down: flits in every cycle
+    // until rx_ready is high at the pins, ready and credits until tx_active is.
     #(core_period * 0.37);
-    core_rst_n = 0;
     west_stream.delete();
     east_expect.delete();
     east_label.delete();
-    core_cycles(64);
-    @(negedge core_clk);
-    #(core_period * 0.2);
-    core_rst_n = 1;
+    fork
+      pulse_core_reset(core_reset_minimum());
+      begin
+        core_cycles(3);
+        if (rx_ready !== 1'b0 || tx_active !== 1'b0) fail("rx_ready or tx_active still high in the core reset");
+        west_junk = 1;
+        east_junk = 1;
+      end
+    join
     counters_reset();
     u_memory.read_latency = 4;
     u_memory.write_latency = 2;
     u_memory.w_stall = 0;
     u_memory.r_stall = 0;
 
-    // a flit and a register access in the first cycle after
-    fork
-      begin
-        @(negedge core_clk);
-        if (garbage_delay >= 0) begin
-          core_cycles(garbage_delay);
-          west_stream.push_back('{32'hFFFF_FFFF, random_flit(seed)});
-          west_force = 1;
-          @(negedge core_clk);
-          west_stream.delete();
-        end
-      end
-      begin
-        reg_access(OP_READ, REG_THROTTLE, 0, answered, response, value);
-        if (!answered) fail("no response to the access right after the core reset");
-        else if (response == OP_READ_DONE && value != 32'hFF) fail($sformatf("THROTTLE %h right after the core reset", value));
-        else if (response != OP_READ_DONE && response != OP_READ_ERROR) fail($sformatf("response op %b", response));
-      end
-    join
+    // a write to the link's registers in the first cycle after
+    reg_access(OP_WRITE, REG_IRQ_ENABLE, 32'h5, answered, response, value);
+    if (!answered) fail("no response to the access right after the core reset");
+    else if (response != OP_WRITE_DONE && response != OP_WRITE_ERROR) fail($sformatf("response op %b", response));
+    reg_expect(REG_IRQ_ENABLE, answered && response == OP_WRITE_DONE ? 32'h5 : 32'h0);
+    reg_write(REG_IRQ_ENABLE, 0);
+    if (west_junk || east_junk) fail("rx_ready or tx_active not up after the core reset");
     core_cycles(40);
     reg_read(REG_STATUS, value);
     if (value[15:0] & 16'hFF03) fail($sformatf("STATUS %h after the core reset", value));
@@ -1075,11 +1080,27 @@
     reg_write(REG_ERROR, 32'h1FF);
     reg_write(REG_IRQ_STATUS, 32'h7);
     configure_ids(4'h5, 4'h6);
+
+    // Only the 8 credits of the link coming up may count, so the east
+    // neighbor holds its buffer until 8 flits are in.
     group.delete();
     group.push_back(step(REDUCE_STORE_PUT, 0, 3, 1));
     group[0].group_end = 1;
-    run_group(group, 5, "group after the core reset");
-    check_rate(128, 128, 0, "rate after the core reset");
+    east_consume_percent = 0;
+    fork
+      run_group(group, 5, "group after the core reset");
+      begin
+        waited = 0;
+        while (east_received < RX_CREDITS && waited < 4000) begin
+          core_cycles(1);
+          waited++;
+        end
+        core_cycles(200);
+        if (east_received != RX_CREDITS) fail($sformatf("%0d flits sent on the 8 credits after the core reset", east_received));
+        east_consume_percent = 100;
+      end
+    join
+    check_rate(256, 128, 0, "rate after the core reset");
 
     // register reset in mid-packet while a group runs
     note("register reset in mid-traffic");
@@ -1095,10 +1116,7 @@
       begin
         reg_cycles(1);
         #(reg_period * 0.6);
-        reg_rst_n = 0;
-        reg_cycles(8);
-        #(reg_period * 0.3);
-        reg_rst_n = 1;
+        pulse_reg_reset(reg_reset_minimum());
       end
     join
     out_packets.delete();
@@ -1121,10 +1139,8 @@
       reg_cycles(1);
       waited++;
     end
-    reg_rst_n = 0;
-    reg_cycles(8);
-    #(reg_period * 0.3);
-    reg_rst_n = 1;
+    #(reg_period * 0.2);
+    pulse_reg_reset(reg_reset_minimum());
     out_packets.delete();
     reg_cycles(60);
     if (out_packets.size() != 0) fail("a response came after the register reset");
@@ -1165,10 +1181,7 @@
     // both at their minimum, asserted together
     note("both resets at minimum length");
     #(core_period * 0.41);
-    fork
-      hold_core_reset(64);
-      hold_reg_reset(8);
-    join
+    pulse_both_resets();
     scramble = 0;
     u_memory.quiet = 0;
     west_enable = 1;
@@ -1182,7 +1195,7 @@
     note("core reset alone at minimum length");
     reg_write(REG_THROTTLE, 32'h1C8);
     #(core_period * 0.13);
-    hold_core_reset(64);
+    pulse_core_reset(core_reset_minimum());
     counters_reset();
     core_cycles(20);
     check_reset_values("after the core reset");
@@ -1196,8 +1209,10 @@
     reg_write(REG_CONTROL, 32'h0);
     push_descriptor(step(PUT, 0, 1, 2));
     #(reg_period * 0.7);
-    hold_reg_reset(8);
-    reg_cycles(2);
+    pulse_reg_reset(reg_reset_minimum());
+
+    // the first word at edge 4, the earliest the node takes one
+    repeat (3) @(posedge reg_clk);
     reg_expect(REG_THROTTLE, 32'h1C8);
     reg_expect(REG_IRQ_ENABLE, 32'h5);
     reg_expect(REG_STATUS, 1 << 8, 32'hFF03);
@@ -1208,10 +1223,10 @@
     // overlapping, in both orders
     note("core reset with a register reset inside it");
     fork
-      hold_core_reset(64);
+      pulse_core_reset(core_reset_minimum());
       begin
-        #(reg_period * 2.3);
-        hold_reg_reset(8);
+        #(reg_period * 0.3);
+        pulse_reg_reset(reg_reset_minimum());
       end
     join
     counters_reset();
@@ -1222,10 +1237,10 @@
 
     note("register reset first, core reset released first");
     fork
-      hold_reg_reset(16);
+      pulse_reg_reset(16 * reg_period);
       begin
         #(reg_period * 3.1);
-        hold_core_reset(64);
+        pulse_core_reset(core_reset_minimum());
       end
     join
     counters_reset();
@@ -1248,7 +1263,8 @@
       fork
         begin
           if (k > 0) core_cycles(offset);
-          hold_core_reset(64);
+          #(core_period * 0.37);
+          pulse_core_reset(core_reset_minimum());
         end
         begin
           if (k < 0) core_cycles(offset);
@@ -1271,37 +1287,54 @@
   // ------------------------------------------------------------------
   // reset edge swept over one register access
 
-  task automatic sweep_access(input bit core_side, input bit write, input int offset, input logic [31:0] written,
-                              output bit answered, output logic [2:0] response, output logic [31:0] data,
-                              output realtime reset_time, output realtime last_word_time, output realtime response_time);
+  localparam int RESET_CORE = 1;
+  localparam int RESET_REG = 2;
+  localparam int RESET_BOTH = 3;
+
+  // One access with a minimum-length reset that starts offset core cycles
+  // after the packet does. The reset start is nudged clear of clock edges.
+  task automatic sweep_access(input int resets, input bit write, input logic [6:0] number, input int offset,
+                              input logic [31:0] written, output bit answered, output logic [2:0] response,
+                              output logic [31:0] data, output realtime reset_time, output realtime last_word_time,
+                              output realtime response_time);
     packet_t p;
     int waited;
+    bit reset_over;
     out_packets.delete();
+    reset_over = 0;
     @(negedge reg_clk);
     fork
       begin
-        send_words(packet_words(node_id, write ? OP_WRITE : OP_READ, write ? REG_THROTTLE : REG_ID, written), 3);
+        send_words(packet_words(node_id, write ? OP_WRITE : OP_READ, number, written), 3);
         last_word_time = $realtime - reg_period / 2.0;
+
+        // A register reset cuts the response, and the caller looks for late ones.
         waited = 0;
-        while (out_packets.size() == 0 && waited < 400) begin
+        while (out_packets.size() == 0 && waited < 400 && !(resets != RESET_CORE && reset_over)) begin
           reg_cycles(1);
           waited++;
         end
       end
       begin
         #(offset * core_period + 0.05);
-        reset_time = $realtime;
-        if (core_side) begin
-          core_rst_n = 0;
-          core_cycles(64);
-          #(core_period * 0.3);
-          core_rst_n = 1;
-        end else begin
-          reg_rst_n = 0;
-          reg_cycles(8);
-          #(reg_period * 0.3);
-          reg_rst_n = 1;
-        end
+        case (resets)
+          RESET_CORE: begin
+            clear_of_edges(core_reset_minimum());
+            reset_time = $realtime;
+            pulse_core_reset(core_reset_minimum());
+          end
+          RESET_REG: begin
+            clear_of_edges(reg_reset_minimum());
+            reset_time = $realtime;
+            pulse_reg_reset(reg_reset_minimum());
+          end
+          default: begin
+            clear_of_edges(core_reset_minimum(), reg_reset_minimum());
+            reset_time = $realtime;
+            pulse_both_resets();
+          end
+        endcase
+        reset_over = 1;
       end
     join
     answered = out_packets.size() != 0;
@@ -1316,13 +1349,71 @@
     end
   endtask
 
-  task automatic test_reset_sweep();
+  // A core reset at every cycle of one access: the answer must be well formed,
+  // an error if the reset came first, and the write's effect must agree.
+  task automatic sweep_core(input bit write, input logic [6:0] number, input logic [31:0] reset_value, input int window);
+    logic [31:0] value, want;
+    bit answered;
+    logic [2:0] response;
+    realtime reset_time, last_word_time, response_time;
+    for (int offset = 0; offset < window; offset++) begin
+      want = 32'h100 | offset[7:0];
+      sweep_access(RESET_CORE, write, number, offset, want, answered, response, value, reset_time, last_word_time,
+                   response_time);
+      if (!answered) fail($sformatf("core reset at offset %0d, register %h: no response", offset, number));
+      else if (response == (write ? OP_WRITE_DONE : OP_READ_DONE)) begin
+        if (!write && value != ID_VALUE) fail($sformatf("core reset at offset %0d: ID read as %h", offset, value));
+        if (reset_time < last_word_time)
+          fail($sformatf("core reset at offset %0d, register %h, before the request: done, want error", offset, number));
+      end else if (response == (write ? OP_WRITE_ERROR : OP_READ_ERROR)) begin
+        if (reset_time > response_time + reg_period)
+          fail($sformatf("core reset at offset %0d, register %h, after the response: error", offset, number));
+      end else fail($sformatf("core reset at offset %0d, register %h: response op %b", offset, number, response));
+      core_cycles(12);
+      if (write) begin
+        reg_read(number, value);
+        if (value != reset_value && value != want)
+          fail($sformatf("core reset at offset %0d: register %h reads %h", offset, number, value));
+        if (value == want && response != OP_WRITE_DONE)
+          fail($sformatf("core reset at offset %0d: write to %h took effect but answered %b", offset, number, response));
+      end
+    end
+    if (!write) reg_expect(REG_ID, ID_VALUE);
+  endtask
+
+  // A register reset, or both resets, at every cycle of one write: no
+  // response after the reset, and an answered write must have taken effect.
+  task automatic sweep_reg(input int resets, input logic [6:0] number, input int window);
     logic [31:0] value, old_value, want;
     bit answered;
     logic [2:0] response;
-    realtime reset_time, last_word_time, response_time, start_time;
+    realtime reset_time, last_word_time, response_time;
+    reg_read(number, old_value);
+    for (int offset = 0; offset < window; offset++) begin
+      want = 32'h100 | ((offset * 3) & 8'hFF);
+      sweep_access(resets, 1, number, offset, want, answered, response, value, reset_time, last_word_time, response_time);
+      reg_cycles(60);
+      if (out_packets.size() != 0) fail($sformatf("register reset at offset %0d: late packet", offset));
+      out_packets.delete();
+      if (answered && response_time > reset_time) fail($sformatf("register reset at offset %0d: response after the reset", offset));
+      reg_read(number, value);
+      if (resets == RESET_BOTH) begin
+        if (value != 0 && value != want) fail($sformatf("both resets at offset %0d: register %h reads %h", offset, number, value));
+        if (answered && response == OP_WRITE_ERROR && value == want)
+          fail($sformatf("both resets at offset %0d: write to %h answered with an error took effect", offset, number));
+      end else begin
+        if (value != old_value && value != want)
+          fail($sformatf("register reset at offset %0d: register %h reads %h, want %h or %h", offset, number, value, old_value, want));
+        if (answered && value != want) fail($sformatf("register reset at offset %0d: answered but register %h reads %h", offset, number, value));
+      end
+      old_value = value;
+    end
+    reg_expect(REG_ID, ID_VALUE);
+  endtask
+
+  task automatic test_reset_sweep();
     int window, start_cycle;
-    watchdog_ns = 600000;
+    watchdog_ns = 900000;
     start_up();
 
     // length of one access in core cycles
@@ -1331,44 +1422,18 @@
     window = core_cycle - start_cycle + 8;
     $display("FIGURE register_access_cycles %0d", window - 8);
 
-    // core reset at every core cycle of a read and of a write
-    for (int write = 0; write < 2; write++) begin
-      for (int offset = 0; offset < window; offset++) begin
-        want = 32'h100 | offset[7:0];
-        sweep_access(1, write, offset, want, answered, response, value, reset_time, last_word_time, response_time);
-        if (!answered) fail($sformatf("core reset at offset %0d: no response", offset));
-        else if (response == (write ? OP_WRITE_DONE : OP_READ_DONE)) begin
-          if (!write && value != ID_VALUE) fail($sformatf("core reset at offset %0d: ID read as %h", offset, value));
-          if (reset_time < last_word_time) fail($sformatf("core reset at offset %0d before the request: done, want error", offset));
-        end else if (response == (write ? OP_WRITE_ERROR : OP_READ_ERROR)) begin
-          if (reset_time > response_time + reg_period) fail($sformatf("core reset at offset %0d after the response: error", offset));
-        end else fail($sformatf("core reset at offset %0d: response op %b", offset, response));
-        core_cycles(12);
-        if (write) begin
-          reg_read(REG_THROTTLE, value);
-          if (value != 32'hFF && value != want) fail($sformatf("core reset at offset %0d: THROTTLE %h", offset, value));
-          if (value == want && response != OP_WRITE_DONE) fail($sformatf("core reset at offset %0d: write took effect but answered %b", offset, response));
-        end else begin
-          reg_expect(REG_ID, ID_VALUE);
-        end
-      end
-    end
+    // a link register read, a top register write and a link register write
+    note("core reset swept over register accesses");
+    sweep_core(0, REG_ID, ID_VALUE, window);
+    sweep_core(1, REG_THROTTLE, 32'hFF, window);
+    sweep_core(1, REG_DESC_DATA0 + 1, 32'h0, window);
 
-    // register reset at every core cycle of a write, with its own response cut
-    reg_read(REG_THROTTLE, old_value);
-    for (int offset = 0; offset < window; offset++) begin
-      want = 32'h100 | ((offset * 3) & 8'hFF);
-      sweep_access(0, 1, offset, want, answered, response, value, reset_time, last_word_time, response_time);
-      reg_cycles(60);
-      if (out_packets.size() != 0) fail($sformatf("register reset at offset %0d: late packet", offset));
-      out_packets.delete();
-      if (answered && response_time > reset_time) fail($sformatf("register reset at offset %0d: response after the reset", offset));
-      reg_read(REG_THROTTLE, value);
-      if (value != old_value && value != want) fail($sformatf("register reset at offset %0d: THROTTLE %h, want %h or %h", offset, value, old_value, want));
-      if (answered && value != want) fail($sformatf("register reset at offset %0d: answered but THROTTLE %h", offset, value));
-      reg_expect(REG_ID, ID_VALUE);
-      old_value = value;
-    end
+    note("register reset swept over a write");
+    sweep_reg(RESET_REG, REG_THROTTLE, window);
+
+    note("both resets swept over a write");
+    sweep_reg(RESET_BOTH, REG_DESC_DATA0 + 1, window);
+
     counters_reset();
     configure_ids(4'h3, 4'hA);
     short_group(0, "after the reset sweep");
