@@ -6,8 +6,8 @@ set utilization 0.64
 # 11.5% from the floorplan to the routed lane (r019). The target holds for
 # the routed lane.
 set placement_growth 1.12
-# From the synthesized netlist to the routed lane, scan flops included (r033)
-set routed_growth 1.268
+# From the synthesized netlist to the routed lane, scan flops included (r035)
+set routed_growth 1.236
 set macro_halo 1.08
 set tap_distance 25
 

@@ -2,12 +2,13 @@
 
 # floorplan
 set utilization 0.62
-# From the synthesized netlist to the routed link, scan flops included (r027)
-set routed_growth 1.38
-# The floorplan sees the netlist after the scan swap, which grew 1.24 and
-# 1.25 times to the routed link in r027 and r031. At 1.25 the routed strip
-# stood at 62.1%, so we size with 1.26 to stay under the limit.
-set layout_growth 1.26
+# From the synthesized netlist to the routed link, scan flops included (r035)
+set routed_growth 1.28
+# The floorplan sees the netlist after the scan swap. Once the SRAMs had
+# clock buffers of their own, hold repair added far fewer buffers, and the
+# cells grew 1.145 times from there to the routed link (r035), where r031
+# had 1.25.
+set layout_growth 1.145
 set macro_halo 1.08
 set tap_distance 25
 # The column inside a facing pair of send queue SRAMs holds the slots, hold
@@ -32,6 +33,11 @@ set place_density 0.68
 # repair behind the tree and on routes
 set setup_margin 5
 set hold_margin 10
+# Sign-off read the routed link 6.9 ps slower on its input port paths than
+# the router's extraction (r035), and flat timing reads hold inside a block
+# up to 1 ps worse (r030).
+set eco_setup_margin 10
+set eco_hold_margin 3
 
 # routing
 set route_adjustment 0.25

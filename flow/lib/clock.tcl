@@ -21,9 +21,11 @@ foreach pin $sram_clock_pins {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
   -max_skew $clock_skew -apply_ndr half
 
-# Each SRAM clock pin joins the leaf net of the tree whose driver stands
-# nearest, so the SRAM is clocked with the registers around it. Leaves
-# behind a clock gate are passed over.
+# Each SRAM clock pin gets a leaf buffer of its own, the tree's strongest,
+# driven from the same net as the leaf driver that stands nearest, so the
+# SRAM is clocked with the registers around it. Hung on a register leaf, an SRAM pin and its wire had
+# pushed that leaf to 139 ps of slew at SS (r034). Leaves behind a clock gate
+# are passed over.
 proc ungated_leaf {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -57,21 +59,37 @@ foreach net [$block_db getNets] {
     lappend leaf_nets $net [$driver getInst]
   }
 }
+set twin_count 0
 foreach iterm $sram_clock_terms {
-  lassign [[$iterm getInst] getLocation] x y
+  set pin_box [$iterm getBBox]
+  set x [$pin_box xCenter]
+  set y [$pin_box yCenter]
   set best ""
   set best_distance inf
   foreach {net driver} $leaf_nets {
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock: [[$iterm getInst] getName] on [$best getName], driver %.1f um off" \
+  set parent [[$best findITerm A] getNet]
+  set twin [odb::dbInst_create $block_db [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_sram_$twin_count]
+  set twin_net [odb::dbNet_create $block_db clknet_sram_$twin_count]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $parent
+  [$twin findITerm Y] connect $twin_net
+  $iterm connect $twin_net
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  incr twin_count
+  puts [format "clock: [[$iterm getInst] getName] on a twin of [$best getName], which stands %.1f um off" \
     [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+if {$twin_count > 0} {
+  global_connect
+  detailed_placement
 }
 
 # Port budgets now count from the registers' mean arrival.

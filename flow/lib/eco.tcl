@@ -11,10 +11,17 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # Routed repair runs only where slack is missing or a limit is broken,
-# because each round routes again.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 ||
+# because each round routes again. A level may ask for margins here where
+# sign-off's extraction reads slower than the router's own.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 0
+}
+if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin ||
     [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 0 \
+  repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -output_drc $results/eco/drc.rpt]
   set markers [check_markers $results/eco/drc.rpt]
