@@ -1,19 +1,20 @@
 Floorplan
 =========
 
-The tile is a 3:2 rectangle, 407.808 um wide and 272.160 um tall, with a core
-margin of 2.592 um on the west and east and 2.7 um on the south and north. The
-link partition runs as a strip along the north side of the core, so that its
-rx end faces the west edge and its tx end the east edge. Between the link and
-each of these edges lies a port strip of rows, 3.888 um wide, which holds the
-buffers of the ring ports. Below it the four
-lanes stand in one row, L0 and L1 in the west, L2 and L3 in the east, with the
-top's centre column between L1 and L2. The south strip under the lanes holds
-the AXI4 manager, and each lane's R and W stations sit right below that lane.
-The scripts that build it are ``flow/lib/plan.tcl`` (the numbers below) and
-``flow/<block>/floorplan.tcl``.
+The tile is a 3:2 rectangle, 368.496 um wide and 245.700 um tall
+(90,540 um2), with a core margin of 2.592 um on the west and east and 2.7 um
+on the south and north. The link partition runs as a strip along the north
+side of the core, so that its rx end faces the west edge and its tx end the
+east edge. Between the link and each of these edges lies a port strip of
+rows, 3.888 um wide, which holds the buffers of the ring ports. Below it the
+four lanes stand in one row, L0 and L1 in the west, L2 and L3 in the east,
+with the top's centre column between L1 and L2. The south strip under the
+lanes holds the AXI4 manager, and each lane's R and W stations sit right
+below that lane. The scripts that build it are ``flow/lib/plan.tcl`` (the
+fixed steps and margins), ``flow/lib/outline.tcl`` (the sizes below, from
+the netlists) and ``flow/<block>/floorplan.tcl``.
 
-.. list-table::
+.. list-table:: Outline of run r034
    :header-rows: 1
 
    * - item
@@ -24,77 +25,140 @@ The scripts that build it are ``flow/lib/plan.tcl`` (the numbers below) and
    * - die
      - 0
      - 0
-     - 407.808
-     - 272.160
+     - 368.496
+     - 245.700
    * - port strips
-     - 2.592, 401.328
+     - 2.592, 362.016
      - 2.700
      - 3.888
-     - 266.760
+     - 240.300
    * - ``u_link``
      - 6.480
-     - 192.768
-     - 394.848
-     - 76.680
+     - 172.224
+     - 355.536
+     - 70.740
    * - ``u_lane0`` .. ``u_lane3``
-     - 6.480, 98.928, 224.640, 317.088
-     - 69.930
-     - 84.240
-     - 114.480
+     - 6.480, 89.424, 204.336, 287.280
+     - 34.830
+     - 74.736
+     - 129.060
    * - centre column
-     - 183.168
-     - 69.930
-     - 41.472
-     - 114.480
+     - 164.160
+     - 34.830
+     - 40.176
+     - 129.060
    * - ``u_monitor``
-     - 191.808
-     - 118.176
+     - 172.368
+     - 90.384
      - 24.000
      - 18.000
    * - south strip
      - 2.592
      - 2.700
-     - 402.624
-     - 59.130
-
-The lane and link figures come from the current netlists, so they move with
-the RTL. The scripts derive them again at every run.
+     - 363.312
+     - 24.030
 
 Sizes
 -----
 
-The lane width is fixed by the tile, so the lane height follows from its
-area. The utilization target holds for the routed lane, so we take the
-synthesized cell area after the scan swap, add the 12% that taps, port
-buffers, the clock tree and repair add up to the final stage, add the four
-staging SRAMs, and divide by the 64% target::
+The outline follows from the synthesized netlists of the three levels, each
+at the density that it is sized to. ``make outline`` runs
+``flow/lib/outline.tcl``, which sums each netlist's cell and macro area from
+the LEF sizes, grows the cell area by what scan, taps, port buffers, the clock
+tree and repair added from synthesis to the routed level in an earlier run,
+and divides by the level's utilization. The results go to
+``build/plan/outline.tcl``, which every floorplan reads. For the RTL of run
+r034 the areas are:
 
-    cells 2,961 x 1.12 + SRAMs 4 x 16.72 x 42.0 = 2,809 um2  ->  6,125 um2
-    6,125 / 0.64 = 9,570 um2
-    9,570 / 84.24 = 113.6 um  ->  113.94 um of rows (pairs of 0.27 um rows)
-    113.94 + 2 x 0.27 = 114.48 um
+.. list-table::
+   :header-rows: 1
 
-With 5% the routed lane came out at 65.8%.
+   * - level
+     - cells at synthesis
+     - growth to routed (run)
+     - macros
+     - utilization
+     - area needed
+   * - ``cre_lane``
+     - 2,650.9 um2
+     - 1.268 (r033)
+     - 2,809.0 um2
+     - 64%
+     - 9,641 um2
+   * - ``cre_link``
+     - 5,999.4 um2
+     - 1.380 (r027)
+     - 6,946.7 um2
+     - 62%
+     - 24,558 um2
+   * - ``cre`` (its own cells)
+     - 4,783.2 um2
+     - 1.515 (r029)
+     - 432.0 um2 (monitor)
+     - 55%
+     - 13,961 um2
+
+The lanes' and the link's utilizations are the specification's targets. The
+top has none, and 55% leaves its south strip room for the 512-bit R and W
+wiring that crosses it from the pins to the stations.
+
+The four lanes, the two lane gaps (8.208 um) and a centre column of at least
+40 um (the monitor's 24 um with its 4 um keep-out on both sides, and 4 um on
+either side for the wires of the register node and the monitor interface)
+span the link strip, which spans the core but for the port strips. The die
+is 3:2, and the south strip gets what is left of its height. For a lane
+height ``h`` that gives::
+
+    lane width  w = 9,641 / h
+    link width  L = 4 w + 2 x 8.208 + 40
+    link height     24,558 / L
+    die width   D = L + 2 x (2.592 + 3.888)
+    south strip S = D / 1.5 - 2 x 2.7 - 24,558 / L - 2 x 8.1 - h
+
+and the top's room is ``S L + 40 h``. The script takes the tallest lanes
+(the smallest die) for which that room holds the top's 13,961 um2 and the
+south strip is at least 20 um. Here that is ``h`` = 129.35 um, a 24.8 um
+south strip and a lane 74.54 um wide. Partitions stand on the 0.432 um step
+(see below), so the lane width is rounded up to 74.736 um (173 steps) and
+the die width to 368.496 um (853 steps). The link strip is then
+368.496 - 2 x 6.48 = 355.536 um wide, and the centre column 355.536 -
+4 x 74.736 - 2 x 8.208 = 40.176 um.
+
+Each partition's floorplan sizes its height again from its own netlist at
+its floorplan, after the scan swap, grown to the routed stage::
+
+    lane  (2,981 x 1.12 + 2,809) / 0.64 = 9,605 um2 / 74.736 = 128.52 um
+          -> 128.52 um of rows, 129.06 um with the edge rows
+    link  (cells x 1.26 + 6,947) / 0.62 = 24,789 um2 / 355.536 = 69.72 um -> 70.74 um with the edge rows
 
 The rows of a partition stop one row short of its north and south edges.
 The grid's vias on a rail at the edge reach 23 nm past it, and the abstract
 then closed that strip of M5 and M6 over every pin on the edge, so that the
 top's router could reach none of them without a short.
 
-The link strip spans the top's core but for the port strips (394.848 um). At 62% of its placed area
-(6,666 um2 of cells grown by 12%, and 6,946 um2 of SRAMs) it would be 59.4
-um tall. That strip did not route. The send queue SRAMs close M1 to M4 over
-46.8 um of its height and about 170 um of its width, and the low half of each
-flit (256 bits from lanes 0 and 1 to the tx pins) and the issue data of lanes
-2 and 3 must pass them on M6 or in the rows below. With 11.3 um of rows there,
-global routing counted 2,886 nets for 1,826 tracks. The height is therefore
-set by the wiring::
+Down the tile, the 3:2 outline gives 368.496 / 1.5 = 245.664 um, rounded up
+to 245.70 um (pairs of rows). The link strip stands as high as the 0.192 um
+step allows, and the lanes start on the first row at least a channel below
+it::
 
-    SRAM 46.8 + halos 2 x 1.08 + rows below 27.0 = 75.96 um  ->  76.14 um of rows
-    76.14 + 2 x 0.27 = 76.68 um
+    245.70 - 2.7 - 70.74 = 172.26  ->  172.224 (897 x 0.192)
+    172.224 - 8.1 - 129.06 = 35.064  ->  34.830 (a row from the core edge)
 
-The placed strip then stands at 47%, below the 62% target (``runs/``,
-r010 to r015).
+The channel above the lanes is then 8.334 um, and the south strip gets
+34.83 - 8.1 - 2.7 = 24.03 um. The die is 90,540 um2, within the goal of
+92,000 um2.
+
+Routed, the levels came out at these densities (run r034): lanes 64%, link
+61.7%, and the top's own cells at about 45% of its free rows.
+
+The earlier outline (407.808 x 272.160 um, runs r019 to r029) came from the
+first estimate of 56,000 cells per lane. The lanes synthesized to a third of
+that, so the south strip took the height that they left (59 um) and the top's
+own cells filled about 17% of the top's free area. The link strip was 76.68
+um tall at 47 to 50.5%, because its send queue SRAMs stood in a row with the
+low flit halves passing under them. Run r031 moved the tx port between the
+two SRAM pairs, so that no flit half passes under an SRAM, and the strip now
+routes at its 62% (below).
 
 Every partition and the monitor stand on the top's routing tracks, or the
 router finds no access to their pins. The lanes' pins and the link's south
@@ -105,55 +169,39 @@ multiple of 0.192 um. The monitor's pins are on M4, so its y is a multiple of
 the west margin of 2.592 um (6 x 0.432) and the port strip of 3.888 um
 (9 x 0.432), and the lane gap is 8.208 um (19 x 0.432).
 
-Across the tile, the four lanes take 4 x 84.24 = 336.96 um and the two lane
-gaps 2 x 8.208 = 16.416 um. That leaves 394.848 - 336.96 - 16.416 = 41.472
-um for the centre column, which fits the monitor (24 um) with its 4 um
-keep-out on both sides and about 4.7 um of room beside that.
-
-The die width is the link's width plus both port strips and margins,
-394.848 + 2 x (3.888 + 2.592) = 407.808 um. Down the tile, the 3:2 outline
-gives 407.808 / 1.5 = 271.87 um, rounded up to 272.16 um (pairs of rows). The
-link strip stands as high as the 0.192 um step allows, and the lanes start on
-the first row at least a channel below it::
-
-    272.16 - 2.7 - 76.68 = 192.78  ->  192.768 (1004 x 0.192)
-    192.768 - 8.1 - 114.48 = 70.188  ->  69.930 (a row from the core edge)
-
-The channel above the lanes is then 8.358 um, and the south strip gets what is
-left, 69.93 - 8.1 - 2.7 = 59.13 um.
-
-The plan assumed 56,000 cells per lane and about 55 um for the link. The
-lanes came out shorter than planned and the link taller, and the south strip
-still holds the AXI4 manager with room to spare. If the lanes
-grow, the south strip shrinks; below 20 um the script makes the die taller
-and prints the new ratio.
+If the RTL grows, ``make outline`` gives a larger tile, and every level is
+floorplanned again.
 
 Cells per level
 ---------------
+
+Standard cells without macros, taps and fillers, synthesized from the RTL of
+commit 70653f0 and routed in run r035. doc/plan.rst (Levels and units) gives
+why the lanes stand at a third of the statement of work's estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - plan
+     - estimate
      - synthesized
      - registers
-     - area with macros (um2)
+     - routed
    * - ``cre_lane``
      - 56,000
-     - 17,344
-     - 4,523
-     - 5,384
+     - 17,718
+     - 4,525
+     - 20,880
    * - ``cre_link``
      - 58,000
-     - 40,170
-     - 9,391
-     - 12,739
+     - 40,023
+     - 9,399
+     - 60,904
    * - ``cre`` (partitions as black boxes)
      - 28,000
-     - 30,725
-     - 9,205
-     - 5,163
+     - 30,937
+     - 9,333
+     - 46,090
 
 Macros
 ------
@@ -165,13 +213,15 @@ They are placed so that this edge faces the logic that uses it:
   mirrored (MY) and bank 1 (``[2]`` and ``[3]``) on the east edge (R0), both
   stacked around the lane's middle. The adders lie between the two banks.
 - In the link, the send queue SRAMs stand in two facing pairs along the north
-  edge east of the middle, each pair around a 21.6 um column of logic, and
-  25.9 um are left free at the east end for the tx port. SRAM k holds flit
-  half k % 2 of bank k / 2, so a pair is one half of the flit in both banks:
-  0 (MY) and 2 (R0) face the west column, 1 (MY) and 3 (R0) the east one.
-  Each column holds that half's slots, hold register and write muxes. The
-  two descriptor SRAMs are stacked at the north edge just west of the send
-  queue, both R0, with their pins toward the sequencer.
+  edge, each pair around a 21.6 um column of logic. SRAM k holds flit half
+  k % 2 of bank k / 2, so a pair is one half of the flit in both banks: 0 (MY)
+  and 2 (R0) hold the low half, 1 (MY) and 3 (R0) the high half. The high
+  pair stands at the east edge and the low pair west of it, with the tx port
+  in a 25.9 um zone between them, so that each half reaches the tx register
+  from its own side and no flit half passes under the other pair (r031). Each
+  column holds that half's slots, hold register and write muxes. The two
+  descriptor SRAMs are stacked at the north edge west of the send queue,
+  mirrored, with their pins facing east into a 21.6 um column of their own.
 - The monitor sits in the centre column with its middle at the lanes' centre
   (0.1 um off, from the track step). A 4 um hard placement blockage surrounds
   it, and M4 to M7 are blocked over it, so no signal wire crosses it. The M4
@@ -355,49 +405,128 @@ the M2 to M5 stack (20 ohm) adds 0.1 mV. The worst case is thus 4.6 mV
 (0.66%), or 5.9 mV (0.84%) in those six rows. The straps take 7% of the M5
 tracks and 8% of the M6 tracks.
 
-The top has the same rails and M5 straps in its own rows, with VDD and VSS
-straps of 1.6 um on M8 and M9 at a pitch of 21.6 um. The partitions' M6 pins
-join the M9 straps by via stacks where they cross. The M8 to M9 vias use a
-cut pitch of 0.114 um and the stacks from M5 and M6 a pitch of 0.078 um,
-because the kit's default via arrays break the spacing rules there. An
-intermediate shape of a stack may be at most 0.64 um wide on M6 and M7,
-while the crossing straps are 1.6 um wide. The stacks from M5 to M8 are
-therefore held to six rows of cuts, and those from M6 to M9 to six columns.
+The top may drop 2% (14 mV) on VDD and on VSS, measured from its bumps to
+the partitions' M6 pins and its own cells, and ``VDD_MON`` another 2%. At the
+sign-off workload the tile draws 255 mW, that is 364 mA on each of VDD and
+VSS, of which 110 mA go to the link and 53 mA to each lane (run r036).
 
-The top's VDD and VSS pins are its M9 straps, where the chip's bumps feed
-them. ``VDD_MON`` is a net of its own. Over the monitor the core straps stop,
-and the monitor's own grid takes their place: ``VDD_MON`` and ``VSS`` straps
-alternate on M5 (0.504 um, pitch 3.024 um) and on M8 (1.6 um, pitch 6.4 um),
-and four ``VDD_MON`` straps on M9 (1.6 um) are the top's ``VDD_MON`` pins and
-its feed point. The monitor's VSS pin joins the core through an M8 VSS strap
-that pdngen lengthens to the nearest core VSS strap on M9. Every via level
-from M9 down to the M4 pin has far more than the fourteen cuts that the IR
-budget asks for. The last M8 strap ends 0.35 um below the pin row,
-because the M5 straps that rise to it would else cover pins.
+The top's grid has four tiers. Its own rows have the partitions' rails and
+M5 straps (0.12 um, a VDD and VSS pair every 4.32 um), placed so that a pair
+lies inside each 3.888 um port strip. M6 straps of 0.16 um, a pair every
+5.4 um, run east and west at exactly the heights of the link's own M6
+straps, so that beside the link, in the port strips, they meet the link's
+straps at its edge and keep clear of the ring ports' wires. M8 runs east and
+west and M9 north and south, both carrying nothing but power, with straps of
+1.6 um, the widest that the rule deck has passed, and 1.0 um between
+neighbours, in VDD and VSS pairs every 10.8 um.
 
-Feed points for the IR analysis lie on the M9 straps, in a grid like the
-chip's bumps:
+The chip keeps every third M7 track, so no supply shape of the tile may
+cross one. A via stack straight from M6 or M5 to M8 would, because its M7
+shape takes the width of the crossing. The supplies therefore step through
+M7 on straps of a single track (0.032 um), snapped onto the top's own
+tracks, a VDD and a VSS strap every 1.152 um. Each M6 strap, the
+partitions' M6 pins included, meets these M7 straps every 1.152 um with one
+V6 cut, and each M8 strap meets them with a column of V7 cuts across its
+1.6 um. Over the whole tile 671 such straps were drawn, and none of their
+shapes or vias lies on one of the chip's tracks outside the monitor (checked
+on the floorplan of r036).
 
 .. list-table::
    :header-rows: 1
 
-   * - net
-     - x (um)
-     - y (um)
-   * - ``VDD``
-     - 6.592 + 43.2 i, i = 0 to 9
-     - 30, 80, 130, 180, 230
-   * - ``VSS``
-     - 31.392 + 43.2 i, i = 0 to 8
-     - 55, 105, 155, 205, 255
-   * - ``VDD_MON``
-     - 199.808
-     - 125.376
+   * - layer
+     - straps
+     - share per net
+     - where
+   * - M5
+     - 0.12 um, pair every 4.32 um
+     - 2.8%
+     - the top's rows
+   * - M6
+     - 0.16 um, pair every 5.4 um
+     - 3.0%
+     - the top's rows, and the partitions' own
+   * - M7
+     - 0.032 um, pair every 1.152 um, on the top's tracks
+     - 2.8%
+     - whole die
+   * - M8
+     - 1.6 um, pair every 10.8 um
+     - 14.8%
+     - whole die
+   * - M9
+     - 1.6 um, pair every 10.8 um
+     - 14.8%
+     - whole die
 
-Each x is the middle of a strap. The VSS strap at x = 204.192 um stops over
-the monitor (116.096 to 138.256 um), between its points at 105 and 155 um.
-The ``VDD_MON`` point is the middle of the second of the monitor's four M9
-straps (199.008 to 200.608 um, 118.176 to 132.576 um).
+``flow/cre/grid.tcl`` derives every offset from the core area, the link and
+the monitor at run time, so the grid follows the outline. M8 to M9 vias use a
+cut pitch of 0.114 um and the others 0.078 um, because the kit's default
+arrays break the spacing rules.
+
+The tile's bumps are a micro-bump array at a 40 um pitch with pads of 20 um,
+VDD and VSS alternating like a chessboard. The array is phased so that one
+site lies over the monitor's centre, and that site is ``VDD_MON``'s own bump.
+On the outline of r036 that gives 9 x 6 sites, about 13.5 mA per bump. A pad
+is fed over its whole area: the analysis gets a feed point every 1.6 um along
+each strap of the pad's net that lies wholly under the pad.
+``scripts/bumps.py`` reads the die, the monitor and the M9 straps from the
+top's DEF and prints the ``[power]`` sources for ``signoff/cre.toml``, whose
+comment says so::
+
+   python3 scripts/bumps.py build/cre/floorplan/cre.def --pitch 40 --pad 20
+
+The analysis draws a partition's current at the middle of each of its supply
+pin shapes. Written as one shape across the block, each M6 strap put its
+whole current at one point of the top's grid, so the views now write the
+partitions' supply straps in pieces of at most 5.4 um, which cover the same
+metal and spread the current as the cells draw it.
+
+An estimate for the mesh: a VDD bump feeds about 27 mA over 40 x 80 um of
+tile. M8 and M9 together give each net about 1.4 ohm a square, so the spread
+from a 20 um pad to the middle between bumps costs about 3 mV, the M7
+stitches and cuts well under 1 mV, and the top's rows, like the partitions',
+a few mV. The runs gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - run
+   * - M8 and M9 at 21.6 um, via stacks, one feed point per bump
+     - 9.19% (64.3 mV)
+     - 12.51% (87.6 mV)
+     - r029 (sign-off, final top)
+   * - M8 and M9 at 10.8 um, via stacks, 40 um bumps
+     - 8.22% (57.6 mV)
+     - not measured
+     - r032 (sign-off on r029's routed top)
+   * - first grid of r036, no M6 in the port strips beside the link
+     - 46.8% (328 mV)
+     - 31.8% (223 mV)
+     - r036 (sign-off ``top_s006a``), at a clock buffer in the east port strip
+   * - M7 stitches, M6 continuing the link's straps, pieces of 5.4 um
+     - 1.35% (9.5 mV)
+     - 1.33% (9.3 mV)
+     - r036 (sign-off ``top_ir2``)
+
+``VDD_MON`` dropped 0.19% (1.35 mV) in the last run. With the partitions'
+own 1% (lane 0.40%, link 0.66%, r026 and r027), VDD and VSS stay within the
+specification's 3% in all.
+
+``VDD_MON`` is a net of its own. Over the monitor the core straps stop,
+and the monitor's own grid takes their place: ``VDD_MON`` and ``VSS`` straps
+alternate on M5 (0.504 um, pitch 3.024 um) and on M8 (1.6 um, pitch 6.4 um),
+and four ``VDD_MON`` straps on M9 (1.6 um) are the top's ``VDD_MON`` pins.
+The monitor's middle M8 VSS strap, 10.4 um above its south edge, runs at
+the height of a core VSS strap on M8, and the grid script closes the gaps
+between them with M8, which joins the monitor's VSS to the core. Every via level from M9 down
+to the M4 pin has far more than the fourteen cuts that the IR budget asks
+for. The last M8 strap ends 0.35 um below the pin row, because the M5 straps
+that rise to it would else cover pins. ``VDD_MON``'s bump feeds the three of
+its M9 straps that lie wholly under the pad.
 
 Scan
 ----
@@ -417,12 +546,7 @@ case analysis in the functional mode, so its buffer tree is built by
 What is not done yet
 --------------------
 
-- The link floorplan rests on RTL that is still changing. Its height is set
-  by routing, so the strip is below its utilization target.
-- The top drops 17.8% on VDD and 10.9% on VSS from the feed points above,
-  against its 2% (run r028). Even with every M9 strap held at the supply,
-  its own rows beside the monitor drop 4.8%, because their M5 straps are still
-  10.8 um apart. The rest arises on M9 and M8 between the bumps, where the
-  analysis draws each partition's whole current at the partition's centre.
 - The monitor has no layout of its own, so the tile's GDS holds its outline
   only.
+- The M7 stitches of the grid take one of the top's own M7 tracks in six;
+  the drop over a partition with a coarser stitch pitch was not tried.

@@ -41,6 +41,47 @@ if {$view_corner eq "ss"} {
   } else {
     write_abstract_lef -bloat_occupied_layers $results/views/$block.lef
   }
+
+  # The level above draws a block's supply current at the middle of each of
+  # its supply pin shapes, so a strap written as one shape across the block
+  # drew the whole strap's current at one point of the top's grid (r032). The
+  # straps are written again in pieces of at most 5.4 um, which cover the
+  # same metal and spread the current as the cells draw it.
+  set piece 5.4
+  set lef [open $results/views/$block.lef]
+  set lines [split [read $lef] \n]
+  close $lef
+  set pin ""
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+    if {$pin in {VDD VSS} && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      set along_x [expr {$x1 - $x0 >= $y1 - $y0}]
+      set start [expr {$along_x ? $x0 : $y0}]
+      set end [expr {$along_x ? $x1 : $y1}]
+      set count [expr {int(ceil(($end - $start) / $piece - 1e-9))}]
+      if {$count > 1} {
+        for {set index 0} {$index < $count} {incr index} {
+          set from [expr {$start + ($end - $start) * $index / $count}]
+          set to [expr {$start + ($end - $start) * ($index + 1) / $count}]
+          if {$along_x} {
+            lappend out [format "%sRECT %.3f %s %.3f %s ;" $indent $from $y0 $to $y1]
+          } else {
+            lappend out [format "%sRECT %s %.3f %s %.3f ;" $indent $x0 $from $x1 $to]
+          }
+        }
+        continue
+      }
+    }
+    lappend out $line
+  }
+  set lef [open $results/views/$block.lef w]
+  puts -nonewline $lef [join $out \n]
+  close $lef
   if {[file exists $results/$::env(VIEWS_STAGE)/$block.gds]} {
     file copy -force $results/$::env(VIEWS_STAGE)/$block.gds $results/views/$block.gds
   }
