@@ -15,12 +15,14 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 52 14
+   :widths: 16 14 40 10 10 10
 
    * - level (module)
      - instances
      - contents
-     - cells planned
+     - cells estimated
+     - cells synthesized
+     - cells routed
    * - ``cre`` (top)
      - 1
      - AXI4 manager with a read (R) and a write (W) station per lane, register
@@ -28,25 +30,73 @@ Levels and units
        monitor interface and throttle, reset synchronizers, monitor macro
        ``u_monitor``
      - 28,000
+     - 30,937
+     - 46,769
    * - ``cre_link``
      - ``u_link``
      - rx port with receive buffer and CRC check, tx port with send queue and
        CRC generation, sequencer with descriptor queue, issue logic, CSRs
        0x00 to 0x3F
      - 58,000
+     - 40,023
+     - 60,904
    * - ``cre_lane``
      - ``u_lane0`` to ``u_lane3``
-     - staging banks, ``ADDERS_PER_LANE`` FP32 adders with a clock gate each,
-       BF16 and FP32 unpack, round and pack, issue skid
+     - staging banks, ``ADDERS_PER_LANE`` adders with a clock gate each (four
+       binary32 adders and four BF16 adders), BF16 and FP32 unpack, round and
+       pack, issue skid
      - 56,000 each
+     - 17,718 each
+     - 21,980 each
 
-That is about 310,000 cells and 22 SRAMs. The sizing parameter is
+The synthesized and routed counts are standard cells without the SRAMs, the
+monitor, taps and fillers, from the RTL of commit 70653f0 and run r034. The
+tile holds 141,850 cells at synthesis and 195,593 placed and routed, with 22
+SRAMs and the monitor, against the statement of work's estimate of about
+310,000. The routed counts include the scan flops, clock tree, port buffers
+and repair buffers that layout adds.
+
+The difference lies in the lanes. The estimate gave each lane 56,000 cells,
+but at N = 8, the sizing parameter's maximum, a lane synthesizes to 17,718.
+A lane's registers (4,525) are mostly its eight adders' four stages and its
+skid, and its staging lives in SRAM, so the lane holds little else that could
+grow. The link and the top come out near their estimates. Every function of
+the specification is built, and nothing was added to reach a size, so the
+design stays at about 46% of the estimate. The signed-off figures use these
+counts and the outline derived from them (doc/floorplan.rst, Sizes).
+
+The sizing parameter is
 ``ADDERS_PER_LANE`` (N) in ``cre_pkg``, planned 8 and accepted from 1 to 8. A
 lane takes its slice (eight BF16 or four FP32 values) in ``ceil(8/N)`` or
 ``ceil(4/N)`` passes, and the link issues no faster (``issue_interval``). The
 lanes are hardened once and instantiated without a parameter override. With
 N = 8 the engine issues one flit per cycle, which is 64 bytes at 1.40 GHz, or
 the ring's 89.6 GB/s.
+
+Adders
+------
+
+A lane's slice is four binary32 values or eight BF16 values. Adders 0 to 3
+take both formats, and adders 4 to 7 see only BF16 elements, because in FP32
+a slice holds four values. Adders 4 to 7 are therefore BF16-width
+(``cre_fp32_add`` with ``WIDE`` = 0): their operands are 16 bits, and they
+deliver only the BF16 result.
+
+The specification's BF16 result is the binary32 sum, with subnormals flushed,
+rounded to BF16 with round to nearest even. Each adder rounds the exact sum
+once, to BF16, and that gives the same value for three reasons. First, the
+exact sum of two BF16 values rounded to binary32 and then to BF16 equals the
+exact sum rounded once to BF16, since binary32 keeps 24 significant bits, at
+least twice BF16's 8 plus 2, and double rounding to nearest is innocuous at
+that precision for a sum. Second, both BF16 operands are multiples of
+2^-133, so a sum below 2^-126 is exactly a binary32 subnormal, and the
+adder flushes it to signed zero as the binary32 path does. Third, BF16 and
+binary32 share the exponent range, so a binary32 sum that is finite rounds to
+BF16 infinity exactly when the exact sum reaches the BF16 overflow threshold,
+which the adder detects on the exact sum. The testbench checks the BF16 adders
+against the reference model on random data, and with directed cases of exact
+ties (even and odd), a rounding carry into the exponent, overflow to infinity,
+subnormal results, NaN inputs, signed zeros and cancellation.
 
 Data flow
 ---------
@@ -321,12 +371,16 @@ handshake with two-flop synchronizers, and its data are held while the request
 is pending. The crossing paths keep a bound of one ``core_clk`` period.
 
 Both resets are asynchronous, active low, and reach only their own
-synchronizer at the top (two kit flops with asynchronous reset behind
+synchronizer at the top (two kit flops with asynchronous set behind
 ``cre_reset_sync``). The synchronized core reset goes to the partitions as
-``rst_n`` and is used there as a synchronous reset, because the kit's scan
-flops have no asynchronous reset. Note that ``rst_n`` is timed like data into
-each flop of a partition, and its buffer tree must fit the partition's input
-budget below. In ``test_mode`` a mux in the wrapper bypasses the synchronizer.
+``rst_n``, and each partition passes it through a synchronizer of its own, so
+that its release is timed by the partition's own clock tree. Inside, the
+reset is synchronous, because the kit's scan flops have no asynchronous
+reset. Every output comes from a flop on a synchronized reset, so no reset
+pin reaches a port or a partition pin without a clock edge in between. In
+``test_mode`` the synchronizer's flops are held open by their set and clear
+pins, so the reset pin passes straight through. The interface specification
+(Resets) gives the minimum lengths and the release edges.
 
 There are two modes. In ``func`` both clocks run at speed with ``scan_en`` and
 ``test_mode`` at 0. In ``shift`` both clocks run at 100 MHz (10 ns) with
@@ -361,59 +415,26 @@ gates.
 Floorplan
 ---------
 
-The RTL was frozen at commit f4fbc94, and the outline is fixed from there.
-The synthesized netlists and the routed runs r026 to r029 set it at
-407.808 x 272.160 um for the tile (110,990 um2, 3:2 within 0.1%), 84.24 x
-114.48 um for each lane and 394.848 x 76.68 um for the link strip. The lane
-is a third of the planned cells, so the south strip took the height it left,
-and the link strip is taller than its 62% utilization asks because the
-wiring past its send-queue SRAMs needs the rows (doc/floorplan.rst).
-The estimate below is the one that the outline started from.
+The outline is a 3:2 rectangle, wide in the ring's east-west direction. It
+is sized from the synthesized netlists, with the lanes at 64% and the link at
+62% (the specification's targets) and the top's own cells at 55%, and comes
+out at 368.496 x 245.700 um (90,540 um2) for the RTL of run r034. The lanes
+are 74.736 x 129.06 um and the link strip 355.536 x 70.74 um. doc/floorplan.rst
+(Sizes) gives the derivation, which ``make outline`` repeats from the
+netlists. The RTL was frozen at commit f4fbc94. The reset scheme was changed
+after the freeze (commit 70653f0), because sign-off's crossings check
+found the raw resets reaching outputs and partition pins, and the outline was
+derived again on that RTL.
 
-The outline is a 3:2 rectangle, wide in the ring's east-west direction. Before
-synthesis we size it from the planned cells at an average of 0.16 um2 per cell
-(an estimate, between a NAND2 at 0.06 um2 and a scan flop at 0.36 um2) and the
-macros' LEF sizes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - block
-     - cell area
-     - utilization
-     - macros
-     - area (um2)
-   * - ``u_link``
-     - 9,280
-     - 62%
-     - 6,224 + 722
-     - 21,914
-   * - each lane
-     - 8,960
-     - 64%
-     - 2,809
-     - 16,809
-   * - top
-     - 4,480
-     - 64% (assumed)
-     - 832 (monitor with keep-out)
-     - 7,832
-   * - channels
-     -
-     -
-     - 12 um wide
-     - 9,480
-
-The sum is 21,914 + 4 x 16,809 + 7,832 + 9,480 = 106,462 um2, and a 3:2
-rectangle of that area is 400 x 267 um (106,800 um2). There is no slack. Once
-synthesis gives the real areas, the outline is resized to the same rule, with
-the lanes at 64% and the link at 62%, and width ``sqrt(1.5 A)``.
+Before synthesis the outline was estimated from the planned cells at an
+average of 0.16 um2 per cell, which gave about 400 x 267 um. The lanes then
+synthesized to a third of their estimate, and that outline was replaced.
 
 The placement follows the data flow::
 
                  north: clocks, resets, register ring, scan
      +--------------------------------------------------------------+
-     | rx port, buffer | sequencer, descriptor RAMs | send RAMs, tx |  u_link
+     | rx port, buffer | sequencer | send RAMs, tx port, send RAMs  |  u_link
      +--------------------------------------------------------------+
      |   L0   |   L1   |  centre column  |   L2   |   L3   |           lanes
      |        |        |  monitor, node  |        |        |
@@ -422,29 +443,23 @@ The placement follows the data flow::
      +--------------------------------------------------------------+
        west: rx_                                          east: tx_
 
-* ``u_link`` is a full-width strip on the north edge, 21,914 / 400 = 55 um tall.
-  The rx port sits at its west end, the tx port and the four send SRAMs
-  (33.25 x 46.8 um each, a row of 133 um) at its east end, and the sequencer
-  with the two descriptor SRAMs in the middle.
+* ``u_link`` is a full-width strip on the north edge. The rx port sits at its
+  west end and the sequencer with the two descriptor SRAMs in the middle. The
+  four send SRAMs (33.25 x 46.8 um each) stand in two pairs in the east half
+  with the tx port between them, so that no flit half passes under an SRAM.
 * The four lanes sit in a row under the link, in the order L0 L1, centre
   column, L2 L3. Each lane sits directly under its own pins on the link's south
-  edge, so the issue and send buses cross the 12 um channel straight on M5 and
+  edge, so the issue and send buses cross the 8.3 um channel straight on M5 and
   need no M7. Channels between partitions are 12 um at most.
-* The centre column is a placement region of the top. It holds the monitor, the
-  register node, the CSR bus and the stations between the link and the AXI4
-  manager. The monitor needs 24 + 2 x 4 = 32 um of width with its keep-out, so
-  it could not sit in a 12 um channel, and it must be within 40 um of the lanes'
-  centre, which lies in this column.
-* The south strip holds the AXI4 manager. Each lane's 128-bit R and W slices
-  have their pins and stations directly below that lane.
+* The centre column is a placement region of the top, 40.2 um wide. It holds
+  the monitor, the register node, the CSR bus and the stations between the
+  link and the AXI4 manager. The monitor needs 24 + 2 x 4 = 32 um of width with
+  its keep-out, so it could not sit in a 12 um channel, and it must be within
+  40 um of the lanes' centre, which lies in this column.
+* The south strip (24 um) holds the AXI4 manager. Each lane's 128-bit R and W
+  slices have their pins and stations directly below that lane.
 * Each lane's four staging SRAMs (16.72 x 42.0 um) face the lane's logic with
-  their pin edge. L2 and L3 are placed mirrored if that shortens the wiring.
-
-Note that the area budget is tightest in the south strip. With a 36 um centre
-column the lanes are (400 - 24 - 36) / 4 = 85 um wide and 16,809 / 85 = 198 um
-tall, which leaves only a few um of the 200 um below the channel for the
-strip. The W stations alone hold 4 x 16 x 128 = 8,192 flops, and the first
-synthesized area will decide how much the outline grows.
+  their pin edge.
 
 .. list-table:: Pins per edge of the top
    :header-rows: 1
@@ -465,16 +480,15 @@ synthesized area will decide how much the outline grows.
      - clocks, resets, ``reg_``, ``scan_``, ``test_mode``
      - 95
 
-The west and east pins use M4 and M6 (pitches 48 and 64 nm). The link strip's
-55 um hold all 548 on M4 alone at every second track (573 places). The south
-pins on M5 take one place in seven over 400 um.
+The west and east pins use M4 and M6 (pitches 48 and 64 nm) within the link
+strip's 70.74 um. The south pins are on M5.
 
 Routing layers and power
 ------------------------
 
 The partitions route M1 to M6 and bring their supplies up on M6. The top routes
 signals on M1 to M7 and leaves every third M7 track free for the chip, which is
-2,083 of the 6,250 M7 tracks across 400 um. M8 and M9 carry VDD and VSS. No
+1,919 of the 5,757 M7 tracks across the 368.496 um of the tile. M8 and M9 carry VDD and VSS. No
 cell lies within 4 um of the monitor and no signal wire crosses it, so M7 is
 blocked over the monitor's 24 um. That interrupts 24 / 0.064 / 3 = 125 of the
 chip's tracks over 18 um, a conflict between two requirements that the tile
@@ -574,7 +588,7 @@ is about 300 um with a mux in one cycle.
      - output load
    * - ring (``rx_``, ``tx_``)
      - ``BUFx4_ASAP7_75t_R`` (a neighbor's output buffer)
-     - 20 fF (a neighbor's input buffer and about 150 um of wire)
+     - 20 fF (a neighbor's input buffer and about 105 um of wire)
    * - ``axi_``
      - ``BUFx4_ASAP7_75t_R``
      - 10 fF (scratchpad port next to the tile)
@@ -712,7 +726,7 @@ Targets and who measures them
 Status
 ------
 
-No synthesis, layout or sign-off run has been made yet. All area, delay and IR
-figures on this page are estimates from the planned cell counts, the kit's
-typical-only SRAM views and the via resistance above, and they are replaced by
-the runs' figures as they come.
+The README gives what is closed and what is open, with the runs and the
+commit that its figures come from. Figures on this page that rest on the
+SRAMs' typical-only views or on the monitor's views written from the analog
+team's figures are estimates.
