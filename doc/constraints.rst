@@ -265,3 +265,14 @@ choice rested on arrivals without wires, and the reference lay a further
 4.9 ps (FF) and 11.0 ps (SS) before the mean. That order gave -11.5 ps of
 hold at FF and -13.7 ps of setup at SS on the layout of run r030, against
 -6.6 ps and +3.9 ps now.
+
+The flow keeps these margins as follows. The top's flow, and not sign-off,
+gives the AXI4 inputs 20 ps less minimum input delay at FF once the tree is
+built (``block_constraints`` in ``flow/cre/setup.tcl``). A 30 ps hold margin
+on every path of the top did the same job with 9,623 hold buffers (r033).
+The output setup margin was not needed: flat timing at SS has +17.0 ps on
+the layout of r036, with no output margin in the flow. The partitions'
+ECO stages repair to 10 ps of setup (link) and 5 ps of hold (both), and
+read the SDC again over the extracted wires, so that their budgets count
+from the same reference register as sign-off's. On that layout flat timing
+passes at both corners (+17.0 ps setup at SS, +9.9 ps hold at FF, r030).

@@ -28,3 +28,15 @@ r026,cre_lane,final,0.0,0.0,+9.0,1,0,6141,uncommitted on 7e35bd6,M5 straps every
 r027,cre_link,final,0.0,0.0,+8.0,3347,0,15217,uncommitted on 7e35bd6,grid of r026; static IR 0.66% on VDD and 0.64% on VSS (was 1.77% and 1.65%); +0.2 ps setup; the global route overflow on M4 and M6 under the send queue SRAMs was cleared by detailed routing
 r028,cre,final,0.0,0.0,+8.0,24,0,76225,uncommitted on 7e35bd6,partitions of r026 and r027; +0.9 ps setup at final; static IR from 50 VDD and 45 VSS bump points 17.83% on VDD and 10.85% on VSS against 2%; VDD_MON 0.20%
 r029,cre,final,0.0,0.0,+8.6,2,0,76552,uncommitted on b7a1aa2,port strips of 3.888 um with a fixed BUFx4 at each of the 1096 ring ports; M5-M8 and M6-M9 stacks at 0.078 um cut pitch and six cuts across; +1.2 ps setup; IR 9.19% VDD and 12.51% VSS at the M9 feed points
+r030,cre x2,final,+168.4,0.0,+99.5,not run,not run,not run,4801e80,two abutting tiles flat (make two-tile) at SS and FF; 548 ring wires constrained; first run on the r028 layout had +192.9/+84.4; one tile flat +17.0 ps setup at SS and +9.9 ps hold at FF
+r031a,cre_link,clock,-190.5,-42691.4,+0.7,4080,not run,14954,uncommitted on 7c222cb,arrangement of r014 at 350.352 x 70.74 um (62%); global route without repair; congestion over both SRAM columns and the high pair
+r031b,cre_link,clock,-72.7,-8749.4,+9.7,3953,not run,14670,uncommitted on 7c222cb,send SRAMs turned R90 with pins south; pin rows meet the crossing traffic; M4-M5 grid vias partly missing; not taken
+r031c,cre_link,final,0.0,0.0,+5.5,1086,0,15241,uncommitted on 7c222cb,tx port between the SRAM pairs with the high pair at the east edge; +3.0 ps setup at final; floorplan check failed the descriptor SRAMs
+r031d,cre_link,clock,-442.2,-44924.2,+0.7,62315,not run,15093,uncommitted on 7c222cb,SRAM pairs at the two ends; rx inputs and rx CRC squeezed behind the low pair; not taken
+r031e,cre_link,final,0.0,0.0,+6.3,709,0,15270,uncommitted on 7c222cb,r031c with descriptor SRAMs mirrored over a 21.6 um column; +16.2 ps setup; 62.1% at final
+r031f,cre_link,final,0.0,0.0,+3.6,1132,0,15237,uncommitted on 7c222cb,r031e sized with growth 1.26: 350.352 x 71.28 um; 61.5% final; +8.2 ps setup; taken
+r032,cre,place,-120.2,-1825.4,not timed,not run,not run,75882,uncommitted on 7c222cb,M8/M9 1.6 um pairs every 10.8 um with via stacks and 40 um bumps fed over the pad; IR 8.22% VDD at sign-off on r029's routed top with the new grid; not taken
+r033,cre,final,-69.1,-154.0,+10.2,not measured,0,73452,uncommitted on 7c222cb,first derived outline 368.496 x 247.86 um; lane 74.736 x 129.06 (+17.4 ps) and link 355.536 x 76.68 (56%); top missed only on scan ports wired across the link strip
+r034,cre,final,0.0,0.0,+10.7,not measured,0,71466,uncommitted on 70653f0,reset RTL and link of r031f; lane +21.3 ps and 64%; link 355.536 x 70.74 um 61.7% +0.7 ps; top 368.496 x 245.70 um +2.5 ps; lane clock slew 91 ps at TT (sign-off)
+r035,cre_link,final,0.0,0.0,+9.9,not measured,0,14788,uncommitted on f37bd68,SRAMs on clock buffers of their own; growth measured again; lane 73.872 x 130.68 um; link 352.080 x 67.50 um at 63%; die 365.040 um wide
+r036,cre,final,0.0,0.0,+10.2,not measured,0,not measured,4801e80,grid with M7 stitches on the top's tracks and M6 continuing the link's straps; tile 365.040 x 243.540 um (88,902 um2); +4.2 ps setup; static IR 1.35% VDD 1.33% VSS 0.19% VDD_MON (sign-off top_ir2)

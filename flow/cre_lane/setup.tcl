@@ -24,6 +24,10 @@ set place_density 0.70
 # repair behind the tree and on routes
 set setup_margin 5
 set hold_margin 10
+# Sign-off read the routed lane's hold 2 ps worse on a scan input than the
+# router's extraction (s007), and flat timing reads hold inside a block up
+# to 1 ps worse (r030).
+set eco_hold_margin 5
 
 # routing
 set route_adjustment 0.25

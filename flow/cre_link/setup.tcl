@@ -37,7 +37,7 @@ set hold_margin 10
 # the router's extraction (r035), and flat timing reads hold inside a block
 # up to 1 ps worse (r030).
 set eco_setup_margin 10
-set eco_hold_margin 3
+set eco_hold_margin 5
 
 # routing
 set route_adjustment 0.25

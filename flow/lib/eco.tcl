@@ -10,6 +10,12 @@ source $flow/$block/eco.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Read again over the extracted wires,
+# it picks the register that sign-off picks; from the estimates of the route
+# stage it had read a lane's scan input 10 ps better in hold (s007).
+read_constraints
+
 # Routed repair runs only where slack is missing or a limit is broken,
 # because each round routes again. A level may ask for margins here where
 # sign-off's extraction reads slower than the router's own.
