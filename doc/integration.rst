@@ -80,9 +80,8 @@ stay open, at the layer's spacing, wherever the top has drawn nothing on them.
 The M7 blockage over the monitor and the top's drawn M7 shapes come out as
 they are, and so do the supply shapes on M8. The M9 straps are the ``VDD``
 and ``VSS`` pins, and the four M9 straps over the monitor are the ``VDD_MON``
-pin. Not every chip track runs free over the whole height. In the build of
-commit 7c222cb with the new outline not yet committed (368.496 x 247.860 um),
-the abstract shows these tracks:
+pin. In the build of commit f27f9ae (run r036, 365.040 x 243.540 um), the
+abstract shows these tracks:
 
 .. list-table::
    :header-rows: 1
@@ -90,18 +89,14 @@ the abstract shows these tracks:
    * - chip M7 tracks
      - count
    * - over the outline
-     - 1,919
+     - 1,901
    * - free over the full height
-     - 1,484
-   * - cut by the M7 blockage over the monitor
+     - 1,775
+   * - cut by the M7 blockage over the monitor (x = 170.64 to 194.64 um)
      - 126
-   * - cut only by M7 shapes of the supply stacks under the M8 and M9 straps
-     - 309
 
-The stacks from M5 to M8 and from M6 to M9 leave M7 pads of 0.42 to 0.48 um
-by 0.13 um, and a via array under a strap covers two or three chip tracks.
-The grid was not drawn to the chip's track pattern, so these tracks are cut
-wherever a strap crossing lies on them.
+The top's supply grid draws on M7 only single-track straps on the top's own
+tracks, so no supply shape cuts a chip track (doc/floorplan.rst, Power grid).
 
 The SDC files stand alone. They name no helper of the sign-off command, and
 every port budget names the register whose clock arrival it counts from
@@ -144,7 +139,7 @@ adds that driver's delay to each of them.
 6 ps stays below the 8 ps hold uncertainty of every clock, so a model that
 passes still leaves the chip a hold margin.
 
-.. list-table:: Model less flat timing, largest difference of slack (``make handoff-check``, build of commit 7c222cb with the new outline)
+.. list-table:: Model less flat timing, largest difference of slack (``make handoff-check``, build of commit f27f9ae (run r036))
    :header-rows: 1
 
    * - interface
@@ -157,48 +152,48 @@ passes still leaves the chip a hold margin.
      - clock-to-output max at FF
      - clock-to-output min at FF
    * - ``rx_``
+     - +3.5
+     - -3.7
+     - -4.7
+     - +3.4
      - +2.8
-     - -1.4
+     - -2.6
      - -4.0
      - +2.7
-     - +2.3
-     - -0.8
-     - -3.2
-     - +2.2
    * - ``tx_``
-     - +1.9
-     - -2.5
-     - -5.3
-     - +2.7
-     - +1.7
-     - -2.0
-     - -4.5
-     - +2.2
-   * - ``axi_``
-     - +1.8
-     - -2.0
-     - -3.5
-     - +1.8
-     - +1.6
-     - -1.7
+     - +2.0
      - -2.8
-     - +1.6
-   * - ``reg_``
-     - +0.5
-     - -0.6
-     - -2.2
-     - +1.6
-     - -0.3
-     - -0.1
-     - -2.1
+     - -4.9
+     - +3.6
      - +1.5
+     - -2.2
+     - -3.9
+     - +2.8
+   * - ``axi_``
+     - +1.2
+     - -4.0
+     - -3.2
+     - +2.4
+     - +1.9
+     - -2.0
+     - -2.6
+     - +1.7
+   * - ``reg_``
+     - +1.2
+     - -1.3
+     - -2.6
+     - +2.0
+     - +0.7
+     - -0.8
+     - -2.4
+     - +1.9
 
 Figures are in ps. A positive difference means the model shows more slack
-than flat timing. Both corners pass, with 5.3 ps at SS and 4.5 ps at FF as the
-largest difference. The model is optimistic by at most 2.8 ps (setup of
-``rx_data`` at SS). Its longest clock-to-output is up to 5.3 ps late, which
-is on the safe side for setup, and its shortest is up to 2.7 ps late, which
-the neighbor's hold margin must cover.
+than flat timing. Both corners pass, with 4.9 ps at SS and 4.0 ps at FF as the
+largest difference (build of commit f27f9ae, run r036). The model is
+optimistic by at most 3.6 ps (a clock-to-output minimum of ``tx_`` at SS).
+Its longest clock-to-output is up to 4.9 ps late, which is on the safe side
+for setup, and its hold arcs up to 4.0 ps pessimistic.
 
 The check was seen to fail on two bad inputs. On a small case
 (``make handoff-check-selftest``) a copy of the case's model with the setup
@@ -234,14 +229,15 @@ through the group spends in the top's cells and wires, and the flat slack
 at the boundary. It is written by ``make handoff-check`` to
 ``build/handoff/partition_budgets.rst`` and pasted here.
 
-The issue and flush wires from the link to the lanes take up to 212 ps in
-the top at SS and the send wires 160 ps, more than the 142 ps share. The
-partitions' own ends take far less than their 286 ps, so every path through
-these groups keeps at least 88 ps of setup slack. The tightest
-groups are the lanes' stores (+17.4 ps of setup at SS) and the link's ring
-inputs (+21.7 ps of hold at FF).
+The issue and flush wires from the link to the lanes take up to 393 ps in
+the top and the link's end at SS, and the lanes' stores 510 ps to the write
+stations in the south strip, more than the 142 ps share between two
+partitions. The partitions' own ends take far less than their 286 ps, so
+every boundary keeps positive slack. The tightest groups are the lanes'
+``scan_out`` (+3.8 ps of setup at SS), the lanes' stores (+6.0 ps of setup
+at SS) and the link's ring inputs (+12.9 ps of hold at FF), all in run r036.
 
-.. list-table:: Partition budgets and flat timing at the boundary (``make handoff-check``, build of commit 7c222cb with the new outline)
+.. list-table:: Partition budgets and flat timing at the boundary (build of commit f27f9ae (run r036))
    :header-rows: 1
 
    * - level
@@ -256,149 +252,148 @@ inputs (+21.7 ps of hold at FF).
      - ``issue_*``, ``flush``
      - input
      - 428 / 0
-     - 151
-     - 212
-     - +156.3
-     - +54.5
+     - 148
+     - 190
+     - +135.1
+     - +65.2
    * - ``cre_lane``
      - ``throttle``
      - input
      - 428 / 0
      - 161
-     - 222
-     - +155.1
-     - +137.7
+     - 275
+     - +104.5
+     - +121.3
    * - ``cre_lane``
      - ``send_*``
      - output
      - 428 / 0
-     - 68
-     - 160
-     - +94.2
-     - +98.4
+     - 64
+     - 260
+     - +106.2
+     - +89.0
    * - ``cre_lane``
      - ``operand_*``
      - input
      - 428 / 0
-     - 119
-     - 238
-     - +133.6
-     - +84.9
+     - 133
+     - 235
+     - +166.7
+     - +61.9
    * - ``cre_lane``
      - ``store_*``
      - output
      - 428 / 0
-     - 258
-     - 498
-     - +17.4
-     - +30.6
+     - 262
+     - 510
+     - +6.0
+     - +35.5
    * - ``cre_lane``
      - ``scan_in``
      - input
      - 428 / 0
-     - 88
-     - 93
-     - +127.0
-     - +30.0
+     - 79
+     - 164
+     - +103.6
+     - +35.9
    * - ``cre_lane``
      - ``scan_out``
      - output
      - 428 / 0
-     - 88
-     - 182
-     - +60.3
-     - +66.9
+     - 79
+     - 289
+     - +3.8
+     - +61.6
    * - ``cre_link``
      - ``rx_valid``, ``rx_header``, ``rx_data``, ``rx_active``, ``tx_credit``, ``tx_ready``
      - input
      - 428 / 0
      - 6
      - 46
-     - +53.4
-     - +21.7
+     - +59.7
+     - +12.9
    * - ``cre_link``
      - ``rx_credit``, ``rx_ready``, ``tx_valid``, ``tx_header``, ``tx_data``, ``tx_active``
      - output
      - 428 / 0
      - 6
-     - 107
-     - +91.7
-     - +42.3
+     - 80
+     - +50.0
+     - +65.4
    * - ``cre_link``
      - ``send_*``
      - input
      - 428 / 0
-     - 68
-     - 160
-     - +94.2
-     - +98.4
+     - 64
+     - 260
+     - +106.2
+     - +89.0
    * - ``cre_link``
      - ``issue_*``, ``flush``
      - output
      - 428 / 0
-     - 151
-     - 450
-     - +87.9
-     - +54.5
+     - 148
+     - 393
+     - +104.3
+     - +65.2
    * - ``cre_link``
      - ``rd_req_ready``, ``wr_req_ready``, ``rd_beat``, ``rd_error``, ``wr_beat_done``, ``wr_resp``, ``wr_error``, ``axi_idle``
      - input
      - 428 / 0
-     - 33
-     - 188
-     - +127.3
-     - +127.0
+     - 30
+     - 262
+     - +124.5
+     - +97.5
    * - ``cre_link``
      - ``rd_req_valid``, ``rd_req_block``, ``wr_req_valid``, ``wr_req_block``
      - output
      - 428 / 0
-     - 27
-     - 265
-     - +271.5
-     - +89.3
+     - 28
+     - 46
+     - +385.9
+     - +43.9
    * - ``cre_link``
      - ``throttle``
      - input
      - 428 / 0
-     - 29
-     - 84
-     - +209.8
-     - +142.1
+     - 30
+     - 101
+     - +258.6
+     - +122.7
    * - ``cre_link``
      - ``csr_valid``, ``csr_write``, ``csr_addr``, ``csr_wdata``
      - input
      - 428 / 0
-     - 31
-     - 92
-     - +167.2
-     - +119.8
+     - 32
+     - 94
+     - +235.7
+     - +81.9
    * - ``cre_link``
      - ``csr_ready``, ``csr_rdata``, ``csr_error``, ``irq``
      - output
      - 428 / 0
+     - 29
      - 31
-     - 23
-     - +37.7
-     - +90.8
+     - +132.1
+     - +45.7
    * - ``cre_link``
      - ``scan_in``
      - input
      - 428 / 0
      - 3
-     - 62
-     - +77.5
-     - +62.6
+     - 71
+     - +107.8
+     - +65.4
    * - ``cre_link``
      - ``scan_out``
      - output
      - 428 / 0
      - 3
-     - 230
-     - +63.0
-     - +89.1
+     - 126
+     - +92.8
+     - +114.5
 
-The figures will change with the outline and must be refreshed from a new
-build before they are quoted.
+``make handoff`` writes the table again from each build.
 
 Ports and their place on the outline
 ------------------------------------
@@ -439,10 +434,13 @@ Clocks
 
 ``core_clk`` (1.40 GHz) and ``reg_clk`` (200 MHz, asynchronous) enter on the
 north edge and are expected to be driven by a buffer as strong as
-``BUFx8_ASAP7_75t_R``. The block's own insertion runs from the north pin to the
-registers on the south edge, about 300 ps at SS by estimate. It is not charged
-to the port budgets, which count from the mean clock arrival at the block's
-registers. In the ``shift`` mode both clocks run at 100 MHz, with ``scan_en``
+``BUFx8_ASAP7_75t_R``. The block's own insertion from the ``core_clk`` pin to
+its registers is 311 to 399 ps at SS in flat timing of the routed tile (run
+r036), the shortest to the lanes' registers and the longest to the write
+stations on the south edge. It is not charged to the port budgets, which
+count from the mean clock arrival at the block's registers, and each
+interface's port registers stand within sign-off's port skew bar of 30 ps of
+that mean (sign-off clocks check). In the ``shift`` mode both clocks run at 100 MHz, with ``scan_en``
 and ``test_mode`` at 1, and the 24 scan chains shift from ``scan_in`` to
 ``scan_out``.
 
@@ -463,6 +461,36 @@ lengths in the interface specification, section Resets (for ``core_rst_n`` 64
 ``reg_rst_n`` 8 ``reg_clk`` cycles). A core reset of one tile drops both of its
 ring links, which stops any neighbor that is running a group. In ``test_mode``
 the reset pins reach the flops directly.
+
+Test
+----
+
+The block has full scan: every flop is a scan flop but the reset
+synchronizers' flops. There are 24 chains, ``scan_in[k]`` to ``scan_out[k]``,
+on the north edge: 0 to 3 through the link, 4 to 19 through the lanes (four
+each), 20 to 22 through the top's flops on ``core_clk`` and 23 through those
+on ``reg_clk``. In the ``shift`` mode the chip holds ``scan_en`` and
+``test_mode`` at 1 and runs both clocks at 100 MHz. ``test_mode`` opens the
+adders' clock gates and passes both reset pins straight to the flops through
+the synchronizers' set and clear pins, so the resets must be held inactive
+while the chains shift. The scan flops have only an inverted output, so a
+chain inverts the data that it passes an odd number of times. The chain
+lengths and the shift simulation are in doc/scan.rst. In the ``func`` mode
+``scan_en`` and ``test_mode`` must be held at 0.
+
+Monitor
+-------
+
+The droop and temperature monitor ``u_monitor`` (``droop_temp_monitor``,
+24 x 18 um, signal pins on its north edge on M4) sits in the centre column at
+(170.64, 90.624) um in the build of run r036, with its middle at the lanes'
+centre. No cell lies within 4 um of it and no signal wire crosses it. The
+block carries its views, written from the analog team's figures by
+``macros/monitor_views.py``: a LEF and Liberty at SS, TT and FF with the droop
+code valid 150 ps after the clock pin and the inputs' 80 ps setup and 20 ps
+hold. The views carry no leakage or internal power, and the IR analysis adds
+its 1.2 mW on ``VDD_MON``. The monitor's layout is merged at integration,
+and every figure that rests on these views is an estimate.
 
 Port budgets, drivers and loads
 -------------------------------
@@ -517,17 +545,34 @@ it. In each tile the rx and the tx register groups are balanced within 30 ps of
 the tile's one mean clock arrival at every corner, so the offset between one
 tile's tx registers and the next tile's rx registers is covered by the two
 tiles' budgets. A neighbor of another design would have to meet the same 360 ps
-budget from the same mean and the same 30 ps balance. A flat timing run of two
-adjoining tiles is planned as the check of this rule and has not been run yet.
+budget from the same mean and the same 30 ps balance.
+
+``make two-tile`` checks the rule on two abutted copies of the routed tile,
+flat, with the west tile's ``tx_*`` wired to the east tile's ``rx_*`` and the
+credits back. At SS each ring wire loads its driver with the 20 fF of the
+budget (up to 112 um of wire), at FF it is the bare distance between the
+pins (up to 47.6 um). Both tiles take ``core_clk`` at the same time. In run
+r036 the tile-to-tile paths have +168.4 ps of setup at SS and +99.5 ps of
+hold at FF, and all 548 ring wires are constrained (runs/r030-two-tile.rst).
 
 Power and routing
 -----------------
 
 The block carries VDD and VSS on a mesh of M8 and M9 straps over its whole
-outline. The abstract shows the M9 straps as supply pins for the chip's grid
-and the M8 straps as obstructions. The block routes signals on M1 to M7 and
-leaves every third M7 track to the chip's routes across the tile, but for the
-tracks that the monitor and the supply stacks cut (section Hand-off views).
+outline, 1.6 um wide in VDD and VSS pairs every 10.8 um. The abstract shows
+the M9 straps as supply pins for the chip's grid and the M8 straps as
+obstructions. The block routes signals on M1 to M7 and leaves every third M7
+track to the chip's routes across the tile, but for the tracks that the
+monitor cuts (section Hand-off views).
+
+The static drop is shared out between the levels: 2% of the supply for the
+top, from its bumps to the partitions' pins and its own cells, 1% inside each
+partition, and 2% on ``VDD_MON``. The block was analysed with a micro-bump
+array at a 40 um pitch with 20 um pads, VDD and VSS alternating, each pad fed
+over the M9 straps under it (``scripts/bumps.py``). In run r036 the top drops
+1.35% on VDD and 1.33% on VSS at 255 mW, the lane 0.40% and the link 0.66%
+(r026, r027), and ``VDD_MON`` 0.19%. A chip grid with bumps farther apart
+than 40 um, or fed at fewer points, must be analysed again with the block.
 
 ``VDD_MON`` is the monitor's own supply at core voltage. The chip feeds it at
 the four ``VDD_MON`` straps on M9 directly above the monitor in the centre of
@@ -546,13 +591,7 @@ route those tracks around it.
 What is not done yet
 --------------------
 
-- The figures above come from a build whose outline is still changing. They
-  must be taken again from the next build, with ``make handoff``, before they
-  are quoted, and the budget table pasted again from
-  ``build/handoff/partition_budgets.rst``.
-- The supply stacks cut 309 of the chip's M7 tracks outside the monitor. The
-  grid would have to keep its M7 pads off the chip's tracks to leave every
-  third track free.
 - The GDS holds no layout of the monitor or the SRAMs.
-- The ring budgets between two adjoining tiles are not yet checked by a flat
-  run of both tiles.
+- The skew between adjoining tiles' clock pins was taken as zero in the
+  two-tile run, and the chip's own wires between them were modelled, not
+  extracted.

@@ -635,3 +635,22 @@ where those names are gone. The reasons follow.
   lane results through a register that is cleared by its stop, which leads
   the lane's flush by a cycle and lasts until the restart, so the flit never
   reaches ``tx_``.
+
+Equivalence
+-----------
+
+``make <block>-equiv`` proves each level's last netlist equal to its RTL with
+the team's equivalence checker (the command is in ``tools/tools.mk``). The
+top is proved with the partitions and the monitor compared at their pins,
+and the partitions have proofs of their own. Values that the RTL leaves
+undefined are taken as don't care, where the reference's own findings name
+them. At the top that is the write station's read past its 14th entry
+(pointers 14 and 15), which cannot happen after reset; at the link, constant
+x values. Before that setting the top's proof ended without an answer
+(r025), because the checker found no invariant that keeps the pointer below
+14. Glitches and clock crossings are not covered by this check, since the
+partitions' own reset synchronizers count as a second clock and the control
+rule is off at every level; sign-off's crossings check covers the crossings.
+On the netlists of run r036 the lane, link and top proofs pass in seconds,
+well inside CI's 600 s budget, and copies of the top's netlist with one gate
+changed fail it (tools/log_excerpts.rst, Top equivalence).
