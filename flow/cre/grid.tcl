@@ -124,6 +124,57 @@ add_pdn_connect -grid monitor -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
+# M7 strap ends
+# A V6 or V7 cut needs 11 nm of M7 beyond it along a single-track strap, and
+# pdngen ends a strap right at the edge of the M8 strap that it meets where
+# the monitor's grid cuts the straps. Such ends are drawn 40 nm longer.
+set m7 [[ord::get_db_tech] findLayer M7]
+set reach [expr {round(0.04 * $microns)}]
+set lengthened 0
+foreach net {VDD VSS} {
+  set cuts {}
+  set straps {}
+  foreach swire [[$block_db findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+        if {[[$via getTopLayer] getName] eq "M7" || [[$via getBottomLayer] getName] eq "M7"} {
+          lappend cuts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      } elseif {[$shape getTechLayer] eq $m7} {
+        lappend straps [list $swire $shape]
+      }
+    }
+  }
+  foreach pair $straps {
+    lassign $pair swire shape
+    set x0 [$shape xMin]
+    set x1 [$shape xMax]
+    set y0 [$shape yMin]
+    set y1 [$shape yMax]
+    set new_y0 $y0
+    set new_y1 $y1
+    foreach cut $cuts {
+      lassign $cut cx0 cy0 cx1 cy1
+      if {$cx1 < $x0 || $cx0 > $x1} {
+        continue
+      }
+      if {$cy0 < $y0 + $reach && $cy1 > $y0} {
+        set new_y0 [expr {min($new_y0, $y0 - $reach)}]
+      }
+      if {$cy1 > $y1 - $reach && $cy0 < $y1} {
+        set new_y1 [expr {max($new_y1, $y1 + $reach)}]
+      }
+    }
+    if {$new_y0 != $y0 || $new_y1 != $y1} {
+      odb::dbSBox_create $swire $m7 $x0 $new_y0 $x1 $new_y1 STRIPE
+      odb::dbSBox_destroy $shape
+      incr lengthened
+    }
+  }
+}
+puts "grid: $lengthened M7 strap ends lengthened"
+
 # monitor VSS to the core
 set vss_net [$block_db findNet VSS]
 set strap_y0 [expr {round(($monitor_vss_y - $mesh_width / 2) * $microns)}]

@@ -30,6 +30,10 @@ foreach corner $corners {
 }
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
+# The budgets' reference register is picked again over the extracted wires,
+# as sign-off picks it.
+read_constraints
+
 source $flow/lib/report.tcl
 report_stage final
 
