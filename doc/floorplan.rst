@@ -148,8 +148,11 @@ The channel above the lanes is then 8.334 um, and the south strip gets
 34.83 - 8.1 - 2.7 = 24.03 um. The die is 90,540 um2, within the goal of
 92,000 um2.
 
-Routed, the levels came out at these densities (run r034): lanes 64%, link
-61.7%, and the top's own cells at about 45% of its free rows.
+Routed, the levels came out at these densities (run r036): lanes 63.4%,
+link 62.7%, and the top's own cells (7,123 um2) at 32% of the top's rows,
+channels and port strips included. The top's estimate of 13,961 um2 at 55%
+left room that its south strip and centre column did not need, so a later
+outline may shrink the top's share.
 
 The earlier outline (407.808 x 272.160 um, runs r019 to r029) came from the
 first estimate of 56,000 cells per lane. The lanes synthesized to a third of
@@ -176,7 +179,7 @@ Cells per level
 ---------------
 
 Standard cells without macros, taps and fillers, synthesized from the RTL of
-commit 70653f0 and routed in run r035. doc/plan.rst (Levels and units) gives
+commit 70653f0 and routed in run r036. doc/plan.rst (Levels and units) gives
 why the lanes stand at a third of the statement of work's estimate.
 
 .. list-table::
@@ -191,17 +194,17 @@ why the lanes stand at a third of the statement of work's estimate.
      - 56,000
      - 17,718
      - 4,525
-     - 20,880
+     - 20,724
    * - ``cre_link``
      - 58,000
      - 40,023
      - 9,399
-     - 60,904
+     - 53,451
    * - ``cre`` (partitions as black boxes)
      - 28,000
      - 30,937
      - 9,333
-     - 46,090
+     - 46,370
 
 Macros
 ------

@@ -31,7 +31,7 @@ Levels and units
        ``u_monitor``
      - 28,000
      - 30,937
-     - 46,769
+     - 46,370
    * - ``cre_link``
      - ``u_link``
      - rx port with receive buffer and CRC check, tx port with send queue and
@@ -39,7 +39,7 @@ Levels and units
        0x00 to 0x3F
      - 58,000
      - 40,023
-     - 60,904
+     - 53,451
    * - ``cre_lane``
      - ``u_lane0`` to ``u_lane3``
      - staging banks, ``ADDERS_PER_LANE`` adders with a clock gate each (four
@@ -47,11 +47,11 @@ Levels and units
        pack, issue skid
      - 56,000 each
      - 17,718 each
-     - 21,980 each
+     - 20,724 each
 
 The synthesized and routed counts are standard cells without the SRAMs, the
-monitor, taps and fillers, from the RTL of commit 70653f0 and run r034. The
-tile holds 141,850 cells at synthesis and 195,593 placed and routed, with 22
+monitor, taps and fillers, from the RTL of commit 70653f0 and run r036. The
+tile holds 141,850 cells at synthesis and 182,717 placed and routed, with 22
 SRAMs and the monitor, against the statement of work's estimate of about
 310,000. The routed counts include the scan flops, clock tree, port buffers
 and repair buffers that layout adds.

@@ -1,0 +1,76 @@
+name,figure,value
+cre,bench_cycles,5646
+cre,bench_latency_flit_later,12
+cre,bench_latency_operand_later,14
+cre,bench_link_ready_edge,5
+cre,bench_link_stop_cycles,4
+cre,bench_register_access_cycles,133
+cre,bench_ring_gbps,89.6
+cre,bench_ring_group_cycles,2906
+cre,bench_throttle_last_tx_cycle,9
+cre,bench_throttle_resume_tx_cycle,10
+cre,bench_workload_end_ns,1762.9
+cre,bench_workload_start_ns,1031.7
+cre,cell_area_um2,7122.59
+cre,core_area_um2,85696.1
+cre,die_area_um2,88901.8
+cre,excepted_endpoints,336
+cre,exceptions,11
+cre,hold_slack_ns,0.010141
+cre,max_delays_ns,5.714
+cre,period_ns,0.714
+cre,power_mw,255.446
+cre,setup_slack_ns,0.003344
+cre,synth_cells,30937
+cre,timed_endpoints,44254
+cre,wire_length_um,458809
+cre_lane,bench_cycles,5646
+cre_lane,bench_latency_flit_later,12
+cre_lane,bench_latency_operand_later,14
+cre_lane,bench_link_ready_edge,5
+cre_lane,bench_link_stop_cycles,4
+cre_lane,bench_register_access_cycles,133
+cre_lane,bench_ring_gbps,89.6
+cre_lane,bench_ring_group_cycles,2906
+cre_lane,bench_throttle_last_tx_cycle,9
+cre_lane,bench_throttle_resume_tx_cycle,10
+cre_lane,bench_workload_end_ns,1762.9
+cre_lane,bench_workload_start_ns,1031.7
+cre_lane,cell_area_um2,3247.78
+cre_lane,core_area_um2,9613.7
+cre_lane,die_area_um2,9653.59
+cre_lane,excepted_endpoints,14
+cre_lane,exceptions,7
+cre_lane,hold_slack_ns,0.009853
+cre_lane,max_delays_ns,5.714
+cre_lane,period_ns,0.714
+cre_lane,power_mw,37.0612
+cre_lane,setup_slack_ns,0.065781
+cre_lane,synth_cells,17718
+cre_lane,timed_endpoints,19233
+cre_lane,wire_length_um,134854
+cre_link,bench_cycles,5646
+cre_link,bench_latency_flit_later,12
+cre_link,bench_latency_operand_later,14
+cre_link,bench_link_ready_edge,5
+cre_link,bench_link_stop_cycles,4
+cre_link,bench_register_access_cycles,133
+cre_link,bench_ring_gbps,89.6
+cre_link,bench_ring_group_cycles,2906
+cre_link,bench_throttle_last_tx_cycle,9
+cre_link,bench_throttle_resume_tx_cycle,10
+cre_link,bench_workload_end_ns,1762.9
+cre_link,bench_workload_start_ns,1031.7
+cre_link,cell_area_um2,7755.69
+cre_link,core_area_um2,23575.3
+cre_link,die_area_um2,23765.4
+cre_link,excepted_endpoints,14
+cre_link,exceptions,7
+cre_link,hold_slack_ns,0.010226
+cre_link,max_delays_ns,5.714
+cre_link,period_ns,0.714
+cre_link,power_mw,77.2276
+cre_link,setup_slack_ns,0.00673
+cre_link,synth_cells,40023
+cre_link,timed_endpoints,42413
+cre_link,wire_length_um,526953
