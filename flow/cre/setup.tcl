@@ -26,12 +26,22 @@ set hold_margin 10
 
 # Flat timing counts the port budgets from the mean clock arrival of every
 # register of the tile, which the partitions' early registers pull 19 ps
-# earlier at FF than the top's own mean (r030). The top's AXI4 input paths end
-# at its own registers and lose that much hold there, so the flow, and not
-# sign-off, gives them 20 ps less minimum input delay at the fast corner.
+# earlier at FF and 29 ps earlier at SS than the top's own mean (r030). The
+# top's AXI4 ports start and end at its own registers, so their inputs lose
+# that much hold and their outputs that much setup in flat timing. The flow,
+# and not sign-off, gives the inputs 20 ps less minimum delay at FF and the
+# AXI4 and scan outputs 45 ps more maximum delay at SS, since the hold buffers
+# of the AXI4 outputs leave the flow little room (r037).
+# The final stage reports against sign-off's budgets alone.
 proc block_constraints {corner} {
-  if {$corner eq "fast" && $::clock_tree_built} {
+  if {!$::clock_tree_built || $::stage eq "final"} {
+    return
+  }
+  if {$corner eq "fast"} {
     set_input_delay {*}$::core_outside -min -20 $::axi_inputs
+  } elseif {$corner eq "slow"} {
+    set_output_delay {*}$::core_outside -max 315 $::axi_outputs
+    set_output_delay {*}$::core_outside -max 295 [get_ports $::core_scan_outputs]
   }
 }
 
