@@ -268,11 +268,14 @@ hold at FF and -13.7 ps of setup at SS on the layout of run r030, against
 
 The flow keeps these margins as follows. The top's flow, and not sign-off,
 gives the AXI4 inputs 20 ps less minimum input delay at FF once the tree is
-built (``block_constraints`` in ``flow/cre/setup.tcl``). A 30 ps hold margin
-on every path of the top did the same job with 9,623 hold buffers (r033).
-The output setup margin was not needed: flat timing at SS has +17.0 ps on
-the layout of r036, with no output margin in the flow. The partitions'
-ECO stages repair to 10 ps of setup (link) and 5 ps of hold (both), and
-read the SDC again over the extracted wires, so that their budgets count
-from the same reference register as sign-off's. On that layout flat timing
-passes at both corners (+17.0 ps setup at SS, +9.9 ps hold at FF, r030).
+built, and the AXI4 and scan outputs 45 ps more maximum output delay at SS
+(``block_constraints`` in ``flow/cre/setup.tcl``); the final stage reports
+against the budgets alone. A 30 ps hold margin on every path of the top did
+the inputs' job with 9,623 hold buffers (r033). The outputs' margin is 45 ps
+rather than 30, because the AXI4 write outputs carry hold buffers for their
+own minimum delay and the flow met 30 ps with no room left (r037). The
+partitions' ECO stages repair to 10 ps of setup (link) and 5 ps of hold
+(both), and read the SDC again over the extracted wires, so that their
+budgets count from the same reference register as sign-off's. On the layout
+of r037 flat timing passes at both corners: +4.2 ps setup at SS and +10.1 ps
+hold at FF.

@@ -80,7 +80,8 @@ stay open, at the layer's spacing, wherever the top has drawn nothing on them.
 The M7 blockage over the monitor and the top's drawn M7 shapes come out as
 they are, and so do the supply shapes on M8. The M9 straps are the ``VDD``
 and ``VSS`` pins, and the four M9 straps over the monitor are the ``VDD_MON``
-pin. In the build of commit f27f9ae (run r036, 365.040 x 243.540 um), the
+pin. In the build of commit 203755e (the layout of the release run s010,
+365.040 x 243.540 um), the
 abstract shows these tracks:
 
 .. list-table::
@@ -139,7 +140,7 @@ adds that driver's delay to each of them.
 6 ps stays below the 8 ps hold uncertainty of every clock, so a model that
 passes still leaves the chip a hold margin.
 
-.. list-table:: Model less flat timing, largest difference of slack (``make handoff-check``, build of commit f27f9ae (run r036))
+.. list-table:: Model less flat timing, largest difference of slack (``make handoff-check``, build of commit 203755e, the layout of the release run s010))
    :header-rows: 1
 
    * - interface
@@ -152,48 +153,48 @@ passes still leaves the chip a hold margin.
      - clock-to-output max at FF
      - clock-to-output min at FF
    * - ``rx_``
-     - +3.5
-     - -3.7
-     - -4.7
-     - +3.4
-     - +2.8
-     - -2.6
-     - -4.0
-     - +2.7
+     - +3.0
+     - -3.0
+     - -4.1
+     - +3.0
+     - +2.5
+     - -2.3
+     - -3.5
+     - +2.3
    * - ``tx_``
-     - +2.0
-     - -2.8
-     - -4.9
-     - +3.6
      - +1.5
      - -2.2
-     - -3.9
-     - +2.8
-   * - ``axi_``
-     - +1.2
-     - -4.0
-     - -3.2
+     - -4.4
+     - +3.1
+     - +1.1
+     - -1.8
+     - -3.5
      - +2.4
-     - +1.9
-     - -2.0
-     - -2.6
+   * - ``axi_``
      - +1.7
+     - -1.5
+     - -2.9
+     - +1.7
+     - +1.5
+     - -1.4
+     - -2.2
+     - +1.4
    * - ``reg_``
-     - +1.2
-     - -1.3
-     - -2.6
-     - +2.0
-     - +0.7
-     - -0.8
-     - -2.4
+     - +0.8
+     - -1.4
+     - -2.9
+     - +2.1
+     - -0.6
+     - -0.9
+     - -2.5
      - +1.9
 
 Figures are in ps. A positive difference means the model shows more slack
-than flat timing. Both corners pass, with 4.9 ps at SS and 4.0 ps at FF as the
-largest difference (build of commit f27f9ae, run r036). The model is
-optimistic by at most 3.6 ps (a clock-to-output minimum of ``tx_`` at SS).
-Its longest clock-to-output is up to 4.9 ps late, which is on the safe side
-for setup, and its hold arcs up to 4.0 ps pessimistic.
+than flat timing. Both corners pass, with 4.4 ps at SS and 3.5 ps at FF as the
+largest difference, on the layout of the release run s010 (commit 203755e). The
+model is optimistic by at most 3.1 ps at SS and 2.5 ps at FF,
+which the neighbor's hold margin must cover, and its setup and longest
+clock-to-output arcs lie on the safe side or within that.
 
 The check was seen to fail on two bad inputs. On a small case
 (``make handoff-check-selftest``) a copy of the case's model with the setup
@@ -229,15 +230,15 @@ through the group spends in the top's cells and wires, and the flat slack
 at the boundary. It is written by ``make handoff-check`` to
 ``build/handoff/partition_budgets.rst`` and pasted here.
 
-The issue and flush wires from the link to the lanes take up to 393 ps in
-the top and the link's end at SS, and the lanes' stores 510 ps to the write
-stations in the south strip, more than the 142 ps share between two
-partitions. The partitions' own ends take far less than their 286 ps, so
-every boundary keeps positive slack. The tightest groups are the lanes'
-``scan_out`` (+3.8 ps of setup at SS), the lanes' stores (+6.0 ps of setup
-at SS) and the link's ring inputs (+12.9 ps of hold at FF), all in run r036.
+The longest connections in the top (up to 260 um from the lanes' stores to
+the write stations in the south strip) take more than the 142 ps share
+between two partitions, but the partitions' own ends take far less than
+their 286 ps, so every boundary keeps positive slack. On the layout of the
+release run s010 the tightest groups are the lanes' stores (+4.2 ps of
+setup at SS, +20.7 ps of hold at FF) and the link's ring inputs (+20.5 ps
+of hold at FF).
 
-.. list-table:: Partition budgets and flat timing at the boundary (build of commit f27f9ae (run r036))
+.. list-table:: Partition budgets and flat timing at the boundary (build of commit 203755e, the layout of the release run s010)
    :header-rows: 1
 
    * - level
@@ -253,153 +254,153 @@ at SS) and the link's ring inputs (+12.9 ps of hold at FF), all in run r036.
      - input
      - 428 / 0
      - 148
-     - 190
-     - +135.1
-     - +65.2
+     - 235
+     - +122.6
+     - +52.2
    * - ``cre_lane``
      - ``throttle``
      - input
      - 428 / 0
-     - 161
-     - 275
-     - +104.5
-     - +121.3
+     - 163
+     - 246
+     - +152.3
+     - +113.9
    * - ``cre_lane``
      - ``send_*``
      - output
      - 428 / 0
      - 64
-     - 260
-     - +106.2
-     - +89.0
+     - 219
+     - +97.3
+     - +96.9
    * - ``cre_lane``
      - ``operand_*``
      - input
      - 428 / 0
-     - 133
-     - 235
-     - +166.7
-     - +61.9
+     - 132
+     - 249
+     - +157.7
+     - +61.8
    * - ``cre_lane``
      - ``store_*``
      - output
      - 428 / 0
-     - 262
-     - 510
-     - +6.0
-     - +35.5
+     - 263
+     - 511
+     - +4.2
+     - +20.7
    * - ``cre_lane``
      - ``scan_in``
      - input
      - 428 / 0
      - 79
-     - 164
-     - +103.6
-     - +35.9
+     - 103
+     - +145.1
+     - +35.4
    * - ``cre_lane``
      - ``scan_out``
      - output
      - 428 / 0
      - 79
-     - 289
-     - +3.8
-     - +61.6
+     - 240
+     - +43.6
+     - +69.6
    * - ``cre_link``
      - ``rx_valid``, ``rx_header``, ``rx_data``, ``rx_active``, ``tx_credit``, ``tx_ready``
      - input
      - 428 / 0
      - 6
      - 46
-     - +59.7
-     - +12.9
+     - +48.0
+     - +20.5
    * - ``cre_link``
      - ``rx_credit``, ``rx_ready``, ``tx_valid``, ``tx_header``, ``tx_data``, ``tx_active``
      - output
      - 428 / 0
      - 6
      - 80
-     - +50.0
-     - +65.4
+     - +67.2
+     - +53.1
    * - ``cre_link``
      - ``send_*``
      - input
      - 428 / 0
      - 64
-     - 260
-     - +106.2
-     - +89.0
+     - 219
+     - +97.3
+     - +96.9
    * - ``cre_link``
      - ``issue_*``, ``flush``
      - output
      - 428 / 0
      - 148
-     - 393
-     - +104.3
-     - +65.2
+     - 402
+     - +111.6
+     - +52.2
    * - ``cre_link``
      - ``rd_req_ready``, ``wr_req_ready``, ``rd_beat``, ``rd_error``, ``wr_beat_done``, ``wr_resp``, ``wr_error``, ``axi_idle``
      - input
      - 428 / 0
      - 30
-     - 262
-     - +124.5
-     - +97.5
+     - 238
+     - +120.0
+     - +99.1
    * - ``cre_link``
      - ``rd_req_valid``, ``rd_req_block``, ``wr_req_valid``, ``wr_req_block``
      - output
      - 428 / 0
      - 28
-     - 46
-     - +385.9
-     - +43.9
+     - 160
+     - +309.3
+     - +47.2
    * - ``cre_link``
      - ``throttle``
      - input
      - 428 / 0
-     - 30
-     - 101
-     - +258.6
-     - +122.7
+     - 31
+     - 122
+     - +228.7
+     - +127.2
    * - ``cre_link``
      - ``csr_valid``, ``csr_write``, ``csr_addr``, ``csr_wdata``
      - input
      - 428 / 0
      - 32
-     - 94
-     - +235.7
-     - +81.9
+     - 93
+     - +228.6
+     - +80.1
    * - ``cre_link``
      - ``csr_ready``, ``csr_rdata``, ``csr_error``, ``irq``
      - output
      - 428 / 0
-     - 29
-     - 31
-     - +132.1
-     - +45.7
+     - 28
+     - 23
+     - +79.7
+     - +48.5
    * - ``cre_link``
      - ``scan_in``
      - input
      - 428 / 0
      - 3
-     - 71
-     - +107.8
-     - +65.4
+     - 70
+     - +96.7
+     - +73.5
    * - ``cre_link``
      - ``scan_out``
      - output
      - 428 / 0
      - 3
-     - 126
-     - +92.8
-     - +114.5
+     - 99
+     - +116.8
+     - +98.8
 
 ``make handoff`` writes the table again from each build.
 
 Ports and their place on the outline
 ------------------------------------
 
-The outline is a 3:2 rectangle, planned at about 400 x 267 um and resized from
-the synthesized area.
+The outline is a 3:2 rectangle of 365.040 x 243.540 um, sized from the
+synthesized netlists (doc/floorplan.rst, Sizes).
 
 .. list-table::
    :header-rows: 1
@@ -569,8 +570,8 @@ The static drop is shared out between the levels: 2% of the supply for the
 top, from its bumps to the partitions' pins and its own cells, 1% inside each
 partition, and 2% on ``VDD_MON``. The block was analysed with a micro-bump
 array at a 40 um pitch with 20 um pads, VDD and VSS alternating, each pad fed
-over the M9 straps under it (``scripts/bumps.py``). In run r036 the top drops
-1.35% on VDD and 1.33% on VSS at 255 mW, the lane 0.40% and the link 0.66%
+over the M9 straps under it (``scripts/bumps.py``). In the release run of
+the top (s009) it drops 1.31% on VDD and 1.30% on VSS at 256 mW, the lane 0.40% and the link 0.66%
 (r026, r027), and ``VDD_MON`` 0.19%. A chip grid with bumps farther apart
 than 40 um, or fed at fewer points, must be analysed again with the block.
 

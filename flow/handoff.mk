@@ -38,9 +38,12 @@ handoff: $(HANDOFF_FILES) handoff-check
 define handoff_rules
 $(HANDOFF)/$(1)/%: BLOCK = $(1)
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+# The Liberty files come from the same rule as the LEF, which is the target
+# that make remakes, so the copies follow the LEF: following the Liberty file
+# itself, a copy was left stale when the views were remade.
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1).lef
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(BUILD)/$(1)/views/$(1)_$$*.lib $$@
 
 $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final/$(1).odb
 	@mkdir -p $$(@D)

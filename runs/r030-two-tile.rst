@@ -159,3 +159,36 @@ more hold at FF:
 The longest budget wire is 112.4 um (``west_tx_data[7]``, 19.8 fF) with
 21.0 ps of delay, and the ring pins of abutted tiles lie up to 47.6 um apart.
 All 548 ring wires were constrained. Flat timing now passes at both corners.
+
+Repeated on the layout of r037
+------------------------------
+
+On the release layout of commit 9931f21 flat timing of one tile read
+-27.4 ps of setup at SS, on ``axi_wstrb[48]`` from lane 3's write station,
+where the top alone had +9.0 ps: the whole tile's mean clock arrival lies
+29 ps before the top's own, and the path carries two hold buffers. Run r037
+gives the AXI4 and scan outputs 45 ps of setup margin in the top's flow.
+Then, at commit 203755e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow (SS)
+     - fast (FF)
+   * - two tiles, tile to tile setup
+     - +169.1 ps
+     - +434.9 ps
+   * - two tiles, tile to tile hold
+     - +245.2 ps
+     - +99.4 ps
+   * - one tile flat, setup
+     - +4.2 ps
+     - +162.4 ps
+   * - one tile flat, hold
+     - +26.7 ps
+     - +10.1 ps
+
+A first margin of 30 ps left -1.4 ps on ``axi_wdata[341]``, whose path holds
+four hold buffers, and 45 ps then left -1.7 ps on ``scan_out[17]``, a scan
+output that had no margin yet.

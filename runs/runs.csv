@@ -40,3 +40,4 @@ r033,cre,final,-69.1,-154.0,+10.2,not measured,0,73452,uncommitted on 7c222cb,fi
 r034,cre,final,0.0,0.0,+10.7,not measured,0,71466,uncommitted on 70653f0,reset RTL and link of r031f; lane +21.3 ps and 64%; link 355.536 x 70.74 um 61.7% +0.7 ps; top 368.496 x 245.70 um +2.5 ps; lane clock slew 91 ps at TT (sign-off)
 r035,cre_link,final,0.0,0.0,+9.9,not measured,0,14788,uncommitted on f37bd68,SRAMs on clock buffers of their own; growth measured again; lane 73.872 x 130.68 um; link 352.080 x 67.50 um at 63%; die 365.040 um wide
 r036,cre,final,0.0,0.0,+10.2,not measured,0,not measured,4801e80,grid with M7 stitches on the top's tracks and M6 continuing the link's straps; tile 365.040 x 243.540 um (88,902 um2); +4.2 ps setup; static IR 1.35% VDD 1.33% VSS 0.19% VDD_MON (sign-off top_ir2)
+r037,cre,final,0.0,0.0,+10.8,not measured,0,not measured,203755e,AXI4 and scan outputs with 45 ps of setup margin at SS in the top's flow; flat timing +4.2 ps setup at SS and +10.1 ps hold at FF (was -27.4 ps at SS on the layout of 9931f21); +1.6 ps setup at final

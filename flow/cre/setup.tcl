@@ -23,6 +23,9 @@ set place_density 0.65
 # repair behind the tree and on routes
 set setup_margin 5
 set hold_margin 10
+# Sign-off read two internal paths of a write station 2.5 ps slower than the
+# router's extraction (s010), so routed repair keeps 5 ps of setup.
+set eco_setup_margin 5
 
 # Flat timing counts the port budgets from the mean clock arrival of every
 # register of the tile, which the partitions' early registers pull 19 ps
