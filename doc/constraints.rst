@@ -276,6 +276,7 @@ rather than 30, because the AXI4 write outputs carry hold buffers for their
 own minimum delay and the flow met 30 ps with no room left (r037). The
 partitions' ECO stages repair to 10 ps of setup (link) and 5 ps of hold
 (both), and read the SDC again over the extracted wires, so that their
-budgets count from the same reference register as sign-off's. On the layout
-of r037 flat timing passes at both corners: +4.2 ps setup at SS and +10.1 ps
-hold at FF.
+budgets count from the same reference register as sign-off's. The top's
+routed repair keeps 5 ps of setup, since sign-off read two write-station
+paths 2.5 ps slower than the router. On the layout of commit 3491b4b flat
+timing passes at both corners: +13.1 ps setup at SS and +10.1 ps hold at FF.

@@ -80,7 +80,7 @@ stay open, at the layer's spacing, wherever the top has drawn nothing on them.
 The M7 blockage over the monitor and the top's drawn M7 shapes come out as
 they are, and so do the supply shapes on M8. The M9 straps are the ``VDD``
 and ``VSS`` pins, and the four M9 straps over the monitor are the ``VDD_MON``
-pin. In the build of commit 203755e (the layout of the release run s010,
+pin. In the build of commit 3491b4b (the layout of the release run s010,
 365.040 x 243.540 um), the
 abstract shows these tracks:
 
@@ -140,7 +140,7 @@ adds that driver's delay to each of them.
 6 ps stays below the 8 ps hold uncertainty of every clock, so a model that
 passes still leaves the chip a hold margin.
 
-.. list-table:: Model less flat timing, largest difference of slack (``make handoff-check``, build of commit 203755e, the layout of the release run s010))
+.. list-table:: Model less flat timing, largest difference of slack (``make handoff-check``, build of commit 3491b4b, the layout of the release run s010))
    :header-rows: 1
 
    * - interface
@@ -154,7 +154,7 @@ passes still leaves the chip a hold margin.
      - clock-to-output min at FF
    * - ``rx_``
      - +3.0
-     - -3.0
+     - -3.1
      - -4.1
      - +3.0
      - +2.5
@@ -191,7 +191,7 @@ passes still leaves the chip a hold margin.
 
 Figures are in ps. A positive difference means the model shows more slack
 than flat timing. Both corners pass, with 4.4 ps at SS and 3.5 ps at FF as the
-largest difference, on the layout of the release run s010 (commit 203755e). The
+largest difference, on the layout of the release run s010 (commit 3491b4b). The
 model is optimistic by at most 3.1 ps at SS and 2.5 ps at FF,
 which the neighbor's hold margin must cover, and its setup and longest
 clock-to-output arcs lie on the safe side or within that.
@@ -234,11 +234,11 @@ The longest connections in the top (up to 260 um from the lanes' stores to
 the write stations in the south strip) take more than the 142 ps share
 between two partitions, but the partitions' own ends take far less than
 their 286 ps, so every boundary keeps positive slack. On the layout of the
-release run s010 the tightest groups are the lanes' stores (+4.2 ps of
-setup at SS, +20.7 ps of hold at FF) and the link's ring inputs (+20.5 ps
+release run s010 the tightest groups are the lanes' stores (+13.1 ps of
+setup at SS, +20.5 ps of hold at FF) and the link's ring inputs (+19.5 ps
 of hold at FF).
 
-.. list-table:: Partition budgets and flat timing at the boundary (build of commit 203755e, the layout of the release run s010)
+.. list-table:: Partition budgets and flat timing at the boundary (build of commit 3491b4b, the layout of the release run s010)
    :header-rows: 1
 
    * - level
@@ -254,8 +254,8 @@ of hold at FF).
      - input
      - 428 / 0
      - 148
-     - 235
-     - +122.6
+     - 233
+     - +124.4
      - +52.2
    * - ``cre_lane``
      - ``throttle``
@@ -263,7 +263,7 @@ of hold at FF).
      - 428 / 0
      - 163
      - 246
-     - +152.3
+     - +152.2
      - +113.9
    * - ``cre_lane``
      - ``send_*``
@@ -272,55 +272,55 @@ of hold at FF).
      - 64
      - 219
      - +97.3
-     - +96.9
+     - +97.0
    * - ``cre_lane``
      - ``operand_*``
      - input
      - 428 / 0
      - 132
      - 249
-     - +157.7
+     - +157.9
      - +61.8
    * - ``cre_lane``
      - ``store_*``
      - output
      - 428 / 0
      - 263
-     - 511
-     - +4.2
-     - +20.7
+     - 500
+     - +13.1
+     - +20.5
    * - ``cre_lane``
      - ``scan_in``
      - input
      - 428 / 0
      - 79
      - 103
-     - +145.1
-     - +35.4
+     - +143.0
+     - +34.4
    * - ``cre_lane``
      - ``scan_out``
      - output
      - 428 / 0
      - 79
-     - 240
-     - +43.6
-     - +69.6
+     - 239
+     - +57.0
+     - +68.6
    * - ``cre_link``
      - ``rx_valid``, ``rx_header``, ``rx_data``, ``rx_active``, ``tx_credit``, ``tx_ready``
      - input
      - 428 / 0
      - 6
      - 46
-     - +48.0
-     - +20.5
+     - +45.8
+     - +19.5
    * - ``cre_link``
      - ``rx_credit``, ``rx_ready``, ``tx_valid``, ``tx_header``, ``tx_data``, ``tx_active``
      - output
      - 428 / 0
      - 6
      - 80
-     - +67.2
-     - +53.1
+     - +65.0
+     - +52.1
    * - ``cre_link``
      - ``send_*``
      - input
@@ -328,7 +328,7 @@ of hold at FF).
      - 64
      - 219
      - +97.3
-     - +96.9
+     - +97.0
    * - ``cre_link``
      - ``issue_*``, ``flush``
      - output
@@ -359,7 +359,7 @@ of hold at FF).
      - 428 / 0
      - 31
      - 122
-     - +228.7
+     - +228.6
      - +127.2
    * - ``cre_link``
      - ``csr_valid``, ``csr_write``, ``csr_addr``, ``csr_wdata``
@@ -383,16 +383,16 @@ of hold at FF).
      - 428 / 0
      - 3
      - 70
-     - +96.7
-     - +73.5
+     - +94.5
+     - +72.5
    * - ``cre_link``
      - ``scan_out``
      - output
      - 428 / 0
      - 3
      - 99
-     - +116.8
-     - +98.8
+     - +114.6
+     - +97.8
 
 ``make handoff`` writes the table again from each build.
 

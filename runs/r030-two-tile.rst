@@ -192,3 +192,8 @@ Then, at commit 203755e:
 A first margin of 30 ps left -1.4 ps on ``axi_wdata[341]``, whose path holds
 four hold buffers, and 45 ps then left -1.7 ps on ``scan_out[17]``, a scan
 output that had no margin yet.
+
+With the top's routed repair keeping 5 ps of setup (commit 3491b4b, the
+layout of the release run s010), flat timing of one tile reads +13.1 ps of
+setup at SS and +10.1 ps of hold at FF, and two tiles +169.1 ps and
++99.4 ps.

@@ -41,3 +41,4 @@ r034,cre,final,0.0,0.0,+10.7,not measured,0,71466,uncommitted on 70653f0,reset R
 r035,cre_link,final,0.0,0.0,+9.9,not measured,0,14788,uncommitted on f37bd68,SRAMs on clock buffers of their own; growth measured again; lane 73.872 x 130.68 um; link 352.080 x 67.50 um at 63%; die 365.040 um wide
 r036,cre,final,0.0,0.0,+10.2,not measured,0,not measured,4801e80,grid with M7 stitches on the top's tracks and M6 continuing the link's straps; tile 365.040 x 243.540 um (88,902 um2); +4.2 ps setup; static IR 1.35% VDD 1.33% VSS 0.19% VDD_MON (sign-off top_ir2)
 r037,cre,final,0.0,0.0,+10.8,not measured,0,not measured,203755e,AXI4 and scan outputs with 45 ps of setup margin at SS in the top's flow; flat timing +4.2 ps setup at SS and +10.1 ps hold at FF (was -27.4 ps at SS on the layout of 9931f21); +1.6 ps setup at final
+r038,cre,final,0.0,0.0,+10.8,not measured,0,not measured,3491b4b,top routed repair keeps 5 ps of setup after sign-off read -0.9 ps on two write-station paths (cre_release2); +10.6 ps setup at final; release run s010 SIGNOFF PASS at +3.7 ps setup and +10.8 ps hold; flat +13.1 ps setup at SS and +10.1 ps hold at FF

@@ -1,4 +1,4 @@
-s005 to s009: sign-off on the derived outline
+s005 to s010: sign-off on the derived outline
 =============================================
 
 These runs judged the layouts of r034 to r036 with ``signoff run``, first
@@ -91,13 +91,43 @@ s009: release runs
      - +9.0 ps, +10.5 ps
 
 The release runs hold the release bars, under which nothing may be open, and
-``signoff/pending`` is empty. At the top all 30 checks pass, the levels
-check among them on the partitions' release runs, and the DRC finds no rule
-that stock blocks do not break. The top's figures lie within 2% of those
-recorded in s008: 255.7 mW, 88,902 um2 of die, 7,141 um2 of its own cells.
-The layout of these runs is that of commit 9931f21 (r036 with the longer M7
-strap ends).
+``signoff/pending`` is empty. At the top all 30 checks passed, the levels
+check among them on the partitions' release runs, on the layout of commit
+9931f21.
 
-Not run in these runs: the scan shift through the top's four chains, which
-takes 35 minutes (the partitions' twenty chains shift in CI), and TT in flat
-timing.
+s010: the top again after flat timing
+-------------------------------------
+
+Flat timing of that layout then read -27.4 ps of setup at SS on
+``axi_wstrb[48]`` (r030, r037), so the top's flow gained 45 ps of setup
+margin on its AXI4 and scan outputs. The first release run of the new top
+(``cre_release2``, commit 203755e) failed on slack::
+
+   fail setup/func/SS: -0.000948 ns (at least 0),
+        u_axi.g_lane[3].u_write_station.read_pointer[3]$_SDFFE_PP0P_/QN to
+        u_axi.g_lane[3].u_write_station.presented[0][101]$_DFFE_PP_/D;
+        2 of 20898 endpoints miss
+
+and was stopped. The top's routed repair now keeps 5 ps of setup (commit
+3491b4b), and the release run of that layout gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, hold
+     - static IR
+   * - ``cre``
+     - SIGNOFF PASS (30 checks)
+     - +3.7 ps, +10.8 ps
+     - 1.31% VDD, 1.30% VSS, 0.19% VDD_MON
+
+Its figures lie within 2% of those recorded in s008 (255.7 mW, 88,902 um2 of
+die, 7,113 um2 of the top's own cells). The partitions were not changed
+after their release runs of s009, and the top's levels check passed on
+those runs. Flat timing of this layout: +13.1 ps setup at SS and +10.1 ps
+hold at FF; two tiles: +169.1 ps and +99.4 ps.
+
+Not run in these runs: TT in flat timing. The scan shift through the top's
+four chains runs in ``make signoff`` (about 35 minutes), outside CI.
