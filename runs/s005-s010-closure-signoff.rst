@@ -129,5 +129,7 @@ after their release runs of s009, and the top's levels check passed on
 those runs. Flat timing of this layout: +13.1 ps setup at SS and +10.1 ps
 hold at FF; two tiles: +169.1 ps and +99.4 ps.
 
-Not run in these runs: TT in flat timing. The scan shift through the top's
-four chains runs in ``make signoff`` (about 35 minutes), outside CI.
+Not run in these runs: TT in flat timing. The scan shift through all 24
+chains of the top's netlist of commit 3491b4b (``make scan-shift BLOCK=cre
+STAGE=final``, about an hour, outside CI) passed every chain with no
+mismatch and no unknown bit.
