@@ -131,6 +131,9 @@ SIM4 = $(POPPY) sim -f $(1) $(2) --top $(3) --seed 1
 # $(call SIM2,FILE_LIST,PLUSARGS,TOP,RANDOM_MODULE,SEED)
 SIM2 = $(POPPY) sim -f $(1) $(2) --top $(3) --seed $(5) --two-state=random:$(5) --two-state-module $(4)
 
+# four-state simulation of the bench: $(call SIM4_BENCH,FILE_LIST,PLUSARGS,TOP,SEED)
+SIM4_BENCH = $(POPPY) sim -f $(1) $(2) --top $(3) --seed $(4)
+
 # every tool that the flow and the checks call must be installed
 tools-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD) signoff verilator yosys klayout; do \
