@@ -94,7 +94,8 @@ STAGE_FLOW_eco = flow/lib/eco.tcl
 STAGE_FLOW_final = flow/lib/final.tcl flow/lib/gds.py
 STAGE_FLOW_views = flow/lib/views.tcl
 
-LAYOUT_ENVIRONMENT = BLOCK=$(BLOCK) FLOW=$(abspath flow) RESULTS=$(abspath $(BUILD)/$(BLOCK)) \
+# LAYOUT_RESULTS puts a stage's results into another build tree (the ECO's).
+LAYOUT_ENVIRONMENT = BLOCK=$(BLOCK) FLOW=$(abspath flow) RESULTS=$(abspath $(or $(LAYOUT_RESULTS),$(BUILD)/$(BLOCK))) \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SIGNOFF_MODE=func SDC=$(abspath $(SDC)) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CELL_GDS="$(CELL_GDS)" \
   LIBERTY_SLOW="$(LAYOUT_LIBERTY_SLOW)" LIBERTY_FAST="$(LAYOUT_LIBERTY_FAST)" \
@@ -184,3 +185,4 @@ slack-gate:
 
 -include ci.mk
 include flow/handoff.mk
+include eco/eco.mk
