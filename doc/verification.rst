@@ -311,14 +311,57 @@ random start of ``cre``, with ``SEED`` as the seed of that start. Its command
 is ``SIM2`` of the tools' make include, whose versions are listed in the
 Team tools document.
 
-The team simulator's four-state mode is not a passing configuration. Runs
-with a STORE or STORE_PUT (steps, ring, errors and both random runs) fail
-there on unknown data in the passed ring flits. The operand slice of a pass
-step is read from a staging slot that was never written, and its exponent
-reaches the align shift amount in ``cre_fp32_add``. A shift by an unknown
-amount is unknown in four-state RTL simulation even though it shifts zero,
-and the pass result then goes unknown. The real operand value cannot change
-the result, so this is not a fault of the design at the ports.
+From release 1.1 the bench also passes four-state. ``make bench-sim4`` runs
+the twelve runs in the team simulator's four-state mode on release 1.1's RTL,
+the copy of ``rtl/`` with the release's patch that ``make eco-rtl`` makes
+(``BENCH_SIM4_RTL`` names another folder). Its command is ``SIM4_BENCH`` of
+the tools' make include. All twelve runs passed on the RTL of commit 3d82daf
+with the patch of release 1.1 applied.
+
+Release 1.0 fails the five runs with a STORE or STORE_PUT step. The operand
+slice of a pass step is read from a staging slot that was never written, and
+its unknown exponent sets the align shift amount in ``cre_fp32_add``. The
+passed data then goes unknown at ``tx_data`` and in the stores to memory.
+Two-state runs and Verilator give the right result, because the shifted
+mantissa is zero on a pass. Release 1.1 registers a shift of zero on a pass.
+
+``make bench-sim4-base`` runs the list four-state on release 1.0's ``rtl/``
+and passes only when exactly these five runs fail and the other seven pass.
+A run counts as failed only when the bench ends it with its error count and
+unknown bits were seen in a flit at tx or in a store, so a run that did not
+start or broke off fails the target. Run on release 1.1's RTL instead
+(``BENCH_SIM4_BASE_RTL``), the target fails, as it must. The errors on the
+RTL of commit 3d82daf, as the bench counted them:
+
+.. list-table:: Four-state runs of release 1.0
+   :header-rows: 1
+
+   * - run
+     - errors
+     - tx flits
+     - stores to memory
+   * - ``test=steps,seed=1``
+     - 243
+     - 122
+     - 121
+   * - ``test=ring``
+     - 41
+     - 0
+     - 41
+   * - ``test=errors``
+     - 256
+     - 128
+     - 128
+   * - ``test=random,seed=1``
+     - 128
+     - 0
+     - 128
+   * - ``test=random,seed=2``
+     - 128
+     - 0
+     - 128
+
+CI will run both targets.
 
 Bad designs
 -----------

@@ -82,6 +82,72 @@ bench-sim:
 	@printf '%s\n' +incdir+tb $(BENCH_SOURCES) > $(BENCH_SIM_DIR)/bench.f
 	$(call bench_loop,$(call SIM2,$(BENCH_SIM_DIR)/bench.f,,cre_tb,cre,$(SEED)),$(BENCH_SIM_DIR))
 
+# The team simulator runs the same list four-state on the RTL in
+# BENCH_SIM4_RTL, which is release 1.1's patched copy of rtl/ unless set
+# (BENCH_SIM4_RTL=rtl runs release 1.0). Its command comes from the tools'
+# make include, as $(call SIM4_BENCH,FILE_LIST,PLUSARGS,TOP,SEED).
+BENCH_SIM4_RTL ?= $(ECO_RTL)
+BENCH_SIM4_DIR ?= build/bench4
+BENCH_SIM4_LOGS ?= $(BENCH_SIM4_DIR)/$(if $(filter rtl rtl/,$(BENCH_SIM4_RTL)),r1.0,$(notdir $(patsubst %/rtl,%,$(BENCH_SIM4_RTL))))
+bench_sim4_sources = $(patsubst rtl/%,$(1)/%,$(BENCH_SOURCES))
+
+# $(call bench_sim4_list,RTL_DIR,LOG_DIR) writes the file list of the runs
+define bench_sim4_list
+	@test -n '$(SIM4_BENCH)' || { echo "$@: FAIL, no SIM4_BENCH command set"; exit 1; }
+	@for file in $(call bench_sim4_sources,$(1)); do \
+	  test -f $$file || { echo "$@: FAIL, $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(2) && rm -f $(2)/*.log
+	@printf '%s\n' +incdir+tb $(call bench_sim4_sources,$(1)) > $(2)/bench.f
+endef
+
+.PHONY: bench-sim4 bench-sim4-base
+
+bench-sim4: $(if $(filter rtl rtl/,$(BENCH_SIM4_RTL)),,eco-rtl)
+	$(call bench_sim4_list,$(BENCH_SIM4_RTL),$(BENCH_SIM4_LOGS))
+	$(call bench_loop,$(call SIM4_BENCH,$(BENCH_SIM4_LOGS)/bench.f,,cre_tb,$(SEED)),$(BENCH_SIM4_LOGS))
+
+# Release 1.0 must fail in four-state exactly the runs with STORE or STORE_PUT
+# steps, and pass the rest. In those runs a pass element reads its other
+# operand from a staging slot that was never written, the slot's unknown
+# exponent sets the align shift, and the passed data is unknown at tx_data and
+# in the stores. The loop's verdict is ignored here, and each run is judged
+# from its log. A failing run counts only when the bench ends it with its
+# error count and unknown bits were seen in a flit at tx or in a store to
+# memory, so a run that could not start or that broke off fails this target.
+# With BENCH_SIM4_BASE_RTL=build/r1.1/rtl the target must fail.
+BENCH_SIM4_BASE_RTL ?= rtl
+BENCH_SIM4_BASE_LOGS ?= $(BENCH_SIM4_DIR)/r1.0
+BENCH_SIM4_BASE_FAILS := test=steps,seed=1 test=ring test=errors test=random,seed=1 test=random,seed=2
+
+bench-sim4-base:
+	$(call bench_sim4_list,$(BENCH_SIM4_BASE_RTL),$(BENCH_SIM4_BASE_LOGS))
+	@echo "release 1.0, four-state, $(words $(BENCH_SIM4_BASE_FAILS)) runs must fail"
+	$(call bench_loop,$(call SIM4_BENCH,$(BENCH_SIM4_BASE_LOGS)/bench.f,,cre_tb,$(SEED)),$(BENCH_SIM4_BASE_LOGS)) || true
+	@status=0; for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_SIM4_BASE_LOGS)/$$(echo $$run | tr ',=' '_-').log; \
+	  if [ ! -f $$log ]; then echo "$$run: FAIL, no log"; status=1; continue; fi; \
+	  last=$$(grep -v -e '^- ' -e '^[a-z]*: ' $$log | tail -n 1); \
+	  case " $(BENCH_SIM4_BASE_FAILS) " in \
+	    *" $$run "*) \
+	      if echo "$$last" | grep -q '^BENCH FAIL [0-9]* errors in test ' \
+	        && grep -q -E ': [0-9a-fA-F]*[xXzZ][0-9a-fA-FxXzZ]* want |^ *seen [0-9a-fA-FxXzZ]*[xXzZ]' $$log; then \
+	        echo "$$run: fails as it must, $$(echo $$last | cut -c12-)"; \
+	      else \
+	        echo "$$run: FAIL, the run must end in the bench's error count with unknown data seen"; status=1; \
+	      fi ;; \
+	    *) \
+	      if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "$$run: passes as it must"; \
+	      else \
+	        echo "$$run: FAIL, the run must pass"; status=1; \
+	      fi ;; \
+	  esac; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "$@: PASS, release 1.0 fails the runs with STORE or STORE_PUT steps and passes the others"; \
+	else echo "$@: FAIL"; fi; \
+	exit $$status
+
 # Bad designs that the bench must fail: each patch in tests/cases breaks one
 # rule in a copy of rtl/, and the run named after it must end in BENCH FAIL.
 # A patch that no longer applies fails the target as well.
