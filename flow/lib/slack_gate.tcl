@@ -16,6 +16,21 @@ if {[file exists $pending]} {
   close $file
 }
 
+# Worst slack of a stage as its report prints it. slack.txt holds only
+# min(0, worst), so the messages take the figure from the report.
+proc report_worst {file label} {
+  if {![file exists $file]} {
+    error "$file is missing"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$label (-?\\d+(\\.\\d+)?) ps\$" $text -> worst]} {
+    error "no line \"$label ... ps\" in $file"
+  }
+  return $worst
+}
+
 set failed 0
 foreach block $blocks {
   set latest ""
@@ -37,19 +52,44 @@ foreach block $blocks {
     }
   }
   close $file
+  set labels {setup "worst slack" hold "worst hold slack"}
   foreach check {setup hold} {
-    if {![dict exists $figures ${check}_wns_ps]} {
+    if {$check eq "hold" && ![dict exists $figures hold_wns_ps]} {
+      continue
+    }
+    set key flow-$block-$latest-$check
+    set missing {}
+    foreach name [list ${check}_wns_ps ${check}_tns_ps] {
+      if {![dict exists $figures $name] || ![string is double -strict [dict get $figures $name]]} {
+        lappend missing $name
+      }
+    }
+    if {[llength $missing] > 0} {
+      puts "slack-gate: $key FAIL, no figure for [join $missing { or }] in $build/$block/$latest/slack.txt"
+      incr failed
       continue
     }
     set wns [dict get $figures ${check}_wns_ps]
     set tns [dict get $figures ${check}_tns_ps]
-    set key flow-$block-$latest-$check
+    if {[catch {report_worst $build/$block/$latest/report.txt [dict get $labels $check]} worst]} {
+      puts "slack-gate: $key FAIL, $worst"
+      incr failed
+      continue
+    }
+
+    # a report left from an earlier run of the stage
+    if {min(0.0, $worst) != $wns} {
+      puts "slack-gate: $key FAIL, report.txt has worst $worst ps and slack.txt $wns ps"
+      incr failed
+      continue
+    }
+
     if {$wns >= 0} {
-      puts "slack-gate: $key PASS, worst $wns ps"
+      puts "slack-gate: $key PASS, worst $worst ps"
     } elseif {$key in $listed} {
-      puts "slack-gate: $key PENDING, worst $wns ps, total $tns ps"
+      puts "slack-gate: $key PENDING, worst $worst ps, total $tns ps"
     } else {
-      puts "slack-gate: $key FAIL, worst $wns ps, total $tns ps, and no row in $pending"
+      puts "slack-gate: $key FAIL, worst $worst ps, total $tns ps, and no row in $pending"
       incr failed
     }
   }
