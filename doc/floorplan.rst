@@ -1,9 +1,10 @@
 Floorplan
 =========
 
-The tile is a 3:2 rectangle, 368.496 um wide and 245.700 um tall
-(90,540 um2), with a core margin of 2.592 um on the west and east and 2.7 um
-on the south and north. The link partition runs as a strip along the north
+The tile is a 3:2 rectangle, 365.040 um wide and 243.540 um tall
+(88,902 um2) in run r036 and in the layout of the release run s010, with a
+core margin of 2.592 um on the west and east and 2.7 um on the south and
+north. The link partition runs as a strip along the north
 side of the core, so that its rx end faces the west edge and its tx end the
 east edge. Between the link and each of these edges lies a port strip of
 rows, 3.888 um wide, which holds the buffers of the ring ports. Below it the
@@ -14,7 +15,7 @@ below that lane. The scripts that build it are ``flow/lib/plan.tcl`` (the
 fixed steps and margins), ``flow/lib/outline.tcl`` (the sizes below, from
 the netlists) and ``flow/<block>/floorplan.tcl``.
 
-.. list-table:: Outline of run r034
+.. list-table:: Outline of run r036
    :header-rows: 1
 
    * - item
@@ -25,38 +26,38 @@ the netlists) and ``flow/<block>/floorplan.tcl``.
    * - die
      - 0
      - 0
-     - 368.496
-     - 245.700
+     - 365.040
+     - 243.540
    * - port strips
-     - 2.592, 362.016
+     - 2.592, 358.560
      - 2.700
      - 3.888
-     - 240.300
+     - 238.140
    * - ``u_link``
      - 6.480
-     - 172.224
-     - 355.536
-     - 70.740
+     - 173.184
+     - 352.080
+     - 67.500
    * - ``u_lane0`` .. ``u_lane3``
-     - 6.480, 89.424, 204.336, 287.280
-     - 34.830
-     - 74.736
-     - 129.060
+     - 6.480, 88.560, 202.608, 284.688
+     - 34.290
+     - 73.872
+     - 130.680
    * - centre column
-     - 164.160
-     - 34.830
+     - 162.432
+     - 34.290
      - 40.176
-     - 129.060
+     - 130.680
    * - ``u_monitor``
-     - 172.368
-     - 90.384
+     - 170.640
+     - 90.624
      - 24.000
      - 18.000
    * - south strip
      - 2.592
      - 2.700
-     - 363.312
-     - 24.030
+     - 359.856
+     - 23.490
 
 Sizes
 -----
@@ -67,8 +68,8 @@ at the density that it is sized to. ``make outline`` runs
 the LEF sizes, grows the cell area by what scan, taps, port buffers, the clock
 tree and repair added from synthesis to the routed level in an earlier run,
 and divides by the level's utilization. The results go to
-``build/plan/outline.tcl``, which every floorplan reads. For the RTL of run
-r034 the areas are:
+``build/plan/outline.tcl``, which every floorplan reads. For the netlists of
+the release build (commit 3491b4b, the sources of run s010) the areas are:
 
 .. list-table::
    :header-rows: 1
@@ -81,16 +82,16 @@ r034 the areas are:
      - area needed
    * - ``cre_lane``
      - 2,650.9 um2
-     - 1.268 (r033)
+     - 1.236 (r035)
      - 2,809.0 um2
      - 64%
-     - 9,641 um2
+     - 9,509 um2
    * - ``cre_link``
      - 5,999.4 um2
-     - 1.380 (r027)
+     - 1.280 (r035)
      - 6,946.7 um2
      - 62%
-     - 24,558 um2
+     - 23,590 um2
    * - ``cre`` (its own cells)
      - 4,783.2 um2
      - 1.515 (r029)
@@ -109,50 +110,56 @@ span the link strip, which spans the core but for the port strips. The die
 is 3:2, and the south strip gets what is left of its height. For a lane
 height ``h`` that gives::
 
-    lane width  w = 9,641 / h
+    lane width  w = 9,509 / h
     link width  L = 4 w + 2 x 8.208 + 40
-    link height     24,558 / L
+    link height     23,590 / L
     die width   D = L + 2 x (2.592 + 3.888)
-    south strip S = D / 1.5 - 2 x 2.7 - 24,558 / L - 2 x 8.1 - h
+    south strip S = D / 1.5 - 2 x 2.7 - 23,590 / L - 2 x 8.1 - h
 
 and the top's room is ``S L + 40 h``. The script takes the tallest lanes
 (the smallest die) for which that room holds the top's 13,961 um2 and the
-south strip is at least 20 um. Here that is ``h`` = 129.35 um, a 24.8 um
-south strip and a lane 74.54 um wide. Partitions stand on the 0.432 um step
-(see below), so the lane width is rounded up to 74.736 um (173 steps) and
-the die width to 368.496 um (853 steps). The link strip is then
-368.496 - 2 x 6.48 = 355.536 um wide, and the centre column 355.536 -
-4 x 74.736 - 2 x 8.208 = 40.176 um.
+south strip is at least 20 um. In the release build that is ``h`` =
+129.00 um, a 25.06 um south strip and a lane 73.71 um wide. Partitions stand
+on the 0.432 um step (see below), so the lane width is rounded up to
+73.872 um (171 steps) and the die width to 365.040 um (845 steps), the
+figures of run r035. The link strip is then 365.040 - 2 x 6.48 = 352.080 um
+wide, and the centre column 352.080 - 4 x 73.872 - 2 x 8.208 = 40.176 um.
 
 Each partition's floorplan sizes its height again from its own netlist at
-its floorplan, after the scan swap, grown to the routed stage::
+its floorplan, after the scan swap, grown to the routed stage (release
+build)::
 
-    lane  (2,981 x 1.12 + 2,809) / 0.64 = 9,605 um2 / 74.736 = 128.52 um
-          -> 128.52 um of rows, 129.06 um with the edge rows
-    link  (cells x 1.26 + 6,947) / 0.62 = 24,789 um2 / 355.536 = 69.72 um -> 70.74 um with the edge rows
+    lane  (2,981 x 1.12 + 2,809) / 0.64 = 9,605 um2 / 73.872 = 130.02 um
+          -> 130.14 um of rows, 130.68 um with the edge rows
+    link  (cells x 1.145 + 6,947) / 0.62 = 23,549 um2 / 352.080 = 66.89 um -> 67.50 um with the edge rows
 
 The rows of a partition stop one row short of its north and south edges.
 The grid's vias on a rail at the edge reach 23 nm past it, and the abstract
 then closed that strip of M5 and M6 over every pin on the edge, so that the
 top's router could reach none of them without a short.
 
-Down the tile, the 3:2 outline gives 368.496 / 1.5 = 245.664 um, rounded up
-to 245.70 um (pairs of rows). The link strip stands as high as the 0.192 um
+Down the tile, the 3:2 outline gives 365.040 / 1.5 = 243.36 um, rounded up
+to 243.54 um (pairs of rows). The link strip stands as high as the 0.192 um
 step allows, and the lanes start on the first row at least a channel below
 it::
 
-    245.70 - 2.7 - 70.74 = 172.26  ->  172.224 (897 x 0.192)
-    172.224 - 8.1 - 129.06 = 35.064  ->  34.830 (a row from the core edge)
+    243.54 - 2.7 - 67.50 = 173.34  ->  173.184 (902 x 0.192)
+    173.184 - 8.1 - 130.68 = 34.404  ->  34.290 (a row from the core edge)
 
-The channel above the lanes is then 8.334 um, and the south strip gets
-34.83 - 8.1 - 2.7 = 24.03 um. The die is 90,540 um2, within the goal of
-92,000 um2.
+The channel above the lanes is then 8.214 um, and the south strip gets
+34.29 - 8.1 - 2.7 = 23.49 um. The die is 88,902 um2 (run r036), within the
+goal of 92,000 um2.
 
 Routed, the levels came out at these densities (run r036): lanes 63.4%,
 link 62.7%, and the top's own cells (7,123 um2) at 32% of the top's rows,
 channels and port strips included. The top's estimate of 13,961 um2 at 55%
 left room that its south strip and centre column did not need, so a later
 outline may shrink the top's share.
+
+Runs r033 and r034 used a first derived outline, 368.496 um wide, sized
+with earlier growth figures. Run r035 measured the growth again, after the
+link's SRAM clock pins got separate buffers and its hold repair added far
+fewer cells, and the outline came out at 365.040 um.
 
 The earlier outline (407.808 x 272.160 um, runs r019 to r029) came from the
 first estimate of 56,000 cells per lane. The lanes synthesized to a third of
@@ -310,13 +317,14 @@ of every three and cannot use the third. The chip's tracks are then at
 x = 0.144 + 0.192 k um. We chose this over routing blockages, which would
 also close the M7 vias of the power grid and cost a shape per track.
 
-M6 and M7 are closed over the monitor (x 191.808 to 215.808 um, y 118.176 to
-136.176 um), so the chip's M7 tracks that cross it are interrupted there. The
-tile abstract closes M1 to M6 over the die and shows M7 to M9 as drawn, so the
+M6 and M7 are closed over the monitor (x 170.640 to 194.640 um, y 90.624 to
+108.624 um in run r036), so the chip's M7 tracks that cross it are
+interrupted there. The tile abstract closes M1 to M6 over the die and shows M7 to M9 as drawn, so the
 chip's M7 tracks stay open in it except over the monitor, where it carries the
 M7 blockage.
-These are the tracks k = 999 to 1123, 125 tracks from x = 191.952 um to
-x = 215.760 um. Every other chip track runs the full height of the tile.
+These are the tracks k = 888 to 1013, 126 tracks from x = 170.640 um to
+x = 194.640 um, both edges included. Every other chip track runs the full
+height of the tile.
 
 Power grid
 ----------

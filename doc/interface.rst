@@ -169,7 +169,10 @@ local operand.
   overflow in that rounding gives infinity.
 
 PUT, STORE_PUT and STORE pass their data through unchanged, bit for bit, NaN
-payloads and subnormals included.
+payloads and subnormals included. From release 1.1 the passed result does not
+depend on the other operand, also in four-state simulation. That operand may
+be read from a staging slot that was never written, and none of its bits
+reaches the result.
 
 Ring link
 ---------

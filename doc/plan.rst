@@ -163,6 +163,13 @@ the specification's 16. A lane's ``send_valid`` and ``store_valid`` follow its
 skid. PASS operations take the same 8 cycles to keep the lanes in lockstep and
 in issue order.
 
+A pass element (``OP_PASS_RING`` or ``OP_PASS_OPERAND``) goes through the
+adder like a sum. From release 1.1 its result does not depend on the operand
+that is not passed, also in four-state simulation. That operand may come from
+a staging slot that was never written. On a pass the align stage registers a
+shift of zero and a zero smaller mantissa, so no register of the adder takes
+a value from it.
+
 Staging in each lane is 512 slots of 128 bits in two banks. Slot ``s`` lies in
 bank ``s[0]`` at index ``s[8:1]``, and a bank is two 256x64 SRAMs side by
 side. Beats are written in arrival order to slots 0, 1, 2 and on around, by
@@ -417,14 +424,15 @@ Floorplan
 
 The outline is a 3:2 rectangle, wide in the ring's east-west direction. It
 is sized from the synthesized netlists, with the lanes at 64% and the link at
-62% (the specification's targets) and the top's own cells at 55%, and comes
-out at 368.496 x 245.700 um (90,540 um2) for the RTL of run r034. The lanes
-are 74.736 x 129.06 um and the link strip 355.536 x 70.74 um. doc/floorplan.rst
-(Sizes) gives the derivation, which ``make outline`` repeats from the
-netlists. The RTL was frozen at commit f4fbc94. The reset scheme was changed
-after the freeze (commit 70653f0), because sign-off's crossings check
-found the raw resets reaching outputs and partition pins, and the outline was
-derived again on that RTL.
+62% (the specification's targets) and the top's own cells at 55%. The
+released layout (run r036, release sign-off run s010) is 365.040 x 243.540 um
+(88,902 um2), with lanes of 73.872 x 130.68 um and a link strip of
+352.080 x 67.50 um (run r035). The Floorplan document (Sizes) gives the
+derivation, which ``make outline`` repeats from the netlists. The RTL was
+frozen at commit f4fbc94. The reset scheme was changed after the freeze
+(commit 70653f0), because sign-off's crossings check found the raw resets
+reaching outputs and partition pins, and the outline was derived again on
+that RTL. Run r035 derived it once more from growth figures measured again.
 
 Before synthesis the outline was estimated from the planned cells at an
 average of 0.16 um2 per cell, which gave about 400 x 267 um. The lanes then
@@ -449,15 +457,16 @@ The placement follows the data flow::
   with the tx port between them, so that no flit half passes under an SRAM.
 * The four lanes sit in a row under the link, in the order L0 L1, centre
   column, L2 L3. Each lane sits directly under its own pins on the link's south
-  edge, so the issue and send buses cross the 8.3 um channel straight on M5 and
+  edge, so the issue and send buses cross the 8.2 um channel straight on M5 and
   need no M7. Channels between partitions are 12 um at most.
 * The centre column is a placement region of the top, 40.2 um wide. It holds
   the monitor, the register node, the CSR bus and the stations between the
   link and the AXI4 manager. The monitor needs 24 + 2 x 4 = 32 um of width with
   its keep-out, so it could not sit in a 12 um channel, and it must be within
   40 um of the lanes' centre, which lies in this column.
-* The south strip (24 um) holds the AXI4 manager. Each lane's 128-bit R and W
-  slices have their pins and stations directly below that lane.
+* The south strip (23.5 um in run r036) holds the AXI4 manager. Each lane's
+  128-bit R and W slices have their pins and stations directly below that
+  lane.
 * Each lane's four staging SRAMs (16.72 x 42.0 um) face the lane's logic with
   their pin edge.
 
@@ -481,18 +490,19 @@ The placement follows the data flow::
      - 95
 
 The west and east pins use M4 and M6 (pitches 48 and 64 nm) within the link
-strip's 70.74 um. The south pins are on M5.
+strip's 67.50 um. The south pins are on M5.
 
 Routing layers and power
 ------------------------
 
 The partitions route M1 to M6 and bring their supplies up on M6. The top routes
 signals on M1 to M7 and leaves every third M7 track free for the chip, which is
-1,919 of the 5,757 M7 tracks across the 368.496 um of the tile. M8 and M9 carry VDD and VSS. No
-cell lies within 4 um of the monitor and no signal wire crosses it, so M7 is
-blocked over the monitor's 24 um. That interrupts 24 / 0.064 / 3 = 125 of the
-chip's tracks over 18 um, a conflict between two requirements that the tile
-abstract records as a blockage.
+1,901 tracks across the 365.040 um of the tile in the layout of the release
+run s010. M8 and M9 carry VDD and VSS. No cell lies within 4 um of the
+monitor and no signal wire crosses it, so M7 is blocked over the monitor's
+24 um. That interrupts 126 of the chip's tracks over 18 um in the same
+layout, a conflict between two requirements that the tile abstract records
+as a blockage.
 
 The top's grid is a mesh of VDD and VSS straps on M8 and M9 over the whole
 outline. Via stacks from M8 land on the partitions' M6 supply pins, and in the
