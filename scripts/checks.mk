@@ -48,9 +48,10 @@ check-slvt:
 # The simulator's command line comes from the tools' make include, as
 # $(call SIM4,FILE_LIST,HARNESS,TOP).
 XPROP_KIT_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-XPROP_PACKAGES = rtl/cre_pkg.sv macros/cre_monitor_stim_pkg.sv
+XPROP_RTL ?= rtl
+XPROP_PACKAGES = $(XPROP_RTL)/cre_pkg.sv macros/cre_monitor_stim_pkg.sv
 XPROP_SOURCES = $(XPROP_PACKAGES) \
-  $(filter-out $(XPROP_PACKAGES),$(sort $(wildcard rtl/*.sv) $(wildcard macros/*.sv) $(wildcard macros/*.v))) \
+  $(filter-out $(XPROP_PACKAGES),$(sort $(wildcard $(XPROP_RTL)/*.sv) $(wildcard macros/*.sv) $(wildcard macros/*.v))) \
   $(XPROP_KIT_MODELS)
 
 # $(1) sources, $(2) name of the run
