@@ -49,6 +49,31 @@ cre_lane,setup_slack_ns,0.065781
 cre_lane,synth_cells,17718
 cre_lane,timed_endpoints,19233
 cre_lane,wire_length_um,134854
+cre_lane_eco,bench_cycles,5646
+cre_lane_eco,bench_latency_flit_later,12
+cre_lane_eco,bench_latency_operand_later,14
+cre_lane_eco,bench_link_ready_edge,5
+cre_lane_eco,bench_link_stop_cycles,4
+cre_lane_eco,bench_register_access_cycles,133
+cre_lane_eco,bench_ring_gbps,89.6
+cre_lane_eco,bench_ring_group_cycles,2906
+cre_lane_eco,bench_throttle_last_tx_cycle,9
+cre_lane_eco,bench_throttle_resume_tx_cycle,10
+cre_lane_eco,bench_workload_end_ns,1762.9
+cre_lane_eco,bench_workload_start_ns,1031.7
+cre_lane_eco,cell_area_um2,3251.28
+cre_lane_eco,core_area_um2,9613.7
+cre_lane_eco,die_area_um2,9653.59
+cre_lane_eco,excepted_endpoints,14
+cre_lane_eco,exceptions,7
+cre_lane_eco,hold_slack_ns,0.009853
+cre_lane_eco,max_delays_ns,5.714
+cre_lane_eco,period_ns,0.714
+cre_lane_eco,power_mw,37.0661
+cre_lane_eco,setup_slack_ns,0.035634
+cre_lane_eco,synth_cells,17828
+cre_lane_eco,timed_endpoints,19233
+cre_lane_eco,wire_length_um,135043
 cre_link,bench_cycles,5646
 cre_link,bench_latency_flit_later,12
 cre_link,bench_latency_operand_later,14
