@@ -8,19 +8,33 @@ CI_STAGE_cre ?= final
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-lock ci-function ci-flow ci-early ci-equiv ci-checks
+# Release 1.1 is the base build of release 1.0 with the lane's functional
+# ECO (eco/eco.mk). Its sign-off configurations are the lane's and the top's
+# ECO configurations and the link's own, since the link did not change.
+RELEASE ?= 1.1
+RELEASE_CONFIGS_1.0 = cre_lane cre_link cre
+RELEASE_CONFIGS_1.1 = cre_lane_eco cre_link cre_eco
+RELEASE_CONFIGS = $(RELEASE_CONFIGS_$(RELEASE))
+RELEASE_MAKE_1.0 = $(MAKE) --no-print-directory
+RELEASE_MAKE_1.1 = $(ECO_MAKE) XPROP_RTL=$(ECO_RTL)
+RELEASE_MAKE = $(RELEASE_MAKE_$(RELEASE))
+RELEASE_LAYOUT_1.0 = all-final
+RELEASE_LAYOUT_1.1 = all-final eco
+RELEASE_LAYOUT = $(RELEASE_LAYOUT_$(RELEASE))
 
-ci: tools-check ci-lock ci-function ci-flow ci-early ci-equiv ci-checks
+.PHONY: ci ci-lock ci-function ci-flow ci-eco ci-early ci-equiv ci-checks
+
+ci: tools-check ci-lock ci-function ci-flow ci-eco ci-early ci-equiv ci-checks
 	@echo "ci: PASS"
 
 ci-lock:
 	@mkdir -p $(CI_OUT)
 	signoff lock
 
-# bench, and mutants once the bench passes, at every level
-ci-function:
+# bench, and mutants once the bench passes, at every level of the release
+ci-function: eco-rtl
 	@mkdir -p $(CI_OUT)
-	@for block in $(BLOCKS); do \
+	@for block in $(RELEASE_CONFIGS); do \
 	  echo "ci: $(CI_FUNCTION_CHECKS) of $$block"; \
 	  signoff run signoff/$$block.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-$$block \
 	    > $(CI_OUT)-function-$$block.log 2>&1 || { tail -40 $(CI_OUT)-function-$$block.log; exit 1; }; \
@@ -29,8 +43,11 @@ ci-function:
 
 ci-flow: $(foreach block,$(BLOCKS),$(block)-$(CI_STAGE_$(block)))
 
+ci-eco: ci-flow
+	$(MAKE) --no-print-directory eco
+
 # constraints and taps of each placed level
-ci-early: ci-flow
+ci-early: ci-flow ci-eco
 	@mkdir -p $(CI_OUT)
 	@for block in $(BLOCKS); do \
 	  echo "ci: early sign-off of $$block"; \
@@ -38,20 +55,25 @@ ci-early: ci-flow
 	    > $(CI_OUT)-early-$$block.log 2>&1 || { tail -40 $(CI_OUT)-early-$$block.log; exit 1; }; \
 	  tail -1 $(CI_OUT)-early-$$block.log; \
 	done
+	@echo "ci: early sign-off of cre_lane_eco"
+	@signoff run signoff/cre_lane_eco.toml --early $(ECO_LANE)/eco/cre_lane.def --out $(CI_OUT)/early-cre_lane_eco \
+	  > $(CI_OUT)-early-cre_lane_eco.log 2>&1 || { tail -40 $(CI_OUT)-early-cre_lane_eco.log; exit 1; }
+	@tail -1 $(CI_OUT)-early-cre_lane_eco.log
 
 # A level whose proof does not conclude fails, unless signoff/pending lists it
 # under equiv-LEVEL with its reason.
 CI_EQUIV_BUDGET ?= 600
 
-ci-equiv: ci-flow
+ci-equiv: ci-flow ci-eco
 	@for block in $(BLOCKS); do \
 	  $(MAKE) --no-print-directory $$block-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET) && continue; \
 	  if grep -q "^equiv-$$block " signoff/pending; then \
 	    echo "ci: equivalence of $$block not proved, a miss listed in signoff/pending"; \
 	  else exit 1; fi; \
 	done
+	$(MAKE) --no-print-directory eco-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
 
-ci-checks: ci-flow
+ci-checks: ci-flow ci-eco
 	$(MAKE) check-floorplan-all STAGE=final
 	$(MAKE) check-slvt STAGE=final
 	$(MAKE) check-xprop
@@ -61,32 +83,41 @@ ci-checks: ci-flow
 	$(MAKE) scan-shift-selftest
 	$(MAKE) two-tile-selftest
 	$(MAKE) slack-gate
+	$(MAKE) bench-sim4
+	$(MAKE) bench-sim4-base
+	$(ECO_MAKE) check-floorplan-all STAGE=final
+	$(ECO_MAKE) check-slvt STAGE=final
+	$(ECO_MAKE) check-xprop XPROP_RTL=$(ECO_RTL)
+	$(ECO_MAKE) scan-shift BLOCK=cre_lane STAGE=final
+	$(ECO_MAKE) slack-gate
 
-# Whole sign-off of every level from a clean build, partitions first, then
-# the project's own checks on the final layouts. One sign-off runs at a time.
+# Whole sign-off of every level of the release from a clean build,
+# partitions first, then the project's own checks on the final layouts. One
+# sign-off runs at a time. RELEASE=1.0 signs off the base build alone.
 SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: signoff signoff-own
 
 signoff: tools-check
-	$(MAKE) all-final
+	$(MAKE) $(RELEASE_LAYOUT)
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; for block in $(BLOCKS); do \
-	  echo "signoff: $$block"; \
-	  signoff run signoff/$$block.toml --out $(SIGNOFF_OUT)/$$block > $(SIGNOFF_OUT)/$$block.log 2>&1 || status=1; \
-	  tail -1 $(SIGNOFF_OUT)/$$block.log; \
+	@status=0; for config in $(RELEASE_CONFIGS); do \
+	  echo "signoff: $$config"; \
+	  signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_OUT)/$$config.log 2>&1 || status=1; \
+	  tail -1 $(SIGNOFF_OUT)/$$config.log; \
 	done; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
 
 signoff-own:
-	$(MAKE) check-floorplan-all STAGE=final
-	$(MAKE) check-slvt STAGE=final
-	$(MAKE) check-xprop
-	$(foreach block,$(BLOCKS),$(MAKE) scan-shift BLOCK=$(block) STAGE=final &&) true
-	$(MAKE) slack-gate
-	$(MAKE) flat-timing
-	$(MAKE) two-tile
+	$(RELEASE_MAKE) check-floorplan-all STAGE=final
+	$(RELEASE_MAKE) check-slvt STAGE=final
+	$(RELEASE_MAKE) check-xprop
+	$(foreach block,$(BLOCKS),$(RELEASE_MAKE) scan-shift BLOCK=$(block) STAGE=final &&) true
+	$(RELEASE_MAKE) slack-gate
+	$(RELEASE_MAKE) flat-timing
+	$(RELEASE_MAKE) two-tile
+	$(if $(filter 1.1,$(RELEASE)),$(MAKE) bench-sim4 && $(MAKE) bench-sim4-base && $(MAKE) eco-equiv)
 
 # Flat timing across the levels at both corners, from the final netlists and
 # each copy's parasitics. Negative slack fails unless signoff/pending lists it

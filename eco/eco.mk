@@ -14,7 +14,7 @@ ECO_TOP = $(ECO_BUILD)/cre
 ECO_START = $(BUILD)/cre_lane/final/cre_lane.odb
 ECO_TOP_START = $(BUILD)/cre/final
 
-.PHONY: eco-rtl eco-synth eco-lane eco-views eco-top eco eco-equiv
+.PHONY: eco-rtl eco-synth eco-lane eco-views eco-top eco eco-equiv eco-handoff eco-flat-timing eco-two-tile
 
 # patched copy of rtl/
 $(ECO_BUILD)/rtl.sha: FORCE
@@ -70,7 +70,7 @@ eco-lane: $(ECO_LANE)/final/cre_lane.odb $(ECO_LANE)/final/cre_lane.png
 
 # equivalence of the patched lane with the new RTL
 eco-equiv: $(ECO_LANE)/final/cre_lane.odb
-	$(MAKE) --no-print-directory cre_lane-equiv BUILD=$(ECO_BUILD) RTL_cre_lane="$(ECO_RTL_cre_lane)"
+	$(ECO_MAKE) cre_lane-equiv
 
 # views of the patched lane for the top
 $(ECO_LANE)/views/inputs.sha: $(ECO_LANE)/final/cre_lane.odb FORCE
@@ -109,3 +109,13 @@ ECO_DONE = $(ECO_LANE)/final/cre_lane.odb $(ECO_LANE)/views/cre_lane.lef $(ECO_L
   $(ECO_TOP)/final/cre.odb $(ECO_BUILD)/cre/synth/cre.v
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_cre_lane="$(ECO_RTL_cre_lane)" \
   $(foreach file,$(ECO_DONE),-o $(file))
+
+# hand-off views, flat timing and the two-tile run of the release
+eco-handoff: eco
+	$(ECO_MAKE) handoff
+
+eco-flat-timing: eco
+	$(ECO_MAKE) flat-timing
+
+eco-two-tile: eco
+	$(ECO_MAKE) two-tile
