@@ -50,13 +50,13 @@ $(ECO_LANE)/%: LAYOUT_RESULTS = $(ECO_LANE)
 $(ECO_LANE)/%: export ECO_BASE = $(abspath $(BUILD)/cre_lane)
 $(ECO_LANE)/%: export ECO_PATCH = $(abspath $(ECO_LANE)/eco/patch.tcl)
 
-$(ECO_LANE)/eco/inputs.sha: $(ECO_START) $(ECO_LANE)/synth/cre_lane.v FORCE
+$(ECO_LANE)/eco/inputs.sha: $(ECO_START) $(ECO_LANE)/synth/cre_lane.v $(BUILD)/cre_lane/final/cre_lane.def FORCE
 	$(call hash_inputs,$(filter-out FORCE,$^) $(BUILD)/cre_lane/final/cre_lane.v $(SDC) $(COMMON_FLOW) $(ECO_STAGE_FLOW),$(LAYOUT_VT_LIST) $(THREADS))
 $(ECO_LANE)/eco/cre_lane.odb: $(ECO_LANE)/eco/inputs.sha
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --old $(BUILD)/cre_lane/final/cre_lane.v --new $(ECO_LANE)/synth/cre_lane.v \
 	  --liberty $(ECO_PATCH_LIBERTY) --hold scan_en=0 test_mode=0 --skip-outputs 'scan_out*' \
-	  --prefix eco11 --out $(@D)/patch.tcl --summary $(@D)/patch.txt
+	  --place-def $(BUILD)/cre_lane/final/cre_lane.def --prefix eco11 --out $(@D)/patch.tcl --summary $(@D)/patch.txt
 	$(call run_layout,functional_eco)
 
 # fillers, parasitics, DEF, netlist and GDS, by the base flow's final stage

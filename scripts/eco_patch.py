@@ -357,6 +357,27 @@ def source_output(cell, name, pin, seed_of, state_value):
     return seed_of(("pin", name, pin))
 
 
+def read_places(path):
+    """Instance origins of a DEF's COMPONENTS, in database units."""
+    places = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside:
+                match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    name = match.group(1).replace("\\", "")
+                    places[name] = (int(match.group(2)), int(match.group(3)))
+    if not places:
+        fail("no placed components in " + path)
+    return places
+
+
 def data_polarity(cell):
     next_state = cell.state[2]
     names = cell.inputs
@@ -383,6 +404,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1 held in both netlists")
     parser.add_argument("--skip-outputs", nargs="*", default=[], help="output ports not compared")
+    parser.add_argument("--place-def", help="DEF of the routed block, whose places steer the choice of nets")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
@@ -508,11 +530,24 @@ def main():
         new_cells.append((copy, master, connections))
         return output, None
 
-    # one gate on the old net: AND where the change only clears bits, OR where
-    # it only sets them
+    # One gate on the old net: AND where the change only clears bits, OR where
+    # it only sets them. Of the nets that fit as its other input, the one
+    # whose driver stands nearest the register is taken, and of equally near
+    # ones the one with fewest loads. A select is often buffered into a tree,
+    # and tapping the tree's root from every patched register overloaded it
+    # (a 41-load net with 263 ps of slew in the first try).
+    places = read_places(arguments.place_def) if arguments.place_def else {}
     candidates = sorted((net, bits) for net, bits in old_values.items() if bits not in (0, MASK))
+    extra_loads = defaultdict(int)
 
-    def one_gate(old_net, target):
+    def distance(net, sink):
+        driver = old.driver.get(net)
+        if driver is None or driver[0] not in places or sink not in places:
+            return float("inf") if places else 0
+        (x1, y1), (x2, y2) = places[driver[0]], places[sink]
+        return abs(x1 - x2) + abs(y1 - y2)
+
+    def one_gate(old_net, target, sink):
         old_bits = old_values[old_net]
         if target & ~old_bits & MASK == 0:
             gate, keep, clear = "AND2x2_ASAP7_75t_R", target, old_bits & ~target & MASK
@@ -521,16 +556,20 @@ def main():
         else:
             return None
         # the other input: 1 on every bit in keep, 0 on every bit in clear
-        for net, bits in candidates:
-            if bits & keep == keep and bits & clear == 0 and net != old_net:
-                return gate, net
-        return None
+        fitting = [net for net, bits in candidates
+                   if bits & keep == keep and bits & clear == 0 and net != old_net]
+        if not fitting:
+            return None
+        best = min(fitting, key=lambda net: (distance(net, sink),
+                                             len(old.loads.get(net, [])) + extra_loads[net], net))
+        extra_loads[best] += 1
+        return gate, best
 
     rewired = []
     single = {}
     for name, pin, net in changed:
         old_net = old.resolve(old.instances[name][1][pin])
-        found = one_gate(old_net, new_values[new.resolve(net)])
+        found = one_gate(old_net, new_values[new.resolve(net)], name)
         if found is None:
             continue
         gate, other = found
