@@ -361,7 +361,12 @@ RTL of commit 3d82daf, as the bench counted them:
      - 0
      - 128
 
-CI will run both targets.
+CI runs both targets. The mutants of sign-off run two-state, so a mutant
+that only a four-state run can see would survive there. The new select of
+release 1.1 is such a place: stuck at 0 it gives release 1.0's RTL back,
+which ``make bench-sim4-base`` shows failing, and stuck at 1 it zeroes every
+add's shift, which the two-state runs catch. No mutant of sign-off's draw on
+release 1.1's lane falls on that line (run s011).
 
 Bad designs
 -----------

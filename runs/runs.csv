@@ -42,3 +42,7 @@ r035,cre_link,final,0.0,0.0,+9.9,not measured,0,14788,uncommitted on f37bd68,SRA
 r036,cre,final,0.0,0.0,+10.2,not measured,0,not measured,4801e80,grid with M7 stitches on the top's tracks and M6 continuing the link's straps; tile 365.040 x 243.540 um (88,902 um2); +4.2 ps setup; static IR 1.35% VDD 1.33% VSS 0.19% VDD_MON (sign-off top_ir2)
 r037,cre,final,0.0,0.0,+10.8,not measured,0,not measured,203755e,AXI4 and scan outputs with 45 ps of setup margin at SS in the top's flow; flat timing +4.2 ps setup at SS and +10.1 ps hold at FF (was -27.4 ps at SS on the layout of 9931f21); +1.6 ps setup at final
 r038,cre,final,0.0,0.0,+10.8,not measured,0,not measured,3491b4b,top routed repair keeps 5 ps of setup after sign-off read -0.9 ps on two write-station paths (cre_release2); +10.6 ps setup at final; release run s010 SIGNOFF PASS at +3.7 ps setup and +10.8 ps hold; flat +13.1 ps setup at SS and +10.1 ps hold at FF
+r039,cre_lane,eco,0.0,0.0,+10.1,not measured,0,not measured,uncommitted on 3d82daf,release 1.1 ECO with the changed registers' cones copied from the new netlist: 105 gates added and 63 removed; -99.3 ps setup after routing; repair to +1.8 ps added 15 more and resized 44
+r040,cre_lane,eco,0.0,0.0,+10.1,not measured,0,not measured,uncommitted on 3d82daf,one AND gate a register (40 cells); -81.3 ps after routing with each gate drawn to the select's loads; repair resized 61 cells and moved 8
+r041,cre_lane,final,0.0,0.0,+10.1,not measured,0,not measured,4f5a2a9,gates placed by their nets of three pins or fewer; 40 added none moved resized or removed; 81 nets rerouted; +26.4 ps setup through the select's root at 41 loads; sign-off +35.6 ps
+r042,cre_lane,final,0.0,0.0,+10.1,not measured,0,not measured,03b6cbc,each gate taps the select's net nearest its register; 40 added none moved resized or removed; 83 nets rerouted; +27.6 ps setup on the patched shift path; sign-off s011 +36.7 ps and +9.9 ps hold

@@ -69,11 +69,11 @@ cre_lane_eco,exceptions,7
 cre_lane_eco,hold_slack_ns,0.009853
 cre_lane_eco,max_delays_ns,5.714
 cre_lane_eco,period_ns,0.714
-cre_lane_eco,power_mw,37.0661
-cre_lane_eco,setup_slack_ns,0.035634
+cre_lane_eco,power_mw,37.0658
+cre_lane_eco,setup_slack_ns,0.036704
 cre_lane_eco,synth_cells,17828
 cre_lane_eco,timed_endpoints,19233
-cre_lane_eco,wire_length_um,135043
+cre_lane_eco,wire_length_um,134972
 cre_link,bench_cycles,5646
 cre_link,bench_latency_flit_later,12
 cre_link,bench_latency_operand_later,14

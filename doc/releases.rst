@@ -1,0 +1,154 @@
+Releases
+========
+
+A release is the layout of one commit, signed off at every level. Release
+1.0 is the design as it was frozen and closed. Release 1.1 is the same layout
+with one functional ECO in ``cre_lane``, made on the routed lane of release
+1.0 rather than by running the flow again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 40 36
+
+   * - release
+     - files signed off
+     - change
+     - sign-off runs
+   * - 1.0
+     - commit 3491b4b
+     - the design as closed
+     - s009 (``cre_lane``, ``cre_link``), s010 (``cre``), ``--release``
+   * - 1.1
+     - see the README's release table
+     - functional ECO of ``cre_lane``: a pass element registers an align
+       shift of zero
+     - s011 (``cre_lane_eco``), s012 (``cre_eco``); ``cre_link`` is release
+       1.0's
+
+Rebuilding a release
+--------------------
+
+The RTL in ``rtl/``, the constraints and the flow scripts of every stage
+stay exactly as release 1.0 had them. ``make all-final`` on any later commit
+therefore rebuilds release 1.0's layout, which is also the start of release
+1.1's ECO. The lane, link and top DEFs that this build gives are equal byte
+for byte to those of the build of commit 3491b4b, when both run with
+``THREADS=4`` (the stage hashes include the thread count).
+
+Release 1.1 adds the ECO on top of that build:
+
+.. code-block:: sh
+
+   make all-final      # release 1.0, the base build in build/
+   make eco            # release 1.1 in build/r1.1/
+   make signoff        # RELEASE=1.1 by default; RELEASE=1.0 signs off the base
+
+``make eco`` applies the patches of ``eco/1.1`` to a copy of ``rtl/`` in
+``build/r1.1/rtl``, synthesizes the lane from it with the base settings,
+runs the ECO stage on the routed lane of the base build, runs the base
+flow's final stage and views on the result, and merges the top's GDS of the
+base build with the new lane. ``build/r1.1`` is laid out like ``build/``, so
+the base rules for flat timing, the two-tile run, the scan shift, the
+hand-off views and the own checks run on it with ``BUILD=build/r1.1``.
+``eco/eco.mk`` wraps them as ``make eco-flat-timing``, ``eco-two-tile``,
+``eco-handoff`` and ``eco-equiv``. In that tree every layout of the base
+build and of the ECO is taken as done (make's ``-o``), so no base stage is
+run again there by mistake.
+
+Release 1.1
+-----------
+
+The change
+~~~~~~~~~~
+
+In four-state simulation, release 1.0 put unknown data on ``tx_data`` and
+into the stores of every STORE and STORE_PUT step. A pass element's other
+operand is read from a staging slot that was never written, and its unknown
+exponent reached the align shift amount ``shift_1`` of ``cre_fp32_add``. The
+shifted mantissa is zero on a pass, so two-state simulation and silicon give
+the right result, but a chip's four-state simulation of the ring would show
+unknown data arriving at the east neighbour.
+
+The patch makes ``shift_1`` zero on a pass. It changes 40 registers, five in
+each of the eight adders of a lane, and no value at the lane's pins. The
+specification (Arithmetic) and the plan (Data flow) describe the pass
+element of release 1.1.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` finds it.
+It simulates the routed netlist of release 1.0 and the netlist of the patched
+RTL on the same 4,096 random values of every port and register (registers
+are paired by instance name, with ``scan_en`` and ``test_mode`` held at 0).
+Every register, clock gate or macro input whose values differ is a changed
+sink. For each one it first looks for a single two-input gate of the sink's
+old net and another net of the routed netlist that gives the new values.
+For ``shift_1`` that is an AND with the inverted pass select, found for all
+40 registers. Among the nets that fit, it takes the one whose driver stands
+nearest the register in the routed layout, then the least loaded one.
+
+Where no single gate fits, the sink's fan-in cone is copied from the new
+netlist, and the copy stops at every net whose values match a net of the
+routed netlist. Gates that then drive nothing are removed. This path was
+tried first on this ECO and gave 105 new gates and 63 removed ones, with
+setup missed by 99 ps (run r039). It stays in the script for patches that
+one gate cannot make.
+
+The random values only choose the patch. The proof is the equivalence check
+of the patched netlist against the patched RTL (``make eco-equiv``).
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``flow/lib/functional_eco.tcl`` reads the routed lane of release 1.0 and
+removes its fillers. It adds the patch's gates (named ``eco11_<n>``), places
+each at the middle of the cells that share its nets of three pins or fewer,
+and legalizes with every cell of release 1.0 locked. Only the nets whose
+pins changed lose their wires and are routed again, and routed repair runs
+only where the patch leaves slack missing or a limit broken. The base flow's
+final stage then places the fillers, extracts and writes the DEF, netlist,
+parasitics and GDS.
+
+.. list-table:: The ECO of release 1.1 (runs r042 and s011)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - registers changed
+     - 40
+   * - cells added
+     - 40 (``AND2x2_ASAP7_75t_R``)
+   * - cells removed, resized, moved
+     - 0, 0, 0
+   * - nets rerouted
+     - 83
+   * - lane setup slack at SS, flow and sign-off
+     - +27.6 ps (was +57.0 ps), see the README for sign-off
+   * - lane hold slack at FF
+     - +10.1 ps, unchanged
+
+The lane's worst setup path is now the patched shift path itself, one AND
+gate longer than in release 1.0.
+
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/cre_lane_eco.toml`` is the lane's configuration with the patched
+RTL, the ECO's layout and a ``[frozen]`` table whose start is the routed lane
+of release 1.0. It keeps the ports, pins, pin order, outline, placement and
+clock tree. The patch's gates are new cells, which none of these items
+counts against, so no ``except`` entry is needed. The configuration's own
+goals hold the patch to 40 added cells and to no cell of release 1.0 moved,
+resized or removed. Its equivalence check compares the final netlist with
+the synthesized patched RTL.
+
+``signoff/cre_eco.toml`` is the top's configuration with the patched RTL and
+the new lane's views, LEF, Liberty and GDS. Its ``[frozen]`` table starts
+from the routed top of release 1.0 and keeps everything that the top owns,
+its netlist, placement, clock tree and every layer's wires and fill
+included. The lane's LEF of release 1.1 is identical to release 1.0's, so
+the top needs no change.
+
+``cre_link`` did not change, and its configuration and sign-off are release
+1.0's.
