@@ -110,8 +110,11 @@ ECO_DONE = $(ECO_LANE)/final/cre_lane.odb $(ECO_LANE)/views/cre_lane.lef $(ECO_L
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_cre_lane="$(ECO_RTL_cre_lane)" \
   $(foreach file,$(ECO_DONE),-o $(file))
 
-# hand-off views, flat timing and the two-tile run of the release
+# Hand-off views, flat timing and the two-tile run of the release. Under
+# make's -o the hand-off copies would not follow a new layout, so the
+# release's hand-off folder is emptied first.
 eco-handoff: eco
+	rm -rf $(ECO_BUILD)/handoff
 	$(ECO_MAKE) handoff
 
 eco-flat-timing: eco
