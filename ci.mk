@@ -90,6 +90,8 @@ ci-checks: ci-flow ci-eco
 	$(ECO_MAKE) check-xprop XPROP_RTL=$(ECO_RTL)
 	$(ECO_MAKE) scan-shift BLOCK=cre_lane STAGE=final
 	$(ECO_MAKE) slack-gate
+	$(MAKE) eco-top-same
+	$(MAKE) eco-top-same-selftest
 
 # Whole sign-off of every level of the release from a clean build,
 # partitions first, then the project's own checks on the final layouts. One
@@ -117,7 +119,7 @@ signoff-own:
 	$(RELEASE_MAKE) slack-gate
 	$(RELEASE_MAKE) flat-timing
 	$(RELEASE_MAKE) two-tile
-	$(if $(filter 1.1,$(RELEASE)),$(MAKE) bench-sim4 && $(MAKE) bench-sim4-base && $(MAKE) eco-equiv)
+	$(if $(filter 1.1,$(RELEASE)),$(MAKE) bench-sim4 && $(MAKE) bench-sim4-base && $(MAKE) eco-equiv && $(MAKE) eco-top-same)
 
 # Flat timing across the levels at both corners, from the final netlists and
 # each copy's parasitics. Negative slack fails unless signoff/pending lists it

@@ -14,7 +14,8 @@ ECO_TOP = $(ECO_BUILD)/cre
 ECO_START = $(BUILD)/cre_lane/final/cre_lane.odb
 ECO_TOP_START = $(BUILD)/cre/final
 
-.PHONY: eco-rtl eco-synth eco-lane eco-views eco-top eco eco-equiv eco-handoff eco-flat-timing eco-two-tile
+.PHONY: eco-rtl eco-synth eco-lane eco-views eco-top eco eco-equiv eco-handoff eco-flat-timing eco-two-tile \
+  eco-top-same eco-top-same-selftest eco-same-case
 
 # patched copy of rtl/
 $(ECO_BUILD)/rtl.sha: FORCE
@@ -101,6 +102,37 @@ $(ECO_TOP)/final/cre.gds: $(ECO_TOP)/final/cre.odb $(ECO_LANE)/views/cre_lane.le
 eco-top: $(ECO_TOP)/final/cre.gds
 
 eco: eco-lane eco-views eco-top
+
+# The top of release 1.1 is release 1.0's layout, so its DEF, netlists and
+# parasitics must equal the base build's byte for byte. This stands in for
+# the placement, pins, outline and wires of the top's [frozen] table.
+ECO_TOP_SAME = cre.def cre.v cre_power.v cre_slow.spef cre_fast.spef
+
+# $(1) folder of release 1.0's files, $(2) folder of release 1.1's, $(3) files
+define eco_same
+	@status=0; for file in $(3); do \
+	  if cmp -s $(1)/$$file $(2)/$$file; then echo "eco-top-same: $$file equal to release 1.0's"; \
+	  else echo "eco-top-same: FAIL, $(2)/$$file differs from $(1)/$$file or is missing"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "eco-top-same: PASS"; fi; exit $$status
+endef
+
+eco-top-same: $(ECO_TOP)/final/cre.gds
+	$(call eco_same,$(ECO_TOP_START),$(ECO_TOP)/final,$(ECO_TOP_SAME))
+
+# The check must fail on two DEFs that differ and on a missing file.
+eco-top-same-selftest:
+	@mkdir -p $(BUILD)/checks/same/good $(BUILD)/checks/same/bad
+	@cp tests/cases/floorplan_top_good.def $(BUILD)/checks/same/good/cre.def
+	@cp tests/cases/floorplan_top_bad.def $(BUILD)/checks/same/bad/cre.def
+	@if $(MAKE) --no-print-directory eco-same-case SAME_FILES=cre.def; then \
+	  echo "eco-top-same-selftest: FAIL, two different DEFs passed"; exit 1; fi
+	@if $(MAKE) --no-print-directory eco-same-case SAME_FILES=cre.v; then \
+	  echo "eco-top-same-selftest: FAIL, a missing file passed"; exit 1; fi
+	@echo "eco-top-same-selftest: PASS, both bad cases failed"
+
+eco-same-case:
+	$(call eco_same,$(BUILD)/checks/same/good,$(BUILD)/checks/same/bad,$(SAME_FILES))
 
 # Targets of the base rules run on the ECO's tree with every layout of it
 # taken as done, so that no base stage is remade there.

@@ -8,12 +8,15 @@ synth = "build/cre/synth/cre.v"
 def = "build/r1.1/cre/final/cre.def"
 gds = "build/r1.1/cre/final/cre.gds"
 
-# Everything that the top owns is release 1.0's, to the last wire and fill
-# shape; only the lane's views and GDS are new.
+# Everything that the top owns is release 1.0's; only the lane's views and
+# GDS are new. The top's DEF is release 1.0's own file, and sign-off takes a
+# start equal to the final DEF as no start at all ("frozen.start is the final
+# layout itself"), so the start here is release 1.0's final netlist. The
+# placement, pins, outline and wires rest on make eco-top-same, which finds
+# the top's DEF, netlist and parasitics equal to release 1.0's byte for byte.
 [frozen]
-start = "build/cre/final/cre.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+start = "build/cre/final/cre.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 
 # drivers and loads of the tile's neighbors
 [[timing.port]]
