@@ -24,6 +24,31 @@ cre,setup_slack_ns,0.003344
 cre,synth_cells,30937
 cre,timed_endpoints,44254
 cre,wire_length_um,458809
+cre_eco,bench_cycles,5646
+cre_eco,bench_latency_flit_later,12
+cre_eco,bench_latency_operand_later,14
+cre_eco,bench_link_ready_edge,5
+cre_eco,bench_link_stop_cycles,4
+cre_eco,bench_register_access_cycles,133
+cre_eco,bench_ring_gbps,89.6
+cre_eco,bench_ring_group_cycles,2906
+cre_eco,bench_throttle_last_tx_cycle,9
+cre_eco,bench_throttle_resume_tx_cycle,10
+cre_eco,bench_workload_end_ns,1762.9
+cre_eco,bench_workload_start_ns,1031.7
+cre_eco,cell_area_um2,7112.75
+cre_eco,core_area_um2,85696.1
+cre_eco,die_area_um2,88901.8
+cre_eco,excepted_endpoints,336
+cre_eco,exceptions,11
+cre_eco,hold_slack_ns,0.010844
+cre_eco,max_delays_ns,5.714
+cre_eco,period_ns,0.714
+cre_eco,power_mw,255.723
+cre_eco,setup_slack_ns,0.003735
+cre_eco,synth_cells,30937
+cre_eco,timed_endpoints,44254
+cre_eco,wire_length_um,452936
 cre_lane,bench_cycles,5646
 cre_lane,bench_latency_flit_later,12
 cre_lane,bench_latency_operand_later,14
