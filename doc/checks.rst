@@ -22,9 +22,17 @@ checks, so we measure them with three short scripts of our own. They live in
      - the four-state reset simulation of the top RTL
    * - ``make checks-selftest``
      - every check on its good and bad cases in ``tests/cases/``
+   * - ``make eco-top-same``
+     - release 1.1's top DEF, netlists and parasitics against release
+       1.0's, byte for byte (``eco/eco.mk``)
+   * - ``make eco-top-same-selftest``
+     - that check on two different DEFs and on a missing file, both of
+       which must fail
 
 ``STAGE`` is ``place`` (the default) or ``final`` and picks the DEF under
-``build/BLOCK/STAGE/``. Every check prints one line per item with ``PASS``,
+``build/BLOCK/STAGE/``. With ``BUILD=build/r1.1`` the checks read release
+1.1's build tree, and ``XPROP_RTL`` names the RTL folder of the four-state
+reset check (release 1.1's patched copy is ``build/r1.1/rtl``). Every check prints one line per item with ``PASS``,
 ``FAIL`` or ``NOT CHECKED`` and the measured figure, and exits nonzero on any
 failure. A check that cannot run fails too, for example on a missing file, a
 DEF without a die area or a LEF without the macro that the DEF places.

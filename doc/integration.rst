@@ -18,6 +18,13 @@ the final stage of every level, so make rebuilds through the flow whatever is
 out of date, and it ends with the check of the timing model below. The layout
 sessions that write the views leave their logs in ``build/handoff/logs``.
 
+Release 1.1 is handed off the same way by ``make eco-handoff``, into
+``build/r1.1/handoff/``. Only the lane's views differ from release 1.0's
+content: its netlist, SPEF and Liberty carry the ECO's 40 gates. The lane's
+LEF abstract is identical to release 1.0's, and the top's own netlist, DEF
+and SPEF are release 1.0's files, so a chip that placed release 1.0 takes
+release 1.1 without any change to its floorplan or routing.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 26 34 26
