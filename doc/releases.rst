@@ -19,11 +19,11 @@ with one functional ECO in ``cre_lane``, made on the routed lane of release
      - the design as closed
      - s009 (``cre_lane``, ``cre_link``), s010 (``cre``), ``--release``
    * - 1.1
-     - see the README's release table
+     - commit ea9c4e9
      - functional ECO of ``cre_lane``: a pass element registers an align
        shift of zero
-     - s011 (``cre_lane_eco``), s012 (``cre_eco``); ``cre_link`` is release
-       1.0's
+     - s013, a ``make signoff`` of a clean checkout (``cre_lane_eco``,
+       ``cre_link``, ``cre_eco``), and the release runs s014
 
 Rebuilding a release
 --------------------
@@ -31,9 +31,9 @@ Rebuilding a release
 The RTL in ``rtl/``, the constraints and the flow scripts of every stage
 stay exactly as release 1.0 had them. ``make all-final`` on any later commit
 therefore rebuilds release 1.0's layout, which is also the start of release
-1.1's ECO. The lane, link and top DEFs that this build gives are equal byte
-for byte to those of the build of commit 3491b4b, when both run with
-``THREADS=4`` (the stage hashes include the thread count).
+1.1's ECO. The lane, link and top DEFs of the base build of commit ea9c4e9
+(run s013) are equal byte for byte to those of the CI build of commit
+3491b4b. Both ran with ``THREADS=4``, which the stage hashes include.
 
 Release 1.1 adds the ECO on top of that build:
 
@@ -110,7 +110,7 @@ only where the patch leaves slack missing or a limit broken. The base flow's
 final stage then places the fillers, extracts and writes the DEF, netlist,
 parasitics and GDS.
 
-.. list-table:: The ECO of release 1.1 (runs r042 and s011)
+.. list-table:: The ECO of release 1.1 (runs r042, s011 and s013)
    :header-rows: 1
 
    * - figure
@@ -124,7 +124,7 @@ parasitics and GDS.
    * - nets rerouted
      - 83
    * - lane setup slack at SS, flow and sign-off
-     - +27.6 ps (was +57.0 ps), see the README for sign-off
+     - +27.6 ps and +36.7 ps (release 1.0: +57.0 ps and +65.8 ps)
    * - lane hold slack at FF
      - +10.1 ps, unchanged
 
@@ -144,11 +144,16 @@ resized or removed. Its equivalence check compares the final netlist with
 the synthesized patched RTL.
 
 ``signoff/cre_eco.toml`` is the top's configuration with the patched RTL and
-the new lane's views, LEF, Liberty and GDS. Its ``[frozen]`` table starts
-from the routed top of release 1.0 and keeps everything that the top owns,
-its netlist, placement, clock tree and every layer's wires and fill
-included. The lane's LEF of release 1.1 is identical to release 1.0's, so
-the top needs no change.
+the new lane's views, LEF, Liberty and GDS. The top's DEF, netlists and
+parasitics of release 1.1 are release 1.0's files, copied, and only its GDS
+is merged again with the new lane. Sign-off takes a ``[frozen]`` start that
+equals the final DEF as no start at all ("frozen.start is the final layout
+itself", run s012), so the table starts from release 1.0's final netlist and
+keeps the ports, netlist, clock tree and logic. ``make eco-top-same`` stands
+in for the rest: it finds the DEF, netlists and parasitics equal to release
+1.0's byte for byte, and fails on two different DEFs and on a missing file
+(``make eco-top-same-selftest``). The lane's LEF of release 1.1 is identical
+to release 1.0's, so the top needs no change.
 
 ``cre_link`` did not change, and its configuration and sign-off are release
 1.0's.
