@@ -9,22 +9,56 @@ proc check_constraints {} {
   set block [ord::get_db_block]
   set gaps {}
   set unloaded {}
+  set tied {}
   foreach line [split $text \n] {
     set name [string trim $line]
     set bterm [$block findBTerm $name]
     if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
       lappend unloaded $name
-    } elseif {$name ne "" && ![string match "Warning: There are * unconstrained endpoints." $name]} {
+    } elseif {[tied_clock_pin $name]} {
+      lappend tied $name
+    } elseif {$name ne "" && ![string match "Warning: There are * unconstrained endpoints." $name] &&
+              ![string match "Warning: There are * unclocked register/latch pins." $name]} {
       lappend gaps $line
     }
   }
   if {[llength $unloaded] > 0} {
     puts "check: input ports that drive nothing: [join $unloaded]"
   }
+  # Spare flops and clock gates have their clock pins tied low until a fix
+  # connects them.
+  if {[llength $tied] > 0} {
+    puts "check: [llength $tied] clock pins tied low, of spare cells"
+  }
+  if {[string match "*unclocked register/latch pins.*" $text] && [llength $tied] == 0} {
+    lappend gaps "unclocked register or latch pins"
+  }
   if {[llength $gaps] > 0} {
     flow_error "constraints leave gaps:\n[string range $text 0 4000]"
   }
   puts "check: every endpoint constrained"
+}
+
+# A clock pin whose net a tie cell drives.
+proc tied_clock_pin {name} {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Macros placed and fixed, inside the core, on the manufacturing grid and apart.
