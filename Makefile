@@ -94,7 +94,8 @@ STAGE_FLOW_eco = flow/lib/eco.tcl
 STAGE_FLOW_final = flow/lib/final.tcl flow/lib/gds.py
 STAGE_FLOW_views = flow/lib/views.tcl
 
-# LAYOUT_RESULTS puts a stage's results into another build tree (the ECO's).
+# LAYOUT_RESULTS puts a stage's results into another build tree (an ECO's),
+# and LAYOUT_BUILD reads the plan and the partitions' views from that tree.
 LAYOUT_ENVIRONMENT = BLOCK=$(BLOCK) FLOW=$(abspath flow) RESULTS=$(abspath $(or $(LAYOUT_RESULTS),$(BUILD)/$(BLOCK))) \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SIGNOFF_MODE=func SDC=$(abspath $(SDC)) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CELL_GDS="$(CELL_GDS)" \
@@ -104,7 +105,7 @@ LAYOUT_ENVIRONMENT = BLOCK=$(BLOCK) FLOW=$(abspath flow) RESULTS=$(abspath $(or 
   MACRO_LIBERTY_SLOW="$(abspath $(MACRO_LIBERTY_$(BLOCK)))" \
   MACRO_LIBERTY_FAST="$(abspath $(MACRO_LIBERTY_FAST_$(BLOCK)))" \
   MACRO_LIBERTY_TYPICAL="$(abspath $(MACRO_LIBERTY_TYPICAL_$(BLOCK)))" \
-  PARTITIONS="$(if $(BLACKBOXES_$(BLOCK)),$(PARTITIONS))" BUILD=$(abspath $(BUILD))
+  PARTITIONS="$(if $(BLACKBOXES_$(BLOCK)),$(PARTITIONS))" BUILD=$(abspath $(or $(LAYOUT_BUILD),$(BUILD)))
 
 # A stage runs again only when the content of its inputs changes. Each stage
 # keeps a hash of its inputs and settings, rewritten only when it differs.
@@ -186,3 +187,4 @@ slack-gate:
 -include ci.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/spares.mk
