@@ -20,6 +20,7 @@ a match here rests on random values only.
 """
 
 import argparse
+import fnmatch
 import gzip
 import random
 import re
@@ -232,9 +233,14 @@ def clean(name):
 
 
 class Netlist:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, left_out=None):
         self.path = path
         self.ports, assigns, self.instances = read_netlist(path)
+        # Spare cells have every input tied and no output used, so they
+        # take no part in the function.
+        if left_out:
+            self.instances = {name: value for name, value in self.instances.items()
+                              if not fnmatch.fnmatchcase(name, left_out)}
         self.driver = {}             # net -> (instance, pin)
         self.loads = defaultdict(list)
         self.alias = {}
@@ -407,12 +413,13 @@ def main():
     parser.add_argument("--place-def", help="DEF of the routed block, whose places steer the choice of nets")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", help="instances of the old netlist that are spare cells (a pattern)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--summary", required=True)
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
-    old = Netlist(arguments.old, cells)
+    old = Netlist(arguments.old, cells, arguments.spares)
     new = Netlist(arguments.new, cells)
     held = {}
     for item in arguments.hold:
