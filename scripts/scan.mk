@@ -75,4 +75,8 @@ scan-shift-selftest:
 	$(call scan_expect_fail,bad_order,'chain 0: broken after flop1' 'scan-shift scan_case: FAIL')
 	$(call scan_expect_fail,bad_enable,'chain 1 length 3 invert 1: .* FAIL' 'scan-shift scan_case: FAIL')
 	$(call scan_expect_fail,missing,'cannot read' 'scan-shift scan_case: FAIL')
+	@echo "== good case: scan_spare"
+	@$(call scan_case,spare) > $(SCAN_SELFTEST_DIR)/spare.log 2>&1; status=$$?; cat $(SCAN_SELFTEST_DIR)/spare.log; \
+	  test $$status -eq 0 || { echo "SELFTEST FAIL: scan_spare failed"; exit 1; }
+	$(call scan_expect_fail,tied_clock,'1 scan flops on no chain. such as stray_flop' 'scan-shift scan_case: FAIL')
 	@echo "scan-shift-selftest: PASS"

@@ -15,6 +15,7 @@ SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7")
 PLAIN_FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7")
 SYNCHRONIZER_FLOP = re.compile(r"^DFFASRHQN\w*_ASAP7")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7")
+TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7")
 BALANCE = 4
 MARGIN = 96
 
@@ -172,7 +173,7 @@ class Level:
             self.pins[name] = flat
             for pin, net in flat.items():
                 self.loads[net].append((cell, name, pin, flat))
-                if pin in ("Y", "GCLK", "QN"):
+                if pin in ("Y", "GCLK", "QN", "H", "L"):
                     self.drivers[net] = (cell, name, flat)
             if SCAN_FLOP.match(cell):
                 self.flops[name] = flat
@@ -276,11 +277,20 @@ def trace_level(module, partitions, partition_chains):
     visited = set()
     chains = [level.trace(index, visited, partition_chains) for index in range(count)]
 
+    # Spare flops have every input, the clock too, on a tie cell until a fix
+    # connects them, and stand on no chain.
+    spares = {name for name, pins in level.flops.items()
+              if pins and all(net in level.drivers and TIE.match(level.drivers[net][0]) for net in pins.values()
+                              if net not in (pins.get("QN"), pins.get("Q")))}
+    if spares:
+        print(f"{module.name}: {len(spares)} spare flops with every input tied, on no chain")
+
     # flop count by clock
     by_clock = defaultdict(int)
     for name, pins in level.flops.items():
-        by_clock[level.clock_of(pins.get("CLK"))] += 1
-    missed = sorted(set(level.flops) - visited)
+        if name not in spares:
+            by_clock[level.clock_of(pins.get("CLK"))] += 1
+    missed = sorted(set(level.flops) - visited - spares)
     if missed:
         raise CheckError(f"{module.name}: {len(missed)} scan flops on no chain, such as {missed[0]}")
     for clock, flops in sorted(by_clock.items()):
