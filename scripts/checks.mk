@@ -14,7 +14,7 @@ MACRO_LEFS_cre_link ?= $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram7_128x64
 CHECK_PARTITIONS ?= cre_lane cre_link
 CHECK_BLOCKS ?= $(CHECK_PARTITIONS) cre
 
-.PHONY: check-floorplan check-floorplan-all check-slvt check-xprop checks-selftest
+.PHONY: top-fill check-floorplan check-floorplan-all check-slvt check-xprop checks-selftest
 
 # floorplan
 # STAGE=place judges a placed DEF and reports the wire items as not checked.
@@ -32,6 +32,11 @@ check-floorplan:
 
 # A level that fails stays a failure unless signoff/pending lists it under
 # floorplan-BLOCK with its figure.
+# Fill of the top's own rows in the south strip and the centre column, which
+# bounds how far a later outline could shrink.
+top-fill:
+	$(PYTHON) scripts/top_fill.py $(BUILD)/cre/$(STAGE)/cre.def $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
 check-floorplan-all:
 	@failed=0; $(foreach block,$(CHECK_BLOCKS),$(call check_floorplan,$(block)) || \
 	  if grep -q "^floorplan-$(block) " signoff/pending; then echo "floorplan of $(block): FAIL, a miss listed in signoff/pending"; \
