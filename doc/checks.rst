@@ -28,10 +28,16 @@ checks, so we measure them with three short scripts of our own. They live in
    * - ``make eco-top-same-selftest``
      - that check on two different DEFs and on a missing file, both of
        which must fail
+   * - ``make top-fill STAGE=final``
+     - the top's own cells over its rows in the south strip, the channel
+       below the lanes and the centre column (a figure, no pass or fail)
+   * - ``make metal-masks-selftest``
+     - the metal-only run's mask comparison (``scripts/mask_diff.py``) on
+       release 1.0's lane against the same lane with spares, which must fail
 
 ``STAGE`` is ``place`` (the default) or ``final`` and picks the DEF under
-``build/BLOCK/STAGE/``. With ``BUILD=build/r1.1`` the checks read release
-1.1's build tree, and ``XPROP_RTL`` names the RTL folder of the four-state
+``build/BLOCK/STAGE/``. With ``BUILD=build/r1.1`` or ``build/r1.2`` the
+checks read that release's build tree, and ``XPROP_RTL`` names the RTL folder of the four-state
 reset check (release 1.1's patched copy is ``build/r1.1/rtl``). Every check prints one line per item with ``PASS``,
 ``FAIL`` or ``NOT CHECKED`` and the measured figure, and exits nonzero on any
 failure. A check that cannot run fails too, for example on a missing file, a

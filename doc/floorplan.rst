@@ -150,11 +150,48 @@ The channel above the lanes is then 8.214 um, and the south strip gets
 34.29 - 8.1 - 2.7 = 23.49 um. The die is 88,902 um2 (run r036), within the
 goal of 92,000 um2.
 
-Routed, the levels came out at these densities (run r036): lanes 63.4%,
-link 62.7%, and the top's own cells (7,123 um2) at 32% of the top's rows,
-channels and port strips included. The top's estimate of 13,961 um2 at 55%
-left room that its south strip and centre column did not need, so a later
-outline may shrink the top's share.
+Routed, the levels came out at these densities (run r036): lanes 63.4% and
+link 62.7%. The top's own cells fill its rows unevenly. ``make top-fill``
+counts them (taps included) by region, on the top of release 1.1, which is
+run r036's layout, and on release 1.2's with its spares (run r045):
+
+.. list-table:: Fill of the top's own rows
+   :header-rows: 1
+
+   * - region
+     - rows
+     - cells, release 1.1
+     - cells, release 1.2
+   * - south strip, 23.38 um of rows
+     - 8,412 um2
+     - 1,083 um2 (12.9%)
+     - 1,104 um2 (13.1%)
+   * - channel below the lanes, 8.21 um
+     - 2,627 um2
+     - 2,221 um2 (84.5%)
+     - 2,284 um2 (86.9%)
+   * - centre column
+     - 4,431 um2
+     - 2,923 um2 (66.0%)
+     - 2,992 um2 (67.5%)
+   * - channel above the lanes, lane gaps, port strips
+     - 4,899 um2
+     - 1,102 um2 (22.5%)
+     - 1,160 um2 (23.7%)
+   * - all
+     - 20,369 um2
+     - 7,328 um2 (36.0%)
+     - 7,540 um2 (37.0%)
+
+The AXI4 stations settled in the channel right below their lanes, so the
+south strip holds little logic and is mostly room for the 512-bit R and W
+wiring from the pins. Its size is set by the 20 um floor, not by its cells.
+With the south strip at that floor, the equations above give lanes 130.72 um
+tall and 72.74 um wide, rounded to 73.008 um, and a die of 361.408 x
+241.380 um (87,237 um2). A later outline could therefore recover about
+1,700 um2, 1.9% of today's 88,902 um2, and no more while the floor stands.
+This figure is computed from the equations and has not been through the
+flow.
 
 Runs r033 and r034 used a first derived outline, 368.496 um wide, sized
 with earlier growth figures. Run r035 measured the growth again, after the

@@ -25,6 +25,13 @@ LEF abstract is identical to release 1.0's, and the top's own netlist, DEF
 and SPEF are release 1.0's files, so a chip that placed release 1.0 takes
 release 1.1 without any change to its floorplan or routing.
 
+Release 1.2 is handed off by ``make spares-handoff``, into
+``build/r1.2/handoff/``. It adds a spare list to each level's folder, the
+view that the chip's ECO engineers need for a metal-only fix (doc/spares.rst).
+The ports, pins and outline of every level are release 1.1's, so the chip's
+floorplan and routing take release 1.2 unchanged, but its GDS, netlists,
+SPEF and the partitions' abstracts are new files.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 26 34 26
@@ -65,6 +72,12 @@ release 1.1 without any change to its floorplan or routing.
      - ``droop_temp_monitor.lef``, ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - the monitor inside the block, for chip LVS and timing
      - the generator ``macros/monitor_views.py``
+   * - spare list, release 1.2
+     - ``<level>_spares.csv``
+     - metal-only ECOs: each spare's instance, cell, function, cluster,
+       place in um and tie net
+     - the spare stage (``flow/lib/spares.tcl``), copied by ``make
+       spares-handoff``
    * - checks
      - ``timing_model_ss.txt``, ``timing_model_ff.txt``,
        ``partition_budgets.rst``

@@ -4,7 +4,8 @@ Releases
 A release is the layout of one commit, signed off at every level. Release
 1.0 is the design as it was frozen and closed. Release 1.1 is the same layout
 with one functional ECO in ``cre_lane``, made on the routed lane of release
-1.0 rather than by running the flow again.
+1.0 rather than by running the flow again. Release 1.2 is release 1.1 with
+spare cells at every level, for metal-only fixes (doc/spares.rst).
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +25,12 @@ with one functional ECO in ``cre_lane``, made on the routed lane of release
        shift of zero
      - s013, a ``make signoff`` of a clean checkout (``cre_lane_eco``,
        ``cre_link``, ``cre_eco``), and the release runs s014
+   * - 1.2
+     - see the README's release table
+     - spare cells at every level, inserted on release 1.1's routed
+       databases; the RTL does not change
+     - s016 (``cre_lane_spares``, ``cre_link_spares``, ``cre_spares``), and
+       the metal-only run ``cre_lane_metal``
 
 Rebuilding a release
 --------------------
@@ -41,7 +48,9 @@ Release 1.1 adds the ECO on top of that build:
 
    make all-final      # release 1.0, the base build in build/
    make eco            # release 1.1 in build/r1.1/
-   make signoff        # RELEASE=1.1 by default; RELEASE=1.0 signs off the base
+   make spares         # release 1.2 in build/r1.2/
+   make metal-eco      # the metal-only run in build/metal/
+   make signoff        # RELEASE=1.2 by default; RELEASE=1.1 or 1.0 signs off an earlier one
 
 ``make eco`` applies the patches of ``eco/1.1`` to a copy of ``rtl/`` in
 ``build/r1.1/rtl``, synthesizes the lane from it with the base settings,
@@ -157,3 +166,41 @@ to release 1.0's, so the top needs no change.
 
 ``cre_link`` did not change, and its configuration and sign-off are release
 1.0's.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to every level of release 1.1: 27 clusters in
+each lane, 79 in the link and 104 in the top's own rows, 5,557 spares in the
+tile. ``eco/spares.mk`` runs the spare stage (``flow/lib/spares.tcl``) on the
+routed lane of release 1.1, on the base link and on the top of release 1.1,
+all with the plan in ``eco/1.2/spares.tcl``, and then the base flow's final
+stage and the partitions' views. Its tree ``build/r1.2`` is laid out like the
+base one, and each level's ``synth`` folder there links to the release 1.1
+netlist of that level, so the base rules for equivalence, flat timing, the
+two-tile run, the scan shift and the hand-off run on it under make's ``-o``
+(``make spares-equiv``, ``spares-flat-timing``, ``spares-two-tile``,
+``spares-handoff``). doc/spares.rst gives the plan, its sizes and the
+metal-only run.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's configuration (``cre_lane_spares``, ``cre_link_spares``,
+``cre_spares``) takes release 1.1's RTL and synthesized netlist, so its
+``equiv`` check proves that the spares add no function. Each has a
+``[frozen]`` table whose start is release 1.1's routed DEF of the level and
+keeps the ports, pins, pin order, outline, placement, clock tree and logic.
+The top's start is now release 1.1's top DEF, which differs from the final
+DEF of release 1.2, so the check judges the top's placement and pins itself,
+and ``make eco-top-same`` serves release 1.1 only. The spare flops and clock
+gates are new registers and clock pins, which the clock tree and logic items
+count, so they stand under ``except`` (``spare_*``) with that reason. The
+first whole run of the lane (s015) failed on exactly these two items. The
+goals hold every level to no cell of release 1.1 moved, resized or removed.
+
+The metal-only run is signed off as ``cre_lane_metal``: release 1.1's RTL
+and netlist, and a ``[frozen]`` table from release 1.0's lane with spares
+that keeps ``base_layers`` (every cell and filler in its place), ports, pins,
+pin order, outline and clock tree, with goals of no cell added, moved,
+resized or removed.

@@ -98,8 +98,10 @@ forks, ends at another output, reaches a flop twice, has no flops or mixes
 clocks. The traced lengths are then checked against the netlist itself. On each
 clock the chains must hold exactly the scan flops of that clock, no flop may be
 left out, chains of one clock may differ by 4 flops at most, and every flop
-other than a reset synchronizer must be a scan flop. A netlist that cannot be
-read or parsed fails.
+other than a reset synchronizer must be a scan flop. A spare flop of release
+1.2, whose every input, the clock too, is on a tie cell, stands on no chain
+and is counted apart (doc/spares.rst). A netlist that cannot be read or
+parsed fails.
 
 The level's netlist is then simulated in Verilator with the kit's cell models
 and the macro models (SRAMs and, at the top, the monitor). The top runs with
