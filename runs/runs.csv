@@ -46,3 +46,11 @@ r039,cre_lane,eco,0.0,0.0,+10.1,not measured,0,not measured,uncommitted on 3d82d
 r040,cre_lane,eco,0.0,0.0,+10.1,not measured,0,not measured,uncommitted on 3d82daf,one AND gate a register (40 cells); -81.3 ps after routing with each gate drawn to the select's loads; repair resized 61 cells and moved 8
 r041,cre_lane,final,0.0,0.0,+10.1,not measured,0,not measured,4f5a2a9,gates placed by their nets of three pins or fewer; 40 added none moved resized or removed; 81 nets rerouted; +26.4 ps setup through the select's root at 41 loads; sign-off +35.6 ps
 r042,cre_lane,final,0.0,0.0,+10.1,not measured,0,not measured,03b6cbc,each gate taps the select's net nearest its register; 40 added none moved resized or removed; 83 nets rerouted; +27.6 ps setup on the patched shift path; sign-off s011 +36.7 ps and +9.9 ps hold
+r043,cre_lane,final,0.0,0.0,+10.1,not measured,0,not measured,uncommitted on 87ebd6f,release 1.2 spares with the first plan (2 AND2 and 1 OR2 a cluster): 27 clusters and 439 spares; utilization 63.43% to 63.95%; timing as release 1.1
+r043,cre_link,final,0.0,0.0,+10.3,not measured,0,not measured,uncommitted on 87ebd6f,release 1.2 spares with the first plan: 79 clusters and 1264 spares; utilization 62.72% to 63.32%; +8.8 ps setup as release 1.1
+r043,cre,final,0.0,0.0,+10.8,not measured,0,not measured,uncommitted on 87ebd6f,release 1.2 spares with the first plan: 104 clusters and 1664 spares in the top's rows; +11.0 ps setup (release 1.1 +10.6 ps)
+r044,cre_lane,final,-1.8,-1.8,+10.1,not measured,0,not measured,uncommitted on 87ebd6f,metal-only ECO of release 1.1's change on release 1.0's lane with the first plan: 19 AND2 and 21 NAND2 with an inverter; 117 nets rerouted; the worst path through a pair missed setup
+r045,cre_lane,final,0.0,0.0,+10.1,not measured,0,not measured,f4949d1,release 1.2 spares with 4 AND2 and 2 OR2 a cluster: 27 clusters and 520 spares; utilization 63.43% to 64.02%; +27.6 ps setup as release 1.1
+r045,cre_link,final,0.0,0.0,+10.3,not measured,0,not measured,f4949d1,release 1.2 spares: 79 clusters and 1501 spares; utilization 62.72% to 63.40%; +8.8 ps setup as release 1.1
+r045,cre,final,0.0,0.0,+10.8,not measured,0,not measured,f4949d1,release 1.2 spares: 104 clusters and 1976 spares; +10.4 ps setup (release 1.1 +10.6 ps)
+r046,cre_lane,final,0.0,0.0,+10.1,not measured,0,not measured,f4949d1,metal-only ECO of release 1.1's change with the second plan: 40 spare AND2 of 13 clusters at 10.1 um mean and 15.7 um worst from their registers; 96 nets rerouted; M2 to M6 and V1 to V5 changed; +1.9 ps setup; sign-off s016 +12.7 ps
