@@ -247,3 +247,16 @@ sources.VDD_MON = [
 # power of each partition at its own workload (runs r026 and r027)
 macro_mw.cre_lane = 37.3
 macro_mw.cre_link = 78.3
+
+# The stage's own targets: no cell of release 1.1 moved, resized or removed
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
