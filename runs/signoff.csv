@@ -99,6 +99,56 @@ cre_lane_eco,setup_slack_ns,0.036704
 cre_lane_eco,synth_cells,17828
 cre_lane_eco,timed_endpoints,19233
 cre_lane_eco,wire_length_um,134972
+cre_lane_metal,bench_cycles,5646
+cre_lane_metal,bench_latency_flit_later,12
+cre_lane_metal,bench_latency_operand_later,14
+cre_lane_metal,bench_link_ready_edge,5
+cre_lane_metal,bench_link_stop_cycles,4
+cre_lane_metal,bench_register_access_cycles,133
+cre_lane_metal,bench_ring_gbps,89.6
+cre_lane_metal,bench_ring_group_cycles,2906
+cre_lane_metal,bench_throttle_last_tx_cycle,9
+cre_lane_metal,bench_throttle_resume_tx_cycle,10
+cre_lane_metal,bench_workload_end_ns,1762.9
+cre_lane_metal,bench_workload_start_ns,1031.7
+cre_lane_metal,cell_area_um2,3304.73
+cre_lane_metal,core_area_um2,9613.7
+cre_lane_metal,die_area_um2,9653.59
+cre_lane_metal,excepted_endpoints,14
+cre_lane_metal,exceptions,7
+cre_lane_metal,hold_slack_ns,0.009853
+cre_lane_metal,max_delays_ns,5.714
+cre_lane_metal,period_ns,0.714
+cre_lane_metal,power_mw,37.0734
+cre_lane_metal,setup_slack_ns,0.012693
+cre_lane_metal,synth_cells,17828
+cre_lane_metal,timed_endpoints,19233
+cre_lane_metal,wire_length_um,136074
+cre_lane_spares,bench_cycles,5646
+cre_lane_spares,bench_latency_flit_later,12
+cre_lane_spares,bench_latency_operand_later,14
+cre_lane_spares,bench_link_ready_edge,5
+cre_lane_spares,bench_link_stop_cycles,4
+cre_lane_spares,bench_register_access_cycles,133
+cre_lane_spares,bench_ring_gbps,89.6
+cre_lane_spares,bench_ring_group_cycles,2906
+cre_lane_spares,bench_throttle_last_tx_cycle,9
+cre_lane_spares,bench_throttle_resume_tx_cycle,10
+cre_lane_spares,bench_workload_end_ns,1762.9
+cre_lane_spares,bench_workload_start_ns,1031.7
+cre_lane_spares,cell_area_um2,3308.23
+cre_lane_spares,core_area_um2,9613.7
+cre_lane_spares,die_area_um2,9653.59
+cre_lane_spares,excepted_endpoints,14
+cre_lane_spares,exceptions,7
+cre_lane_spares,hold_slack_ns,0.009853
+cre_lane_spares,max_delays_ns,5.714
+cre_lane_spares,period_ns,0.714
+cre_lane_spares,power_mw,37.0668
+cre_lane_spares,setup_slack_ns,0.036695
+cre_lane_spares,synth_cells,17828
+cre_lane_spares,timed_endpoints,19233
+cre_lane_spares,wire_length_um,135289
 cre_link,bench_cycles,5646
 cre_link,bench_latency_flit_later,12
 cre_link,bench_latency_operand_later,14
@@ -124,3 +174,53 @@ cre_link,setup_slack_ns,0.00673
 cre_link,synth_cells,40023
 cre_link,timed_endpoints,42413
 cre_link,wire_length_um,526953
+cre_link_spares,bench_cycles,5646
+cre_link_spares,bench_latency_flit_later,12
+cre_link_spares,bench_latency_operand_later,14
+cre_link_spares,bench_link_ready_edge,5
+cre_link_spares,bench_link_stop_cycles,4
+cre_link_spares,bench_register_access_cycles,133
+cre_link_spares,bench_ring_gbps,89.6
+cre_link_spares,bench_ring_group_cycles,2906
+cre_link_spares,bench_throttle_last_tx_cycle,9
+cre_link_spares,bench_throttle_resume_tx_cycle,10
+cre_link_spares,bench_workload_end_ns,1762.9
+cre_link_spares,bench_workload_start_ns,1031.7
+cre_link_spares,cell_area_um2,7916.94
+cre_link_spares,core_area_um2,23575.3
+cre_link_spares,die_area_um2,23765.4
+cre_link_spares,excepted_endpoints,14
+cre_link_spares,exceptions,7
+cre_link_spares,hold_slack_ns,0.010205
+cre_link_spares,max_delays_ns,5.714
+cre_link_spares,period_ns,0.714
+cre_link_spares,power_mw,77.2331
+cre_link_spares,setup_slack_ns,0.006739
+cre_link_spares,synth_cells,40023
+cre_link_spares,timed_endpoints,42413
+cre_link_spares,wire_length_um,527884
+cre_spares,bench_cycles,5646
+cre_spares,bench_latency_flit_later,12
+cre_spares,bench_latency_operand_later,14
+cre_spares,bench_link_ready_edge,5
+cre_spares,bench_link_stop_cycles,4
+cre_spares,bench_register_access_cycles,133
+cre_spares,bench_ring_gbps,89.6
+cre_spares,bench_ring_group_cycles,2906
+cre_spares,bench_throttle_last_tx_cycle,9
+cre_spares,bench_throttle_resume_tx_cycle,10
+cre_spares,bench_workload_end_ns,1762.9
+cre_spares,bench_workload_start_ns,1031.7
+cre_spares,cell_area_um2,7325.04
+cre_spares,core_area_um2,85696.1
+cre_spares,die_area_um2,88901.8
+cre_spares,excepted_endpoints,336
+cre_spares,exceptions,11
+cre_spares,hold_slack_ns,0.010844
+cre_spares,max_delays_ns,5.714
+cre_spares,period_ns,0.714
+cre_spares,power_mw,255.729
+cre_spares,setup_slack_ns,0.003845
+cre_spares,synth_cells,30937
+cre_spares,timed_endpoints,44254
+cre_spares,wire_length_um,454607
