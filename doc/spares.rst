@@ -155,8 +155,12 @@ At the top, the clusters follow the registers of the AXI4 stations in the
 channel below the lanes and in the south strip, and those of the register
 node, the CSR bus and the monitor interface in the centre column. The
 register node runs on ``reg_clk``, and its 83 registers have a cluster within
-12.9 um. The worst ``core_clk`` register, 20.3 um from a cluster, stands where
-the narrow channels left no free site near its square's centre.
+12.9 um. The worst ``core_clk`` registers, 20.3 um from a cluster, are read
+station registers in the channel below lane 0, which is 85% full
+(doc/floorplan.rst): their square's cluster could not be placed among them.
+A cluster's cells stand within 4.1 um of its mean place in the lane and
+8.7 um in the link, but up to 37 um at the top, where the legalizer found
+room for some of them only beyond the full channel.
 
 Each level's spare list (instance, cell, function, cluster, place, tie net)
 is ``spares.csv`` in the level's ECO folder and a hand-off view, listed in
