@@ -26,11 +26,12 @@ spare cells at every level, for metal-only fixes (doc/spares.rst).
      - s013, a ``make signoff`` of a clean checkout (``cre_lane_eco``,
        ``cre_link``, ``cre_eco``), and the release runs s014
    * - 1.2
-     - see the README's release table
+     - commit e9efda9
      - spare cells at every level, inserted on release 1.1's routed
        databases; the RTL does not change
-     - s016 (``cre_lane_spares``, ``cre_link_spares``, ``cre_spares``), and
-       the metal-only run ``cre_lane_metal``
+     - s016 (``cre_lane_spares``, ``cre_link_spares``, ``cre_spares``, and
+       the metal-only run ``cre_lane_metal``), s017, a ``make signoff`` of a
+       clean checkout
 
 Rebuilding a release
 --------------------
