@@ -7,12 +7,20 @@ if {[info exists ::SIGNOFF_MODE]} {
   set constraint_mode $::env(SIGNOFF_MODE)
 }
 
+# Period of core_clk in func: 714 ps, or a speed grade's (CORE_PERIOD)
+set core_period 714
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+
 # clocks
 if {$constraint_mode eq "shift"} {
   create_clock -name core_clk -period 10000 [get_ports core_clk]
   create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 } else {
-  create_clock -name core_clk -period 714 [get_ports core_clk]
+  create_clock -name core_clk -period $core_period [get_ports core_clk]
   create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 }
 set_clock_uncertainty -setup 21 [all_clocks]
@@ -125,7 +133,7 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[23]}]
 if {$constraint_mode eq "shift"} {
   set_max_delay -ignore_clock_latency 5000 -from $reset_inputs
 } else {
-  set_max_delay -ignore_clock_latency 714 -from $reset_inputs
+  set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
 }
 set_false_path -hold -from $reset_inputs
 
@@ -133,7 +141,7 @@ set_false_path -hold -from $reset_inputs
 # Request and acknowledge cross through two-flop synchronizers, and the
 # fields and results they qualify are held stable meanwhile, so one core_clk
 # period keeps the skew between the bits well inside the synchronizer delay.
-set_max_delay -ignore_clock_latency 714 -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 714 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

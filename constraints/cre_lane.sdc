@@ -14,11 +14,19 @@ if {[info exists ::SIGNOFF_ROLE]} {
   set corner_role $::env(SIGNOFF_ROLE)
 }
 
+# Period of core_clk in func: 714 ps, or a speed grade's (CORE_PERIOD)
+set core_period 714
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+
 # clock
 if {$constraint_mode eq "shift"} {
   create_clock -name core_clk -period 10000 [get_ports core_clk]
 } else {
-  create_clock -name core_clk -period 714 [get_ports core_clk]
+  create_clock -name core_clk -period $core_period [get_ports core_clk]
 }
 set_clock_uncertainty -setup 21 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -80,12 +88,25 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 # Every boundary is registered on both sides, so each port takes 60% of the
-# period and leaves 40% inside, and the top's wire between two partitions
-# gets what is left of the outside share. Every port keeps this budget in
+# period (428 ps at 714) and leaves 40% inside, and the top's wire between
+# two partitions gets what is left of the outside share. A speed grade sets
+# its own split (INPUT_BUDGET, OUTPUT_BUDGET). Every port keeps its budget in
 # shift mode, where it is easily met.
-set_input_delay {*}$core_outside -max 428 $data_inputs
+set input_budget [expr {round(0.6 * $core_period)}]
+if {[info exists ::INPUT_BUDGET]} {
+  set input_budget $::INPUT_BUDGET
+} elseif {[info exists ::env(INPUT_BUDGET)]} {
+  set input_budget $::env(INPUT_BUDGET)
+}
+set output_budget [expr {round(0.6 * $core_period)}]
+if {[info exists ::OUTPUT_BUDGET]} {
+  set output_budget $::OUTPUT_BUDGET
+} elseif {[info exists ::env(OUTPUT_BUDGET)]} {
+  set output_budget $::env(OUTPUT_BUDGET)
+}
+set_input_delay {*}$core_outside -max $input_budget $data_inputs
 set_input_delay {*}$core_outside -min 0 $data_inputs
-set_output_delay {*}$core_outside -max 428 $data_outputs
+set_output_delay {*}$core_outside -max $output_budget $data_outputs
 set_output_delay {*}$core_outside -min 0 $data_outputs
 
 # The top's synchronized reset reaches rst_n from another clock tree, so it
@@ -95,6 +116,6 @@ set_output_delay {*}$core_outside -min 0 $data_outputs
 if {$constraint_mode eq "shift"} {
   set_max_delay -ignore_clock_latency 5000 -from $reset_inputs
 } else {
-  set_max_delay -ignore_clock_latency 714 -from $reset_inputs
+  set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
 }
 set_false_path -hold -from $reset_inputs
