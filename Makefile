@@ -43,10 +43,14 @@ LAYOUT_LIBERTY_SLOW = $(foreach vt,$(LAYOUT_VT_LIST),$(call kit_liberty,$(vt),SS
 LAYOUT_LIBERTY_FAST = $(foreach vt,$(LAYOUT_VT_LIST),$(call kit_liberty,$(vt),FF))
 LAYOUT_LIBERTY_TYPICAL = $(foreach vt,$(LAYOUT_VT_LIST),$(call kit_liberty,$(vt),TT))
 
+# A speed grade builds its own tree with its own design descriptions, period
+# and settings (flow/grade.mk).
+include flow/grade.mk
+
 # sources: each level's RTL is the file list of its design description
 PACKAGES = $(sort $(wildcard rtl/*_pkg.sv))
 RTL = $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)$(DESIGN_SUFFIX).json 2>/dev/null)
 $(foreach block,$(BLOCKS),$(eval RTL_$(block) ?= $(or $(call design_files,$(block)),$(RTL))))
 SDC_cre_lane ?= constraints/cre_lane.sdc
 SDC_cre_link ?= constraints/cre_link.sdc
@@ -120,10 +124,12 @@ endef
 # Tile outline: the die and lane widths follow from every level's netlist.
 OUTLINE = $(BUILD)/plan/outline.tcl
 OUTLINE_LEFS = $(CELL_LEFS) $(foreach block,$(BLOCKS),$(MACRO_LEFS_$(block)))
+ifndef GRADE
 $(OUTLINE): $(foreach block,$(BLOCKS),$(BUILD)/$(block)/synth/$(block).v) flow/lib/outline.tcl \
   flow/lib/plan.tcl $(foreach block,$(BLOCKS),flow/$(block)/setup.tcl)
 	@mkdir -p $(@D)
 	tclsh flow/lib/outline.tcl $@ flow $(filter %.v,$^) $(OUTLINE_LEFS)
+endif
 outline: $(OUTLINE)
 
 # $(1) block, $(2) stage
@@ -131,7 +137,7 @@ define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.sha: $(BUILD)/$(1)/$(previous_$(2))/$(1).$(if $(filter floorplan,$(2)),v,odb) \
   $(if $(filter floorplan,$(2)),$(OUTLINE)) \
   $(if $(and $(filter floorplan,$(2)),$(BLACKBOXES_$(1))),$(VIEWS)) FORCE
-	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(MACRO_LEFS_$(1)) $$(COMMON_FLOW) $$(STAGE_FLOW_$(2)),$$(LAYOUT_VT_LIST) $$(THREADS))
+	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(MACRO_LEFS_$(1)) $$(COMMON_FLOW) $$(STAGE_FLOW_$(2)) $$(GRADE_FLOW),$$(strip $$(LAYOUT_VT_LIST) $$(THREADS) $$(GRADE_SETTINGS)))
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	$$(call run_layout,$(2))
 $(BUILD)/$(1)/$(2)/$(1).png: $(BUILD)/$(1)/$(2)/$(1).odb
@@ -145,13 +151,13 @@ $(BUILD)/$(1)/%: BLOCK = $(1)
 $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
 
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	$$(call hash_inputs,$$(RTL_$(1)) $$(SDC) $$(MACRO_LIBERTY_$(1)) tools/synth.tcl,$$(VT_LIST) $$(DONT_USE_CELLS) $$(SYNTH_EFFORT) $$(BLACKBOXES_$(1)))
+	$$(call hash_inputs,$$(RTL_$(1)) $$(SDC) $$(MACRO_LIBERTY_$(1)) tools/synth.tcl,$$(VT_LIST) $$(DONT_USE_CELLS) $$(SYNTH_EFFORT) $$(BLACKBOXES_$(1))$$(if $$(GRADE_SETTINGS), $$(GRADE_SETTINGS)))
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	$$(run_synthesis)
 
 # views for the level above, one corner a session
 $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/$(VIEWS_STAGE)/$(1).odb FORCE
-	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(COMMON_FLOW) $$(STAGE_FLOW_views),$$(VIEW_CORNERS))
+	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(COMMON_FLOW) $$(STAGE_FLOW_views) $$(GRADE_FLOW),$$(strip $$(VIEW_CORNERS) $$(GRADE_SETTINGS)))
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
 	$$(call run_views)
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef

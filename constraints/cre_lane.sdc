@@ -89,9 +89,10 @@ set core_outside [at_mean_arrival core_clk]
 
 # Every boundary is registered on both sides, so each port takes 60% of the
 # period (428 ps at 714) and leaves 40% inside, and the top's wire between
-# two partitions gets what is left of the outside share. A speed grade sets
-# its own split (INPUT_BUDGET, OUTPUT_BUDGET). Every port keeps its budget in
-# shift mode, where it is easily met.
+# two partitions gets what is left of the outside share. An input's shortest
+# outside path is taken as zero. A speed grade sets its own split
+# (INPUT_BUDGET, OUTPUT_BUDGET) and shortest input path (INPUT_MINIMUM).
+# Every port keeps its budget in shift mode, where it is easily met.
 set input_budget [expr {round(0.6 * $core_period)}]
 if {[info exists ::INPUT_BUDGET]} {
   set input_budget $::INPUT_BUDGET
@@ -104,8 +105,14 @@ if {[info exists ::OUTPUT_BUDGET]} {
 } elseif {[info exists ::env(OUTPUT_BUDGET)]} {
   set output_budget $::env(OUTPUT_BUDGET)
 }
+set input_minimum 0
+if {[info exists ::INPUT_MINIMUM]} {
+  set input_minimum $::INPUT_MINIMUM
+} elseif {[info exists ::env(INPUT_MINIMUM)]} {
+  set input_minimum $::env(INPUT_MINIMUM)
+}
 set_input_delay {*}$core_outside -max $input_budget $data_inputs
-set_input_delay {*}$core_outside -min 0 $data_inputs
+set_input_delay {*}$core_outside -min $input_minimum $data_inputs
 set_output_delay {*}$core_outside -max $output_budget $data_outputs
 set_output_delay {*}$core_outside -min 0 $data_outputs
 

@@ -152,7 +152,7 @@ handoff-check: $(foreach corner,ss ff,$(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP)_$
 	$(call check_session,wires,slow,$(CHECK_DIR)/wires.txt,CHECK_DB=$(call final_file,$(HANDOFF_TOP),.odb))
 	$(PYTHON) scripts/check_timing_model.py budgets --slow $(CHECK_DIR)/boundary_ss.txt \
 	  --fast $(CHECK_DIR)/boundary_ff.txt --wires $(CHECK_DIR)/wires.txt \
-	  --run "build of commit $$(git describe --always --dirty)" --out $(HANDOFF)/partition_budgets.rst
+	  --run "build of commit $$(git describe --always --dirty)" --out $(HANDOFF)/partition_budgets.rst $(HANDOFF_BUDGET_ARGS)
 	@status=0; for corner in ss ff; do \
 	  grep -q "^timing model check $$corner: PASS" $(HANDOFF)/timing_model_$$corner.txt 2>/dev/null || status=1; \
 	done; \

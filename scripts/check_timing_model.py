@@ -128,7 +128,7 @@ def report(rows, failures, tolerance, corner):
 # partition budgets
 
 # Every partition port has 428 ps outside (60% of 714 ps) and 0 ps minimum,
-# as the partitions' SDCs set them.
+# as the partitions' SDCs set them, unless a speed grade gives its own.
 BUDGET_MAX_PS = 428
 BUDGET_MIN_PS = 0
 GROUP_PORTS = {
@@ -175,7 +175,7 @@ def slack_text(value):
     return "untimed" if value is None else f"{value:+.1f}"
 
 
-def budget_table(slow, fast, wires, run):
+def budget_table(slow, fast, wires, run, budget_max, budget_min):
     setup = read_groups(slow, 3)
     hold = read_groups(fast, 3)
     lengths = read_groups(wires, 1)
@@ -191,7 +191,7 @@ def budget_table(slow, fast, wires, run):
         top = number(setup[key][2])
         lines += [f"   * - ``{level}``", f"     - {GROUP_PORTS.get(key, group)}",
                   f"     - {'input' if direction == 'in' else 'output'}",
-                  f"     - {BUDGET_MAX_PS} / {BUDGET_MIN_PS}", f"     - {float(lengths[key][0]):.0f}",
+                  f"     - {budget_max} / {budget_min}", f"     - {float(lengths[key][0]):.0f}",
                   f"     - {'untimed' if top is None else f'{top:.0f}'}",
                   f"     - {slack_text(setup[key][0])}", f"     - {slack_text(hold[key][1])}"]
     return "\n".join(lines)
@@ -217,6 +217,8 @@ def main():
     budgets.add_argument("--wires", required=True, help="longest top nets at the boundary")
     budgets.add_argument("--run", required=True, help="name of the build, for the caption")
     budgets.add_argument("--out", required=True)
+    budgets.add_argument("--budget-max", type=int, default=BUDGET_MAX_PS, help="outside share of each port, ps")
+    budgets.add_argument("--budget-min", type=int, default=BUDGET_MIN_PS, help="shortest outside input path, ps")
     args = parser.parse_args()
 
     try:
@@ -224,7 +226,7 @@ def main():
             write_wrapper(args.liberty, args.cell, args.top, args.out)
             return 0
         if args.command == "budgets":
-            Path(args.out).write_text(budget_table(args.slow, args.fast, args.wires, args.run) + "\n")
+            Path(args.out).write_text(budget_table(args.slow, args.fast, args.wires, args.run, args.budget_max, args.budget_min) + "\n")
             print(f"partition budgets written to {args.out}")
             return 0
         rows, failures = compare(read_slacks(args.flat), read_slacks(args.model), args.tolerance)

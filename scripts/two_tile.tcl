@@ -26,7 +26,11 @@ link_design two_tile
 # Both tiles take one core_clk and one reg_clk, each pin driven as in the
 # tile's own constraints and reached at the same time. No clock path is
 # shared between the tiles, so the derates apply to each tree in full.
-create_clock -name core_clk -period 714 [get_ports {west_core_clk east_core_clk}]
+set core_period 714
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name core_clk -period $core_period [get_ports {west_core_clk east_core_clk}]
 create_clock -name reg_clk -period 5000 [get_ports {west_reg_clk east_reg_clk}]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -56,8 +60,8 @@ if {$corner eq "fast"} {
 }
 
 # register ring handshake between the clocks, as in the tile
-set_max_delay -ignore_clock_latency 714 -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 714 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 

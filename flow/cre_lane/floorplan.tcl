@@ -19,6 +19,10 @@ set area [expr {([instance_area $cells] * $placement_growth + [instance_area $ma
 # on a rail at the edge reach 23 nm past it, and the abstract then closed
 # that strip over every pin, so the top could not enter them.
 set core_height [snap_up [expr {$area / $lane_width}] [expr {2 * $row_height}]]
+# A build that keeps an earlier outline gives its height instead.
+if {[info exists partition_height]} {
+  set core_height [expr {$partition_height - 2 * $row_height}]
+}
 set lane_height [expr {$core_height + 2 * $row_height}]
 puts "floorplan: lane $lane_width x $lane_height um for [format %.0f $area] um2"
 initialize_floorplan -site asap7sc7p5t \

@@ -19,6 +19,10 @@ set area [expr {([instance_area $cells] * $layout_growth + [instance_area $macro
 # The rows stop one row short of the north and south edges, so that no via
 # of the grid reaches past the edge and closes the pins in the abstract.
 set core_height [snap_up [expr {$area / $link_width}] [expr {2 * $row_height}]]
+# A build that keeps an earlier outline gives its height instead.
+if {[info exists partition_height]} {
+  set core_height [expr {$partition_height - 2 * $row_height}]
+}
 set link_height [expr {$core_height + 2 * $row_height}]
 puts [format "floorplan: link %.3f x %.3f um for %.0f um2" $link_width $link_height $area]
 initialize_floorplan -site asap7sc7p5t \

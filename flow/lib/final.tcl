@@ -37,6 +37,12 @@ read_constraints
 source $flow/lib/report.tcl
 report_stage final
 
+# spare list of a build that placed its spares with the logic
+if {[info exists ::env(LOGIC_SPARE_PLAN)]} {
+  source $flow/lib/spare_cells.tcl
+  write_spare_report $results/final/spares.csv $results/final/spares.txt
+}
+
 write_db $results/final/$block.odb
 write_def $results/final/$block.def
 write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $results/final/$block.v

@@ -15,6 +15,14 @@ stitch_scan_chains $scan_ports $synchronizer_first_stages
 # timing-driven placement
 buffer_ports -buffer_cell BUFx3_ASAP7_75t_L
 global_placement -timing_driven -density $place_density
+
+# A build that plans spares from the start places its clusters here, so
+# that legalizing makes room for them beside their registers.
+if {[info exists ::env(LOGIC_SPARE_PLAN)]} {
+  source $flow/lib/spare_cells.tcl
+  source $::env(LOGIC_SPARE_PLAN)
+  place_spare_clusters
+}
 estimate_parasitics -placement
 
 # repair and legalization

@@ -42,6 +42,11 @@ set outline_file $::env(BUILD)/plan/outline.tcl
 source $flow/lib/plan.tcl
 source $flow/$block/setup.tcl
 
+# A speed grade's settings follow the level's own and replace some of them.
+if {[info exists ::env(GRADE)] && [file exists $flow/grade_$::env(GRADE)/$block.tcl]} {
+  source $flow/grade_$::env(GRADE)/$block.tcl
+}
+
 # Read the design and constraints of this stage: the synthesized netlist at
 # the floorplan, the saved database of the stage before it later on.
 proc load_design {stage} {

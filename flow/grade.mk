@@ -1,0 +1,75 @@
+# Release 2.0: the 1.50 GHz speed grade of release 1.1's function
+#
+# The grade builds every level afresh in a tree of its own, from release
+# 1.1's RTL tree, at a core_clk period of 666 ps. It keeps the base build's
+# outline and pins, and places release 1.2's spare plan with the logic.
+# The rules at the end run make with GRADE=1500 and BUILD set to that tree,
+# which selects the settings below.
+
+GRADE_BUILD = $(BUILD)/r2.0
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=1500 BASE_BUILD=$(BUILD)
+
+ifeq ($(GRADE),1500)
+DESIGN_SUFFIX = _1500
+export GRADE
+export CORE_PERIOD = 666
+export LOGIC_SPARE_PLAN = $(abspath eco/1.2/spares.tcl)
+
+# Port budgets of the partitions at 666 ps, in ps outside the partition,
+# and the shortest outside input path that flat timing shows
+# (doc/grade_1500.rst)
+GRADE_INPUT_BUDGET_cre_lane = 400
+GRADE_OUTPUT_BUDGET_cre_lane = 400
+GRADE_INPUT_MINIMUM_cre_lane = 25
+GRADE_INPUT_BUDGET_cre_link = 400
+GRADE_OUTPUT_BUDGET_cre_link = 400
+GRADE_INPUT_MINIMUM_cre_link = 25
+$(foreach block,cre_lane cre_link,\
+  $(eval $(BUILD)/$(block)/%: export INPUT_BUDGET = $(GRADE_INPUT_BUDGET_$(block)))\
+  $(eval $(BUILD)/$(block)/%: export OUTPUT_BUDGET = $(GRADE_OUTPUT_BUDGET_$(block)))\
+  $(eval $(BUILD)/$(block)/%: export INPUT_MINIMUM = $(GRADE_INPUT_MINIMUM_$(block))))
+
+# Settings and files that every stage of the grade hashes beside its own
+GRADE_SETTINGS = grade=$(GRADE) period=$(CORE_PERIOD) \
+  budgets=$(foreach block,cre_lane cre_link,$(GRADE_INPUT_BUDGET_$(block))/$(GRADE_OUTPUT_BUDGET_$(block))/$(GRADE_INPUT_MINIMUM_$(block)))
+GRADE_FLOW = flow/lib/spare_cells.tcl eco/1.2/spares.tcl $(wildcard flow/grade_1500/*.tcl)
+
+# The grade keeps the base build's outline.
+OUTLINE = $(BUILD)/plan/outline.tcl
+$(OUTLINE):
+	@test -f $(BASE_BUILD)/plan/outline.tcl || { echo "grade: the base build has no outline"; exit 1; }
+	@mkdir -p $(BUILD)
+	ln -sfn ../plan $(BUILD)/plan
+endif
+
+.PHONY: grade
+
+# one target of the grade's tree: make grade-cre_lane-route, grade-all-final
+grade-%: eco-rtl outline
+	$(GRADE_MAKE) $*
+
+grade: eco-rtl outline
+	$(GRADE_MAKE) all-final all-views $(foreach block,$(BLOCKS),$(GRADE_BUILD)/$(block)/final/$(block).png)
+
+# Setup slack of a build tree's routed layouts at the grade's period, STA
+# only, at each level and flat, by path class. By default the tree is
+# release 1.2's, the measure that the grade's plan starts from.
+MEASURE_BUILD ?= $(SPARE_BUILD)
+MEASURE_OUT ?= $(BUILD)/grade-measure
+MEASURE_SLACK_LIMIT ?= 120
+MEASURE_LIBERTY = $(LAYOUT_LIBERTY_SLOW)
+MEASURE_MACRO_LIBERTY = $(abspath $(MACRO_LIBERTY_cre_lane) $(MACRO_LIBERTY_cre_link) $(MACRO_LIBERTY_cre))
+
+.PHONY: grade-measure
+grade-measure:
+	@mkdir -p $(MEASURE_OUT)
+	@for level in cre_lane cre_link cre flat; do \
+	  echo "measure $$level at 666 ps"; \
+	  CORE_PERIOD=666 TIMING_LEVEL=$$level TIMING_BUILD=$(abspath $(MEASURE_BUILD)) THREADS=$(THREADS) \
+	    TIMING_REPORT=$(abspath $(MEASURE_OUT))/$$level.txt TIMING_SLACK_LIMIT=$(MEASURE_SLACK_LIMIT) \
+	    TIMING_LIBERTY="$(MEASURE_LIBERTY)" TIMING_MACRO_LIBERTY="$(MEASURE_MACRO_LIBERTY)" \
+	    $(LAYOUT_SCRIPT) scripts/period_timing.tcl > $(MEASURE_OUT)/$$level.log 2>&1 \
+	    || { tail -20 $(MEASURE_OUT)/$$level.log; exit 1; }; \
+	  python3 scripts/path_classes.py --level $$level $(MEASURE_OUT)/$$level.txt.paths > $(MEASURE_OUT)/$$level.csv || exit 1; \
+	  grep _ps $(MEASURE_OUT)/$$level.txt; \
+	done
