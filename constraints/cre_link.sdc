@@ -128,6 +128,26 @@ set_input_delay {*}$core_outside -min $input_minimum $data_inputs
 set_output_delay {*}$core_outside -max $output_budget $data_outputs
 set_output_delay {*}$core_outside -min 0 $data_outputs
 
+# The ring ports wire straight to the tile's pins, whose budget is the
+# tile's 360 ps plus the top's port buffer and wire. Their shortest outside
+# path is the neighbour's, zero. At 714 ps the general budget covers them; a
+# speed grade gives theirs (RING_INPUT_BUDGET, RING_OUTPUT_BUDGET).
+set ring_input_budget $input_budget
+if {[info exists ::RING_INPUT_BUDGET]} {
+  set ring_input_budget $::RING_INPUT_BUDGET
+} elseif {[info exists ::env(RING_INPUT_BUDGET)]} {
+  set ring_input_budget $::env(RING_INPUT_BUDGET)
+}
+set ring_output_budget $output_budget
+if {[info exists ::RING_OUTPUT_BUDGET]} {
+  set ring_output_budget $::RING_OUTPUT_BUDGET
+} elseif {[info exists ::env(RING_OUTPUT_BUDGET)]} {
+  set ring_output_budget $::env(RING_OUTPUT_BUDGET)
+}
+set_input_delay {*}$core_outside -max $ring_input_budget $ring_inputs
+set_input_delay {*}$core_outside -min 0 $ring_inputs
+set_output_delay {*}$core_outside -max $ring_output_budget $ring_outputs
+
 # The top's synchronized reset reaches rst_n from another clock tree, so it
 # is taken as asynchronous and goes only to our own two-flop synchronizer.
 # Bound it like the top's reset pins. In shift mode the bypass takes it to

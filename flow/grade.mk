@@ -24,6 +24,10 @@ GRADE_INPUT_MINIMUM_cre_lane = 25
 GRADE_INPUT_BUDGET_cre_link = 400
 GRADE_OUTPUT_BUDGET_cre_link = 400
 GRADE_INPUT_MINIMUM_cre_link = 25
+GRADE_RING_INPUT_BUDGET = 400
+GRADE_RING_OUTPUT_BUDGET = 430
+$(BUILD)/cre_link/%: export RING_INPUT_BUDGET = $(GRADE_RING_INPUT_BUDGET)
+$(BUILD)/cre_link/%: export RING_OUTPUT_BUDGET = $(GRADE_RING_OUTPUT_BUDGET)
 $(foreach block,cre_lane cre_link,\
   $(eval $(BUILD)/$(block)/%: export INPUT_BUDGET = $(GRADE_INPUT_BUDGET_$(block)))\
   $(eval $(BUILD)/$(block)/%: export OUTPUT_BUDGET = $(GRADE_OUTPUT_BUDGET_$(block)))\
@@ -31,8 +35,9 @@ $(foreach block,cre_lane cre_link,\
 
 # Settings and files that every stage of the grade hashes beside its own
 GRADE_SETTINGS = grade=$(GRADE) period=$(CORE_PERIOD) \
-  budgets=$(foreach block,cre_lane cre_link,$(GRADE_INPUT_BUDGET_$(block))/$(GRADE_OUTPUT_BUDGET_$(block))/$(GRADE_INPUT_MINIMUM_$(block)))
-GRADE_FLOW = flow/lib/spare_cells.tcl eco/1.2/spares.tcl $(wildcard flow/grade_1500/*.tcl)
+  budgets=$(foreach block,cre_lane cre_link,$(GRADE_INPUT_BUDGET_$(block))/$(GRADE_OUTPUT_BUDGET_$(block))/$(GRADE_INPUT_MINIMUM_$(block))) \
+  ring=$(GRADE_RING_INPUT_BUDGET)/$(GRADE_RING_OUTPUT_BUDGET)
+GRADE_FLOW = flow/lib/spare_cells.tcl eco/1.2/spares.tcl $(wildcard flow/grade_1500/$(BLOCK).tcl)
 
 # The grade keeps the base build's outline.
 OUTLINE = $(BUILD)/plan/outline.tcl
@@ -42,7 +47,7 @@ $(OUTLINE):
 	ln -sfn ../plan $(BUILD)/plan
 endif
 
-.PHONY: grade
+.PHONY: grade grade-equiv grade-handoff grade-bench-sim4
 
 # one target of the grade's tree: make grade-cre_lane-route, grade-all-final
 grade-%: eco-rtl outline
@@ -50,6 +55,22 @@ grade-%: eco-rtl outline
 
 grade: eco-rtl outline
 	$(GRADE_MAKE) all-final all-views $(foreach block,$(BLOCKS),$(GRADE_BUILD)/$(block)/final/$(block).png)
+
+# every level's final netlist against release 1.1's RTL
+grade-equiv: grade
+	$(GRADE_MAKE) cre_lane-equiv
+	$(GRADE_MAKE) cre_link-equiv
+	$(GRADE_MAKE) cre-equiv
+
+# hand-off views at 666 ps, with the grade's partition budgets and each
+# level's spare list
+grade-handoff: grade
+	$(GRADE_MAKE) handoff HANDOFF_BUDGET_ARGS="--budget-max 400 --budget-min 25"
+	$(foreach block,$(BLOCKS),cp $(GRADE_BUILD)/$(block)/final/spares.csv $(GRADE_BUILD)/handoff/$(block)/$(block)_spares.csv &&) true
+
+# the twelve bench runs four-state on the grade's RTL at its period
+grade-bench-sim4: eco-rtl
+	$(MAKE) --no-print-directory bench-sim4 PERIOD_NS=0.666 BENCH_SIM4_RTL=$(ECO_RTL) BENCH_SIM4_LOGS=$(BENCH_SIM4_DIR)/r2.0
 
 # Setup slack of a build tree's routed layouts at the grade's period, STA
 # only, at each level and flat, by path class. By default the tree is

@@ -101,16 +101,81 @@ foreach pair {{0 1} {2 3}} {
 
 # stations
 # Each lane's R and W stations are held to the south strip right below that
-# lane, where its operand and store pins stand.
+# lane, where its operand and store pins stand. The instance names keep the
+# netlist's escaped brackets, which the pattern of releases 1.0 to 1.2 does
+# not allow for, so their regions stayed empty and their stations were
+# placed freely. A build that sets station_names fills the regions.
 for {set k 0} {$k < 4} {incr k} {
   set region [odb::dbRegion_create $block_db station_$k]
   lassign [lindex $lane_boxes $k] west east
   odb::dbBox_create $region {*}[micron_box [list $west $core_margin_y $east [expr {$lane_y - $channel}]]]
   set group [odb::dbGroup_create $region station_$k]
+  set members 0
   foreach inst [$block_db getInsts] {
-    if {[string match "u_axi.g_lane?$k?.u_*_station*" [$inst getName]]} {
-      $group addInst $inst
+    set name [$inst getName]
+    if {[info exists station_names]} {
+      set member [expr {[regexp $station_names $name -> lane] && $lane == $k}]
+    } else {
+      set member [string match "u_axi.g_lane?$k?.u_*_station*" $name]
     }
+    if {$member} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "floorplan: $members instances held to station_$k"
+}
+
+# A station's own logic joins its registers: a cell whose every load lies in
+# one station's group joins that group, working back from the registers
+# until no cell is added. Left out, the multiplexers stayed beside the
+# centre column and their nets to the region overflowed global routing
+# there (r049).
+if {[info exists station_names]} {
+  set station_of {}
+  foreach group [$block_db getGroups] {
+    if {[regexp {^station_(\d)$} [$group getName] -> k]} {
+      foreach inst [$group getInsts] {
+        dict set station_of [$inst getName] $k
+      }
+    }
+  }
+  set added 1
+  while {$added > 0} {
+    set added 0
+    foreach inst [$block_db getInsts] {
+      set name [$inst getName]
+      if {[dict exists $station_of $name] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set lanes {}
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          set lanes {-1}
+        }
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+            set load_name [[$load getInst] getName]
+            lappend lanes [expr {[dict exists $station_of $load_name] ? [dict get $station_of $load_name] : -1}]
+          }
+        }
+      }
+      set lanes [lsort -unique $lanes]
+      if {$loads > 0 && [llength $lanes] == 1 && $lanes >= 0} {
+        [$block_db findGroup station_$lanes] addInst $inst
+        dict set station_of $name $lanes
+        incr added
+      }
+    }
+  }
+  for {set k 0} {$k < 4} {incr k} {
+    puts "floorplan: station_$k holds [llength [[$block_db findGroup station_$k] getInsts]] instances with its logic"
   }
 }
 

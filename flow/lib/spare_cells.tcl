@@ -42,6 +42,23 @@ proc add_spare_cluster {index x y} {
   set tie [odb::dbInst_create $block_db [[ord::get_db] findMaster $spare_tie_cell] ${cluster}_tie]
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
+
+  # A cluster that falls in a fenced region joins its group, or legalizing
+  # would push it out, away from the registers it serves.
+  foreach group [$block_db getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        foreach inst [concat $members [list $tie]] {
+          $group addInst $inst
+        }
+      }
+    }
+  }
+
   set net [odb::dbNet_create $block_db ${cluster}_tie_lo]
   [$tie findITerm $spare_tie_pin] connect $net
   foreach inst $members {
