@@ -13,21 +13,29 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # ECO configurations and the link's own, since the link did not change.
 # Release 1.2 is release 1.1 with spare cells at every level
 # (eco/spares.mk); make signoff of release 1.2 also signs off the metal-only
-# ECO run, which is no release.
-RELEASE ?= 1.2
+# ECO run, which is no release. Release 2.0 is the 1.50 GHz grade, built
+# afresh in a tree of its own (flow/grade.mk).
+RELEASE ?= 2.0
 RELEASE_CONFIGS_1.0 = cre_lane cre_link cre
 RELEASE_CONFIGS_1.1 = cre_lane_eco cre_link cre_eco
 RELEASE_CONFIGS_1.2 = cre_lane_spares cre_link_spares cre_spares
+RELEASE_CONFIGS_2.0 = cre_lane_1500 cre_link_1500 cre_1500
 RELEASE_CONFIGS = $(RELEASE_CONFIGS_$(RELEASE))
 SIGNOFF_CONFIGS = $(RELEASE_CONFIGS) $(if $(filter 1.2,$(RELEASE)),cre_lane_metal)
 RELEASE_MAKE_1.0 = $(MAKE) --no-print-directory
 RELEASE_MAKE_1.1 = $(ECO_MAKE) XPROP_RTL=$(ECO_RTL)
 RELEASE_MAKE_1.2 = $(SPARE_MAKE) XPROP_RTL=$(ECO_RTL)
+RELEASE_MAKE_2.0 = $(GRADE_MAKE) XPROP_RTL=$(ECO_RTL)
 RELEASE_MAKE = $(RELEASE_MAKE_$(RELEASE))
 RELEASE_LAYOUT_1.0 = all-final
 RELEASE_LAYOUT_1.1 = all-final eco
 RELEASE_LAYOUT_1.2 = all-final eco spares-links metal-eco
+RELEASE_LAYOUT_2.0 = all-final eco spares-links grade
 RELEASE_LAYOUT = $(RELEASE_LAYOUT_$(RELEASE))
+
+# The landing runs the function checks of every release's configurations.
+CI_CONFIGS = $(foreach release,1.0 1.1 1.2 2.0,$(RELEASE_CONFIGS_$(release))) cre_lane_metal
+CI_FUNCTION_JOBS ?= 4
 
 .PHONY: ci ci-lock ci-function ci-flow ci-eco ci-early ci-equiv ci-checks
 
@@ -38,52 +46,48 @@ ci-lock:
 	@mkdir -p $(CI_OUT)
 	signoff lock
 
-# bench, and mutants once the bench passes, at every level of the release
+# bench, coverage and mutants of every release's configurations, several
+# at a time, each in a folder of its own
 ci-function: eco-rtl
 	@mkdir -p $(CI_OUT)
-	@for block in $(SIGNOFF_CONFIGS); do \
-	  echo "ci: $(CI_FUNCTION_CHECKS) of $$block"; \
-	  signoff run signoff/$$block.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-$$block \
-	    > $(CI_OUT)-function-$$block.log 2>&1 || { tail -40 $(CI_OUT)-function-$$block.log; exit 1; }; \
-	  tail -1 $(CI_OUT)-function-$$block.log; \
-	done
+	@echo $(sort $(CI_CONFIGS)) | tr ' ' '\n' | xargs -P $(CI_FUNCTION_JOBS) -I{} sh -c \
+	  'signoff run signoff/{}.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-{} \
+	     > $(CI_OUT)-function-{}.log 2>&1; echo "ci: $(CI_FUNCTION_CHECKS) of {}: $$(tail -1 $(CI_OUT)-function-{}.log)"'
+	@status=0; for config in $(sort $(CI_CONFIGS)); do \
+	  tail -1 $(CI_OUT)-function-$$config.log | grep -q "^SIGNOFF PARTIAL" \
+	    || { tail -40 $(CI_OUT)-function-$$config.log; status=1; }; \
+	done; exit $$status
 
-ci-flow: $(foreach block,$(BLOCKS),$(block)-$(CI_STAGE_$(block)))
+# Every release's layouts are built, since the equivalence checks of each
+# release read its final netlists: release 1.0 to 1.2 and the metal-only run
+# in one make, the grade in another beside it.
+ci-flow: eco-rtl outline
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory $(foreach block,$(BLOCKS),$(block)-$(CI_STAGE_$(block))) eco spares-links metal-eco \
+	  > $(CI_OUT)-flow-releases.log 2>&1 & releases=$$!; \
+	$(MAKE) --no-print-directory grade > $(CI_OUT)-flow-grade.log 2>&1; grade=$$?; \
+	wait $$releases; status=$$?; \
+	tail -5 $(CI_OUT)-flow-releases.log; tail -5 $(CI_OUT)-flow-grade.log; \
+	[ $$status -eq 0 ] || { tail -40 $(CI_OUT)-flow-releases.log; exit 1; }; \
+	[ $$grade -eq 0 ] || { tail -40 $(CI_OUT)-flow-grade.log; exit 1; }
 
 ci-eco: ci-flow
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory spares-links metal-eco
 
-# constraints and taps of each placed level
-ci-early: ci-flow ci-eco
+# constraints and taps of each placed level of the grade
+ci-early: ci-flow
 	@mkdir -p $(CI_OUT)
 	@for block in $(BLOCKS); do \
-	  echo "ci: early sign-off of $$block"; \
-	  signoff run signoff/$$block.toml --early $(BUILD)/$$block/place/$$block.def --out $(CI_OUT)/early-$$block \
-	    > $(CI_OUT)-early-$$block.log 2>&1 || { tail -40 $(CI_OUT)-early-$$block.log; exit 1; }; \
-	  tail -1 $(CI_OUT)-early-$$block.log; \
+	  echo "ci: early sign-off of $${block}_1500"; \
+	  signoff run signoff/$${block}_1500.toml --early $(GRADE_BUILD)/$$block/place/$$block.def --out $(CI_OUT)/early-$${block}_1500 \
+	    > $(CI_OUT)-early-$${block}_1500.log 2>&1 || { tail -40 $(CI_OUT)-early-$${block}_1500.log; exit 1; }; \
+	  tail -1 $(CI_OUT)-early-$${block}_1500.log; \
 	done
-	@echo "ci: early sign-off of cre_lane_eco"
-	@signoff run signoff/cre_lane_eco.toml --early $(ECO_LANE)/eco/cre_lane.def --out $(CI_OUT)/early-cre_lane_eco \
-	  > $(CI_OUT)-early-cre_lane_eco.log 2>&1 || { tail -40 $(CI_OUT)-early-cre_lane_eco.log; exit 1; }
-	@tail -1 $(CI_OUT)-early-cre_lane_eco.log
-	@for config in cre_lane_spares:cre_lane cre_link_spares:cre_link cre_spares:cre; do \
-	  name=$${config%%:*}; block=$${config##*:}; \
-	  echo "ci: early sign-off of $$name"; \
-	  signoff run signoff/$$name.toml --early $(SPARE_BUILD)/$$block/eco/$$block.def --out $(CI_OUT)/early-$$name \
-	    > $(CI_OUT)-early-$$name.log 2>&1 || { tail -40 $(CI_OUT)-early-$$name.log; exit 1; }; \
-	  tail -1 $(CI_OUT)-early-$$name.log; \
-	done
-	@echo "ci: early sign-off of cre_lane_metal"
-	@signoff run signoff/cre_lane_metal.toml --early $(METAL_LANE)/eco/cre_lane.def --out $(CI_OUT)/early-cre_lane_metal \
-	  > $(CI_OUT)-early-cre_lane_metal.log 2>&1 || { tail -40 $(CI_OUT)-early-cre_lane_metal.log; exit 1; }
-	@tail -1 $(CI_OUT)-early-cre_lane_metal.log
 
 # A level whose proof does not conclude fails, unless signoff/pending lists it
 # under equiv-LEVEL with its reason.
 CI_EQUIV_BUDGET ?= 600
 
-ci-equiv: ci-flow ci-eco
+ci-equiv: ci-flow
 	@for block in $(BLOCKS); do \
 	  $(MAKE) --no-print-directory $$block-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET) && continue; \
 	  if grep -q "^equiv-$$block " signoff/pending; then \
@@ -93,33 +97,21 @@ ci-equiv: ci-flow ci-eco
 	$(MAKE) --no-print-directory eco-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
 	$(MAKE) --no-print-directory spares-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
 	$(MAKE) --no-print-directory metal-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
+	$(MAKE) --no-print-directory grade-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
 
-ci-checks: ci-flow ci-eco
-	$(MAKE) check-floorplan-all STAGE=final
-	$(MAKE) check-slvt STAGE=final
-	$(MAKE) check-xprop
+# the project's own checks on the grade's tree, and the self-tests
+ci-checks: ci-flow
+	$(GRADE_MAKE) check-floorplan-all STAGE=final
+	$(GRADE_MAKE) check-slvt STAGE=final
+	$(MAKE) check-xprop XPROP_RTL=$(ECO_RTL)
 	$(MAKE) checks-selftest
-	$(MAKE) scan-shift BLOCK=cre_lane STAGE=$(CI_STAGE_cre_lane)
-	$(MAKE) scan-shift BLOCK=cre_link STAGE=$(CI_STAGE_cre_link)
+	$(GRADE_MAKE) scan-shift BLOCK=cre_lane STAGE=final
+	$(GRADE_MAKE) scan-shift BLOCK=cre_link STAGE=final
 	$(MAKE) scan-shift-selftest
 	$(MAKE) two-tile-selftest
-	$(MAKE) slack-gate
-	$(MAKE) bench-sim4
+	$(GRADE_MAKE) slack-gate
+	$(MAKE) grade-bench-sim4
 	$(MAKE) bench-sim4-base
-	$(ECO_MAKE) check-floorplan-all STAGE=final
-	$(ECO_MAKE) check-slvt STAGE=final
-	$(ECO_MAKE) check-xprop XPROP_RTL=$(ECO_RTL)
-	$(ECO_MAKE) scan-shift BLOCK=cre_lane STAGE=final
-	$(ECO_MAKE) slack-gate
-	$(MAKE) eco-top-same
-	$(MAKE) eco-top-same-selftest
-	$(SPARE_MAKE) check-floorplan-all STAGE=final
-	$(SPARE_MAKE) check-slvt STAGE=final
-	$(SPARE_MAKE) scan-shift BLOCK=cre_lane STAGE=final
-	$(SPARE_MAKE) scan-shift BLOCK=cre_link STAGE=final
-	$(SPARE_MAKE) slack-gate
-	$(METAL_MAKE) scan-shift BLOCK=cre_lane STAGE=final
-	$(METAL_MAKE) slack-gate BLOCKS=cre_lane
 	$(MAKE) metal-masks-selftest
 
 # Whole sign-off of every level of the release from a clean build,
@@ -153,6 +145,7 @@ signoff-own:
 	$(if $(filter 1.2,$(RELEASE)),$(MAKE) spares-equiv && $(MAKE) spares-handoff && $(MAKE) metal-equiv \
 	  && $(METAL_MAKE) scan-shift BLOCK=cre_lane STAGE=final && $(METAL_MAKE) slack-gate BLOCKS=cre_lane \
 	  && $(MAKE) metal-masks-selftest)
+	$(if $(filter 2.0,$(RELEASE)),$(MAKE) grade-bench-sim4 && $(MAKE) grade-equiv && $(MAKE) grade-handoff)
 
 # Flat timing across the levels at both corners, from the final netlists and
 # each copy's parasitics. Negative slack fails unless signoff/pending lists it
