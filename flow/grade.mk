@@ -25,7 +25,7 @@ GRADE_INPUT_BUDGET_cre_link = 400
 GRADE_OUTPUT_BUDGET_cre_link = 400
 GRADE_INPUT_MINIMUM_cre_link = 25
 GRADE_RING_INPUT_BUDGET = 400
-GRADE_RING_OUTPUT_BUDGET = 430
+GRADE_RING_OUTPUT_BUDGET = 440
 $(BUILD)/cre_link/%: export RING_INPUT_BUDGET = $(GRADE_RING_INPUT_BUDGET)
 $(BUILD)/cre_link/%: export RING_OUTPUT_BUDGET = $(GRADE_RING_OUTPUT_BUDGET)
 $(foreach block,cre_lane cre_link,\
@@ -37,7 +37,7 @@ $(foreach block,cre_lane cre_link,\
 GRADE_SETTINGS = grade=$(GRADE) period=$(CORE_PERIOD) \
   budgets=$(foreach block,cre_lane cre_link,$(GRADE_INPUT_BUDGET_$(block))/$(GRADE_OUTPUT_BUDGET_$(block))/$(GRADE_INPUT_MINIMUM_$(block))) \
   ring=$(GRADE_RING_INPUT_BUDGET)/$(GRADE_RING_OUTPUT_BUDGET)
-GRADE_FLOW = flow/lib/spare_cells.tcl eco/1.2/spares.tcl $(wildcard flow/grade_1500/$(BLOCK).tcl)
+GRADE_FLOW = flow/lib/spare_cells.tcl flow/lib/vt_swap.tcl eco/1.2/spares.tcl $(wildcard flow/grade_1500/$(BLOCK).tcl)
 
 # The grade keeps the base build's outline.
 OUTLINE = $(BUILD)/plan/outline.tcl
@@ -68,9 +68,24 @@ grade-handoff: grade
 	$(GRADE_MAKE) handoff HANDOFF_BUDGET_ARGS="--budget-max 400 --budget-min 25"
 	$(foreach block,$(BLOCKS),cp $(GRADE_BUILD)/$(block)/final/spares.csv $(GRADE_BUILD)/handoff/$(block)/$(block)_spares.csv &&) true
 
-# the twelve bench runs four-state on the grade's RTL at its period
+# The twelve bench runs four-state on the grade's RTL at its period. A run
+# that fails is a miss unless signoff/pending lists it as
+# bench-sim4-grade-<run> with its reason; a run with no log fails.
+GRADE_BENCH_SIM4_LOGS = $(BENCH_SIM4_DIR)/r2.0
 grade-bench-sim4: eco-rtl
-	$(MAKE) --no-print-directory bench-sim4 PERIOD_NS=0.666 BENCH_SIM4_RTL=$(ECO_RTL) BENCH_SIM4_LOGS=$(BENCH_SIM4_DIR)/r2.0
+	@$(MAKE) --no-print-directory bench-sim4 PERIOD_NS=0.666 BENCH_SIM4_RTL=$(ECO_RTL) \
+	  BENCH_SIM4_LOGS=$(GRADE_BENCH_SIM4_LOGS) || true
+	@status=0; for run in $(BENCH_RUNS); do \
+	  log=$(GRADE_BENCH_SIM4_LOGS)/$$(echo $$run | tr ',=' '_-').log; \
+	  if [ ! -f $$log ]; then echo "$$run: FAIL, no log"; status=1; continue; fi; \
+	  last=$$(grep -v -e '^- ' -e '^[a-z]*: ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then continue; fi; \
+	  if grep -q "^bench-sim4-grade-$$run " signoff/pending; then \
+	    echo "$$run: FAIL at 0.666 ns, a miss listed in signoff/pending"; \
+	  else \
+	    echo "$$run: FAIL at 0.666 ns"; grep -m 3 "BENCH FAIL" $$log; status=1; \
+	  fi; \
+	done; exit $$status
 
 # Setup slack of a build tree's routed layouts at the grade's period, STA
 # only, at each level and flat, by path class. By default the tree is

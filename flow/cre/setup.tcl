@@ -45,6 +45,9 @@ proc block_constraints {corner} {
   } elseif {$corner eq "slow"} {
     set_output_delay {*}$::core_outside -max 315 $::axi_outputs
     set_output_delay {*}$::core_outside -max 295 [get_ports $::core_scan_outputs]
+    if {[info exists ::ring_output_margin]} {
+      set_output_delay {*}$::core_outside -max [expr {360 + $::ring_output_margin}] $::ring_outputs
+    }
   }
 }
 

@@ -10,7 +10,12 @@ source $flow/$block/clock.tcl
 
 # global route
 # It stops on overflow, so a congested layout never reaches the router.
-set_routing_layers -signal $signal_layers -clock $signal_layers
+# The tree is built with its wires priced on M5; a level may keep its clock
+# wires to the layers that price holds for (clock_layers).
+if {![info exists clock_layers]} {
+  set clock_layers $signal_layers
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $results/route/congestion.rpt -verbose
 estimate_parasitics -global_routing

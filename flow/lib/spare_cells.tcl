@@ -95,8 +95,8 @@ proc square_means {points origin_x origin_y pitch} {
 
 # One cluster for each square of the plan's pitch that holds registers, at
 # the mean place of those registers. A register left further than the
-# pitch less a legalizing margin from every cluster gets a cluster among
-# such registers, square by square, until none is left.
+# pitch less 2 um for legalizing from every cluster gets a cluster among
+# such registers, in squares of half the pitch, until none is left.
 proc place_spare_clusters {} {
   global spare_pitch
   set block_db [ord::get_db_block]
@@ -138,7 +138,7 @@ proc place_spare_clusters {} {
     if {$round > 4 && [llength $far] > 0} {
       flow_error "[llength $far] registers still beyond [expr {$reach / double($microns)}] um of a spare cluster"
     }
-    set centres [square_means $far [$core xMin] [$core yMin] $pitch]
+    set centres [square_means $far [$core xMin] [$core yMin] [expr {$pitch / 2}]]
   }
   global_connect
 
