@@ -103,6 +103,16 @@ Partition ports are driven by BUFx2_ASAP7_75t_R and loaded with 5 fF, and
 their ``core_clk`` by BUFx8_ASAP7_75t_R. ``rst_n`` fans out to every flop of a
 partition without a register, so its tree has the 286 ps inside.
 
+The 1.50 GHz grade (doc/grade_1500.rst) reads the same SDCs with variables
+that default to the values above: ``CORE_PERIOD`` (666 ps) sets the period,
+the bound on the resets and the bound between the clocks, ``INPUT_BUDGET``
+and ``OUTPUT_BUDGET`` the partitions' port budgets (400 ps, 60% of 666 ps),
+``INPUT_MINIMUM`` their inputs' shortest outside path (25 ps in place of
+zero), and ``RING_INPUT_BUDGET`` and ``RING_OUTPUT_BUDGET`` the link's ring
+ports (400 ps in with a shortest path of zero, 440 ps out, since the top
+needs 360 ps outside plus its port buffer). The flow takes them from the
+environment and sign-off from each mode's ``vars``.
+
 Derates
 -------
 

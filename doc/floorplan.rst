@@ -193,6 +193,18 @@ tall and 72.74 um wide, rounded to 73.008 um, and a die of 361.408 x
 This figure is computed from the equations and has not been through the
 flow.
 
+The floorplan script builds a region for each lane's stations in the south
+strip right below that lane, but its instance pattern did not allow for the
+escaped brackets in the netlist's names. The regions stayed empty in
+releases 1.0 to 1.2, the stations were placed freely, and the fill above is
+what came of that. The 1.50 GHz grade fills the regions with the stations
+and every cell whose loads all lie in one of them (doc/grade_1500.rst). On
+its top (run r059) the south strip is 70.9% full (68.6% without spares), the
+channel below the lanes 13.9%, the centre column 7.5% and the other rows
+9.3%, with 7,339 um2 of cells and spares in all. The strip then holds its
+own logic as well as the R and W wiring, so the 1,700 um2 above does not
+apply to that grade.
+
 Runs r033 and r034 used a first derived outline, 368.496 um wide, sized
 with earlier growth figures. Run r035 measured the growth again, after the
 link's SRAM clock pins got separate buffers and its hold repair added far

@@ -32,6 +32,14 @@ The ports, pins and outline of every level are release 1.1's, so the chip's
 floorplan and routing take release 1.2 unchanged, but its GDS, netlists,
 SPEF and the partitions' abstracts are new files.
 
+Release 2.0, the 1.50 GHz grade, is handed off by ``make grade-handoff``,
+into ``build/r2.0/handoff/``, with the same views, the spare lists among
+them. Its timing model, SDC and parasitics are those of a 666 ps
+``core_clk``, and its partition budgets table gives the grade's split
+(doc/grade_1500.rst). The tile's outline and top pins are release 1.2's,
+which the top's ``[frozen]`` table checks, so a chip that placed release
+1.2 places the grade in the same site; everything inside the outline is new.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 26 34 26

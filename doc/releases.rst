@@ -5,7 +5,9 @@ A release is the layout of one commit, signed off at every level. Release
 1.0 is the design as it was frozen and closed. Release 1.1 is the same layout
 with one functional ECO in ``cre_lane``, made on the routed lane of release
 1.0 rather than by running the flow again. Release 1.2 is release 1.1 with
-spare cells at every level, for metal-only fixes (doc/spares.rst).
+spare cells at every level, for metal-only fixes (doc/spares.rst). Release
+2.0 is the 1.50 GHz speed grade: release 1.1's function built afresh at a
+666 ps period in release 1.2's outline and pins (doc/grade_1500.rst).
 
 .. list-table::
    :header-rows: 1
@@ -32,12 +34,22 @@ spare cells at every level, for metal-only fixes (doc/spares.rst).
      - s016 (``cre_lane_spares``, ``cre_link_spares``, ``cre_spares``, and
        the metal-only run ``cre_lane_metal``), s017, a ``make signoff`` of a
        clean checkout
+   * - 2.0
+     - see the README's release table
+     - the 1.50 GHz grade, built afresh from release 1.1's RTL at 666 ps
+       with the stations held below their lanes and release 1.2's spare plan
+       placed with the logic
+     - ``cre_lane_1500``, ``cre_link_1500``, ``cre_1500`` (runs in the
+       README and ``runs/``)
 
 Rebuilding a release
 --------------------
 
-The RTL in ``rtl/``, the constraints and the flow scripts of every stage
-stay exactly as release 1.0 had them. ``make all-final`` on any later commit
+The RTL in ``rtl/`` stays exactly as release 1.0 had it, and the
+constraints and flow scripts build release 1.0's layout unless a speed
+grade's settings are given. Release 2.0 added those settings (the period and
+budgets as SDC variables, the grade's own settings in ``flow/grade_1500``);
+with none given, the base DEFs came out byte for byte as before. ``make all-final`` on any later commit
 therefore rebuilds release 1.0's layout, which is also the start of release
 1.1's ECO. The lane, link and top DEFs of the base build of commit ea9c4e9
 (run s013) are equal byte for byte to those of the CI build of commit
@@ -51,7 +63,8 @@ Release 1.1 adds the ECO on top of that build:
    make eco            # release 1.1 in build/r1.1/
    make spares         # release 1.2 in build/r1.2/
    make metal-eco      # the metal-only run in build/metal/
-   make signoff        # RELEASE=1.2 by default; RELEASE=1.1 or 1.0 signs off an earlier one
+   make grade          # release 2.0 in build/r2.0/
+   make signoff        # RELEASE=2.0 by default; RELEASE=1.2, 1.1 or 1.0 signs off an earlier one
 
 ``make eco`` applies the patches of ``eco/1.1`` to a copy of ``rtl/`` in
 ``build/r1.1/rtl``, synthesizes the lane from it with the base settings,
@@ -205,3 +218,23 @@ and netlist, and a ``[frozen]`` table from release 1.0's lane with spares
 that keeps ``base_layers`` (every cell and filler in its place), ports, pins,
 pin order, outline and clock tree, with goals of no cell added, moved,
 resized or removed.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.50 GHz grade. ``make grade`` runs every stage of the
+base flow on every level in ``build/r2.0``, with ``GRADE=1500``: release
+1.1's RTL tree (``build/r1.1/rtl``), ``CORE_PERIOD=666``, the grade's
+partition budgets and settings, and release 1.2's spare plan placed with the
+logic. The tree is laid out like ``build/``, so the base rules for the own
+checks, flat timing, the two-tile run, the scan shift, equivalence and the
+hand-off run on it (``make grade-<target>``, ``grade-equiv``,
+``grade-handoff``, ``grade-bench-sim4``). doc/grade_1500.rst gives the
+measure at 666 ps, the levers and the results.
+
+Its configurations (``cre_lane_1500``, ``cre_link_1500``, ``cre_1500``)
+include the grade's limits, which are each level's locked limits with
+core_clk's period at 0.666 ns, and pass ``CORE_PERIOD`` and the budgets to
+the SDC of each mode. The top's ``[frozen]`` table starts from release 1.2's
+top DEF and keeps ports, pins, pin order and outline, so ``make signoff``
+of release 2.0 builds release 1.2 first.

@@ -484,6 +484,29 @@ flits and credits stopped at once, because ``rx_ready`` and ``tx_active`` were
 still high when the reset began. They now start in the third cycle of the
 reset.
 
+The bench at 0.666 ns
+---------------------
+
+The 1.50 GHz grade runs the same twelve runs with ``+period_ns=0.666``. The
+bench is locked for that grade. Eleven runs pass, in Verilator and
+four-state in the team simulator. ``reset_traffic`` fails at its core reset
+in mid-traffic::
+
+    BENCH FAIL 716.616 ns cycle 1076: tx flit with no flit expected: header 2100005e
+
+The bench drops the flits that it expects on ``tx_`` and then pulses
+``core_rst_n``, after stepping the pulse 11 ps at a time until both of its
+ends stand 30 ps clear of every edge of both clocks. At 0.666 ns that step
+passes one more ``core_clk`` edge: a waveform of the run shows
+``core_rst_n`` falling at 716.649 ns, 33 ps after the edge at 716.616 ns at
+which the bench counted the flit. That flit was on ``tx_`` before the reset,
+and Resets allows it there. With seed 3 of the simulators' random start the
+run passes, since the traffic reaches that moment at another phase of the
+clocks, and at 0.714 ns it passes with every seed. The RTL does not change
+for it. The run stays in the list as a miss, and ``signoff/pending`` lists
+it for the grade's sign-off checks that need every run to pass (bench,
+gate-level simulation, coverage, mutants) and for the four-state runs.
+
 Choices where the specification is open
 ---------------------------------------
 

@@ -54,3 +54,31 @@ r045,cre_lane,final,0.0,0.0,+10.1,not measured,0,not measured,f4949d1,release 1.
 r045,cre_link,final,0.0,0.0,+10.3,not measured,0,not measured,f4949d1,release 1.2 spares: 79 clusters and 1501 spares; utilization 62.72% to 63.40%; +8.8 ps setup as release 1.1
 r045,cre,final,0.0,0.0,+10.8,not measured,0,not measured,f4949d1,release 1.2 spares: 104 clusters and 1976 spares; +10.4 ps setup (release 1.1 +10.6 ps)
 r046,cre_lane,final,0.0,0.0,+10.1,not measured,0,not measured,f4949d1,metal-only ECO of release 1.1's change with the second plan: 40 spare AND2 of 13 clusters at 10.1 um mean and 15.7 um worst from their registers; 96 nets rerouted; M2 to M6 and V1 to V5 changed; +1.9 ps setup; sign-off s016 +12.7 ps
+r047,cre_lane,final,-20.4,-171.9,not timed,not measured,not run,not measured,uncommitted on 26f67c4,release 1.2's routed lane timed at 666 ps by STA only (make grade-measure); worst class adder stages (13 endpoints); SRAM read +165.8 ps
+r047,cre_link,final,-26.7,-2750.0,not timed,not measured,not run,not measured,uncommitted on 26f67c4,release 1.2's routed link at 666 ps by STA only; CRC and header 170 endpoints at -26.7 ps; partition ports 209 at -11.0 ps through four hold buffers
+r047,cre,final,-37.6,-3912.1,not timed,not measured,not run,not measured,uncommitted on 26f67c4,release 1.2's routed top at 666 ps by STA only; partition ports -37.6 ps and bus stations -33.4 ps in the write stations spread over the die; tile flat -35.1 ps
+r048,cre_lane,final,0.0,0.0,+10.1,not measured,0,not measured,uncommitted on 7fce3d2,release 2.0 first build at 666 ps with the base outline and spares placed after global placement; +26.6 ps setup; SLVT 4.4%
+r048,cre_link,final,0.0,0.0,+9.8,not measured,0,not measured,uncommitted on 7fce3d2,release 2.0 first build; +3.9 ps setup on send data behind four hold buffers; SLVT 13.5%
+r049,cre_lane,final,0.0,0.0,+10.0,not measured,0,not measured,54c5dc1,partition inputs take a 25 ps shortest outside path; +21.3 ps setup; SLVT 3.6%
+r049,cre_link,final,0.0,0.0,+9.4,not measured,0,not measured,54c5dc1,partition inputs take a 25 ps shortest outside path; +10.3 ps setup; SLVT 13.6%
+r049,cre,final,-56.2,-1473.8,+10.4,not measured,0,not measured,54c5dc1,top on the partitions of r049; write station read pointer to presented data -56.2 ps through 19 buffers; stations spread over the die (their regions matched no instance); SLVT 9.7%
+r050,cre,route,not timed,not timed,not timed,6.2% of the die over 100% (326% at 159.6 34.2 um),not run,not measured,uncommitted on 54c5dc1,stations' registers held to their regions; +7.3 ps after the tree; global routing failed on the multiplexers left by the centre column
+r051,cre,final,0.0,0.0,+10.1,not measured,0,not measured,uncommitted on 54c5dc1,stations held with every cell whose loads all lie in them; +11.5 ps setup; SLVT 3.9%; spares up to 31.0 um from registers (clusters pushed out of the regions)
+r052,cre,final,-7.1,-7.1,-8.2,not measured,0,not measured,uncommitted on 54c5dc1,spare clusters join the region they fall in; registers within 13.1 um; -7.1 ps on tx_data and -8.2 ps hold at FF on rx_data into the link (the link's 25 ps shortest input path also on its ring inputs)
+r053,cre_link,final,0.0,0.0,+9.0,not measured,0,not measured,37a98dd,ring ports 400 ps in with shortest path zero and 430 ps out; +3.5 ps on tx_data from registers clocked 40 ps after the mean; SLVT 12.6%
+r053,cre,final,0.0,0.0,+10.7,not measured,0,not measured,37a98dd,+3.0 ps on tx_data through the top's port buffer; reg_clk registers up to 17.6 um from a cluster
+r054,cre_link,final,0.0,0.0,+9.5,not measured,0,not measured,uncommitted on 59766d7,ring outputs 435 ps (445 ps missed by 1.3 ps); +4.5 ps; extra clusters for registers beyond 12 um in squares of half the pitch
+r054,cre,final,-3.2,-4.9,+12.0,not measured,0,not measured,uncommitted on 59766d7,-3.2 ps on lane 0's send data into the link
+r055,cre_lane,final,0.0,0.0,+10.2,not measured,0,not measured,uncommitted on 59766d7,repair aims: top 15 ps and ring outputs 20 ps inside the tile budget; link 12 ps; lane +24.8 ps; 73 clusters (7.0% of cells)
+r055,cre_link,final,0.0,0.0,+9.2,not measured,0,not measured,uncommitted on 59766d7,+8.2 ps; 166 clusters (6.2% of cells); utilization 64.1% over the 62% target by more than 2 points
+r055,cre,final,0.0,0.0,+12.5,not measured,0,not measured,uncommitted on 59766d7,+13.5 ps; 129 clusters (6.0% of cells)
+r056,cre_lane,final,0.0,0.0,+8.7,not measured,0,not measured,uncommitted on 59766d7,extra clusters only beyond 13 um: 39 clusters; registers within 13.2 um; utilization 64.2%; +19.6 ps
+r056,cre_link,final,-2.9,-4.8,+7.1,not measured,0,not measured,uncommitted on 59766d7,130 clusters; utilization 63.8%; -2.9 ps on tx_data from registers clocked 57 ps after the mean
+r056,cre,final,0.0,0.0,+9.8,not measured,0,not measured,uncommitted on 59766d7,98 clusters; registers within 13.6 um; +3.4 ps on an AXI4 read data input behind nine hold buffers
+r057,cre_link,final,0.0,0.0,+5.5,not measured,0,not measured,uncommitted on 59766d7,ring outputs 440 ps with the repair aiming 15 ps inside; +2.1 ps on an rx CRC path launched 36 ps late
+r057,cre,final,-19.8,-22.2,+10.9,not measured,0,not measured,uncommitted on 59766d7,-19.8 ps on rx_data[339] into the link; the link's registers clocked 28 ps before the top's mean
+r058,cre_link,final,0.0,0.0,+9.0,not measured,0,not measured,uncommitted on 59766d7,clock wires on M5 and M6; +2.8 ps on the rx CRC (tx_header +8.7 ps); a trial SLVT swap of 220 cells on the worst paths gave +10.9 ps by STA
+r058,cre,route,not timed,not timed,not timed,1 gcell at 102%,not run,not measured,uncommitted on 59766d7,clock wires on M5 and M6 at the top left one gcell over and global routing stopped; the top keeps M2 to M7 for its clock
+r059,cre_lane,final,0.0,0.0,+8.7,not measured,0,3326.7,0437f33,release 2.0 layout; spares 39 clusters within 13.2 um; utilization 64.2%; SLVT 2.3%; +19.6 ps setup
+r059,cre_link,final,0.0,0.0,+9.0,not measured,0,7946.3,0437f33,release 2.0 layout; SLVT swap of 220 cells on paths within 15 ps; +10.8 ps setup; SLVT 13.7%; utilization 63.5%; one register 15.1 um from its cluster
+r059,cre,final,0.0,0.0,+10.3,not measured,0,not measured,0437f33,release 2.0 layout; +8.0 ps setup on rx_data into the link; SLVT 3.6%; south strip 70.9% full; flat +15.3 ps setup and +9.0 ps hold; two tiles +139.6 and +83.4 ps
