@@ -35,7 +35,7 @@ RELEASE_LAYOUT = $(RELEASE_LAYOUT_$(RELEASE))
 
 # The landing runs the function checks of every release's configurations.
 CI_CONFIGS = $(foreach release,1.0 1.1 1.2 2.0,$(RELEASE_CONFIGS_$(release))) cre_lane_metal
-CI_FUNCTION_JOBS ?= 4
+CI_FUNCTION_JOBS ?= 3
 
 .PHONY: ci ci-lock ci-function ci-flow ci-eco ci-early ci-equiv ci-checks
 
