@@ -242,3 +242,14 @@ equivalence.
 The change needs ten masks, the metal and via layers from V1 to M6, and no
 base layer. It closes timing with 12.7 ps to spare at sign-off, which is the
 cost of the wires to spares 10 um away on average.
+
+Spares placed with the logic
+----------------------------
+
+Release 2.0, the 1.50 GHz grade, is built afresh, so its spares need no
+stage of their own. The same plan (``eco/1.2/spares.tcl``) is placed after
+global placement by ``flow/lib/spare_cells.tcl``, clusters are added where
+a register lies further than 13 um from every cluster, and legalizing then
+makes room beside the registers. Its top has every register within 13.2 um
+of a cluster, where release 1.2's read stations lay 20.3 um away
+(doc/grade_1500.rst).

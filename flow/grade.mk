@@ -37,7 +37,8 @@ $(foreach block,cre_lane cre_link,\
 GRADE_SETTINGS = grade=$(GRADE) period=$(CORE_PERIOD) \
   budgets=$(foreach block,cre_lane cre_link,$(GRADE_INPUT_BUDGET_$(block))/$(GRADE_OUTPUT_BUDGET_$(block))/$(GRADE_INPUT_MINIMUM_$(block))) \
   ring=$(GRADE_RING_INPUT_BUDGET)/$(GRADE_RING_OUTPUT_BUDGET)
-GRADE_FLOW = flow/lib/spare_cells.tcl flow/lib/vt_swap.tcl eco/1.2/spares.tcl $(wildcard flow/grade_1500/$(BLOCK).tcl)
+GRADE_FLOW = flow/lib/spare_cells.tcl flow/lib/vt_swap.tcl eco/1.2/spares.tcl $(wildcard flow/grade_1500/$(BLOCK).tcl) \
+  $(wildcard flow/grade_1500/$(BLOCK)_pins.tcl)
 
 # The grade keeps the base build's outline.
 OUTLINE = $(BUILD)/plan/outline.tcl

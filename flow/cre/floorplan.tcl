@@ -286,6 +286,13 @@ puts "floorplan: [llength $partition_scan] scan ports over their partitions"
 
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
 
+# A build that must keep an earlier tile's pins sources their places
+# (pin_places, written by scripts/pin_places.py), since place_pins spreads
+# them by the netlist, which a new synthesis changes.
+if {[info exists pin_places]} {
+  source $pin_places
+}
+
 # ring port buffers
 # Each ring port gets one buffer in the port strip beside the link, in the
 # row nearest the port. They are fixed here, because placement took such

@@ -71,3 +71,10 @@ set south [get_ports {operand_* store_*}]
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# A build that must keep an earlier layout's pins sources their places
+# (pin_places, written by scripts/pin_places.py), since place_pins spreads
+# them by the netlist, which a new synthesis changes.
+if {[info exists pin_places]} {
+  source $pin_places
+}

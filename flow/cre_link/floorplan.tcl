@@ -130,3 +130,10 @@ set_io_pin_constraint -pin_names $centre_pins -region bottom:$centre_west-$centr
 # the port budget by 78 ps.
 set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] -region top:$centre_west-$centre_east
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+
+# A build that must keep an earlier layout's pins sources their places
+# (pin_places, written by scripts/pin_places.py), since place_pins spreads
+# them by the netlist, which a new synthesis changes.
+if {[info exists pin_places]} {
+  source $pin_places
+}

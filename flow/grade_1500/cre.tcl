@@ -24,3 +24,7 @@ proc block_eco {} {
   source $::flow/lib/vt_swap.tcl
   swap_to_slvt 15 4
 }
+
+# The top's pins stay where release 1.2 has them; placed by the grade's
+# netlist, 2,375 of them moved and sign-off's [frozen] check failed (s019).
+set pin_places $flow/grade_1500/cre_pins.tcl

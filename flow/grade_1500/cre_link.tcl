@@ -2,6 +2,9 @@
 
 # floorplan
 # The grade keeps release 1.2's link outline, 352.080 x 67.500 um.
+# Its pins stay where release 1.2 has them too; placed by the grade's
+# netlist, most of them moved (r059).
+set pin_places $flow/grade_1500/cre_link_pins.tcl
 set partition_height 67.500
 
 # repair behind the tree and on routes

@@ -4,8 +4,9 @@
 
 # Swaps the non-SLVT cells of the worst path into each endpoint that ends
 # within margin (ps) of its clock, a round at a time, until no endpoint is
-# left below the margin, no cell is left to swap or rounds run out. Clock
-# tree cells, spares, registers and dont_touch cells keep their threshold.
+# left below the margin, no cell is left to swap or rounds run out. A
+# launching register counts as a cell of the path. Clock tree cells, clock
+# gates, spares and dont_touch cells keep their threshold.
 # Returns the count.
 proc swap_to_slvt {margin rounds} {
   extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
@@ -23,7 +24,7 @@ proc swap_to_slvt {margin rounds} {
         set inst [get_cells -of_objects $pin]
         set name [get_full_name $inst]
         set cell [get_property $inst ref_name]
-        if {[string match spare_* $name] || [string match clkbuf* $name] || [get_property $inst is_sequential] ||
+        if {[string match spare_* $name] || [string match clkbuf* $name] || [string match ICG* $cell] ||
             [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
           continue
         }
