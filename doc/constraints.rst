@@ -109,7 +109,7 @@ the bound on the resets and the bound between the clocks, ``INPUT_BUDGET``
 and ``OUTPUT_BUDGET`` the partitions' port budgets (400 ps, 60% of 666 ps),
 ``INPUT_MINIMUM`` their inputs' shortest outside path (25 ps in place of
 zero), and ``RING_INPUT_BUDGET`` and ``RING_OUTPUT_BUDGET`` the link's ring
-ports (400 ps in with a shortest path of zero, 440 ps out, since the top
+ports (400 ps in with a shortest path of zero, 435 ps out, since the top
 needs 360 ps outside plus its port buffer). The flow takes them from the
 environment and sign-off from each mode's ``vars``.
 

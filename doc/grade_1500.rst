@@ -165,6 +165,17 @@ Port budgets
        - 25
        - 400
        - 0
+     * - ``cre_link``, ring ports
+       - 400
+       - 0
+       - 435
+       - 0
+
+  The link's ring ports face the tile's pins, whose budget is the tile's
+  360 ps plus the top's port buffer and wire, with the neighbour's shortest
+  path of zero. The ring outputs' 435 ps comes from the top, which read the
+  link's worst ring output 11.2 ps inside the tile's budget when the link
+  held it to 440 ps (r060).
 
 Placement of stations
   Each station region (73.872 x 23.490 um, the south strip below its lane)

@@ -18,14 +18,14 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "rx_*"
 input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.440]
+output_ns = [0.0, 0.435]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 20
 
 [[timing.port]]
 name = "tx_*"
 input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.440]
+output_ns = [0.0, 0.435]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 20
 
@@ -39,12 +39,12 @@ load_ff = 5
 [[mode]]
 name = "func"
 sdc = ["constraints/cre_link.sdc"]
-vars = { CORE_PERIOD = "666", INPUT_BUDGET = "400", OUTPUT_BUDGET = "400", INPUT_MINIMUM = "25", RING_INPUT_BUDGET = "400", RING_OUTPUT_BUDGET = "440" }
+vars = { CORE_PERIOD = "666", INPUT_BUDGET = "400", OUTPUT_BUDGET = "400", INPUT_MINIMUM = "25", RING_INPUT_BUDGET = "400", RING_OUTPUT_BUDGET = "435" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cre_link.sdc"]
-vars = { CORE_PERIOD = "666", INPUT_BUDGET = "400", OUTPUT_BUDGET = "400", INPUT_MINIMUM = "25", RING_INPUT_BUDGET = "400", RING_OUTPUT_BUDGET = "440" }
+vars = { CORE_PERIOD = "666", INPUT_BUDGET = "400", OUTPUT_BUDGET = "400", INPUT_MINIMUM = "25", RING_INPUT_BUDGET = "400", RING_OUTPUT_BUDGET = "435" }
 
 # send queue; the kit ships only a stub model
 [[macro]]

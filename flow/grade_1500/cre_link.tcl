@@ -16,12 +16,15 @@ set eco_setup_margin 12
 # The ring outputs leave registers that the tree clocks 40 to 57 ps after
 # the mean, over wires of about 100 um to the east edge, and ended between
 # -2.9 and +8.2 ps from run to run (r053 to r056). Behind the tree their
-# repair aims 15 ps inside the budget, as the top's aims inside its own.
+# repair aims 20 ps inside the budget, as the top's aims inside its own.
+# With release 1.2's pins one output still ended 0.9 ps short of a 440 ps
+# budget while the top read it +11.2 ps against the tile's 360 ps (r060),
+# so the budget is 435 ps and the aim stays at 455 ps.
 proc block_constraints {corner} {
   if {!$::clock_tree_built || $::stage eq "final" || $corner ne "slow"} {
     return
   }
-  set_output_delay {*}$::core_outside -max [expr {$::ring_output_budget + 15}] $::ring_outputs
+  set_output_delay {*}$::core_outside -max [expr {$::ring_output_budget + 20}] $::ring_outputs
 }
 
 # routing
