@@ -43,17 +43,4 @@ set clock_layers M5-M6
 proc block_eco {} {
   source $::flow/lib/vt_swap.tcl
   swap_to_slvt 15 4
-
-  # Sign-off read 11 pins of r061 at up to 0.360 ns of slew against the
-  # 0.32 ns limit, on a branch of the scan enable tree, which case analysis
-  # holds constant in both modes, so that routed repair did not see it. A
-  # last round repairs such nets too.
-  foreach corner $::corners {
-    set_mode $corner
-    unset_case_analysis [get_ports {scan_en test_mode}]
-  }
-  repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $::eco_hold_margin -design_args {-case_ports} \
-    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
-    -route_args [list -output_drc $::results/eco/drc.rpt]
-  read_constraints
 }
