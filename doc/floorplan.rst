@@ -199,9 +199,9 @@ escaped brackets in the netlist's names. The regions stayed empty in
 releases 1.0 to 1.2, the stations were placed freely, and the fill above is
 what came of that. The 1.50 GHz grade fills the regions with the stations
 and every cell whose loads all lie in one of them (doc/grade_1500.rst). On
-its top (run r059) the south strip is 70.9% full (68.6% without spares), the
-channel below the lanes 13.9%, the centre column 7.5% and the other rows
-9.3%, with 7,339 um2 of cells and spares in all. The strip then holds its
+its top (run r061) the south strip is 72.0% full (69.9% without spares), the
+channel below the lanes 15.9%, the centre column 8.7% and the other rows
+10.2%, with 7,559 um2 of cells and spares in all. The strip then holds its
 own logic as well as the R and W wiring, so the 1,700 um2 above does not
 apply to that grade.
 

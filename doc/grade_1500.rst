@@ -194,8 +194,8 @@ The RTL is not changed.
 Results
 -------
 
-Runs r048 to r059 (``runs/r047-r059-grade-1500.rst``) took the grade from
-the first build to closure. The layout of run r059 is the release.
+Runs r048 to r062 (``runs/r047-r062-grade-1500.rst``) took the grade from
+the first build to closure. The layout of run r061 is the release.
 
 .. list-table:: Release 2.0 at 666 ps
    :header-rows: 1
@@ -204,66 +204,71 @@ the first build to closure. The layout of run r059 is the release.
      - ``cre_lane``
      - ``cre_link``
      - ``cre``
-   * - setup at SS, flow (r059)
-     - +19.6 ps
-     - +10.8 ps
-     - +8.0 ps
+   * - setup at SS, flow (r061)
+     - +24.9 ps
+     - +5.4 ps
+     - +15.1 ps
    * - setup at SS, sign-off (s019)
-     - +24.0 ps
-     - +9.4 ps
-     - TOP_SETUP
+     - +28.1 ps
+     - +15.4 ps
+     - +16.1 ps
    * - hold, sign-off (s019)
-     - +9.5 ps
-     - +8.9 ps
-     - TOP_HOLD
-   * - SLVT share
-     - 2.3%
-     - 13.7%
-     - 3.6%
+     - +9.3 ps
+     - +8.8 ps
+     - +10.2 ps
+   * - SLVT share (release 1.2)
+     - 5.3% (8.1%)
+     - 13.1% (11.3%)
+     - 5.3% (7.6%)
    * - cells, placed
-     - 21,923
-     - 55,203
-     - 46,893
+     - 21,784
+     - 55,802
+     - 48,698
    * - utilization with spares (release 1.2)
-     - 64.2% (64.0%)
-     - 63.5% (63.4%)
-     - own rows 34.9% (37.0%)
+     - 64.1% (64.0%)
+     - 63.8% (63.4%)
+     - own rows 36.1% (37.0%)
    * - cell area, sign-off (release 1.2)
-     - 3,326.7 um2 (3,308.2)
-     - 7,946.3 um2 (7,916.9)
-     - TOP_CA
+     - 3,311.9 um2 (3,308.2 um2)
+     - 8,000.3 um2 (7,916.9 um2)
+     - 7,141.4 um2 (7,325.0 um2)
    * - power on the bench's workload (release 1.2 at 1.40 GHz)
-     - 38.96 mW (37.07)
-     - 80.94 mW (77.23)
-     - TOP_PW
+     - 38.70 mW (37.07 mW)
+     - 81.05 mW (77.23 mW)
+     - 28.4 mW own, 266.5 mW with the partitions' estimates (27.0 mW, 255.73 mW)
    * - leakage (release 1.2)
-     - 0.527 mW (0.538)
-     - 0.894 mW (0.874)
-     - TOP_LK
+     - 0.532 mW (0.538 mW)
+     - 0.899 mW (0.874 mW)
+     - 0.074 mW (0.154 mW)
 
-The tile's SLVT share is 5.9%, against 8.9% in release 1.2, well under the
-quarter a level that the plan allowed: built afresh at 666 ps with the
-stations in place, the levels needed less repair than release 1.2's did at
-714 ps. Cell area grew by 0.6% in the lane and 0.4% in the link, so the
-partitions' utilization rose by 0.2 and 0.1 points; the grade's spares
-(more clusters, below) add the rest. Power follows the clock: the lane and
-link draw 5% more at 1.50 GHz than at 1.40 GHz (7% more cycles, and their
-SRAMs' fixed estimates), and leakage moved by 2% either way.
+The tile's SLVT share is 7.6%, against 8.9% in release 1.2, far under the
+quarter of each level's cells that the plan allowed. Built afresh at 666 ps
+with the stations in place, the lane and the top needed less repair than
+release 1.2's did at 714 ps; the link took 13.1% against 11.3%, most of the
+rise being the swap of its ring output and CRC paths. Upsizing added little: at sign-off the lane's cell area is 0.1% and the
+link's 1.1% over release 1.2's, and with the grade's extra spares the
+utilization rose by 0.1 point in the lane and 0.4 in the link. Power
+follows the clock: the lane draws 4.4% more at 1.50 GHz than at 1.40 GHz and the
+link 4.9% more, under the 7.1% more cycles, since the SRAMs' part is a
+fixed estimate. Leakage fell 1.1% in the lane and rose 2.9% in the link.
 
-Flat timing of the tile at 666 ps gives +15.3 ps of setup at SS and +9.0 ps
-of hold at FF, and the two-tile run +139.6 ps and +83.4 ps. The shortest
-input path of 25 ps is therefore covered at every boundary. The hand-off
+Flat timing of the tile at 666 ps gives +10.6 ps of setup at SS and +9.1 ps
+of hold at FF, and the two-tile run +144.3 ps and +88.8 ps, so the inputs'
+shortest outside path of 25 ps is covered at every boundary. The hand-off
 views were built at 666 ps, and the tile's timing model agrees with flat
-timing within 6.0 ps at SS and 3.9 ps at FF (tolerance 6 ps, so the slow
-corner passes with nothing to spare). Every level's final netlist is proved
-equal to release 1.1's RTL, and the scan chains of the lane and the link
-shift clean.
+timing within 5.0 ps at SS and 3.8 ps at FF (tolerance 6 ps). Every level's
+final netlist is proved equal to release 1.1's RTL, and the scan chains of
+the lane and the link shift clean. The top's 24 chains were not shifted on this layout: the compile of the shift simulation took 29 GB in one process and was killed for memory twice beside sign-off runs. Static IR at the top is 1.75% on VDD, 1.51% on VSS and 0.19% on VDD_MON, within 2%.
 
-The one miss is the locked testbench's ``reset_traffic`` run, which fails at
+Two misses remain. The locked testbench's ``reset_traffic`` run fails at
 0.666 ns through a race in the bench (doc/verification.rst). Sign-off's
 bench, gate-level, coverage and mutant checks need every run to pass, so
-they stand open in ``signoff/pending`` for the three configurations, and
-every whole run gives SIGNOFF OPEN with all other checks passing.
+they stand open in ``signoff/pending`` for the three configurations. And 11
+pins of one branch of the link's scan enable tree reach 0.360 ns of slew at
+SS against the 0.32 ns limit: case analysis holds that net constant in both
+modes, so the flow's repair never times it, and the round that mended it
+(r062) moved the link's rx input views 38 ps from flat timing and was taken
+back. Every whole run gives SIGNOFF OPEN, with all other checks passing.
 
 
 Spares
@@ -281,7 +286,7 @@ clock pins tied low. Each level's final stage writes the spare list
 (``final/spares.csv``), which ``make grade-handoff`` copies into the
 hand-off.
 
-.. list-table:: Spares of release 2.0 (r059)
+.. list-table:: Spares of release 2.0 (r061)
    :header-rows: 1
 
    * - level
@@ -290,24 +295,23 @@ hand-off.
      - share of cells, of cell area
      - register to cluster, mean and worst
    * - ``cre_lane``
-     - 39 (11)
-     - 751
-     - 3.7%, 2.5%
-     - 5.8 um, 13.2 um
+     - 46 (18)
+     - 886
+     - 4.5%, 3.0%
+     - 5.6 um, 12.9 um
    * - ``cre_link``
-     - 118 (37)
-     - 2,242
-     - 4.5%, 3.1%
-     - 5.5 um, 15.1 um
+     - 134 (46)
+     - 2,546
+     - 5.0%, 3.5%
+     - 5.5 um, 13.2 um
    * - ``cre``
-     - 109 (49)
-     - 2,071
-     - 4.9%, 3.3%
-     - 5.1 um, 13.2 um (``reg_clk`` 11.1 um)
+     - 99 (40)
+     - 1,881
+     - 4.2%, 2.9%
+     - 5.4 um, 13.4 um (``reg_clk`` 8.6 um)
 
 Release 1.2's top had read station registers 20.3 um from a cluster; here
-every top register lies within 13.2 um. In the link one register ended
-15.1 um from its cluster after legalizing, 0.1 um beyond the pitch. A
-margin of 12 um took the spares to 7% of the lane's cells and the link over
-its utilization target (r055), so the 13 um margin stands and that register
-is listed as open.
+every register of every level lies within 13.4 um. The extra clusters cost
+spares: 7,971 a tile against release 1.2's 5,557. A
+margin of 12 um had taken the spares to 7% of the lane's cells and the link
+over its utilization target (r055).

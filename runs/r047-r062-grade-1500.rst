@@ -1,4 +1,4 @@
-r047 to r059: the 1.50 GHz grade
+r047 to r062: the 1.50 GHz grade
 ================================
 
 Release 2.0 closes release 1.1's function at 666 ps. These runs measured
@@ -172,7 +172,7 @@ buffer that is dont_touch::
 With those left out, the link took 220 SLVT cells and the top 4, and the
 final stage read:
 
-.. list-table:: r059, the layout of release 2.0
+.. list-table:: r059
    :header-rows: 1
 
    * - level
@@ -196,8 +196,99 @@ final stage read:
      - 3.6%
      - ``rx_data`` into the link
 
+The first whole run of the top on this layout (in s019) failed its
+``[frozen]`` table::
+
+    fail pins: 2375 changes: axi_araddr[0] (was M5 182.064 0.0 182.088 0.084,
+         is M5 178.608 0.0 178.632 0.084), ...
+    fail pin_order: 2342 changes: ...
+
+place_pins spreads the pins by the netlist, so the grade's new netlists had
+moved the top's pins, and 542 of the lane's 544 and 1,658 of the link's
+2,327 pins as well.
+
+r060: release 1.2's pins
+------------------------
+
+``scripts/pin_places.py`` writes each signal pin's box from release 1.2's
+DEF of the level (``flow/grade_1500/<level>_pins.tcl``), and the floorplans
+put every pin back there after place_pins. A first try with place_pin
+widened the link's and the top's 69 nm M6 pins to 70 nm, so the file sets
+the boxes themselves. All pins of every level then equalled release 1.2's.
+Lane +24.9 ps, top +11.2 ps, link -0.9 ps on one ring output,
+``tx_data[163]``, behind five inverters from a register 40 ps late, with
+every cell of the path already SLVT. The swap now also takes a launching
+register. The top read the same port +11.2 ps against the tile's 360 ps.
+
+r061: ring outputs at 435 ps
+----------------------------
+
+The link's ring outputs take 435 ps, and behind the tree its repair aims
+20 ps inside that, at the same 455 ps as before. Every pin of every level
+equals release 1.2's, and every register lies within 13.4 um of a spare
+cluster.
+
+.. list-table:: r061, the layout of release 2.0
+   :header-rows: 1
+
+   * - level
+     - setup (ps)
+     - hold (ps)
+     - SLVT
+     - cells
+     - spare clusters
+   * - ``cre_lane``
+     - +24.9
+     - +9.5
+     - 5.3%
+     - 21,784
+     - 46
+   * - ``cre_link``
+     - +5.4
+     - +9.1
+     - 13.1%
+     - 55,802
+     - 134
+   * - ``cre``
+     - +15.1
+     - +10.4
+     - 5.3%
+     - 48,698
+     - 99
+
+r062: the scan enable tree
+--------------------------
+
+The link's whole run on r061 failed its electrical check::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 11 pins over; worst rebuffer2457/A 0.3602 ns (at most 0.32)
+
+The pins are loads of one INVx1 with ten loads, a branch of the scan
+enable tree, which case analysis holds constant in both modes, so the
+flow's repair never timed it (the router's STA gave its slew as zero with
+the case analysis on, 372 ps without). A last routed repair round of the
+link's eco stage runs with ``scan_en`` and ``test_mode`` free in every mode
+and ``repair_design -case_ports``: it mended 16 pins, and no slew is over
+the limit with the case analysis off. Setup +5.4 ps and hold +9.1 ps did
+not move, the top was not rebuilt, and only the link's views changed. A
+first try that only lowered the slew limit changed nothing, since repair
+saw no violation.
+
+The hand-off check then failed: the tile's timing model read the rx data
+inputs up to 38.3 ps later than flat timing at SS::
+
+    FAIL rx_data[108] setup: model 473.1 ps, flat 434.8 ps, +38.3 ps
+    timing model check ss: FAIL
+
+With no time left to find why the new views moved, r062 was taken back, the
+link is r061's again (the same DEF from the same inputs), and the 11 slew
+pins stand in ``signoff/pending`` with their figure. The release is r061.
+
 Whole sign-off runs of this layout are s019 (runs/s018-s019-signoff.rst).
 
 Not checked here: other seeds of the placer, and a tree built against
-routed wires. The link's clock registers still lie about 40 ps apart, which
-the SLVT swap works around rather than removes.
+routed wires. The link's registers still lie about 40 ps apart after
+routing, which the SLVT swap works around rather than removes, and from run
+to run at this period the link's worst slack moved between -2.9 and
++10.8 ps with small changes elsewhere.

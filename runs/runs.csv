@@ -79,6 +79,13 @@ r057,cre_link,final,0.0,0.0,+5.5,not measured,0,not measured,uncommitted on 5976
 r057,cre,final,-19.8,-22.2,+10.9,not measured,0,not measured,uncommitted on 59766d7,-19.8 ps on rx_data[339] into the link; the link's registers clocked 28 ps before the top's mean
 r058,cre_link,final,0.0,0.0,+9.0,not measured,0,not measured,uncommitted on 59766d7,clock wires on M5 and M6; +2.8 ps on the rx CRC (tx_header +8.7 ps); a trial SLVT swap of 220 cells on the worst paths gave +10.9 ps by STA
 r058,cre,route,not timed,not timed,not timed,1 gcell at 102%,not run,not measured,uncommitted on 59766d7,clock wires on M5 and M6 at the top left one gcell over and global routing stopped; the top keeps M2 to M7 for its clock
-r059,cre_lane,final,0.0,0.0,+8.7,not measured,0,3326.7,0437f33,release 2.0 layout; spares 39 clusters within 13.2 um; utilization 64.2%; SLVT 2.3%; +19.6 ps setup
-r059,cre_link,final,0.0,0.0,+9.0,not measured,0,7946.3,0437f33,release 2.0 layout; SLVT swap of 220 cells on paths within 15 ps; +10.8 ps setup; SLVT 13.7%; utilization 63.5%; one register 15.1 um from its cluster
-r059,cre,final,0.0,0.0,+10.3,not measured,0,not measured,0437f33,release 2.0 layout; +8.0 ps setup on rx_data into the link; SLVT 3.6%; south strip 70.9% full; flat +15.3 ps setup and +9.0 ps hold; two tiles +139.6 and +83.4 ps
+r059,cre_lane,final,0.0,0.0,+8.7,not measured,0,3326.7,0437f33,spares 39 clusters within 13.2 um; utilization 64.2%; SLVT 2.3%; +19.6 ps setup
+r059,cre_link,final,0.0,0.0,+9.0,not measured,0,7946.3,0437f33,SLVT swap of 220 cells on paths within 15 ps; +10.8 ps setup; SLVT 13.7%; utilization 63.5%; one register 15.1 um from its cluster
+r059,cre,final,0.0,0.0,+10.3,not measured,0,not measured,0437f33,+8.0 ps setup on rx_data into the link; SLVT 3.6%; south strip 70.9% full; flat +15.3 ps setup and +9.0 ps hold; two tiles +139.6 and +83.4 ps
+r060,cre_lane,final,0.0,0.0,+9.5,not measured,0,not measured,ff9b4bc,every pin back where release 1.2 has it; +24.9 ps; 46 clusters within 12.9 um
+r060,cre_link,final,-0.9,-0.9,+9.1,not measured,0,not measured,ff9b4bc,release 1.2's pins; -0.9 ps on tx_data[163] against 440 ps with every cell of the path SLVT; swap takes launching registers too
+r060,cre,final,0.0,0.0,+7.2,not measured,0,not measured,ff9b4bc,release 1.2's pins; +11.2 ps on tx_data[163] against the tile's 360 ps
+r061,cre_lane,final,0.0,0.0,+9.5,not measured,0,not measured,52bec9d,release 2.0 layout; +24.9 ps; SLVT 5.3%; 46 clusters within 12.9 um
+r061,cre_link,final,0.0,0.0,+9.1,not measured,0,not measured,52bec9d,release 2.0 layout; ring outputs 435 ps with repair aiming at 455 ps; +5.4 ps; SLVT 13.1%; 134 clusters within 13.2 um
+r061,cre,final,0.0,0.0,+10.4,not measured,0,not measured,52bec9d,release 2.0 layout; +15.1 ps; SLVT 5.3%; 99 clusters within 13.4 um; every top pin as in release 1.2
+r062,cre_link,final,0.0,0.0,+9.1,not measured,0,not measured,670c43b,a last routed repair with scan_en and test_mode free mended 16 pins of the scan enable tree (sign-off read 0.360 ns against 0.32 ns on r061); +5.4 ps; the timing model then read rx_data 38.3 ps from flat timing and the change was taken back (21dc6e3)

@@ -24,6 +24,31 @@ cre,setup_slack_ns,0.003344
 cre,synth_cells,30937
 cre,timed_endpoints,44254
 cre,wire_length_um,458809
+cre_1500,bench_cycles,5903
+cre_1500,bench_latency_flit_later,12
+cre_1500,bench_latency_operand_later,14
+cre_1500,bench_link_ready_edge,5
+cre_1500,bench_link_stop_cycles,4
+cre_1500,bench_register_access_cycles,143
+cre_1500,bench_ring_gbps,89.6
+cre_1500,bench_ring_group_cycles,3063
+cre_1500,bench_throttle_last_tx_cycle,9
+cre_1500,bench_throttle_resume_tx_cycle,10
+cre_1500,bench_workload_end_ns,1699.6
+cre_1500,bench_workload_start_ns,1017.6
+cre_1500,cell_area_um2,7141.39
+cre_1500,core_area_um2,85696.1
+cre_1500,die_area_um2,88901.8
+cre_1500,excepted_endpoints,336
+cre_1500,exceptions,11
+cre_1500,hold_slack_ns,0.010172
+cre_1500,max_delays_ns,5.666
+cre_1500,period_ns,0.666
+cre_1500,power_mw,266.481
+cre_1500,setup_slack_ns,0.016115
+cre_1500,synth_cells,31886
+cre_1500,timed_endpoints,44254
+cre_1500,wire_length_um,374103
 cre_eco,bench_cycles,5646
 cre_eco,bench_latency_flit_later,12
 cre_eco,bench_latency_operand_later,14
@@ -74,6 +99,31 @@ cre_lane,setup_slack_ns,0.065781
 cre_lane,synth_cells,17718
 cre_lane,timed_endpoints,19233
 cre_lane,wire_length_um,134854
+cre_lane_1500,bench_cycles,5903
+cre_lane_1500,bench_latency_flit_later,12
+cre_lane_1500,bench_latency_operand_later,14
+cre_lane_1500,bench_link_ready_edge,5
+cre_lane_1500,bench_link_stop_cycles,4
+cre_lane_1500,bench_register_access_cycles,143
+cre_lane_1500,bench_ring_gbps,89.6
+cre_lane_1500,bench_ring_group_cycles,3063
+cre_lane_1500,bench_throttle_last_tx_cycle,9
+cre_lane_1500,bench_throttle_resume_tx_cycle,10
+cre_lane_1500,bench_workload_end_ns,1699.6
+cre_lane_1500,bench_workload_start_ns,1017.6
+cre_lane_1500,cell_area_um2,3311.89
+cre_lane_1500,core_area_um2,9613.7
+cre_lane_1500,die_area_um2,9653.59
+cre_lane_1500,excepted_endpoints,14
+cre_lane_1500,exceptions,7
+cre_lane_1500,hold_slack_ns,0.009281
+cre_lane_1500,max_delays_ns,5.666
+cre_lane_1500,period_ns,0.666
+cre_lane_1500,power_mw,38.704
+cre_lane_1500,setup_slack_ns,0.028122
+cre_lane_1500,synth_cells,18633
+cre_lane_1500,timed_endpoints,19233
+cre_lane_1500,wire_length_um,138662
 cre_lane_eco,bench_cycles,5646
 cre_lane_eco,bench_latency_flit_later,12
 cre_lane_eco,bench_latency_operand_later,14
@@ -174,6 +224,31 @@ cre_link,setup_slack_ns,0.00673
 cre_link,synth_cells,40023
 cre_link,timed_endpoints,42413
 cre_link,wire_length_um,526953
+cre_link_1500,bench_cycles,5903
+cre_link_1500,bench_latency_flit_later,12
+cre_link_1500,bench_latency_operand_later,14
+cre_link_1500,bench_link_ready_edge,5
+cre_link_1500,bench_link_stop_cycles,4
+cre_link_1500,bench_register_access_cycles,143
+cre_link_1500,bench_ring_gbps,89.6
+cre_link_1500,bench_ring_group_cycles,3063
+cre_link_1500,bench_throttle_last_tx_cycle,9
+cre_link_1500,bench_throttle_resume_tx_cycle,10
+cre_link_1500,bench_workload_end_ns,1699.6
+cre_link_1500,bench_workload_start_ns,1017.6
+cre_link_1500,cell_area_um2,8000.28
+cre_link_1500,core_area_um2,23575.3
+cre_link_1500,die_area_um2,23765.4
+cre_link_1500,excepted_endpoints,14
+cre_link_1500,exceptions,7
+cre_link_1500,hold_slack_ns,0.008833
+cre_link_1500,max_delays_ns,5.666
+cre_link_1500,period_ns,0.666
+cre_link_1500,power_mw,81.0502
+cre_link_1500,setup_slack_ns,0.015368
+cre_link_1500,synth_cells,40300
+cre_link_1500,timed_endpoints,42413
+cre_link_1500,wire_length_um,539007
 cre_link_spares,bench_cycles,5646
 cre_link_spares,bench_latency_flit_later,12
 cre_link_spares,bench_latency_operand_later,14

@@ -1,118 +1,163 @@
 # fagersta-cre
 
-fagersta-cre is the ring all-reduce engine of one compute tile, in ASAP7 at
-1.40 GHz. It takes 8 KB chunks from the west neighbor tile over a 512-bit
-credit-based ring link, adds them in FP32 or BF16 to local operands read from
-the tile scratchpad over AXI4, and sends the sums to the east neighbor, stores
-them, or both, at one 64-byte flit per cycle (89.6 GB/s). It is built as a top
-level (`cre`), a link partition (`cre_link`) and four copies of a reduce lane
-(`cre_lane`), with 22 SRAMs and a droop and temperature monitor macro.
+fagersta-cre is the ring all-reduce engine of one compute tile, in ASAP7. It
+takes 8 KB chunks from the west neighbor tile over a 512-bit credit-based
+ring link, adds them in FP32 or BF16 to local operands read from the tile
+scratchpad over AXI4, and sends the sums to the east neighbor, stores them,
+or both, at one 64-byte flit per cycle. It is built as a top level (`cre`), a
+link partition (`cre_link`) and four copies of a reduce lane (`cre_lane`),
+with 22 SRAMs and a droop and temperature monitor macro. It comes in two
+speed grades: 1.40 GHz (89.6 GB/s a ring link, releases 1.0 to 1.2) and
+1.50 GHz (96.0 GB/s, release 2.0).
 
-![the routed top level, 365.040 x 243.540 um](runs/pictures/cre_final.png)
+![release 2.0, the routed top level, 365.040 x 243.540 um](runs/pictures/cre_1500_final.png)
 
-The current release is 1.2: release 1.1 with spare cells at every level, 27
-clusters in each lane, 79 in the link and 104 in the top's own rows, for
-metal-only fixes once the base masks are made. Release 1.1 is release 1.0's
-layout with one functional ECO in the lane. Release 1.2 is **signed off**:
-a `make signoff` from a clean checkout of commit e9efda9 gave SIGNOFF PASS
-at `cre_lane_spares`, `cre_link_spares` and `cre_spares` in whole runs, with
-every `[frozen]` table passing, and all its own checks passed (run s017,
-140 min, excerpts in `runs/signoff/`). Flat timing of the tile and of two adjoining tiles passes at SS and FF,
-and `signoff/pending` is empty. A metal-only ECO stage has been run once on a
-real change: release 1.1's patch made with spares on release 1.0's lane
-(`cre_lane_metal`, SIGNOFF PASS with `base_layers` kept, only M2 to M6 and V1
-to V5 changed). Releases 1.0 (commit 3491b4b) and 1.1 (commit ea9c4e9) stay
-buildable.
+The current release is 2.0, the 1.50 GHz grade: release 1.1's function
+cycle for cycle, built afresh at a 666 ps `core_clk` in release 1.2's
+outline and pins, with release 1.2's spare plan placed with the logic
+(doc/grade_1500.rst). Its layout closes at 666 ps at every level and flat,
+but it is **not signed off**: the whole runs of s019 give SIGNOFF OPEN at
+`cre_lane_1500`, `cre_link_1500` and `cre_1500`, because the locked
+testbench's `reset_traffic` run fails at 0.666 ns (a race in the bench,
+listed in `signoff/pending`), and the link also on 11 slew pins of its scan
+enable tree. Release 1.2,
+the 1.40 GHz grade with spare cells, is **signed off**: a `make signoff
+RELEASE=1.2` from a clean clone of commit 26f67c4 gave SIGNOFF PASS at
+every level and passed all its own checks (run s018, 131 min), with the same
+layouts and figures as runs s016 and s017. Releases 1.0, 1.1 and 1.2 stay
+buildable and signed off at 1.40 GHz.
 
 
 ## Targets and results
 
-Figures of release 1.2 come from the whole sign-off runs s016 on the layout
-of commit e9efda9 (flow runs r045 and r046), from run s017, the `make signoff` of a clean checkout of that commit, whose layouts and figures are the same, and from the
-flow runs of `runs/runs.csv`. Figures that the spares did not move are
-release 1.1's (run s013) or release 1.0's (runs s009, s010 and r036).
-Timing is at SS and FF with extracted parasitics and 5% OCV. Figures that
-rest on the SRAMs' typical-only views or on the monitor's views are
-estimates.
+Release 2.0's figures come from the whole sign-off runs s019 on the layout
+of commit 21dc6e3 (flow run r061) and from the own checks on that build;
+release 1.2's from runs s016 and s018, whose layouts are the same, and from
+run r045. Timing is at SS and FF with extracted parasitics and 5% OCV.
+Figures that rest on the SRAMs' typical-only views or on the monitor's views
+are estimates.
 
-| target | specification | measured | run |
+| target | specification | release 2.0, 1.50 GHz | release 1.2, 1.40 GHz |
 |---|---|---|---|
-| setup at SS, 714 ps | >= 0 | lane +36.7 ps (release 1.0: +65.8 ps), link +6.7 ps, top +3.8 ps | s016 |
-| hold at SS and FF | >= 0 | lane +9.9 ps, link +10.2 ps, top +10.8 ps | s016 |
-| flat timing across the levels | >= 0 at SS and FF | setup +12.9 ps at SS, hold +10.1 ps at FF | `make spares-flat-timing`, e9efda9 |
-| two adjoining tiles, flat | >= 0 at SS and FF | setup +169.1 ps at SS, hold +99.4 ps at FF | `make spares-two-tile`, e9efda9 |
-| spares, release 1.2 | at every level | lane 27 clusters, 520 spares (2.6% of cells, 0.88% of rows); link 79, 1,501 (3.0%, 1.02%); top 104, 1,976 (4.5%, 1.04%) | r045 |
-| register to nearest spare cluster | (plan: one 15 um square) | mean 6.1 to 6.6 um; worst lane 14.2, link 15.1, top 20.3 um (`reg_clk` 12.9 um) | r045 |
-| spare stage, every level | frozen against release 1.1 | no cell moved, resized or removed; only tie nets routed | s016 |
-| metal-only ECO of release 1.1's change | base layers frozen | 40 spare AND2, 0 cells changed, 96 nets rerouted, 10 of 36 GDS layers (M2 to M6, V1 to V5); setup +12.7 ps, hold +9.9 ps | s016, r046 |
-| ECO of release 1.1, lane | frozen against release 1.0 | 40 cells added; none removed, resized or moved; 83 nets rerouted | s013, r042 |
-| four-state bench runs | pass | 12 of 12 (release 1.0: 7 of 12) | s013 (`make bench-sim4`, `bench-sim4-base`) |
-| ring throughput, sustained BF16 REDUCE_PUT | 89.6 GB/s | 89.6 GB/s | bench, s016 |
-| latency, flit or operand later | <= 16 cycles | 12 and 14 | bench, s016 |
-| droop to adder stop | <= 5 cycles | no add from cycle 4; last reduced flit at tx in cycle 9 | bench, s016 |
-| SLVT share | <= 32% | lane 8.1%, link 11.3%, top 7.6%, tile 8.9% | check-slvt, r045 |
-| utilization | lanes 64%, link 62% | with spares lane 64.0%, link 63.4%; without lane 63.4%, link 62.7% | check-floorplan, r045 |
-| die area (goal) | <= 92,000 um2 | 88,902 um2 (365.040 x 243.540 um) | s016 |
-| channels between partitions | <= 12 um | 8.21 um | check-floorplan, r045 |
-| monitor distance, keep-out | <= 40 um, 4 um | 0.12 um from the lanes' centre, no cell within 4 um, no wire over it | check-floorplan, r045 |
-| chip's M7 tracks | every third free | 1,775 of 1,901 free; 126 cut only by the monitor | handoff abstract, r036 |
-| static IR | top 2%, partitions 1%, VDD_MON 2% | top 1.31% VDD, 1.30% VSS; lane 0.38%, link 0.68%; VDD_MON 0.19% | s016 |
-| clock slew at TT | <= 60 ps | passes at every level (worst 44 ps at SS in the link, r035) | s016 |
-| DRC, LVS | none beyond a stock block's | no rule beyond those that stock blocks break; LVS traced at every level | s016 |
-| equivalence of the final netlist | proved | every level of release 1.2 against release 1.1's RTL, the metal-only lane against the patched RTL | `make spares-equiv`, `metal-equiv`; CI |
-| cells (synthesized / placed) | estimate 56,000 lane, 58,000 link, 28,000 top | 17,828 / 21,311 lane, 40,023 / 55,031 link, 30,937 / 48,127 top with spares and ties; tile 188,402 placed | s016, check-slvt |
+| `core_clk` period in func | 666 ps (2.0), 714 ps (1.2) | 666 ps | 714 ps |
+| setup at SS | >= 0 | lane +28.1 ps, link +15.4 ps, top +16.1 ps (s019) | lane +36.7 ps, link +6.7 ps, top +3.8 ps (s016) |
+| hold at SS and FF | >= 0 | lane +9.3 ps, link +8.8 ps, top +10.2 ps (s019) | lane +9.9 ps, link +10.2 ps, top +10.8 ps |
+| flat timing across the levels | >= 0 at SS and FF | setup +10.6 ps at SS, hold +9.1 ps at FF | +12.9 ps, +10.1 ps |
+| two adjoining tiles, flat | >= 0 at SS and FF | setup +144.3 ps at SS, hold +88.8 ps at FF | +169.1 ps, +99.4 ps |
+| bench runs (twelve), two-state | pass | 11 of 12 at 0.666 ns; `reset_traffic` fails, a race in the locked bench (doc/verification.rst) | 12 of 12 at 0.714 ns |
+| bench runs four-state | pass | 11 of 12 at 0.666 ns, the same miss | 12 of 12 |
+| ring throughput, sustained BF16 REDUCE_PUT | one flit per cycle | 89.6 GB/s as the bench prints it (at 1.4 GHz), so 96.0 GB/s at 1.50 GHz (derived) | 89.6 GB/s |
+| latency, flit or operand later | <= 16 cycles | 12 and 14 | 12 and 14 |
+| droop to adder stop | <= 5 cycles | no add from cycle 4 | no add from cycle 4 |
+| SLVT share | <= 32% | lane 5.3%, link 13.1%, top 5.3%, tile 7.6% | lane 8.1%, link 11.3%, top 7.6%, tile 8.9% |
+| power, bench workload | | lane 38.7, link 81.1, top 266.5 mW (own cells 28.4); leakage lane 0.53, link 0.90, top 0.07 mW | lane 37.1, link 77.2, top 255.7 mW (own cells 27.0); leakage lane 0.54, link 0.87, top 0.15 mW |
+| utilization with spares (without) | lanes 64%, link 62% | lane 64.1%, link 63.8% | lane 64.0% (63.4%), link 63.4% (62.7%) |
+| cell area, signed off | | lane 3,311.9 um2, link 8,000.3, top 7,141.4 um2 | lane 3,308.2, link 7,916.9, top 7,325.0 um2 |
+| spares | release 1.2's plan at every level | lane 46 clusters, 886 spares; link 134, 2,546; top 99, 1,881 | lane 27, 520; link 79, 1,501; top 104, 1,976 |
+| register to nearest spare cluster | within the 15 um pitch | worst lane 12.9, link 13.2, top 13.4 um (`reg_clk` 8.6 um) | worst lane 14.2, link 15.1, top 20.3 um |
+| die area (goal) | <= 92,000 um2 | 88,902 um2, outline and top pins frozen to release 1.2's | 88,902 um2 |
+| channels between partitions | <= 12 um | 8.21 um | 8.21 um |
+| monitor distance, keep-out | <= 40 um, 4 um | 0.12 um, no cell within 4 um, no wire over it | the same |
+| chip's M7 tracks | every third free | no net on the chip's 1,901 tracks; 126 cut by the monitor, as in 1.2 | 1,775 of 1,901 free; 126 cut only by the monitor |
+| static IR | top 2%, partitions 1%, VDD_MON 2% | top 1.75% VDD, 1.51% VSS, lane 0.41%, link 0.71%; VDD_MON 0.19% | top 1.31%, lane 0.38%, link 0.68%; VDD_MON 0.19% |
+| equivalence of the final netlist | proved | every level against release 1.1's RTL | every level against release 1.1's RTL |
+| scan shift | every chain | lane and link chains clean; top's 24 chains not run (its compile was killed for memory twice beside other runs) | clean (s018) |
+| hand-off timing model | within 6 ps of flat timing | 5.0 ps at SS, 3.8 ps at FF | 4.4 ps at SS, 3.5 ps at FF |
 
 ## Status
 
-Release 1.2 is signed off at every level in the whole runs of s016 on the
-layout of commit e9efda9, with every `[frozen]` table passing, flat timing of
-one tile and of two adjoining tiles passing at SS and FF, and the hand-off
-views rebuilt with their spare lists (`handoff-check` passes, 4.4 ps at SS
-and 3.5 ps at FF). A `make signoff` of a clean checkout of e9efda9 (run s017) gave the same
-verdicts and figures, its DEFs equal to those of s016 byte for byte, and its
-own checks passed, the top's 24-chain scan shift among them. Release 1.1 was signed off by s013, a `make
-signoff` from a clean checkout of commit ea9c4e9, and release 1.0 by the
-release runs s009 and s010 on the layout of commit 3491b4b.
+Release 2.0 closes at 666 ps at every level in sign-off's whole runs of
+s019 (setup and hold in every mode and corner, DRC, LVS, IR, the top's
+`[frozen]` outline and pins, and electrical rules but for 11 slew pins of
+the link's scan enable tree), flat and across two tiles, with every
+level's netlist proved equal to release 1.1's RTL and the hand-off views
+built at 666 ps (`handoff-check` passes, 5.0 ps at SS and 3.8 ps at FF).
+It is not signed off: each whole run ends SIGNOFF OPEN on the bench,
+gate-level, coverage and mutant checks, which need the locked testbench's
+`reset_traffic` run to pass, and that run fails at 0.666 ns through a race in
+the bench. The link's run is also open on 11 slew pins of its scan enable
+tree (0.360 ns against 0.32 ns). The RTL is not changed for the grade. Release 2.0 still needs
+the `make signoff` of a clean checkout of its release commit, started early
+in a session.
+
+Release 1.2 is signed off at every level: whole runs s016 on commit e9efda9,
+a `make signoff` of a clean checkout of that commit (s017), and a `make
+signoff RELEASE=1.2` of a clean clone of commit 26f67c4 (s018), which
+rebuilt releases 1.0 and 1.1 as its inputs; all three gave the same figures
+and DEFs. Release 1.1 was signed off by s013 (commit ea9c4e9), and release
+1.0 by s009 and s010 (commit 3491b4b).
 
 The RTL in `rtl/` was frozen at commit f4fbc94 and changed once after, for
 the reset scheme that sign-off's crossings check asked for (commit 70653f0).
 Release 1.1 changes it only through its ECO patch, `eco/1.1/rtl.patch`,
-which make applies to a copy (reason: the four-state bench runs of release
-1.0 failed). Release 1.2 does not change the RTL. The outline follows from the synthesized netlists (`make
-outline`, `doc/floorplan.rst`).
+which make applies to a copy in `build/r1.1/rtl` (reason: the four-state
+bench runs of release 1.0 failed). That tree, release 1.1's function, is
+also release 2.0's source. Release 1.2 and 2.0 do not change the RTL. The
+outline follows from the synthesized netlists (`make outline`,
+`doc/floorplan.rst`).
 
 Closed: the specification and plan, the design review table, the protocol
 models, the RTL at 8 adders per lane, the testbench (twelve runs in
-Verilator, two-state and four-state in the team simulator; bench, coverage
-and mutants pass at every level), constraints by level and mode, the flow
-from RTL to routed GDS at every level, the functional ECO of release 1.1 on
-the routed lane with its `[frozen]` checks, the spare cells of release 1.2 at
-every level with their `[frozen]` checks, the metal-only ECO stage and its
-run on release 1.1's change, the top's grid against static IR
-with every chip M7 track free but over the monitor, flat timing of one tile
-and of two adjoining tiles at SS and FF, the scan shift through the
-partitions' chains, the four-state reset check, the equivalence of every
-level, and the hand-off views.
+Verilator, two-state and four-state in the team simulator), constraints by
+level and mode with the grade's period and budgets as variables, the flow
+from RTL to routed GDS at every level in both grades, the functional ECO of
+release 1.1, the spare cells of releases 1.2 and 2.0 with their spare
+lists, the metal-only ECO stage and its run on release 1.1's change, the
+top's grid against static IR, flat timing of one tile and of two adjoining
+tiles at SS and FF in both grades, the scan shift through the chains, the
+four-state reset check, the equivalence of every level of every release, and
+the hand-off views of both grades.
 
 Open and known weaknesses:
 
+* Release 2.0 is not signed off (SIGNOFF OPEN in s019). The locked
+  testbench's `reset_traffic` run fails at 0.666 ns: the bench drops the
+  flits it expects on `tx_`, then steps its core reset clear of both clocks'
+  edges, and at this period the step passes one more `core_clk` edge, where
+  a flit sent before the reset is counted as unexpected (`core_rst_n` falls
+  at 716.649 ns, the flit is counted at 716.616 ns). Two-state and
+  four-state, the other eleven runs pass, and all twelve pass at 0.714 ns.
+  `signoff/pending` lists the run under the grade's bench, gate-level,
+  coverage and mutant checks and the four-state run; the bench is locked
+  for this release, so the race stays until the bench may change.
+* The link's electrical check (s019): 11 pins on one branch of the scan
+  enable tree reach 0.360 ns of slew at SS against the 0.32 ns limit. Case
+  analysis holds that net constant in both modes, so the flow's repair never
+  times it. A repair round with the case analysis lifted mended it (r062)
+  but moved the link's rx input views 38 ps from flat timing, and was taken
+  back; `signoff/pending` lists the pins with their figure.
+* Throughput at 1.50 GHz: the bench prints `ring_gbps` as flits per cycle
+  times 64 bytes times 1.4, so the grade's goal stays 89.6 (one flit per
+  cycle, met), and 96.0 GB/s at 1.50 GHz is derived from it, not printed.
+* Release 2.0's clean `make signoff` (of a clean checkout of its release
+  commit, started early in a session) has not been run. The grade's whole
+  sign-off runs (s019) and own checks ran on the working build.
+* Release 2.0's margins are thin in places: the link's setup +15.4 ps at
+  sign-off, and the timing model at 5.0 ps of its 6 ps tolerance at SS. The
+  link's clock tree leaves its registers about 40 ps apart after routing
+  (r058), which the SLVT swap on the routed paths works around, and from
+  run to run at 666 ps the link's flow slack moved between -2.9 and
+  +10.8 ps with small changes elsewhere.
 * Release 1.1's top `[frozen]` table starts from release 1.0's final
   netlist, since its top DEF is release 1.0's file and sign-off takes a start
   equal to the final DEF as no start (run s012); `make eco-top-same` stands in
-  for placement and pins there. Release 1.2's top starts from release 1.1's
-  DEF, and sign-off judged its placement and pins itself (s016).
+  for placement and pins there.
 * The scan shift through all 24 chains of the final top netlist takes about
-  an hour and runs in `make signoff` (it passed on release 1.2 in s017), not
-  in CI, which shifts the partitions' chains of every tree.
-* `make signoff RELEASE=1.0` and `RELEASE=1.1` were not run again for release
-  1.2. Their configurations and make rules are unchanged, and the base and
-  release 1.1 lane DEFs rebuilt byte for byte equal to those of s013.
+  an hour and runs in `make signoff`, not in CI, which shifts the
+  partitions' chains of release 2.0. On release 2.0 it was not run: its compile took 29 GB in one process and was killed for memory twice beside sign-off runs.
+* `make signoff RELEASE=1.0` and `RELEASE=1.1` were not run on their own;
+  `RELEASE=1.2` (s018) rebuilt their layouts as its inputs.
+* CI rebuilds the layouts of every release but runs the early sign-off,
+  scan, floorplan, SLVT and slack checks on release 2.0's tree alone, and
+  no longer runs `eco-top-same-selftest`; each earlier release keeps its
+  function and equivalence checks.
 * Surviving mutants: none can be seen at the ports, and each is explained in
   `doc/verification.rst`; the top meets its mutant bar with nothing to spare
   (26 of 30). Sign-off's mutants run two-state, so a mutant of release 1.1's
   new select could only be caught four-state. None of the draw fell on it
   (s011); its two stuck-at faults are caught by `make bench-sim4-base` (stuck
-  at 0 is release 1.0's RTL) and by the two-state runs (stuck at 1).
+  at 0 is release 1.0's RTL) and by the two-state runs (stuck at 1). The
+  grade's mutant check cannot run while `reset_traffic` fails.
 * One rule of the Resets section (an access in the two edges before the link
   leaves reset) cannot be reached from the ports.
 * The equivalence check takes the RTL's undefined values as don't care and
@@ -124,24 +169,20 @@ Open and known weaknesses:
   monitor's keep-out that the abstract records.
 * The two-tile run takes the clock at both tiles' pins at the same time and
   models the wires between them; TT was not run in flat timing.
-* The top's own cells fill the south strip's 23.4 um of rows to 12.9%
-  (13.1% with spares), while the channel below the lanes, which holds the
-  AXI4 stations, is 84.5% full and the centre column 66.0% (`make top-fill`,
-  release 1.1's top and r045). The strip's 20 um floor, kept for the R and W
-  wiring, binds before its cells do: at that floor the outline equations give
-  361.408 x 241.380 um, about 1,700 um2 (1.9%) less die, a figure not yet run
-  through the flow (`doc/floorplan.rst`).
+* The top's station regions stayed empty in releases 1.0 to 1.2, since their
+  pattern missed the names' escaped brackets, and those releases keep it so
+  (doc/floorplan.rst). The 1,700 um2 that a smaller south strip could save
+  in release 1.2 does not hold for release 2.0, whose stations fill 69.9%
+  of the strip.
 * The metal-only run gives up 24 ps of the lane's setup slack against
   release 1.1's placed gates (+12.7 ps against +36.7 ps), the cost of wires
-  to spares 10 um away on average. A fix on a path with less slack than that
-  would need a spare closer to its register than the plan gives.
+  to spares 10 um away on average.
 * No run has connected a spare flop or clock gate. The metal-only stage maps
   them like any gate, but a change that clocks a spare would also route a
   clock net, which no check here has seen.
-* At the top, read station registers in the channel below lane 0 lie
-  20.3 um from the nearest cluster, more than the 15 um pitch, and one
-  cluster's cells spread up to 37 um, because that channel is 85% full and
-  the legalizer put the spares beyond it (`doc/spares.rst`).
+* At release 1.2's top, read station registers lie 20.3 um from the nearest
+  cluster (doc/spares.rst); release 2.0 places its spares with the logic
+  and has every top register within 13.2 um.
 * The ECO's patch finder matches nets by 4,096 random values; only the
   equivalence proof of the patched lane makes the result sure, and CI runs
   that proof on every landing.
@@ -152,21 +193,25 @@ Open and known weaknesses:
 |---|---|---|---|---|
 | 1.0 | commit 3491b4b | the design as closed | s009 (lane, link), s010 (top), `--release` | `make signoff RELEASE=1.0` on any later commit, or on 3491b4b |
 | 1.1 | commit ea9c4e9 | functional ECO of `cre_lane`: a pass element registers an align shift of zero (`eco/1.1/rtl.patch`) | s013 (`make signoff` of a clean checkout: `cre_lane_eco`, `cre_link`, `cre_eco`), s014 (`--release`), s011, s012 | `make signoff RELEASE=1.1` |
-| 1.2 | commit e9efda9 | spare cells at every level of release 1.1 (`eco/1.2/spares.tcl`, `flow/lib/spares.tcl`); no RTL change | s016 (`cre_lane_spares`, `cre_link_spares`, `cre_spares`, and the metal-only run `cre_lane_metal`), s017 (`make signoff` of a clean checkout) | `make signoff` |
+| 1.2 | commit e9efda9 | spare cells at every level of release 1.1 (`eco/1.2/spares.tcl`, `flow/lib/spares.tcl`); no RTL change | s016 (`cre_lane_spares`, `cre_link_spares`, `cre_spares`, and the metal-only run `cre_lane_metal`), s017 (`make signoff` of a clean checkout), s018 (`make signoff RELEASE=1.2` of a clean clone of 26f67c4) | `make signoff RELEASE=1.2` |
+| 2.0 (not signed off) | commit 21dc6e3 | the 1.50 GHz grade: release 1.1's RTL built afresh at 666 ps in release 1.2's outline and pins, stations held below their lanes, release 1.2's spare plan placed with the logic, SLVT on routed paths within 15 ps (`flow/grade.mk`, `flow/grade_1500/`); no RTL change | s019 (`cre_lane_1500`, `cre_link_1500`, `cre_1500`, whole runs with `--record`): SIGNOFF OPEN on the locked bench's `reset_traffic` miss; flow run r061 | `make signoff` (RELEASE=2.0) |
 
-`rtl/` and every flow stage stay exactly as release 1.0 had them, so the
-base build of any later commit is release 1.0's layout: the lane, link and
-top DEFs of the base build of commit ea9c4e9 (run s013) equal those of the
-CI build of 3491b4b byte for byte. `make eco` then builds release 1.1 in `build/r1.1/`
-from that base, and `make spares` release 1.2 in `build/r1.2/` from release
-1.1's layouts. `doc/releases.rst` describes each release and how it is signed
+`rtl/` stays as release 1.0 had it, and the constraints and flow build
+release 1.0's layout unless a grade's settings are given, so the base build
+of any later commit is release 1.0's layout: the lane, link and top DEFs of
+the base build after release 2.0's flow changes equal those of s018 byte for
+byte. `make eco` then builds release 1.1 in `build/r1.1/` from that base,
+`make spares` release 1.2 in `build/r1.2/` from release 1.1's layouts, and
+`make grade` release 2.0 in `build/r2.0/`. CI rebuilds every release's
+layouts from committed files on each landing. `doc/releases.rst` describes each release and how it is signed
 off, and `doc/spares.rst` the spare plan and the metal-only ECO.
 
 ## Hand-off views
 
 `make handoff` builds release 1.0's views into `build/handoff/`, `make
-eco-handoff` release 1.1's into `build/r1.1/handoff/` and `make
-spares-handoff` release 1.2's into `build/r1.2/handoff/`, one folder a level
+eco-handoff` release 1.1's into `build/r1.1/handoff/`, `make
+spares-handoff` release 1.2's into `build/r1.2/handoff/` and `make
+grade-handoff` release 2.0's, at 666 ps, into `build/r2.0/handoff/`, one folder a level
 and one for the monitor, and checks the tile's timing model against flat
 timing (`doc/integration.rst` lists each view, its use and its command):
 
@@ -180,11 +225,12 @@ timing (`doc/integration.rst` lists each view, its use and its command):
 | stand-alone SDC of each mode and corner | `cre/cre_{func,shift}_{ss,tt,ff}.sdc` |
 | partition views, monitor views | `cre_lane/`, `cre_link/`, `droop_temp_monitor/` |
 | partition budgets with flat slack at each boundary | `partition_budgets.rst` |
-| spare list of each level (instance, cell, function, cluster, place, tie net), release 1.2 | `<level>/<level>_spares.csv` |
+| spare list of each level (instance, cell, function, cluster, place, tie net), releases 1.2 and 2.0 | `<level>/<level>_spares.csv` |
 
 The timing model of release 1.2 agrees with flat timing within 4.4 ps at SS
 and 3.5 ps at FF at each interface's worst ports (tolerance 6 ps, build of
-e9efda9), as those of releases 1.0 and 1.1 did.
+e9efda9), as those of releases 1.0 and 1.1 did. Release 2.0's agrees within
+5.0 ps at SS and 3.8 ps at FF (layout of run r061).
 
 ## Building and testing
 
@@ -193,17 +239,20 @@ The landing checks, which CI runs on a clean checkout, are
     make ci
 
 They run the sign-off command's lock, design, bench, coverage and mutants
-checks on every configuration of release 1.2 (`cre_lane_spares`,
-`cre_link_spares`, `cre_spares`) and of the metal-only run
-(`cre_lane_metal`), the flow at full size to the final stage at every level
-(release 1.0's layout), the ECO of release 1.1, the spare stages of release
-1.2 and the metal-only run, the early sign-off check on each placed level,
-on the patched lane, on each level with spares and on the metal-only lane,
-the equivalence check of each level's last netlist against its RTL, of the
-patched lane, of every level of release 1.2 and of the metal-only lane, the
-four-state bench runs of both RTL versions, and the project's own floorplan,
-SLVT, four-state reset, scan shift, slack, mask and self-test checks on the
-build trees. A dry run of `.ci/run` on a clean clone of commit 23aeaf6 passed in 75 min (4,503 s, beside sign-off runs on the same machine), against the 30 min aim and within the 180 min limit. Other targets:
+checks on every configuration of every release (1.0: `cre_lane`,
+`cre_link`, `cre`; 1.1: `cre_lane_eco`, `cre_eco`; 1.2: `cre_lane_spares`,
+`cre_link_spares`, `cre_spares` and the metal-only `cre_lane_metal`; 2.0:
+`cre_lane_1500`, `cre_link_1500`, `cre_1500`), three at a time. They build
+every release's layouts from committed files, release 2.0 in one make and
+releases 1.0 to 1.2 with the metal-only run in another beside it, and prove
+the last netlist of every level of every release equal to its RTL. On
+release 2.0's tree alone they run the early sign-off check of each placed
+level, and the project's own floorplan, SLVT, four-state reset, scan shift
+(lane and link), slack and four-state bench checks, with the self-tests. A
+dry run of `.ci/run` on a clean clone of commit 52bec9d, whose code and
+settings are those of 21dc6e3, passed in 54 min (3,217 s), beside whole
+sign-off runs and own checks on the same machine, within the 120 min that
+release 2.0 allows and over the 30 min aim. Other targets:
 
 | target | what it does |
 |---|---|
@@ -226,7 +275,9 @@ build trees. A dry run of `.ci/run` on a clean clone of commit 23aeaf6 passed in
 | `make spares-equiv`, `spares-flat-timing`, `spares-two-tile`, `spares-handoff` | those checks and views on release 1.2's build tree, the hand-off with the spare lists |
 | `make metal-eco`, `metal-equiv`, `metal-masks-selftest` | the metal-only ECO run in `build/metal/` with its mask comparison, its equivalence, and the comparison's self-test |
 | `make top-fill STAGE=final` | the top's own cells over its rows, by region |
-| `make signoff` | every level of release 1.2 and the metal-only run rebuilt and signed off, one at a time, then the own checks, flat timing, the two-tile run, the four-state runs, the equivalence checks and the hand-off; `RELEASE=1.1` or `RELEASE=1.0` signs off an earlier release |
+| `make grade`, `grade-<target>` | release 2.0 in `build/r2.0/`, and any base target on that tree (`grade-flat-timing`, `grade-two-tile`, `grade-cre-route`) |
+| `make grade-equiv`, `grade-handoff`, `grade-bench-sim4`, `grade-measure` | release 2.0's equivalence, hand-off views with spare lists, four-state bench at 0.666 ns, and the timing of release 1.2 at 666 ps by path class |
+| `make signoff` | every level of release 2.0 rebuilt and signed off, one at a time, then the own checks, flat timing, the two-tile run, the four-state runs, the equivalence checks and the hand-off; `RELEASE=1.2`, `1.1` or `1.0` signs off an earlier release |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS counts), the team's synthesis, layout,
