@@ -89,3 +89,4 @@ r061,cre_lane,final,0.0,0.0,+9.5,not measured,0,not measured,52bec9d,release 2.0
 r061,cre_link,final,0.0,0.0,+9.1,not measured,0,not measured,52bec9d,release 2.0 layout; ring outputs 435 ps with repair aiming at 455 ps; +5.4 ps; SLVT 13.1%; 134 clusters within 13.2 um
 r061,cre,final,0.0,0.0,+10.4,not measured,0,not measured,52bec9d,release 2.0 layout; +15.1 ps; SLVT 5.3%; 99 clusters within 13.4 um; every top pin as in release 1.2
 r062,cre_link,final,0.0,0.0,+9.1,not measured,0,not measured,670c43b,a last routed repair with scan_en and test_mode free mended 16 pins of the scan enable tree (sign-off read 0.360 ns against 0.32 ns on r061); +5.4 ps; the timing model then read rx_data 38.3 ps from flat timing and the change was taken back (21dc6e3)
+r063,cre_link,final,0.0,0.0,+9.1,not measured,0,not measured,see runs/r063-scan-enable-slew.rst,the scan enable tree's drivers whose nets end over 290 ps with the case analysis lifted take their SLVT twin in the eco stage (2 INVx1); worst tree slew 372.7 to 288.2 ps in the flow; +5.4 ps unchanged; views and every other cell equal to r061's
