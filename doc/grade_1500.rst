@@ -195,7 +195,10 @@ Results
 -------
 
 Runs r048 to r062 (``runs/r047-r062-grade-1500.rst``) took the grade from
-the first build to closure. The layout of run r061 is the release.
+the first build to closure, and r063 (``runs/r063-scan-enable-slew.rst``)
+mended the slew of the link's scan enable tree. The release is run r061's
+lane and top and run r063's link, which differs from r061's in two cell
+masters; its views are equal to r061's.
 
 .. list-table:: Release 2.0 at 666 ps
    :header-rows: 1
@@ -208,11 +211,11 @@ the first build to closure. The layout of run r061 is the release.
      - +24.9 ps
      - +5.4 ps
      - +15.1 ps
-   * - setup at SS, sign-off (s019)
+   * - setup at SS, sign-off (s019; link s020)
      - +28.1 ps
      - +15.4 ps
      - +16.1 ps
-   * - hold, sign-off (s019)
+   * - hold, sign-off (s019; link s020)
      - +9.3 ps
      - +8.8 ps
      - +10.2 ps
@@ -260,15 +263,21 @@ timing within 5.0 ps at SS and 3.8 ps at FF (tolerance 6 ps). Every level's
 final netlist is proved equal to release 1.1's RTL, and the scan chains of
 the lane and the link shift clean. The top's 24 chains were not shifted on this layout: the compile of the shift simulation took 29 GB in one process and was killed for memory twice beside sign-off runs. Static IR at the top is 1.75% on VDD, 1.51% on VSS and 0.19% on VDD_MON, within 2%.
 
-Two misses remain. The locked testbench's ``reset_traffic`` run fails at
+One miss remains. The locked testbench's ``reset_traffic`` run fails at
 0.666 ns through a race in the bench (doc/verification.rst). Sign-off's
 bench, gate-level, coverage and mutant checks need every run to pass, so
-they stand open in ``signoff/pending`` for the three configurations. And 11
-pins of one branch of the link's scan enable tree reach 0.360 ns of slew at
-SS against the 0.32 ns limit: case analysis holds that net constant in both
-modes, so the flow's repair never times it, and the round that mended it
-(r062) moved the link's rx input views 38 ps from flat timing and was taken
-back. Every whole run gives SIGNOFF OPEN, with all other checks passing.
+they stand open in ``signoff/pending`` for the three configurations, and
+every whole run gives SIGNOFF OPEN, with all other checks passing.
+
+In s019, 11 pins of one branch of the link's scan enable tree also read
+0.360 ns of slew at SS against the 0.32 ns limit: case analysis holds that
+net constant in both modes, so the flow's repair never timed it, and a
+repair round with it lifted (r062) moved the link's rx input views 38 ps
+from flat timing and was taken back. Run r063 instead gives the tree's
+drivers whose nets read over 290 ps, with the case analysis lifted in every
+mode, their SLVT twin, which keeps every wire: two INVx1 swapped, the worst
+net fell from 372.7 to 288.2 ps in the flow, and sign-off's electrical check
+passes (s020).
 
 
 Spares

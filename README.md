@@ -19,8 +19,7 @@ outline and pins, with release 1.2's spare plan placed with the logic
 but it is **not signed off**: the whole runs of s019 give SIGNOFF OPEN at
 `cre_lane_1500`, `cre_link_1500` and `cre_1500`, because the locked
 testbench's `reset_traffic` run fails at 0.666 ns (a race in the bench,
-listed in `signoff/pending`), and the link also on 11 slew pins of its scan
-enable tree. Release 1.2,
+listed in `signoff/pending`); every other check passes. Release 1.2,
 the 1.40 GHz grade with spare cells, is **signed off**: a `make signoff
 RELEASE=1.2` from a clean clone of commit 26f67c4 gave SIGNOFF PASS at
 every level and passed all its own checks (run s018, 131 min), with the same
@@ -30,8 +29,10 @@ buildable and signed off at 1.40 GHz.
 
 ## Targets and results
 
-Release 2.0's figures come from the whole sign-off runs s019 on the layout
-of commit 21dc6e3 (flow run r061) and from the own checks on that build;
+Release 2.0's figures come from the whole sign-off runs s019 (lane, top) on
+the layout of flow run r061 (commit 21dc6e3) and s020 (link) on that of run
+r063 (commit a4c9c75), which changes only two cells of the link, and from the
+own checks on the r061 build;
 release 1.2's from runs s016 and s018, whose layouts are the same, and from
 run r045. Timing is at SS and FF with extracted parasitics and 5% OCV.
 Figures that rest on the SRAMs' typical-only views or on the monitor's views
@@ -40,8 +41,8 @@ are estimates.
 | target | specification | release 2.0, 1.50 GHz | release 1.2, 1.40 GHz |
 |---|---|---|---|
 | `core_clk` period in func | 666 ps (2.0), 714 ps (1.2) | 666 ps | 714 ps |
-| setup at SS | >= 0 | lane +28.1 ps, link +15.4 ps, top +16.1 ps (s019) | lane +36.7 ps, link +6.7 ps, top +3.8 ps (s016) |
-| hold at SS and FF | >= 0 | lane +9.3 ps, link +8.8 ps, top +10.2 ps (s019) | lane +9.9 ps, link +10.2 ps, top +10.8 ps |
+| setup at SS | >= 0 | lane +28.1 ps, link +15.4 ps, top +16.1 ps (s019, s020) | lane +36.7 ps, link +6.7 ps, top +3.8 ps (s016) |
+| hold at SS and FF | >= 0 | lane +9.3 ps, link +8.8 ps, top +10.2 ps (s019, s020) | lane +9.9 ps, link +10.2 ps, top +10.8 ps |
 | flat timing across the levels | >= 0 at SS and FF | setup +10.6 ps at SS, hold +9.1 ps at FF | +12.9 ps, +10.1 ps |
 | two adjoining tiles, flat | >= 0 at SS and FF | setup +144.3 ps at SS, hold +88.8 ps at FF | +169.1 ps, +99.4 ps |
 | bench runs (twelve), two-state | pass | 11 of 12 at 0.666 ns; `reset_traffic` fails, a race in the locked bench (doc/verification.rst) | 12 of 12 at 0.714 ns |
@@ -67,16 +68,17 @@ are estimates.
 ## Status
 
 Release 2.0 closes at 666 ps at every level in sign-off's whole runs of
-s019 (setup and hold in every mode and corner, DRC, LVS, IR, the top's
-`[frozen]` outline and pins, and electrical rules but for 11 slew pins of
-the link's scan enable tree), flat and across two tiles, with every
+s019 and s020 (setup and hold in every mode and corner, DRC, LVS, IR,
+electrical rules, and the top's `[frozen]` outline and pins), flat and
+across two tiles, with every
 level's netlist proved equal to release 1.1's RTL and the hand-off views
 built at 666 ps (`handoff-check` passes, 5.0 ps at SS and 3.8 ps at FF).
 It is not signed off: each whole run ends SIGNOFF OPEN on the bench,
 gate-level, coverage and mutant checks, which need the locked testbench's
 `reset_traffic` run to pass, and that run fails at 0.666 ns through a race in
-the bench. The link's run is also open on 11 slew pins of its scan enable
-tree (0.360 ns against 0.32 ns). The RTL is not changed for the grade. Release 2.0 still needs
+the bench. The link's scan enable tree, which s019 read at 0.360 ns of
+slew against 0.32 ns, passes since run r063 swapped its two slowest drivers
+to SLVT (s020). The RTL is not changed for the grade. Release 2.0 still needs
 the `make signoff` of a clean checkout of its release commit, started early
 in a session.
 
@@ -120,12 +122,11 @@ Open and known weaknesses:
   `signoff/pending` lists the run under the grade's bench, gate-level,
   coverage and mutant checks and the four-state run; the bench is locked
   for this release, so the race stays until the bench may change.
-* The link's electrical check (s019): 11 pins on one branch of the scan
-  enable tree reach 0.360 ns of slew at SS against the 0.32 ns limit. Case
-  analysis holds that net constant in both modes, so the flow's repair never
-  times it. A repair round with the case analysis lifted mended it (r062)
-  but moved the link's rx input views 38 ps from flat timing, and was taken
-  back; `signoff/pending` lists the pins with their figure.
+* The flow's repair never times the scan enable and test mode trees, which
+  case analysis holds constant in both modes. The link's eco stage of the
+  grade swaps the drivers of those trees whose nets read over 290 ps with
+  the case analysis lifted (r063), and stops over 320 ps; the lane and the
+  top have no such stage and pass sign-off's slew check as they are.
 * Throughput at 1.50 GHz: the bench prints `ring_gbps` as flits per cycle
   times 64 bytes times 1.4, so the grade's goal stays 89.6 (one flit per
   cycle, met), and 96.0 GB/s at 1.50 GHz is derived from it, not printed.
