@@ -21,3 +21,26 @@ Excerpt: ``runs/signoff/cre_link_1500_s020.txt``.
 
 The lane and the top did not change (the link's views are equal byte for
 byte to r061's), so their s019 runs stand.
+
+s021: make signoff of commit a4c9c75, stopped by a full disk
+-------------------------------------------------------------
+
+A clean clone of commit a4c9c75, release 2.0's layout commit, ran ``make
+signoff THREADS=4`` with an empty build and an empty HOME, started 15
+minutes into the session. It rebuilt releases 1.0 to 1.2 and the grade (the
+grade's lane, link and top DEFs equal to the working build's byte for
+byte), and the whole runs gave::
+
+    SIGNOFF OPEN cre_lane_1500 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; ...
+    SIGNOFF OPEN cre_link_1500 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; ...
+    SIGNOFF OPEN cre_1500 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels; ...
+
+with electrical, slack, IR and, at the top, ``[frozen]`` passing at every
+level. The own checks then passed the floorplan, SLVT and four-state reset
+checks, and the lane's scan shift failed to compile::
+
+    fatal error: error writing to /tmp/cccNlTK0.s: No space left on device
+
+The machine's disk was full with the build trees of earlier clean runs.
+They were removed, and the run was made again from a new clone (s022). The
+run is recorded as failed; it ended with exit 2 after 63 min (3,790 s).
