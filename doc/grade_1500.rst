@@ -261,7 +261,9 @@ shortest outside path of 25 ps is covered at every boundary. The hand-off
 views were built at 666 ps, and the tile's timing model agrees with flat
 timing within 5.0 ps at SS and 3.8 ps at FF (tolerance 6 ps). Every level's
 final netlist is proved equal to release 1.1's RTL, and the scan chains of
-the lane and the link shift clean. The top's 24 chains were not shifted on this layout: the compile of the shift simulation took 29 GB in one process and was killed for memory twice beside sign-off runs. Static IR at the top is 1.75% on VDD, 1.51% on VSS and 0.19% on VDD_MON, within 2%.
+the lane and the link shift clean. The top's 24 chains shift clean too (s022, a ``make signoff`` of a clean
+checkout of commit a4c9c75); the compile of that simulation takes 29 GB in
+one process. Static IR at the top is 1.75% on VDD, 1.51% on VSS and 0.19% on VDD_MON, within 2%.
 
 One miss remains. The locked testbench's ``reset_traffic`` run fails at
 0.666 ns through a race in the bench (doc/verification.rst). Sign-off's

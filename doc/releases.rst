@@ -238,3 +238,10 @@ core_clk's period at 0.666 ns, and pass ``CORE_PERIOD`` and the budgets to
 the SDC of each mode. The top's ``[frozen]`` table starts from release 1.2's
 top DEF and keeps ports, pins, pin order and outline, so ``make signoff``
 of release 2.0 builds release 1.2 first.
+
+Release 2.0's files are commit a4c9c75. Its ``make signoff`` from a clean
+checkout of that commit (run s022, 138 min) rebuilt releases 1.0 to 1.2 and
+the grade, and gave SIGNOFF OPEN at each level on the locked testbench's
+``reset_traffic`` run at 0.666 ns alone, which ``signoff/pending`` lists;
+its own checks passed, with the same listed miss in the four-state bench.
+The release is therefore not signed off.

@@ -16,10 +16,13 @@ The current release is 2.0, the 1.50 GHz grade: release 1.1's function
 cycle for cycle, built afresh at a 666 ps `core_clk` in release 1.2's
 outline and pins, with release 1.2's spare plan placed with the logic
 (doc/grade_1500.rst). Its layout closes at 666 ps at every level and flat,
-but it is **not signed off**: the whole runs of s019 give SIGNOFF OPEN at
-`cre_lane_1500`, `cre_link_1500` and `cre_1500`, because the locked
+but it is **not signed off**: `make signoff` of a clean checkout of its
+release commit a4c9c75 (run s022) gives SIGNOFF OPEN at `cre_lane_1500`,
+`cre_link_1500` and `cre_1500`, because the locked
 testbench's `reset_traffic` run fails at 0.666 ns (a race in the bench,
-listed in `signoff/pending`); every other check passes. Release 1.2,
+listed in `signoff/pending`); every other sign-off check passes, and so
+does every own check of that run, the top's 24 scan chains among them, but
+for the same listed miss in the four-state bench. Release 1.2,
 the 1.40 GHz grade with spare cells, is **signed off**: a `make signoff
 RELEASE=1.2` from a clean clone of commit 26f67c4 gave SIGNOFF PASS at
 every level and passed all its own checks (run s018, 131 min), with the same
@@ -29,10 +32,11 @@ buildable and signed off at 1.40 GHz.
 
 ## Targets and results
 
-Release 2.0's figures come from the whole sign-off runs s019 (lane, top) on
-the layout of flow run r061 (commit 21dc6e3) and s020 (link) on that of run
-r063 (commit a4c9c75), which changes only two cells of the link, and from the
-own checks on the r061 build;
+Release 2.0's figures come from `make signoff` of a clean checkout of
+commit a4c9c75 (run s022: lane and top of flow run r061, link of run r063,
+which changes two cells of r061's link), whose whole runs gave the same
+figures as the runs with `--record` (s019 for the lane and top, s020 for the
+link);
 release 1.2's from runs s016 and s018, whose layouts are the same, and from
 run r045. Timing is at SS and FF with extracted parasitics and 5% OCV.
 Figures that rest on the SRAMs' typical-only views or on the monitor's views
@@ -41,8 +45,8 @@ are estimates.
 | target | specification | release 2.0, 1.50 GHz | release 1.2, 1.40 GHz |
 |---|---|---|---|
 | `core_clk` period in func | 666 ps (2.0), 714 ps (1.2) | 666 ps | 714 ps |
-| setup at SS | >= 0 | lane +28.1 ps, link +15.4 ps, top +16.1 ps (s019, s020) | lane +36.7 ps, link +6.7 ps, top +3.8 ps (s016) |
-| hold at SS and FF | >= 0 | lane +9.3 ps, link +8.8 ps, top +10.2 ps (s019, s020) | lane +9.9 ps, link +10.2 ps, top +10.8 ps |
+| setup at SS | >= 0 | lane +28.1 ps, link +15.4 ps, top +16.1 ps (s022) | lane +36.7 ps, link +6.7 ps, top +3.8 ps (s016) |
+| hold at SS and FF | >= 0 | lane +9.3 ps, link +8.8 ps, top +10.2 ps (s022) | lane +9.9 ps, link +10.2 ps, top +10.8 ps |
 | flat timing across the levels | >= 0 at SS and FF | setup +10.6 ps at SS, hold +9.1 ps at FF | +12.9 ps, +10.1 ps |
 | two adjoining tiles, flat | >= 0 at SS and FF | setup +144.3 ps at SS, hold +88.8 ps at FF | +169.1 ps, +99.4 ps |
 | bench runs (twelve), two-state | pass | 11 of 12 at 0.666 ns; `reset_traffic` fails, a race in the locked bench (doc/verification.rst) | 12 of 12 at 0.714 ns |
@@ -62,13 +66,14 @@ are estimates.
 | chip's M7 tracks | every third free | no net on the chip's 1,901 tracks; 126 cut by the monitor, as in 1.2 | 1,775 of 1,901 free; 126 cut only by the monitor |
 | static IR | top 2%, partitions 1%, VDD_MON 2% | top 1.75% VDD, 1.51% VSS, lane 0.41%, link 0.71%; VDD_MON 0.19% | top 1.31%, lane 0.38%, link 0.68%; VDD_MON 0.19% |
 | equivalence of the final netlist | proved | every level against release 1.1's RTL | every level against release 1.1's RTL |
-| scan shift | every chain | lane and link chains clean; top's 24 chains not run (its compile was killed for memory twice beside other runs) | clean (s018) |
+| scan shift | every chain | clean on all chains: lane 4, link 4, top 24 (s022) | clean (s018) |
 | hand-off timing model | within 6 ps of flat timing | 5.0 ps at SS, 3.8 ps at FF | 4.4 ps at SS, 3.5 ps at FF |
 
 ## Status
 
 Release 2.0 closes at 666 ps at every level in sign-off's whole runs of
-s019 and s020 (setup and hold in every mode and corner, DRC, LVS, IR,
+s022, a `make signoff` of a clean checkout of its release commit a4c9c75
+(138 min), and of s019 and s020 with `--record` (setup and hold in every mode and corner, DRC, LVS, IR,
 electrical rules, and the top's `[frozen]` outline and pins), flat and
 across two tiles, with every
 level's netlist proved equal to release 1.1's RTL and the hand-off views
@@ -78,9 +83,10 @@ gate-level, coverage and mutant checks, which need the locked testbench's
 `reset_traffic` run to pass, and that run fails at 0.666 ns through a race in
 the bench. The link's scan enable tree, which s019 read at 0.360 ns of
 slew against 0.32 ns, passes since run r063 swapped its two slowest drivers
-to SLVT (s020). The RTL is not changed for the grade. Release 2.0 still needs
-the `make signoff` of a clean checkout of its release commit, started early
-in a session.
+to SLVT (s020). The RTL is not changed for the grade. The own checks of
+s022 passed: floorplan, SLVT, four-state reset, the scan shift of all 32
+chains, the slack gate, flat timing, two tiles, equivalence and the hand-off
+check; the four-state bench has the same listed miss.
 
 Release 1.2 is signed off at every level: whole runs s016 on commit e9efda9,
 a `make signoff` of a clean checkout of that commit (s017), and a `make
@@ -112,7 +118,7 @@ the hand-off views of both grades.
 
 Open and known weaknesses:
 
-* Release 2.0 is not signed off (SIGNOFF OPEN in s019). The locked
+* Release 2.0 is not signed off (SIGNOFF OPEN in s022). The locked
   testbench's `reset_traffic` run fails at 0.666 ns: the bench drops the
   flits it expects on `tx_`, then steps its core reset clear of both clocks'
   edges, and at this period the step passes one more `core_clk` edge, where
@@ -130,9 +136,11 @@ Open and known weaknesses:
 * Throughput at 1.50 GHz: the bench prints `ring_gbps` as flits per cycle
   times 64 bytes times 1.4, so the grade's goal stays 89.6 (one flit per
   cycle, met), and 96.0 GB/s at 1.50 GHz is derived from it, not printed.
-* Release 2.0's clean `make signoff` (of a clean checkout of its release
-  commit, started early in a session) has not been run. The grade's whole
-  sign-off runs (s019) and own checks ran on the working build.
+* The first `make signoff` of release 2.0 (s021) stopped in its own checks
+  on a full disk, after its three whole runs had given the same verdicts;
+  s022 ran it again from a new clone. The top's scan shift compile needs
+  29 GB in one process, and in s022 two other compiler processes were
+  paused for about two minutes to keep it within the machine's memory.
 * Release 2.0's margins are thin in places: the link's setup +15.4 ps at
   sign-off, and the timing model at 5.0 ps of its 6 ps tolerance at SS. The
   link's clock tree leaves its registers about 40 ps apart after routing
@@ -145,7 +153,7 @@ Open and known weaknesses:
   for placement and pins there.
 * The scan shift through all 24 chains of the final top netlist takes about
   an hour and runs in `make signoff`, not in CI, which shifts the
-  partitions' chains of release 2.0. On release 2.0 it was not run: its compile took 29 GB in one process and was killed for memory twice beside sign-off runs.
+  partitions' chains of release 2.0. On release 2.0 it passed in s022.
 * `make signoff RELEASE=1.0` and `RELEASE=1.1` were not run on their own;
   `RELEASE=1.2` (s018) rebuilt their layouts as its inputs.
 * CI rebuilds the layouts of every release but runs the early sign-off,
@@ -195,7 +203,7 @@ Open and known weaknesses:
 | 1.0 | commit 3491b4b | the design as closed | s009 (lane, link), s010 (top), `--release` | `make signoff RELEASE=1.0` on any later commit, or on 3491b4b |
 | 1.1 | commit ea9c4e9 | functional ECO of `cre_lane`: a pass element registers an align shift of zero (`eco/1.1/rtl.patch`) | s013 (`make signoff` of a clean checkout: `cre_lane_eco`, `cre_link`, `cre_eco`), s014 (`--release`), s011, s012 | `make signoff RELEASE=1.1` |
 | 1.2 | commit e9efda9 | spare cells at every level of release 1.1 (`eco/1.2/spares.tcl`, `flow/lib/spares.tcl`); no RTL change | s016 (`cre_lane_spares`, `cre_link_spares`, `cre_spares`, and the metal-only run `cre_lane_metal`), s017 (`make signoff` of a clean checkout), s018 (`make signoff RELEASE=1.2` of a clean clone of 26f67c4) | `make signoff RELEASE=1.2` |
-| 2.0 (not signed off) | commit 21dc6e3 | the 1.50 GHz grade: release 1.1's RTL built afresh at 666 ps in release 1.2's outline and pins, stations held below their lanes, release 1.2's spare plan placed with the logic, SLVT on routed paths within 15 ps (`flow/grade.mk`, `flow/grade_1500/`); no RTL change | s019 (`cre_lane_1500`, `cre_link_1500`, `cre_1500`, whole runs with `--record`): SIGNOFF OPEN on the locked bench's `reset_traffic` miss; flow run r061 | `make signoff` (RELEASE=2.0) |
+| 2.0 (not signed off) | commit a4c9c75 | the 1.50 GHz grade: release 1.1's RTL built afresh at 666 ps in release 1.2's outline and pins, stations held below their lanes, release 1.2's spare plan placed with the logic, SLVT on routed paths within 15 ps, the link's scan enable drivers over 290 ps on SLVT (`flow/grade.mk`, `flow/grade_1500/`); no RTL change | s022 (`make signoff` of a clean checkout), s019 (lane and top) and s020 (link), whole runs with `--record`: SIGNOFF OPEN on the locked bench's `reset_traffic` miss alone; flow runs r061 (lane, top) and r063 (link) | `make signoff` (RELEASE=2.0) |
 
 `rtl/` stays as release 1.0 had it, and the constraints and flow build
 release 1.0's layout unless a grade's settings are given, so the base build
@@ -231,7 +239,7 @@ timing (`doc/integration.rst` lists each view, its use and its command):
 The timing model of release 1.2 agrees with flat timing within 4.4 ps at SS
 and 3.5 ps at FF at each interface's worst ports (tolerance 6 ps, build of
 e9efda9), as those of releases 1.0 and 1.1 did. Release 2.0's agrees within
-5.0 ps at SS and 3.8 ps at FF (layout of run r061).
+5.0 ps at SS and 3.8 ps at FF (s022).
 
 ## Building and testing
 
@@ -249,11 +257,11 @@ releases 1.0 to 1.2 with the metal-only run in another beside it, and prove
 the last netlist of every level of every release equal to its RTL. On
 release 2.0's tree alone they run the early sign-off check of each placed
 level, and the project's own floorplan, SLVT, four-state reset, scan shift
-(lane and link), slack and four-state bench checks, with the self-tests. A
-dry run of `.ci/run` on a clean clone of commit 52bec9d, whose code and
-settings are those of 21dc6e3, passed in 54 min (3,217 s), beside whole
-sign-off runs and own checks on the same machine, within the 120 min that
-release 2.0 allows and over the 30 min aim. Other targets:
+(lane and link), slack and four-state bench checks, with the self-tests.
+CI passed on the landing of commit 76eca4d in 36 min (2,155 s), within the
+120 min that release 2.0 allows and over the 30 min aim; an earlier dry run
+of `.ci/run` on a clean clone of commit 52bec9d took 54 min beside whole
+sign-off runs. Other targets:
 
 | target | what it does |
 |---|---|
