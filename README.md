@@ -258,8 +258,10 @@ the last netlist of every level of every release equal to its RTL. On
 release 2.0's tree alone they run the early sign-off check of each placed
 level, and the project's own floorplan, SLVT, four-state reset, scan shift
 (lane and link), slack and four-state bench checks, with the self-tests.
-CI passed on the landing of commit 76eca4d in 36 min (2,155 s), within the
-120 min that release 2.0 allows and over the 30 min aim; an earlier dry run
+CI passed on the landing of commit 76eca4d in 36 min (2,155 s), and a dry
+run of `.ci/run` on a clean clone of commit c5d264d in 43 min (2,572 s),
+alone on the machine, within the 120 min that release 2.0 allows and over
+the 30 min aim; an earlier dry run
 of `.ci/run` on a clean clone of commit 52bec9d took 54 min beside whole
 sign-off runs. Other targets:
 
