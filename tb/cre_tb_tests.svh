@@ -186,7 +186,8 @@
     in_window = 0;
     for (int n = first; n < east_received; n++)
       if (east_cycle_of[n] < start + window) in_window++;
-    gbps = real'(in_window) / real'(window) * 64.0 * 1.4;
+    // flits per cycle times 64 bytes over the bench's own core_clk period
+    gbps = real'(in_window) / real'(window) * 64.0 / core_period;
     $display("FIGURE ring_gbps %0.1f", gbps);
     $display("FIGURE workload_start_ns %0.1f", east_time_of[first]);
     $display("FIGURE workload_end_ns %0.1f", east_time_of[first] + window * core_period);
@@ -1047,12 +1048,20 @@
 
     // Both neighbors misbehave once our outputs are down: flits in every cycle
     // until rx_ready is high at the pins, ready and credits until tx_active is.
+    // The streams' expectations end where the core reset takes effect, when
+    // core_rst_n falls: the pulse is first stepped clear of both clocks'
+    // edges, and a flit sent on tx_ before the fall is still checked. The
+    // wait is on the level, since the pulse may fall in the fork's first
+    // time step.
     #(core_period * 0.37);
-    west_stream.delete();
-    east_expect.delete();
-    east_label.delete();
     fork
       pulse_core_reset(core_reset_minimum());
+      begin
+        wait (core_rst_n === 1'b0);
+        west_stream.delete();
+        east_expect.delete();
+        east_label.delete();
+      end
       begin
         core_cycles(3);
         if (rx_ready !== 1'b0 || tx_active !== 1'b0) fail("rx_ready or tx_active still high in the core reset");
