@@ -1,6 +1,8 @@
 # The 1.50 GHz speed grade of cre: the specification's limits of this level
 # (signoff/cre.limits.toml) with core_clk's period in func at 0.666 ns in
-# place of 0.714 ns. Every other line is the same.
+# place of 0.714 ns, and one goal more: bench_ring_gbps at least 96.0, the
+# grade's one flit per cycle at 1.50 GHz (64 bytes in 0.666 ns), beside the
+# 89.6 of the specification's 1.40 GHz. Every other line is the same.
 # cre: the engine's top level, with cre_link and four cre_lane as hardened blocks.
 kind = "block"
 kit = "asap7"
@@ -79,6 +81,11 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_ring_gbps"
 min = 89.6
+
+# The grade's one flit per cycle at 1.50 GHz: 64 bytes in each 0.666 ns cycle
+[[goal]]
+figure = "bench_ring_gbps"
+min = 96.0
 
 # Outline at RTL freeze, from the utilization targets: lanes at 64% (4 x 9,644 um2),
 # the link partition at 62% (23,454 um2 of its placed cells and SRAMs), the monitor
