@@ -84,6 +84,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/flat.mk
+-include scripts/clock.mk
 
 SDC = $(SDC_$(BLOCK))
 
