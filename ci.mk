@@ -116,7 +116,9 @@ ci-checks: ci-flow
 
 # Whole sign-off of every level of the release from a clean build,
 # partitions first, then the project's own checks on the final layouts. One
-# sign-off runs at a time. RELEASE=1.0 signs off the base build alone.
+# sign-off runs at a time, and the own checks run one after another whatever
+# -j is given, so that the top's scan shift compile (scripts/scan.mk) meets
+# no other large job. RELEASE=1.0 signs off the base build alone.
 SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: signoff signoff-own
@@ -129,7 +131,7 @@ signoff: tools-check
 	  signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_OUT)/$$config.log 2>&1 || status=1; \
 	  tail -1 $(SIGNOFF_OUT)/$$config.log; \
 	done; \
-	$(MAKE) signoff-own || status=1; \
+	$(MAKE) -j1 signoff-own || status=1; \
 	exit $$status
 
 signoff-own:

@@ -38,10 +38,22 @@ $(SCAN_DIR)/%.v: $(BUILD)/%.def
 	  $(OPENROAD) -no_init -exit scripts/scan_shift_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	  || { tail -20 $(@D)/netlist.log; exit 1; }
 
+# The simulation of the whole tile is one large compile. Its symbol table
+# alone takes 29 GB in one compiler process. In the simulator's default
+# pieces, as many as compiler processes, large pieces compiled beside it, and
+# two of them had to wait for it to stay within this machine kind's 47 GB.
+# scripts/scan_shift.py therefore compiles the symbol table first and alone,
+# and the top's other code in 64 pieces, each under 4 GB in a run here,
+# THREADS at a time after it; make signoff runs its own checks one after
+# another (ci.mk).
+# The log gives the build's time and its largest process.
+SCAN_OUTPUT_GROUPS_cre = 64
+
 # $(1) netlist, $(2) top module, $(3) models, $(4) work folder, $(5) partitions as MODULE=NETLIST
 scan_shift = $(PYTHON) scripts/scan_shift.py $(1) --top $(2) --work $(4) \
   $(foreach model,$(3),--model $(model)) $(foreach item,$(5),--partition $(item)) \
-  --kit-models $(SCAN_KIT_MODELS) --verilator $(VERILATOR) --threads $(THREADS) --seed $(SCAN_SEED)
+  --kit-models $(SCAN_KIT_MODELS) --verilator $(VERILATOR) --threads $(THREADS) --seed $(SCAN_SEED) \
+  --build-jobs $(THREADS) $(if $(SCAN_OUTPUT_GROUPS_$(2)),--output-groups $(SCAN_OUTPUT_GROUPS_$(2)))
 
 SCAN_NETLISTS = $(foreach block,$(BLOCK) $(SCAN_PARTITIONS_$(BLOCK)),$(call scan_netlist,$(block)))
 

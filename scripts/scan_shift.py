@@ -3,8 +3,10 @@
 
 import argparse
 import re
+import resource
 import subprocess
 import sys
+import time
 from collections import defaultdict
 from pathlib import Path
 
@@ -359,13 +361,35 @@ def simulate(arguments, netlists, work):
     files = models + arguments.model + [str(wrappers)] + [str(path) for path in netlists]
     (work / "files.f").write_text("\n".join(files) + "\n")
     tool = arguments.verilator
-    build = [tool, "--binary", "--timing", "--x-initial", "unique", "--x-assign", "unique",
-             "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps", "-j", str(arguments.threads),
-             "-CFLAGS", "-O1", "--top-module", "scan_shift_tb", "-I" + str(work), "--Mdir", str(work / "obj"),
-             "-o", "scan_shift", "-f", str(work / "files.f"), str(Path(__file__).with_name("scan_shift_tb.sv"))]
+    jobs = arguments.build_jobs or arguments.threads
+    verilate = [tool, "--cc", "--exe", "--main", "--timing", "--x-initial", "unique", "--x-assign", "unique",
+                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps", "-j", str(arguments.threads),
+                *(["--output-groups", str(arguments.output_groups)] if arguments.output_groups else []),
+                "-CFLAGS", "-O1", "--top-module", "scan_shift_tb", "-I" + str(work), "--Mdir", str(work / "obj"),
+                "-o", "scan_shift", "-f", str(work / "files.f"), str(Path(__file__).with_name("scan_shift_tb.sv"))]
+    # The symbol table's constructor takes the most memory of all the
+    # compiler's processes (29 GB for the whole tile, against under 4 GB for
+    # any other piece), so it is compiled first and alone, and the rest
+    # after it, jobs at a time.
+    obj = work / "obj"
+    makefile = "Vscan_shift_tb.mk"
+    symbols = "Vscan_shift_tb__Syms__Slow"
     log = work / "build.log"
+    start = time.monotonic()
     with open(log, "w") as output:
-        status = subprocess.run(build, stdout=output, stderr=subprocess.STDOUT).returncode
+        status = subprocess.run(verilate, stdout=output, stderr=subprocess.STDOUT).returncode
+        if status == 0 and not (obj / makefile).exists():
+            output.write(f"scan-shift: the simulator wrote no {makefile}\n")
+            status = 1
+        if status == 0 and (obj / f"{symbols}.cpp").exists():
+            status = subprocess.run(["make", "-C", str(obj), "-f", makefile, f"{symbols}.o"],
+                                    stdout=output, stderr=subprocess.STDOUT).returncode
+        if status == 0:
+            status = subprocess.run(["make", "-C", str(obj), "-f", makefile, "-j", str(jobs)],
+                                    stdout=output, stderr=subprocess.STDOUT).returncode
+    # the largest process that the build waited for, in kB on Linux
+    largest = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 1024.0 / 1024.0
+    print(f"simulation build: {time.monotonic() - start:.0f} s, largest process {largest:.1f} GB")
     if status:
         tail = log.read_text().splitlines()[-15:]
         raise CheckError("simulation build failed:\n" + "\n".join(tail))
@@ -385,6 +409,11 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--threads", type=int, default=4)
+    # The compiler's memory grows with the share of the design in one of its
+    # processes: a large netlist is compiled in more, smaller pieces, and
+    # fewer of them at a time.
+    parser.add_argument("--build-jobs", type=int, default=0, help="compiler processes at a time (default: threads)")
+    parser.add_argument("--output-groups", type=int, default=0, help="pieces the simulation compiles in (default: the simulator's)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--trace-only", action="store_true")
     arguments = parser.parse_args()
