@@ -77,6 +77,10 @@ VIEWS_STAGE ?= final
 VIEW_CORNERS = ss tt ff
 VIEWS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block).lef \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/views/$(block)_$(corner).lib))
+# The top's final stage merges the partitions' GDS views into its own, so
+# those are inputs of that stage too: a partition can change cells without
+# changing its LEF or timing views.
+VIEW_GDS = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block).gds)
 
 include tools/tools.mk
 -include murphi/model.mk
@@ -137,7 +141,8 @@ outline: $(OUTLINE)
 define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.sha: $(BUILD)/$(1)/$(previous_$(2))/$(1).$(if $(filter floorplan,$(2)),v,odb) \
   $(if $(filter floorplan,$(2)),$(OUTLINE)) \
-  $(if $(and $(filter floorplan,$(2)),$(BLACKBOXES_$(1))),$(VIEWS)) FORCE
+  $(if $(and $(filter floorplan,$(2)),$(BLACKBOXES_$(1))),$(VIEWS)) \
+  $(if $(and $(filter final,$(2)),$(BLACKBOXES_$(1))),$(VIEW_GDS)) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(MACRO_LEFS_$(1)) $$(COMMON_FLOW) $$(STAGE_FLOW_$(2)) $$(GRADE_FLOW),$$(strip $$(LAYOUT_VT_LIST) $$(THREADS) $$(GRADE_SETTINGS)))
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	$$(call run_layout,$(2))
@@ -161,7 +166,7 @@ $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/$(VIEWS_STAGE)/$(1).odb FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(COMMON_FLOW) $$(STAGE_FLOW_views) $$(GRADE_FLOW),$$(strip $$(VIEW_CORNERS) $$(GRADE_SETTINGS)))
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
 	$$(call run_views)
-$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/views/$(1).lef
 $(1)-views: $(BUILD)/$(1)/views/$(1).lef
 
 $(1)-equiv: BLOCK = $(1)
