@@ -283,6 +283,56 @@
     join
     reg_write(REG_IRQ_ENABLE, 0);
     east_consume_percent = 100;
+
+    // step_done with the send queue full, its sends paced one in 40 cycles.
+    // The east neighbor takes the 8 flits of its credits and holds them, so
+    // the queue fills with 128 flits; from then on each send frees one entry,
+    // the next flit is issued into it, and no send follows for 39 cycles. The
+    // step's last flit is therefore issued with the queue full behind it, and
+    // step_done must wait for all 256 sends.
+    note("step_done behind a full send queue, sends paced");
+    core_cycles(50);
+    east_consume_percent = 0;
+    reg_write(REG_IRQ_ENABLE, 1 << IRQ_STEP_DONE);
+    group.delete();
+    group.push_back(step(REDUCE_PUT, 1, 2, 31, 8'h71));
+    group[0].interrupt = 1;
+    group[0].group_end = 1;
+    base = east_received;
+    fork
+      run_group(group, 10, "step_done behind a full send queue");
+      begin
+        bit early;
+        early = 0;
+        waited = 0;
+        while (east_received - base < RX_CREDITS && waited < 4000) begin
+          core_cycles(1);
+          waited++;
+        end
+        core_cycles(400);
+        if (east_received - base != RX_CREDITS)
+          fail($sformatf("%0d flits sent on the east neighbor's %0d credits", east_received - base, RX_CREDITS));
+        waited = 0;
+        while (east_received - base < 2 * FLITS && waited < 400 && !early) begin
+          // one flit taken, clear of the model's falling edge
+          #(core_period * 0.25);
+          east_consume_percent = 100;
+          core_cycles(1);
+          #(core_period * 0.25);
+          east_consume_percent = 0;
+          repeat (39) begin
+            core_cycles(1);
+            if (!early && reg_irq === 1'b1 && east_received - base < 2 * FLITS) begin
+              fail($sformatf("step_done with %0d of %0d paced sends out", east_received - base, 2 * FLITS));
+              early = 1;
+            end
+          end
+          waited++;
+        end
+        east_consume_percent = 100;
+      end
+    join
+    reg_write(REG_IRQ_ENABLE, 0);
   endtask
 
   // ------------------------------------------------------------------
