@@ -394,6 +394,11 @@ builds the bench on it and requires the run named in the patch to fail.
        counts without ``tx_active``
      - reset_traffic
      - the east model, a ninth flit sent on 8 credits
+   * - ``bench_active_in_reset``
+     - ``tx_active`` keeps its level through the core reset
+     - reset_traffic
+     - the port rules in reset, ``tx_active`` high while ``core_rst_n`` is
+       low (`The bench at 0.666 ns`_)
 
 Measured figures
 ----------------
@@ -458,7 +463,8 @@ All twelve runs pass in Verilator and in the team simulator, with seeds 1 to
 4 of the random start in each. The sign-off bench check passes with them at
 all three levels (runs ``h_tb_cov_top``, ``h_tb_cov_link`` and
 ``h_tb_cov_lane``, with the partition as the design under test in the last
-two). All three bad designs of `Bad designs`_ are caught.
+two). All three bad designs of `Bad designs`_ that stood then are caught,
+and so is the fourth, added with the grade's mend of the bench.
 
 Misses found and fixed
 ----------------------
@@ -487,25 +493,177 @@ reset.
 The bench at 0.666 ns
 ---------------------
 
-The 1.50 GHz grade runs the same twelve runs with ``+period_ns=0.666``. The
-bench is locked for that grade. Eleven runs pass, in Verilator and
-four-state in the team simulator. ``reset_traffic`` fails at its core reset
-in mid-traffic::
+The 1.50 GHz grade runs the same twelve runs with ``+period_ns=0.666``.
+Every file of the bench but ``tb/cre_tb_tests.svh`` is as at commit 0394c34,
+whose bench was locked for the grade.
+
+The miss of the bench of commit 0394c34
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With that bench, eleven runs passed at 0.666 ns, in Verilator and four-state
+in the team simulator, and ``reset_traffic`` failed at its core reset in
+mid-traffic (run s022, and every whole run of the grade before it)::
 
     BENCH FAIL 716.616 ns cycle 1076: tx flit with no flit expected: header 2100005e
 
-The bench drops the flits that it expects on ``tx_`` and then pulses
-``core_rst_n``, after stepping the pulse 11 ps at a time until both of its
-ends stand 30 ps clear of every edge of both clocks. At 0.666 ns that step
-passes one more ``core_clk`` edge: a waveform of the run shows
-``core_rst_n`` falling at 716.649 ns, 33 ps after the edge at 716.616 ns at
-which the bench counted the flit. That flit was on ``tx_`` before the reset,
-and Resets allows it there. With seed 3 of the simulators' random start the
-run passes, since the traffic reaches that moment at another phase of the
-clocks, and at 0.714 ns it passes with every seed. The RTL does not change
-for it. The run stays in the list as a miss, and ``signoff/pending`` lists
-it for the grade's sign-off checks that need every run to pass (bench,
-gate-level simulation, coverage, mutants) and for the four-state runs.
+The run dropped the flits that it expected on ``tx_`` at 0.37 of a core
+period after a falling edge, and only then pulsed ``core_rst_n``, after
+stepping the pulse 11 ps at a time until both of its ends stood 30 ps clear
+of every edge of both clocks. At 0.666 ns that step passed one more
+``core_clk`` edge: a waveform of the run showed ``core_rst_n`` falling at
+716.649 ns, 33 ps after the edge at 716.616 ns at which the bench counted
+the flit. That flit was on ``tx_`` before the reset, where Resets allows it.
+The step depends only on the bench's two clocks and the traffic's cycle
+behaviour, which the grade keeps, so no design change that keeps release
+1.1's cycles could avoid it. The RTL was not changed for it.
+
+The mend
+~~~~~~~~
+
+``git diff 0394c34 -- tb/`` holds these hunks, all in
+``tb/cre_tb_tests.svh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hunk
+     - change
+     - reason
+   * - ``test_workload``, the ``ring_gbps`` figure
+     - flits per cycle in the window times 64 bytes over ``core_clk``'s
+       period in ns, in place of times 1.4; the check against 89.6 is
+       unchanged
+     - the figure was the 1.40 GHz rate whatever the period, so the grade's
+       96.0 GB/s could only be derived. Now 0.714 ns prints 89.6 as before
+       (64 / 0.714 = 89.64) and 0.666 ns prints 96.1, which the grade's goal
+       of at least 96.0 judges
+   * - ``test_reset_traffic``, the core reset in mid-traffic
+     - ``west_stream``, ``east_expect`` and ``east_label`` are emptied in a
+       branch of the reset's fork that waits for ``core_rst_n`` to be low,
+       in place of before the fork. The pulse, its edge clearance, the
+       three-cycle check of ``rx_ready`` and ``tx_active`` (still counted
+       from the fork's start, not from the reset), the neighbors' junk flits
+       and credits, and everything after are unchanged
+     - the expectations stand for the flits of the traffic before the
+       reset, and the reset takes effect when ``core_rst_n`` falls. A flit
+       sent before the fall is now matched against what was expected, and
+       after the fall the east model counts no flit (it counts only with
+       ``core_rst_n`` high and five edges after the release). The wait is on
+       the level, not the falling edge: a first version waited for the edge,
+       and when the clearance step needs no step the pulse falls in the
+       fork's first time step, before the branch waits; in four-state at
+       0.714 ns that run hung until its watchdog at 251,000 ns (seen once,
+       not landed)
+   * - ``test_steps``, a new case after "step_done behind held sends"
+     - "step_done behind a full send queue, sends paced": an interrupting
+       two-chunk FP32 REDUCE_PUT while the east neighbor takes the 8 flits
+       of its credits and holds them (exactly 8 must go out), and then
+       takes one flit in every 40 cycles, the changes made a quarter period
+       clear of the model's falling edge. ``reg_irq`` must not rise before
+       all 256 flits are out, and the group must end with step_done set
+     - the grade's mutant check at 0.666 ns left link mutant 95 alive
+       (`Mutants of the grade`_): the send counter's snapshot loses bit 7
+       when it holds 128 and no flit is sent. The case before it meets that
+       state only by chance, at 0.714 ns but not at 0.666 ns with seed 1;
+       pacing the sends makes every issue after the queue fills go from 127
+       to 128 outstanding flits with no send in the next cycle, the step's
+       last one included
+   * - the comments of the hunks
+     - say what the figure, the wait and the new case are
+     -
+
+No check, test or expectation was removed, loosened or given a longer wait;
+the one new case was added where the grade's mutant check called for it.
+
+The rest of the file was searched for the same pattern, expectations dropped
+and then a clearance step or a wait before the event they stand for:
+
+* ``bad_descriptor_case`` empties ``east_expect`` before it pushes a group
+  that must not run, so that any flit fails; no reset or clearance step
+  follows, and the group before it has finished and been restarted.
+* ``link_case`` empties ``west_stream`` at the same falling edge at which the
+  west neighbor leaves, and ``test_errors`` and ``test_registers`` empty it
+  after a forced flit, with no reset involved.
+* The register reset in mid-packet and during a response in
+  ``test_reset_traffic`` empty ``out_packets`` after the pulse has ended,
+  not before it, so the drop follows the event.
+* ``sweep_access`` empties ``out_packets`` before it sends the request and
+  steps the reset clear of the edges first, then takes ``reset_time`` and
+  pulses; the pulse's own clearance step is then empty, so the time that the
+  checks judge by is the reset's. No expectation is held across it.
+* ``test_reset_minimum`` and ``neighbor_offsets`` pulse resets with no
+  traffic and no expectation open.
+
+None of these can race as ``reset_traffic`` did.
+
+What the mend was seen to do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench, run
+     - 0.666 ns
+     - 0.714 ns
+   * - bench of commit 0394c34, Verilator and four-state
+     - 11 of 12, ``reset_traffic`` fails (s022)
+     - 12 of 12 (s018, CI)
+   * - mended bench, Verilator (``make bench``, sign-off's bench check)
+     - 12 of 12, ``ring_gbps`` 96.1
+     - 12 of 12, ``ring_gbps`` 89.6
+   * - mended bench, four-state in the team simulator (``make
+       grade-bench-sim4``, ``make bench-sim4``)
+     - 12 of 12
+     - 12 of 12
+   * - mended bench on ``bench_active_in_reset`` (``make bench-cases``)
+     - ``reset_traffic`` fails: ``port not idle in core reset``, ``tx_active``
+       high at 717.282 ns
+     - fails the same way at 712.572 ns
+
+``bench_active_in_reset`` (`Bad designs`_) keeps ``tx_active`` at its level
+through the core reset, the fault of the reset behaviour that
+``reset_traffic`` exists to catch; the mended bench still fails it.
+
+Mutants of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutants check with the mended bench at 0.666 ns, on release 1.1's
+RTL. The first function-only runs, with the first two hunks alone, caught
+every mutant but those of the table below and link 95; the new case of
+``test_steps`` was then added for link 95, and the whole runs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules (bar 85%)
+     - control logic (bar 70%)
+     - survivors
+   * - ``cre_1500``
+     - 26 of 30 (1 proved equivalent, 1 set aside)
+     - 20 of 20
+     - top 2, 22, 23, 30
+   * - ``cre_link_1500``
+     - 30 of 30 (1 proved equivalent)
+     - 19 of 20
+     - link 106
+   * - ``cre_lane_1500``
+     - 28 of 30
+     - 17 of 20 (2 proved equivalent)
+     - lane 3, 6, 102, 104, 106
+
+Every survivor is the one of the same number explained under `Mutants`_.
+Link 95, which the new case kills, sets bit 7 of the value that
+``cre_issue`` keeps in ``step_sends`` when it does not load a snapshot to 0.
+``step_sends`` holds 128 when a step's last flit is issued into a full send
+queue with no flit sent in that cycle, and the mutant then clears it in the
+next cycle without a send, so step_done comes 128 flits early. The case
+"step_done behind held sends" reaches that state only by chance: with the
+mutant it fails at 0.714 ns (``step_done with 128 of 256 sends out``) and
+passes at 0.666 ns, seed 1. The new case fails it at both periods
+(``step_done with 128 of 256 paced sends out`` at 0.666 ns), and the RTL
+passes it at both periods, with seeds 1 to 3 of the random start at
+0.666 ns. The top still meets its bar with nothing to spare.
 
 Choices where the specification is open
 ---------------------------------------
