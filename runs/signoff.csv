@@ -30,7 +30,7 @@ cre_1500,bench_latency_operand_later,14
 cre_1500,bench_link_ready_edge,5
 cre_1500,bench_link_stop_cycles,4
 cre_1500,bench_register_access_cycles,143
-cre_1500,bench_ring_gbps,89.6
+cre_1500,bench_ring_gbps,96.1
 cre_1500,bench_ring_group_cycles,3063
 cre_1500,bench_throttle_last_tx_cycle,9
 cre_1500,bench_throttle_resume_tx_cycle,10
@@ -105,7 +105,7 @@ cre_lane_1500,bench_latency_operand_later,14
 cre_lane_1500,bench_link_ready_edge,5
 cre_lane_1500,bench_link_stop_cycles,4
 cre_lane_1500,bench_register_access_cycles,143
-cre_lane_1500,bench_ring_gbps,89.6
+cre_lane_1500,bench_ring_gbps,96.1
 cre_lane_1500,bench_ring_group_cycles,3063
 cre_lane_1500,bench_throttle_last_tx_cycle,9
 cre_lane_1500,bench_throttle_resume_tx_cycle,10
@@ -230,7 +230,7 @@ cre_link_1500,bench_latency_operand_later,14
 cre_link_1500,bench_link_ready_edge,5
 cre_link_1500,bench_link_stop_cycles,4
 cre_link_1500,bench_register_access_cycles,143
-cre_link_1500,bench_ring_gbps,89.6
+cre_link_1500,bench_ring_gbps,96.1
 cre_link_1500,bench_ring_group_cycles,3063
 cre_link_1500,bench_throttle_last_tx_cycle,9
 cre_link_1500,bench_throttle_resume_tx_cycle,10
