@@ -43,9 +43,9 @@ $(SCAN_DIR)/%.v: $(BUILD)/%.def
 # pieces, as many as compiler processes, large pieces compiled beside it, and
 # two of them had to wait for it to stay within this machine kind's 47 GB.
 # scripts/scan_shift.py therefore compiles the symbol table first and alone,
-# and the top's other code in 64 pieces, each under 4 GB in a run here,
-# THREADS at a time after it; make signoff runs its own checks one after
-# another (ci.mk).
+# and the top's other code in 64 pieces, THREADS at a time after it (those
+# sampled in a run here took under 1 GB each); make signoff runs its own
+# checks one after another (ci.mk).
 # The log gives the build's time and its largest process.
 SCAN_OUTPUT_GROUPS_cre = 64
 

@@ -368,9 +368,9 @@ def simulate(arguments, netlists, work):
                 "-CFLAGS", "-O1", "--top-module", "scan_shift_tb", "-I" + str(work), "--Mdir", str(work / "obj"),
                 "-o", "scan_shift", "-f", str(work / "files.f"), str(Path(__file__).with_name("scan_shift_tb.sv"))]
     # The symbol table's constructor takes the most memory of all the
-    # compiler's processes (29 GB for the whole tile, against under 4 GB for
-    # any other piece), so it is compiled first and alone, and the rest
-    # after it, jobs at a time.
+    # compiler's processes (29 GB for the whole tile, where the other pieces
+    # sampled took under 1 GB), so it is compiled first and alone, and the
+    # rest after it, jobs at a time.
     obj = work / "obj"
     makefile = "Vscan_shift_tb.mk"
     symbols = "Vscan_shift_tb__Syms__Slow"
