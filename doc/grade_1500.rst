@@ -26,15 +26,20 @@ It is the same flow with a few settings of its own (``flow/grade.mk`` and
 
 Targets are those of release 1.2, with the period at 666 ps. They stand in
 ``signoff/<level>_1500.limits.toml``, which are the specification's limits
-of each level with only core_clk's period changed. The configurations
+of each level with core_clk's period changed, and at the top one goal more,
+``bench_ring_gbps`` at least 96.0. The configurations
 ``cre_lane_1500``, ``cre_link_1500`` and ``cre_1500`` include them. The
 top's configuration has a ``[frozen]`` table whose start is release 1.2's
 top DEF and which keeps its ports, pins, pin order and outline.
 
-The testbench is the same. It prints ``ring_gbps`` as flits per cycle times
-64 bytes times 1.4, the 1.40 GHz grade, so the bench's goal stays 89.6 GB/s,
-one flit per cycle. At 1.50 GHz one flit per cycle is 96.0 GB/s. That figure
-is derived from the bench's flits per cycle and is not printed by it.
+The testbench is release 1.2's with one file mended for the grade
+(doc/verification.rst, The bench at 0.666 ns): its ``reset_traffic`` run
+raced its own clock-edge clearance at 0.666 ns, and its ``ring_gbps``
+figure was the 1.40 GHz rate. It now prints ``ring_gbps`` as flits per
+cycle times 64 bytes over its own core_clk period, 96.1 GB/s at 0.666 ns
+and 89.6 GB/s at 0.714 ns as before, so the top's goal of at least 96.0
+GB/s judges the grade's one flit per cycle, beside the specification's
+89.6.
 
 
 Measure at 666 ps
@@ -211,11 +216,11 @@ masters; its views are equal to r061's.
      - +24.9 ps
      - +5.4 ps
      - +15.1 ps
-   * - setup at SS, sign-off (s019; link s020)
+   * - setup at SS, sign-off (s023 to s026)
      - +28.1 ps
      - +15.4 ps
      - +16.1 ps
-   * - hold, sign-off (s019; link s020)
+   * - hold, sign-off (s023 to s026)
      - +9.3 ps
      - +8.8 ps
      - +10.2 ps
@@ -262,14 +267,17 @@ views were built at 666 ps, and the tile's timing model agrees with flat
 timing within 5.0 ps at SS and 3.8 ps at FF (tolerance 6 ps). Every level's
 final netlist is proved equal to release 1.1's RTL, and the scan chains of
 the lane and the link shift clean. The top's 24 chains shift clean too (s022, a ``make signoff`` of a clean
-checkout of commit a4c9c75); the compile of that simulation takes 29 GB in
-one process. Static IR at the top is 1.75% on VDD, 1.51% on VSS and 0.19% on VDD_MON, within 2%.
+checkout of commit a4c9c75, and again in s026); the compile of that
+simulation's symbol table takes 29 GB in one process, and it now compiles
+alone, before the rest (``scripts/scan.mk``). Static IR at the top is 1.75% on VDD, 1.51% on VSS and 0.19% on VDD_MON, within 2%.
 
-One miss remains. The locked testbench's ``reset_traffic`` run fails at
-0.666 ns through a race in the bench (doc/verification.rst). Sign-off's
-bench, gate-level, coverage and mutant checks need every run to pass, so
-they stand open in ``signoff/pending`` for the three configurations, and
-every whole run gives SIGNOFF OPEN, with all other checks passing.
+With the mended bench every sign-off check passes at every level: whole
+runs with ``--record`` gave SIGNOFF PASS at ``cre_lane_1500`` (s023),
+``cre_link_1500`` (s024) and ``cre_1500`` (s025), and so did the ``make
+signoff`` of a clean checkout of the release commit (s026). Before the mend,
+the bench of commit 0394c34 failed its ``reset_traffic`` run at 0.666 ns
+through a race of its own (s022), and sign-off's bench, gate-level,
+coverage and mutant checks stood open.
 
 In s019, 11 pins of one branch of the link's scan enable tree also read
 0.360 ns of slew at SS against the 0.32 ns limit: case analysis holds that
@@ -280,6 +288,122 @@ drivers whose nets read over 290 ps, with the case analysis lifted in every
 mode, their SLVT twin, which keeps every wire: two INVx1 swapped, the worst
 net fell from 372.7 to 288.2 ps in the flow, and sign-off's electrical check
 passes (s020).
+
+The flow's repair never sees the scan enable and test mode trees, since
+case analysis holds them constant in both modes; only the link has a stage
+that checks their slew (r063). Sign-off's electrical check reads the slew
+on those trees' pins as well (s019 found 11 of the link's over the limit),
+and it passes at every level in this release's runs (s023 to s026). Its
+worst slew pin at SS lies on the scan enable tree in the lane and the link,
+and elsewhere at the top:
+
+.. list-table:: Slew of the scan enable and test mode trees at SS, limit 0.32 ns
+   :header-rows: 1
+
+   * - level
+     - sign-off's worst pin at SS (run)
+     - margin
+     - scan enable tree, own measure (m001)
+     - test mode tree, own measure (m001)
+   * - ``cre_lane``
+     - ``rebuffer589/A``, scan enable, 0.2835 ns (s023)
+     - 36.5 ps
+     - 292.6 ps at ``rebuffer589/A``, 27.4 ps margin
+     - 180.9 ps, 139.1 ps margin
+   * - ``cre_link``
+     - ``rebuffer11212/A``, scan enable, 0.2848 ns (s024)
+     - 35.2 ps
+     - 288.2 ps at ``rebuffer11212/A``, 31.8 ps margin
+     - 36.7 ps, 283.3 ps margin
+   * - ``cre``
+     - ``wire9756/A``, not on those trees, 0.2777 ns (s025)
+     - 42.3 ps for the level, so at least that on the trees
+     - 193.2 ps, 126.8 ps margin
+     - 137.7 ps, 182.3 ps margin
+
+Sign-off's check reports only the level's worst pin, so its margin on a
+tree is at least the level's margin and exactly that where the worst pin is
+on the tree. The own measure (``make clock-measure``) walks each tree from
+its port through buffers and inverters to the first other loads with the
+case analysis lifted. On the same pins it reads 9.1 ps (lane) and 3.4 ps
+(link) more than sign-off; the cause of that difference was not looked
+into. Either way the lane's and the link's scan enable trees hold about 27
+to 36 ps of margin at SS, the thinnest of any slew at those levels. At FF
+the trees read at most 157.6 ps (own measure).
+
+Clock trees at 666 ps
+---------------------
+
+``make clock-measure`` (``scripts/clock.mk``, ``scripts/clock_measure.tcl``)
+times the release's routed layouts, STA only, one session a level and
+corner, each level with its own func SDC (the top alone with the partitions'
+timing views of the corner) and the whole tile flat. It measures each
+clock's insertion delay from the clock port to every register clock pin,
+midway between the pin's early and late arrival so that the SDC's 5% derates
+cancel, their spread (the global skew), and the timer's worst setup and hold
+skew between the launching and capturing clock pins of timed paths. This is
+a measure and judges nothing. Figures of run m001, on the build of the
+release's DEFs (those of s022 and of the make signoff of this release), in
+ps:
+
+.. list-table:: Clock trees of release 2.0 at 666 ps (m001)
+   :header-rows: 1
+
+   * - level, clock
+     - register sinks
+     - insertion at SS, min / mean / max
+     - global skew at SS
+     - insertion at FF, min / mean / max
+     - global skew at FF
+   * - ``cre_lane``, ``core_clk``
+     - 4,525
+     - 166.7 / 173.7 / 182.6
+     - 15.9
+     - 96.1 / 100.7 / 106.4
+     - 10.3
+   * - ``cre_link``, ``core_clk``
+     - 9,399
+     - 228.3 / 235.9 / 257.2
+     - 28.9
+     - 131.3 / 138.0 / 151.7
+     - 20.4
+   * - ``cre`` alone, ``core_clk``
+     - 9,250
+     - 377.3 / 394.1 / 418.4
+     - 41.2
+     - 225.4 / 234.3 / 243.5
+     - 18.0
+   * - ``cre`` alone, ``reg_clk``
+     - 83
+     - 111.4 / 113.1 / 113.7
+     - 2.3
+     - 65.9 / 66.7 / 67.1
+     - 1.1
+   * - the tile flat, ``core_clk``
+     - 36,749
+     - 377.3 / 395.8 / 418.4
+     - 41.2
+     - 217.8 / 232.0 / 243.5
+     - 25.7
+
+At the top alone the partitions' clock pins see 159.0 to 235.0 ps at SS
+(89.0 to 137.1 ps at FF), early by about the partitions' own insertion, so
+that flat the tile's registers span the same 377 to 418 ps as the top's
+own. The lane's 8 clock gates sit at 80.5 to 86.9 ps at SS.
+
+The timer's worst skew on timed paths, with uncertainty and CRPR, is at SS
+(FF): lane +125.5 ps setup, which is a clock gating check with the gate's
+clock pin as the capture, and +71.5 ps hold (+82.0, +38.7); link +68.0 and
+-55.5 ps (+52.3, -35.9); top alone, with the views' internal clock delay
+added at the partition pins, +99.0 and -76.9 ps (+61.1, -46.9); flat +125.6
+and -79.9 ps (+82.1, -50.1). Every path has those skews within its slack:
+sign-off's setup and hold slacks of this release pass at every level.
+
+The link's registers, about 40 ps apart after routing in r058, span 28.9 ps
+at SS on this layout by the midpoint, and 61.1 ps from the earliest derated
+arrival to the latest (212.5 to 273.6 ps). The measure does not explain the
+link's flow slack moving between -2.9 and +10.8 ps from run to run: it
+times one layout, and the layouts stay.
 
 
 Spares

@@ -35,7 +35,7 @@ spare cells at every level, for metal-only fixes (doc/spares.rst). Release
        the metal-only run ``cre_lane_metal``), s017, a ``make signoff`` of a
        clean checkout
    * - 2.0
-     - see the README's release table
+     - commit b3dc678 (layouts of commit a4c9c75)
      - the 1.50 GHz grade, built afresh from release 1.1's RTL at 666 ps
        with the stations held below their lanes and release 1.2's spare plan
        placed with the logic
@@ -239,9 +239,17 @@ the SDC of each mode. The top's ``[frozen]`` table starts from release 1.2's
 top DEF and keeps ports, pins, pin order and outline, so ``make signoff``
 of release 2.0 builds release 1.2 first.
 
-Release 2.0's files are commit a4c9c75. Its ``make signoff`` from a clean
-checkout of that commit (run s022, 138 min) rebuilt releases 1.0 to 1.2 and
-the grade, and gave SIGNOFF OPEN at each level on the locked testbench's
-``reset_traffic`` run at 0.666 ns alone, which ``signoff/pending`` lists;
-its own checks passed, with the same listed miss in the four-state bench.
-The release is therefore not signed off.
+Release 2.0's layouts are those of commit a4c9c75. Its ``make signoff``
+from a clean checkout of that commit (run s022, 138 min) gave SIGNOFF OPEN
+at each level on the then locked testbench's ``reset_traffic`` run at
+0.666 ns alone, a race in the bench. The bench's run file was then mended
+(doc/verification.rst), the top's limits gained the grade's goal of
+``bench_ring_gbps`` at least 96.0, the top's final stage came to hash the
+partitions' GDS views that it merges, and the scan shift's compile was
+ordered to stay within the machine's memory. Release 2.0's files are
+commit b3dc678, which builds the same layouts: whole runs with ``--record``
+gave SIGNOFF PASS at ``cre_lane_1500``, ``cre_link_1500`` and ``cre_1500``
+(s023 to s025), and ``make signoff`` of a clean checkout of that commit
+gave SIGNOFF PASS at all three and passed every own check (s026). Releases
+1.0 to 1.2 pass their function checks with the mended bench at 0.714 ns,
+with their recorded figures unchanged.

@@ -15,28 +15,30 @@ speed grades: 1.40 GHz (89.6 GB/s a ring link, releases 1.0 to 1.2) and
 The current release is 2.0, the 1.50 GHz grade: release 1.1's function
 cycle for cycle, built afresh at a 666 ps `core_clk` in release 1.2's
 outline and pins, with release 1.2's spare plan placed with the logic
-(doc/grade_1500.rst). Its layout closes at 666 ps at every level and flat,
-but it is **not signed off**: `make signoff` of a clean checkout of its
-release commit a4c9c75 (run s022) gives SIGNOFF OPEN at `cre_lane_1500`,
-`cre_link_1500` and `cre_1500`, because the locked
-testbench's `reset_traffic` run fails at 0.666 ns (a race in the bench,
-listed in `signoff/pending`); every other sign-off check passes, and so
-does every own check of that run, the top's 24 scan chains among them, but
-for the same listed miss in the four-state bench. Release 1.2,
-the 1.40 GHz grade with spare cells, is **signed off**: a `make signoff
-RELEASE=1.2` from a clean clone of commit 26f67c4 gave SIGNOFF PASS at
-every level and passed all its own checks (run s018, 131 min), with the same
-layouts and figures as runs s016 and s017. Releases 1.0, 1.1 and 1.2 stay
-buildable and signed off at 1.40 GHz.
+(doc/grade_1500.rst). It is **signed off** at every level: whole runs with
+`--record` gave SIGNOFF PASS at `cre_lane_1500`, `cre_link_1500` and
+`cre_1500` (s023, s024, s025), and `make signoff` of a clean checkout of
+its release commit b3dc678 gave SIGNOFF PASS at all three and passed every
+own check (run s026, 118 min). Its layouts are those of commit a4c9c75;
+the release commit adds the testbench's mend (its `reset_traffic` race,
+its `ring_gbps` figure and one case more in its steps run,
+doc/verification.rst), the grade's goal of 96.0 GB/s, and a scan shift
+compile that keeps `make signoff` within the machine's memory. Release 1.2, the 1.40 GHz grade with spare cells, is
+**signed off**: a `make signoff RELEASE=1.2` from a clean clone of commit
+26f67c4 gave SIGNOFF PASS at every level and passed all its own checks (run
+s018, 131 min). Releases 1.0, 1.1 and 1.2 stay buildable and signed off at
+1.40 GHz, and pass their function checks with the mended bench at 0.714 ns
+with their recorded figures unchanged.
 
 
 ## Targets and results
 
 Release 2.0's figures come from `make signoff` of a clean checkout of
-commit a4c9c75 (run s022: lane and top of flow run r061, link of run r063,
-which changes two cells of r061's link), whose whole runs gave the same
-figures as the runs with `--record` (s019 for the lane and top, s020 for the
-link);
+its release commit b3dc678 (run s026: lane and top of flow run r061, link of
+run r063, which changes two cells of r061's link, the layouts of commit
+a4c9c75), whose whole runs gave the same figures as the runs with
+`--record` (s023 lane, s024 link, s025 top); the clock tree figures from
+run m001 (`make clock-measure`) on the same layouts;
 release 1.2's from runs s016 and s018, whose layouts are the same, and from
 run r045. Timing is at SS and FF with extracted parasitics and 5% OCV.
 Figures that rest on the SRAMs' typical-only views or on the monitor's views
@@ -45,13 +47,16 @@ are estimates.
 | target | specification | release 2.0, 1.50 GHz | release 1.2, 1.40 GHz |
 |---|---|---|---|
 | `core_clk` period in func | 666 ps (2.0), 714 ps (1.2) | 666 ps | 714 ps |
-| setup at SS | >= 0 | lane +28.1 ps, link +15.4 ps, top +16.1 ps (s022) | lane +36.7 ps, link +6.7 ps, top +3.8 ps (s016) |
-| hold at SS and FF | >= 0 | lane +9.3 ps, link +8.8 ps, top +10.2 ps (s022) | lane +9.9 ps, link +10.2 ps, top +10.8 ps |
-| flat timing across the levels | >= 0 at SS and FF | setup +10.6 ps at SS, hold +9.1 ps at FF | +12.9 ps, +10.1 ps |
-| two adjoining tiles, flat | >= 0 at SS and FF | setup +144.3 ps at SS, hold +88.8 ps at FF | +169.1 ps, +99.4 ps |
-| bench runs (twelve), two-state | pass | 11 of 12 at 0.666 ns; `reset_traffic` fails, a race in the locked bench (doc/verification.rst) | 12 of 12 at 0.714 ns |
-| bench runs four-state | pass | 11 of 12 at 0.666 ns, the same miss | 12 of 12 |
-| ring throughput, sustained BF16 REDUCE_PUT | one flit per cycle | 89.6 GB/s as the bench prints it (at 1.4 GHz), so 96.0 GB/s at 1.50 GHz (derived) | 89.6 GB/s |
+| setup at SS | >= 0 | lane +28.1 ps, link +15.4 ps, top +16.1 ps (s026) | lane +36.7 ps, link +6.7 ps, top +3.8 ps (s016) |
+| hold at SS and FF | >= 0 | lane +9.3 ps, link +8.8 ps, top +10.2 ps (s026) | lane +9.9 ps, link +10.2 ps, top +10.8 ps |
+| flat timing across the levels | >= 0 at SS and FF | setup +10.6 ps at SS, hold +9.1 ps at FF (s026) | +12.9 ps, +10.1 ps |
+| two adjoining tiles, flat | >= 0 at SS and FF | setup +144.3 ps at SS, hold +88.8 ps at FF (s026) | +169.1 ps, +99.4 ps |
+| bench runs (twelve), two-state | pass | 12 of 12 at 0.666 ns with the mended bench (doc/verification.rst), on RTL and on the synthesized and final netlists (s023 to s026) | 12 of 12 at 0.714 ns |
+| bench runs four-state | pass | 12 of 12 at 0.666 ns (s026) | 12 of 12 |
+| ring throughput, sustained BF16 REDUCE_PUT | one flit per cycle: 96.0 GB/s (2.0), 89.6 GB/s (1.2) | 96.1 GB/s as the bench prints it at 0.666 ns (s023 to s026) | 89.6 GB/s |
+| coverage of the RTL, lines and branches | >= 90% | lane 100%, 97.8%; link 100%, 99.6%; top 99.6%, 98.8% (s026) | pass at 0.714 ns |
+| mutants caught, all and control | >= 85%, >= 70% | lane 28/30, 17/20; link 30/30, 19/20; top 26/30, 20/20 (s026) | pass at 0.714 ns |
+| clock insertion and global skew, `core_clk` at SS | | lane 167 to 183 ps, 15.9 ps; link 228 to 257 ps, 28.9 ps; tile flat 377 to 418 ps, 41.2 ps (m001) | not measured |
 | latency, flit or operand later | <= 16 cycles | 12 and 14 | 12 and 14 |
 | droop to adder stop | <= 5 cycles | no add from cycle 4 | no add from cycle 4 |
 | SLVT share | <= 32% | lane 5.3%, link 13.1%, top 5.3%, tile 7.6% | lane 8.1%, link 11.3%, top 7.6%, tile 8.9% |
@@ -59,34 +64,34 @@ are estimates.
 | utilization with spares (without) | lanes 64%, link 62% | lane 64.1%, link 63.8% | lane 64.0% (63.4%), link 63.4% (62.7%) |
 | cell area, signed off | | lane 3,311.9 um2, link 8,000.3, top 7,141.4 um2 | lane 3,308.2, link 7,916.9, top 7,325.0 um2 |
 | spares | release 1.2's plan at every level | lane 46 clusters, 886 spares; link 134, 2,546; top 99, 1,881 | lane 27, 520; link 79, 1,501; top 104, 1,976 |
-| register to nearest spare cluster | within the 15 um pitch | worst lane 12.9, link 13.2, top 13.4 um (`reg_clk` 8.6 um) | worst lane 14.2, link 15.1, top 20.3 um |
+| register to nearest spare cluster | within the 15 um pitch | worst lane 12.9, link 13.2, top 13.4 um (`reg_clk` 8.6 um), r061 | worst lane 14.2, link 15.1, top 20.3 um |
 | die area (goal) | <= 92,000 um2 | 88,902 um2, outline and top pins frozen to release 1.2's | 88,902 um2 |
 | channels between partitions | <= 12 um | 8.21 um | 8.21 um |
 | monitor distance, keep-out | <= 40 um, 4 um | 0.12 um, no cell within 4 um, no wire over it | the same |
 | chip's M7 tracks | every third free | no net on the chip's 1,901 tracks; 126 cut by the monitor, as in 1.2 | 1,775 of 1,901 free; 126 cut only by the monitor |
 | static IR | top 2%, partitions 1%, VDD_MON 2% | top 1.75% VDD, 1.51% VSS, lane 0.41%, link 0.71%; VDD_MON 0.19% | top 1.31%, lane 0.38%, link 0.68%; VDD_MON 0.19% |
 | equivalence of the final netlist | proved | every level against release 1.1's RTL | every level against release 1.1's RTL |
-| scan shift | every chain | clean on all chains: lane 4, link 4, top 24 (s022) | clean (s018) |
-| hand-off timing model | within 6 ps of flat timing | 5.0 ps at SS, 3.8 ps at FF | 4.4 ps at SS, 3.5 ps at FF |
+| scan shift | every chain | clean on all chains: lane 4, link 4, top 24 (s026) | clean (s018) |
+| hand-off timing model | within 6 ps of flat timing | 5.0 ps at SS, 3.8 ps at FF (s026) | 4.4 ps at SS, 3.5 ps at FF |
 
 ## Status
 
-Release 2.0 closes at 666 ps at every level in sign-off's whole runs of
-s022, a `make signoff` of a clean checkout of its release commit a4c9c75
-(138 min), and of s019 and s020 with `--record` (setup and hold in every mode and corner, DRC, LVS, IR,
-electrical rules, and the top's `[frozen]` outline and pins), flat and
-across two tiles, with every
-level's netlist proved equal to release 1.1's RTL and the hand-off views
-built at 666 ps (`handoff-check` passes, 5.0 ps at SS and 3.8 ps at FF).
-It is not signed off: each whole run ends SIGNOFF OPEN on the bench,
-gate-level, coverage and mutant checks, which need the locked testbench's
-`reset_traffic` run to pass, and that run fails at 0.666 ns through a race in
-the bench. The link's scan enable tree, which s019 read at 0.360 ns of
-slew against 0.32 ns, passes since run r063 swapped its two slowest drivers
-to SLVT (s020). The RTL is not changed for the grade. The own checks of
-s022 passed: floorplan, SLVT, four-state reset, the scan shift of all 32
-chains, the slack gate, flat timing, two tiles, equivalence and the hand-off
-check; the four-state bench has the same listed miss.
+Release 2.0 is signed off at 666 ps at every level. Whole runs with
+`--record` gave SIGNOFF PASS at `cre_lane_1500` (s023), `cre_link_1500`
+(s024) and `cre_1500` (s025, with its `[frozen]` table, `levels` and goals
+passing), and `make signoff` of a clean checkout of the release commit
+b3dc678 (s026, 118 min) gave SIGNOFF PASS at all three: setup and hold in
+every mode and corner, DRC, LVS, IR, electrical rules, the bench's twelve
+runs on the RTL and on the synthesized and final netlists, coverage and
+mutants. Its own checks passed: floorplan, SLVT, four-state reset, the scan
+shift of all 32 chains, the slack gate, flat timing, two tiles, the
+four-state bench (12 of 12), equivalence of every level with release 1.1's
+RTL, and the hand-off views with `handoff-check`. `signoff/pending` is
+empty. The RTL is not changed for the grade. What changed against commit
+a4c9c75 is the testbench's `tb/cre_tb_tests.svh` (its `reset_traffic` run had
+raced its own edge clearance at 0.666 ns, and `ring_gbps` now follows the
+bench's period), the top's goal of 96.0 GB/s, the scan shift's compile
+order, and one input of the top's final stage (doc/releases.rst).
 
 Release 1.2 is signed off at every level: whole runs s016 on commit e9efda9,
 a `make signoff` of a clean checkout of that commit (s017), and a `make
@@ -113,47 +118,56 @@ release 1.1, the spare cells of releases 1.2 and 2.0 with their spare
 lists, the metal-only ECO stage and its run on release 1.1's change, the
 top's grid against static IR, flat timing of one tile and of two adjoining
 tiles at SS and FF in both grades, the scan shift through the chains, the
-four-state reset check, the equivalence of every level of every release, and
-the hand-off views of both grades.
+four-state reset check, the equivalence of every level of every release, the
+hand-off views of both grades, the sign-off of both grades at every level,
+and a measure of the clock trees of release 2.0 (`make clock-measure`).
 
 Open and known weaknesses:
 
-* Release 2.0 is not signed off (SIGNOFF OPEN in s022). The locked
-  testbench's `reset_traffic` run fails at 0.666 ns: the bench drops the
-  flits it expects on `tx_`, then steps its core reset clear of both clocks'
-  edges, and at this period the step passes one more `core_clk` edge, where
-  a flit sent before the reset is counted as unexpected (`core_rst_n` falls
-  at 716.649 ns, the flit is counted at 716.616 ns). Two-state and
-  four-state, the other eleven runs pass, and all twelve pass at 0.714 ns.
-  `signoff/pending` lists the run under the grade's bench, gate-level,
-  coverage and mutant checks and the four-state run; the bench is locked
-  for this release, so the race stays until the bench may change.
+* The testbench's `tb/cre_tb_tests.svh` is mended for the grade: its
+  `reset_traffic` run now drops the streams' expectations when `core_rst_n`
+  falls, `ring_gbps` follows the bench's period, and the steps run has one
+  case more, for a mutant that the grade's draw left alive. Every hunk against
+  commit 0394c34 and its reason, the search of the rest of the file for the
+  same pattern, and the runs that show the mend are in doc/verification.rst.
+  The bench's other files are as at 0394c34.
 * The flow's repair never times the scan enable and test mode trees, which
-  case analysis holds constant in both modes. The link's eco stage of the
-  grade swaps the drivers of those trees whose nets read over 290 ps with
-  the case analysis lifted (r063), and stops over 320 ps; the lane and the
-  top have no such stage and pass sign-off's slew check as they are.
-* Throughput at 1.50 GHz: the bench prints `ring_gbps` as flits per cycle
-  times 64 bytes times 1.4, so the grade's goal stays 89.6 (one flit per
-  cycle, met), and 96.0 GB/s at 1.50 GHz is derived from it, not printed.
-* The first `make signoff` of release 2.0 (s021) stopped in its own checks
-  on a full disk, after its three whole runs had given the same verdicts;
-  s022 ran it again from a new clone. The top's scan shift compile needs
-  29 GB in one process, and in s022 two other compiler processes were
-  paused for about two minutes to keep it within the machine's memory.
+  case analysis holds constant in both modes; only the link's eco stage of
+  the grade swaps drivers of those trees (r063). Sign-off's slew check
+  passes at every level. Its worst pin at SS is on the scan enable tree in
+  the lane, 0.2835 ns against 0.32 ns (36.5 ps margin, s023), and in the
+  link, 0.2848 ns (35.2 ps, s024); at the top the level's worst pin,
+  0.2777 ns, is off those trees, so they hold at least 42.3 ps (s025; the
+  own measure m001 reads 193.2 ps on the top's scan enable tree). By the
+  own measure the test mode trees read at most 180.9 ps. These are the
+  thinnest slew margins of the lane and the link.
+* `make signoff` of release 2.0 needs 32 GB of memory free for itself and
+  about 20 GB of free disk. In s026 (118 min, alone on a machine of 47 GB)
+  its clean build tree came to 18.2 GB, the machine's memory in use peaked
+  at 29.8 GB (sampled every 5 s), and its largest process was the compile
+  of the top's scan shift simulation's symbol table, 28.3 GB. That compile
+  now runs alone, before the rest of that simulation, and the own checks
+  run one after another, so no other large job meets it
+  (`scripts/scan.mk`); s021 had stopped on a full disk, and s022 held two
+  compiler processes back by hand. A machine with less than 32 GB free, or
+  other large jobs beside it, may still run out.
 * Release 2.0's margins are thin in places: the link's setup +15.4 ps at
-  sign-off, and the timing model at 5.0 ps of its 6 ps tolerance at SS. The
-  link's clock tree leaves its registers about 40 ps apart after routing
-  (r058), which the SLVT swap on the routed paths works around, and from
-  run to run at 666 ps the link's flow slack moved between -2.9 and
-  +10.8 ps with small changes elsewhere.
+  sign-off (its flow slack +5.4 ps), and the timing model at 5.0 ps of its 6 ps
+  tolerance at SS. The link's registers, about 40 ps apart after routing in
+  r058, span 28.9 ps of insertion delay at SS on the release's layout by
+  the midpoint of their early and late arrivals, and 61.1 ps from the
+  earliest derated arrival to the latest (m001, doc/grade_1500.rst); the
+  SLVT swap on the routed paths works around it. From run to run at 666 ps
+  the link's flow slack moved between -2.9 and +10.8 ps with small changes
+  elsewhere; the measure times one layout and does not explain that.
 * Release 1.1's top `[frozen]` table starts from release 1.0's final
   netlist, since its top DEF is release 1.0's file and sign-off takes a start
   equal to the final DEF as no start (run s012); `make eco-top-same` stands in
   for placement and pins there.
 * The scan shift through all 24 chains of the final top netlist takes about
   an hour and runs in `make signoff`, not in CI, which shifts the
-  partitions' chains of release 2.0. On release 2.0 it passed in s022.
+  partitions' chains of release 2.0. On release 2.0 it passed in s022 and
+  s026.
 * `make signoff RELEASE=1.0` and `RELEASE=1.1` were not run on their own;
   `RELEASE=1.2` (s018) rebuilt their layouts as its inputs.
 * CI rebuilds the layouts of every release but runs the early sign-off,
@@ -165,8 +179,10 @@ Open and known weaknesses:
   (26 of 30). Sign-off's mutants run two-state, so a mutant of release 1.1's
   new select could only be caught four-state. None of the draw fell on it
   (s011); its two stuck-at faults are caught by `make bench-sim4-base` (stuck
-  at 0 is release 1.0's RTL) and by the two-state runs (stuck at 1). The
-  grade's mutant check cannot run while `reset_traffic` fails.
+  at 0 is release 1.0's RTL) and by the two-state runs (stuck at 1). At
+  0.666 ns the grade's draw first left link 95 alive, a step_done 128 flits
+  early that the steps run met only by chance; a new case of that run,
+  with the sends paced, kills it at both periods (doc/verification.rst).
 * One rule of the Resets section (an access in the two edges before the link
   leaves reset) cannot be reached from the ports.
 * The equivalence check takes the RTL's undefined values as don't care and
@@ -191,7 +207,7 @@ Open and known weaknesses:
   clock net, which no check here has seen.
 * At release 1.2's top, read station registers lie 20.3 um from the nearest
   cluster (doc/spares.rst); release 2.0 places its spares with the logic
-  and has every top register within 13.2 um.
+  and has every top register within 13.4 um (r061).
 * The ECO's patch finder matches nets by 4,096 random values; only the
   equivalence proof of the patched lane makes the result sure, and CI runs
   that proof on every landing.
@@ -203,7 +219,7 @@ Open and known weaknesses:
 | 1.0 | commit 3491b4b | the design as closed | s009 (lane, link), s010 (top), `--release` | `make signoff RELEASE=1.0` on any later commit, or on 3491b4b |
 | 1.1 | commit ea9c4e9 | functional ECO of `cre_lane`: a pass element registers an align shift of zero (`eco/1.1/rtl.patch`) | s013 (`make signoff` of a clean checkout: `cre_lane_eco`, `cre_link`, `cre_eco`), s014 (`--release`), s011, s012 | `make signoff RELEASE=1.1` |
 | 1.2 | commit e9efda9 | spare cells at every level of release 1.1 (`eco/1.2/spares.tcl`, `flow/lib/spares.tcl`); no RTL change | s016 (`cre_lane_spares`, `cre_link_spares`, `cre_spares`, and the metal-only run `cre_lane_metal`), s017 (`make signoff` of a clean checkout), s018 (`make signoff RELEASE=1.2` of a clean clone of 26f67c4) | `make signoff RELEASE=1.2` |
-| 2.0 (not signed off) | commit a4c9c75 | the 1.50 GHz grade: release 1.1's RTL built afresh at 666 ps in release 1.2's outline and pins, stations held below their lanes, release 1.2's spare plan placed with the logic, SLVT on routed paths within 15 ps, the link's scan enable drivers over 290 ps on SLVT (`flow/grade.mk`, `flow/grade_1500/`); no RTL change | s022 (`make signoff` of a clean checkout), s019 (lane and top) and s020 (link), whole runs with `--record`: SIGNOFF OPEN on the locked bench's `reset_traffic` miss alone; flow runs r061 (lane, top) and r063 (link) | `make signoff` (RELEASE=2.0) |
+| 2.0 | commit b3dc678 (layouts of a4c9c75) | the 1.50 GHz grade: release 1.1's RTL built afresh at 666 ps in release 1.2's outline and pins, stations held below their lanes, release 1.2's spare plan placed with the logic, SLVT on routed paths within 15 ps, the link's scan enable drivers over 290 ps on SLVT (`flow/grade.mk`, `flow/grade_1500/`); no RTL change; the testbench's `reset_traffic` and `ring_gbps` mended, the goal of 96.0 GB/s | s026 (`make signoff` of a clean checkout of b3dc678), s023 (lane), s024 (link) and s025 (top), whole runs with `--record`: SIGNOFF PASS at every level; flow runs r061 (lane, top) and r063 (link); s019, s020 and s022 on a4c9c75 with the bench of 0394c34: SIGNOFF OPEN on its `reset_traffic` race | `make signoff` (RELEASE=2.0) |
 
 `rtl/` stays as release 1.0 had it, and the constraints and flow build
 release 1.0's layout unless a grade's settings are given, so the base build
@@ -239,7 +255,7 @@ timing (`doc/integration.rst` lists each view, its use and its command):
 The timing model of release 1.2 agrees with flat timing within 4.4 ps at SS
 and 3.5 ps at FF at each interface's worst ports (tolerance 6 ps, build of
 e9efda9), as those of releases 1.0 and 1.1 did. Release 2.0's agrees within
-5.0 ps at SS and 3.8 ps at FF (s022).
+5.0 ps at SS, 3.8 ps at FF (s026).
 
 ## Building and testing
 
@@ -258,7 +274,7 @@ the last netlist of every level of every release equal to its RTL. On
 release 2.0's tree alone they run the early sign-off check of each placed
 level, and the project's own floorplan, SLVT, four-state reset, scan shift
 (lane and link), slack and four-state bench checks, with the self-tests.
-CI passed on the landing of commit 76eca4d in 36 min (2,155 s), and a dry
+CI passed on the landing of commit b453d9e in 41 min (2,480 s), and a dry
 run of `.ci/run` on a clean clone of commit c5d264d in 43 min (2,572 s),
 alone on the machine, within the 120 min that release 2.0 allows and over
 the 30 min aim; an earlier dry run
@@ -271,7 +287,7 @@ sign-off runs. Other targets:
 | `make <block>-<stage>` | one flow stage of `cre_lane`, `cre_link` or `cre` (synth, floorplan, place, clock, route, eco, final, views) |
 | `make all-<stage>` | that stage at every level, partitions first |
 | `make <block>-equiv` | equivalence of the level's last netlist with its RTL |
-| `make bench`, `make bench-sim`, `make bench-cases` | the testbench in Verilator, in the team simulator, and against three faulty RTL patches |
+| `make bench`, `make bench-sim`, `make bench-cases` | the testbench in Verilator, in the team simulator, and against four faulty RTL patches |
 | `make model` | the Murphi models of the ring link and the issue pipeline (needs Debian's rumur; outside CI) |
 | `make check-floorplan-all STAGE=final` | floorplan targets of every level |
 | `make checks-selftest` | each own check on its good and its bad case |
@@ -288,6 +304,7 @@ sign-off runs. Other targets:
 | `make top-fill STAGE=final` | the top's own cells over its rows, by region |
 | `make grade`, `grade-<target>` | release 2.0 in `build/r2.0/`, and any base target on that tree (`grade-flat-timing`, `grade-two-tile`, `grade-cre-route`) |
 | `make grade-equiv`, `grade-handoff`, `grade-bench-sim4`, `grade-measure` | release 2.0's equivalence, hand-off views with spare lists, four-state bench at 0.666 ns, and the timing of release 1.2 at 666 ps by path class |
+| `make clock-measure` | insertion delay, global skew and the timer's skew of each clock, and the slew of the scan enable and test mode trees, of each level and the tile flat at 666 ps, SS and FF, on release 2.0's tree (`CLOCK_BUILD` for another) |
 | `make signoff` | every level of release 2.0 rebuilt and signed off, one at a time, then the own checks, flat timing, the two-tile run, the four-state runs, the equivalence checks and the hand-off; `RELEASE=1.2`, `1.1` or `1.0` signs off an earlier release |
 
 The project needs these installed tools: the `signoff` command (the
