@@ -414,7 +414,7 @@ simulators.
      - value
      - run
    * - ``ring_gbps``, BF16 REDUCE_PUT
-     - 89.6
+     - 89.6 (96.1 at 0.666 ns with the grade's mend)
      - workload
    * - FP32 REDUCE_PUT
      - 1.000 flit per cycle
@@ -622,7 +622,11 @@ What the mend was seen to do
 
 ``bench_active_in_reset`` (`Bad designs`_) keeps ``tx_active`` at its level
 through the core reset, the fault of the reset behaviour that
-``reset_traffic`` exists to catch; the mended bench still fails it.
+``reset_traffic`` exists to catch; the mended bench still fails it. Every
+run of this table was made first with the first two hunks and again after
+the third (the case of ``test_steps``), with the same results; the
+sign-off runs s023 to s025 ran the first two hunks, and s026, a ``make
+signoff`` of the release commit, all three.
 
 Mutants of the grade
 ~~~~~~~~~~~~~~~~~~~~
