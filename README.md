@@ -208,6 +208,12 @@ Open and known weaknesses:
 * At release 1.2's top, read station registers lie 20.3 um from the nearest
   cluster (doc/spares.rst); release 2.0 places its spares with the logic
   and has every top register within 13.4 um (r061).
+* The top's final stage of the base flow, which release 2.0 uses, now
+  hashes the partitions' GDS views that it merges (a stale merge in the
+  working build failed sign-off's LVS once, s025's record). The rules of
+  release 1.2's spare tree (`eco/spares.mk`) still leave them out: a clean
+  build is right, but an incremental one after a partition change that
+  keeps its LEF and timing views would keep the old merge.
 * The ECO's patch finder matches nets by 4,096 random values; only the
   equivalence proof of the patched lane makes the result sure, and CI runs
   that proof on every landing.
