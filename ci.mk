@@ -47,12 +47,26 @@ ci-lock:
 	signoff lock
 
 # bench, coverage and mutants of every release's configurations, several
-# at a time, each in a folder of its own
+# at a time, each in a folder of its own. A run in which the sign-off command
+# could not start one of its bench simulations because the script it had
+# just written was still open for writing ("Text file busy", a race inside
+# the command, seen once in a dry run of CI) is made once more, whole, and
+# says so; its first log is kept beside it. Any other failure, or the same
+# one again, fails.
 ci-function: eco-rtl
 	@mkdir -p $(CI_OUT)
 	@echo $(sort $(CI_CONFIGS)) | tr ' ' '\n' | xargs -P $(CI_FUNCTION_JOBS) -I{} sh -c \
 	  'signoff run signoff/{}.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-{} \
-	     > $(CI_OUT)-function-{}.log 2>&1; echo "ci: $(CI_FUNCTION_CHECKS) of {}: $$(tail -1 $(CI_OUT)-function-{}.log)"'
+	     > $(CI_OUT)-function-{}.log 2>&1; \
+	   if ! tail -1 $(CI_OUT)-function-{}.log | grep -q "^SIGNOFF PARTIAL" \
+	     && grep -q "the bench did not start: .*Text file busy" $(CI_OUT)-function-{}.log; then \
+	     mv $(CI_OUT)-function-{}.log $(CI_OUT)-function-{}.first.log; \
+	     echo "ci: {} could not start a bench simulation (Text file busy), made once more:"; \
+	     grep -m 1 "Text file busy" $(CI_OUT)-function-{}.first.log; \
+	     signoff run signoff/{}.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-{} \
+	       > $(CI_OUT)-function-{}.log 2>&1; \
+	   fi; \
+	   echo "ci: $(CI_FUNCTION_CHECKS) of {}: $$(tail -1 $(CI_OUT)-function-{}.log)"'
 	@status=0; for config in $(sort $(CI_CONFIGS)); do \
 	  tail -1 $(CI_OUT)-function-$$config.log | grep -q "^SIGNOFF PARTIAL" \
 	    || { tail -40 $(CI_OUT)-function-$$config.log; status=1; }; \
