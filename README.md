@@ -214,6 +214,12 @@ Open and known weaknesses:
   release 1.2's spare tree (`eco/spares.mk`) still leave them out: a clean
   build is right, but an incremental one after a partition change that
   keeps its LEF and timing views would keep the old merge.
+* A dry run of CI on commit f853926 failed once in the sign-off command's
+  mutants check of `cre_link_spares`: the command could not start one of
+  its bench simulations (`prlimit: failed to execute ... Text file busy`),
+  a race inside the command that no other run here has shown. `make ci`
+  now makes such a run once more, whole, and prints that it did, keeping
+  the first log; a second failure, or any other, fails CI (`ci.mk`).
 * The ECO's patch finder matches nets by 4,096 random values; only the
   equivalence proof of the patched lane makes the result sure, and CI runs
   that proof on every landing.
