@@ -287,7 +287,7 @@ release 2.0's tree alone they run the early sign-off check of each placed
 level, and the project's own floorplan, SLVT, four-state reset, scan shift
 (lane and link), slack and four-state bench checks, with the self-tests.
 CI passed on the landing of commit b453d9e in 41 min (2,480 s), and a dry
-run of `.ci/run` on a clean clone of commit c5d264d in 43 min (2,572 s),
+run of `.ci/run` on a clean clone of commit 76e5ce4 in 40 min (2,375 s),
 alone on the machine, within the 120 min that release 2.0 allows and over
 the 30 min aim; an earlier dry run
 of `.ci/run` on a clean clone of commit 52bec9d took 54 min beside whole
