@@ -28,7 +28,10 @@ $(1)/$(2)/eco/inputs.sha: $(3)/final/$(2).odb $(if $(filter cre,$(2)),$(SPARE_VI
 $(1)/$(2)/eco/$(2).odb: $(1)/$(2)/eco/inputs.sha | $(1)/plan
 	$$(call run_layout,spares)
 
-$(1)/$(2)/final/inputs.sha: $(1)/$(2)/eco/$(2).odb FORCE
+# The top's final stage merges the partitions' GDS views, so they are its
+# inputs too, as in the base flow.
+$(1)/$(2)/final/inputs.sha: $(1)/$(2)/eco/$(2).odb \
+  $(if $(filter cre,$(2)),$(foreach block,$(PARTITIONS),$(1)/$(block)/views/$(block).gds)) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(COMMON_FLOW) $$(STAGE_FLOW_final),$$(LAYOUT_VT_LIST) $$(THREADS))
 $(1)/$(2)/final/$(2).odb: $(1)/$(2)/final/inputs.sha
 	$$(call run_layout,final)
