@@ -102,6 +102,10 @@ report_clock_skew
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists case_tree_slew_margin]} {
+  source $flow/lib/case_trees.tcl
+  repair_case_trees clock
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -25,11 +25,26 @@ if {![info exists eco_setup_margin]} {
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 0
 }
+# A build that repairs the scan enable and test mode trees times them here
+# with their case analysis lifted, so that their slew counts too.
+set case_trees_over 0
+if {[info exists case_tree_slew_margin]} {
+  source $flow/lib/case_trees.tcl
+  lift_case_analysis
+  set case_trees_over [expr {[report_case_trees eco] > $case_tree_slew_limit - $case_tree_slew_margin}]
+  restore_case_analysis
+}
 if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin ||
-    [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 || $case_trees_over} {
+  if {$case_trees_over} {
+    lift_case_analysis
+  }
   repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -output_drc $results/eco/drc.rpt]
+  if {$case_trees_over} {
+    restore_case_analysis
+  }
   set markers [check_markers $results/eco/drc.rpt]
   if {$markers > 0} {
     flow_error "$markers router markers after the ECO, listed in $results/eco/drc.rpt"
@@ -39,6 +54,9 @@ if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $ec
 # edits of the block
 if {[llength [info procs block_eco]] > 0} {
   block_eco
+}
+if {[info exists case_tree_slew_margin]} {
+  check_case_trees final $case_tree_slew_limit
 }
 
 check_cells

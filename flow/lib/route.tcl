@@ -26,6 +26,10 @@ if {$route_repair_design} {
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists case_tree_slew_margin]} {
+  source $flow/lib/case_trees.tcl
+  repair_case_trees route
+}
 detailed_placement
 check_cells
 global_route -start_incremental
