@@ -326,10 +326,21 @@ tree is at least the level's margin and exactly that where the worst pin is
 on the tree. The own measure (``make clock-measure``) walks each tree from
 its port through buffers and inverters to the first other loads with the
 case analysis lifted. On the same pins it reads 9.1 ps (lane) and 3.4 ps
-(link) more than sign-off; the cause of that difference was not looked
-into. Either way the lane's and the link's scan enable trees hold about 27
-to 36 ps of margin at SS, the thinnest of any slew at those levels. At FF
-the trees read at most 157.6 ps (own measure).
+(link) more than sign-off. The whole difference lies in the parasitics: the
+own measure reads the SPEF that the flow's final stage writes, while
+sign-off extracts the same DEF again with the same rules and its own via
+resistances. The flow's SPEF holds about 9% more capacitance (4.91 against
+4.29 fF on the net into ``rebuffer589/A``, 23.97 against 21.92 pF over the
+whole lane) and resistance within 2%. With sign-off's SS parasitics in its
+place, the own measure reads 283.48 ps at ``rebuffer589/A``, sign-off's
+283.485, and 284.20 ps at the link's ``rebuffer11212/A`` against 284.8;
+sign-off's Liberty, its SDC variables, case analysis kept or lifted, and
+on-chip variation each moved the figure by less than 0.3 ps. Which
+extraction is nearer the silicon was not looked into, nor the fast corner
+or the top. The own measure errs on the safe side. Either way the lane's
+and the link's scan enable trees hold about 27 to 36 ps of margin at SS,
+the thinnest of any slew at those levels. At FF the trees read at most
+157.6 ps (own measure).
 
 Clock trees at 666 ps
 ---------------------
