@@ -141,7 +141,7 @@ outline: $(OUTLINE)
 define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.sha: $(BUILD)/$(1)/$(previous_$(2))/$(1).$(if $(filter floorplan,$(2)),v,odb) \
   $(if $(filter floorplan,$(2)),$(OUTLINE)) \
-  $(if $(and $(filter floorplan,$(2)),$(BLACKBOXES_$(1))),$(VIEWS)) \
+  $(if $(and $(filter floorplan place clock route eco,$(2)),$(BLACKBOXES_$(1))),$(VIEWS)) \
   $(if $(and $(filter final,$(2)),$(BLACKBOXES_$(1))),$(VIEW_GDS)) FORCE
 	$$(call hash_inputs,$$(filter-out FORCE,$$^) $$(SDC) $$(MACRO_LEFS_$(1)) $$(COMMON_FLOW) $$(STAGE_FLOW_$(2)) $$(GRADE_FLOW),$$(strip $$(LAYOUT_VT_LIST) $$(THREADS) $$(GRADE_SETTINGS)))
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
@@ -200,3 +200,4 @@ slack-gate:
 include flow/handoff.mk
 include eco/eco.mk
 include eco/spares.mk
+include flow/power.mk
