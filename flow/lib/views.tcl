@@ -26,6 +26,82 @@ if {$::env(VIEWS_STAGE) in {route eco final}} {
 }
 write_timing_model -library_name ${block}_$view_corner $results/views/${block}_$view_corner.lib
 
+# The model takes its shortest clock tree path at the earliest clock sink,
+# which in a partition with clock gates is a gate's clock pin, 90 to 150 ps
+# ahead of the registers. The level above balances the partition's clock
+# pin to the middle of the shortest and longest path, so that sets the
+# registers late by half the difference. A build that sets
+# view_registers_tree rewrites the shortest path as the longest less the
+# registers' own spread of arrival at this corner.
+if {[info exists view_registers_tree]} {
+  set early inf
+  set late -inf
+  set early_pin ""
+  set late_pin ""
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_memory]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_min_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival < $early} {
+      set early $arrival
+      set early_pin [get_full_name $pin]
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival > $late} {
+      set late $arrival
+      set late_pin [get_full_name $pin]
+    }
+  }
+  if {$early == inf || $late == -inf} {
+    flow_error "views: no register clock arrival in $block"
+  }
+  set spread [expr {$late - $early}]
+  set model [open $results/views/${block}_$view_corner.lib]
+  set lines [split [read $model] \n]
+  close $model
+  set max_values {}
+  set kind ""
+  foreach line $lines {
+    if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> kind]} {
+      continue
+    }
+    if {$kind eq "max" && [regexp {values\s*\(\s*"([^"]+)"} $line -> values]} {
+      lappend max_values [split $values ,]
+    }
+    if {[regexp {^\s*\}} $line] && $kind ne "" && [llength $max_values] == 2} {
+      set kind ""
+    }
+  }
+  if {[llength $max_values] != 2} {
+    flow_error "views: [llength $max_values] longest clock tree path tables in $block, want 2"
+  }
+  set out {}
+  set kind ""
+  set table 0
+  foreach line $lines {
+    if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> kind]} {
+      set table 0
+    } elseif {$kind eq "min" && [regexp {^(\s*values\s*\(\s*")([^"]+)(".*)$} $line -> head values tail]} {
+      set shifted {}
+      foreach value [lindex $max_values $table] {
+        lappend shifted [format %.2f [expr {$value - $spread}]]
+      }
+      set line "$head[join $shifted ,]$tail"
+      incr table
+      if {$table == 2} {
+        set kind ""
+      }
+    }
+    lappend out $line
+  }
+  set model [open $results/views/${block}_$view_corner.lib w]
+  puts -nonewline $model [join $out \n]
+  close $model
+  puts [format "views: registers' clock arrival %.1f ps (%s) to %.1f ps (%s) at %s; shortest clock tree path set %.1f ps under the longest" \
+    $early $early_pin $late $late_pin $view_corner $spread]
+}
+
 # A partition closes every layer in use over the die, so the top routes
 # only over it. A level that names its closed layers shows its wires on the
 # others as they are, so that free tracks stay free in the abstract.
