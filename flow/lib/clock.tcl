@@ -8,6 +8,10 @@ load_design place
 set_routing_layers -signal $signal_layers
 source $flow/$block/eco.tcl
 source $flow/$block/clock.tcl
+# A build may bound the tree's skew on its own (tree_skew), over the level's.
+if {[info exists tree_skew]} {
+  set clock_skew $tree_skew
+}
 
 # SRAM clock pins off their nets
 set block_db [ord::get_db_block]
@@ -18,8 +22,12 @@ foreach pin $sram_clock_pins {
   $iterm disconnect
 }
 
+# A level may add options of the tree builder (cts_options).
+if {![info exists cts_options]} {
+  set cts_options {}
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-  -max_skew $clock_skew -apply_ndr half
+  -max_skew $clock_skew -apply_ndr half {*}$cts_options
 
 # Each SRAM clock pin gets a leaf buffer of its own, the tree's strongest,
 # driven from the same net as the leaf driver that stands nearest, so the
@@ -44,6 +52,9 @@ proc ungated_leaf {net} {
   }
   return 0
 }
+# A build with clock gates at every level hangs the SRAMs on register
+# leaves only: a net into gates' clock pins sits early in the tree.
+set sram_leaf_registers_only [info exists sram_leaf_registers_only]
 set leaf_nets {}
 foreach net [$block_db getNets] {
   set driver ""
@@ -51,7 +62,8 @@ foreach net [$block_db getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && !($sram_leaf_registers_only &&
+        [regexp {^ICG} [[[$iterm getInst] getMaster] getName]])} {
       incr sinks
     }
   }
