@@ -154,3 +154,87 @@ The results named in the last column come from the protocol models
 (``make model``), the testbench at commit f453d1a and later, and the runs
 recorded in ``runs/``. The two-tile flat timing run of C3 is the one entry
 that has not been run.
+
+Clock gating plan of release 2.1
+--------------------------------
+
+The power plan of release 2.1 (doc/power.rst) was reviewed in one round
+before its RTL, with only the statement of work, the plan and the design's
+specification, in the same way. P1 to P6 are its findings; the plan and the
+gates in the RTL carry their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+   * - P1
+     - Gated groups named after output registers take in flops that the
+       enable does not cover. With the tx output register gated by a send,
+       ``tx_valid`` stays high after the last send, so the east neighbor takes
+       the flit twice, and it stays high, or unknown from a four-state start,
+       through a core reset. A receive CRC preset on link loss behind a gate
+       opened only by an accepted flit keeps the old remainder, and the
+       restarted chunk fails its CRC in every tile downstream.
+     - serious
+     - Gated groups hold data and header registers only; valids, pointers,
+       counters and state stay on the free clock. A gated register with a
+       reset or clear of its own has that term in its enable (receive and
+       send CRC, W strobes). Each gate has an assertion written from its
+       registers' own load condition, or from their reader.
+     - the twelve bench runs at both periods with the gates' assertions,
+       four-state too (reset runs, link loss, mid-chunk resets); the
+       four-state reset check; each assertion form seen to fire on a
+       narrowed enable
+   * - P2
+     - Enables that land on gates early in the tree. A gate serving a strip
+       of registers, or taking its enable from a partition input or a top
+       port, loses 170 to 250 ps of its enable's budget; the link's send
+       input from the lanes' valid fails for any gate setup at 250 ps.
+     - serious
+     - One gate per 128-bit slice for groups that span the lanes; a
+       registered superset for enables behind the issue decision; no gate
+       enabled from a pin. The first layout of the gates (r064) still
+       showed the hazard: the tree builder put every gate 90 to 160 ps
+       ahead of its registers, and the gates enabled from pins missed by up
+       to 43 ps at the partitions and 32 ps at the top. Those registers went
+       back to the free clock, and the W FIFO entries' gates open on the
+       registered write pointer.
+     - sign-off's clock-gating checks at SS at every level, and flat timing
+   * - P3
+     - The test mode and scan enable trees are not planned, while more than
+       60 new gate test pins join ``test_mode`` at the top alone.
+     - minor
+     - The flow builds and repairs both trees for slew in the clock, route
+       and eco stages, with their case analysis lifted (flow/lib/case_trees.tcl).
+     - the flow's tree report at every level; sign-off's slew check
+   * - P4
+     - The plan's table names no enable signal for several groups, gives no
+       gate counts, and gives the W FIFO 14 entries where the specification
+       has 16.
+     - minor
+     - The table gives every gate with its registers, flop count and enable;
+       a lane's 16 W entries are the FIFO's 14 and the two presented
+       registers.
+     - doc/power.rst, gate table
+   * - P5
+     - A mutant that widens a gate's enable, or drops a register's own load
+       condition behind an exact gate, changes no output, so no test kills it.
+     - minor
+     - None needed. Sign-off's mutant analysis reads the RTL without
+       assertions and replaces a mutant that changes no output, so such
+       mutants are proved or set aside, not counted as survivors, where its
+       prover can model the level.
+     - sign-off's mutants at every level
+   * - P6
+     - Data pins now hold the last transfer's value between transfers, and
+       may be unknown after reset, which the interface specification does not
+       say.
+     - minor
+     - The interface specification says it, after the port table.
+     - doc/interface.rst; the four-state reset check, whose list of control
+       outputs holds no data pin

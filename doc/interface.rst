@@ -138,6 +138,12 @@ Ports
      -
      - 24 scan chains
 
+The data and header outputs (``tx_header``, ``tx_data``, ``axi_wdata``,
+``axi_wstrb``) carry meaning only while their
+valid is high. In between they hold the last transfer's value, and after a
+reset they may be unknown until the first transfer. The same holds at the
+partitions' pins for the issue, operand, send and store data.
+
 Data layout
 -----------
 
