@@ -9,8 +9,10 @@
 GRADE_BUILD = $(BUILD)/r2.0
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=1500 BASE_BUILD=$(BUILD)
 
-ifeq ($(GRADE),1500)
-DESIGN_SUFFIX = _1500
+# Release 2.1 (GRADE=lp, flow/power.mk) is the same grade with clock gates
+# in its RTL, and takes every setting below.
+ifneq ($(filter 1500 lp,$(GRADE)),)
+DESIGN_SUFFIX = _$(GRADE)
 export GRADE
 export CORE_PERIOD = 666
 export LOGIC_SPARE_PLAN = $(abspath eco/1.2/spares.tcl)
@@ -19,7 +21,9 @@ export LOGIC_SPARE_PLAN = $(abspath eco/1.2/spares.tcl)
 # and the shortest outside input path that flat timing shows
 # (doc/grade_1500.rst)
 GRADE_INPUT_BUDGET_cre_lane = 400
-GRADE_OUTPUT_BUDGET_cre_lane = 400
+# Release 2.1's lanes take their clock later in the tile, so their outputs
+# are closed 20 ps inside the budget that sign-off holds them to.
+GRADE_OUTPUT_BUDGET_cre_lane = $(if $(filter lp,$(GRADE)),420,400)
 GRADE_INPUT_MINIMUM_cre_lane = 25
 GRADE_INPUT_BUDGET_cre_link = 400
 GRADE_OUTPUT_BUDGET_cre_link = 400
@@ -38,7 +42,8 @@ GRADE_SETTINGS = grade=$(GRADE) period=$(CORE_PERIOD) \
   budgets=$(foreach block,cre_lane cre_link,$(GRADE_INPUT_BUDGET_$(block))/$(GRADE_OUTPUT_BUDGET_$(block))/$(GRADE_INPUT_MINIMUM_$(block))) \
   ring=$(GRADE_RING_INPUT_BUDGET)/$(GRADE_RING_OUTPUT_BUDGET)
 GRADE_FLOW = flow/lib/spare_cells.tcl flow/lib/vt_swap.tcl eco/1.2/spares.tcl $(wildcard flow/grade_1500/$(BLOCK).tcl) \
-  $(wildcard flow/grade_1500/$(BLOCK)_pins.tcl)
+  $(wildcard flow/grade_1500/$(BLOCK)_pins.tcl) \
+  $(if $(filter lp,$(GRADE)),flow/lib/case_trees.tcl $(wildcard flow/grade_lp/$(BLOCK).tcl))
 
 # The grade keeps the base build's outline.
 OUTLINE = $(BUILD)/plan/outline.tcl

@@ -1,0 +1,40 @@
+# cre_link of release 2.1: the grade's settings, with the scan enable and test
+# mode trees built and repaired for slew at every stage that repairs
+source $flow/grade_1500/cre_link.tcl
+
+# The kit's slew limit is 320 ps; the trees' repair aims 40 ps inside it.
+set case_tree_slew_limit 320
+set case_tree_slew_margin 40
+
+# The trees are repaired with the rest of the design, so the routed eco
+# stage keeps only the grade's SLVT swap on paths near their clock.
+proc block_eco {} {
+  source $::flow/lib/vt_swap.tcl
+  swap_to_slvt 15 4
+}
+
+# views
+# The clock gates sit early in the tree, so the timing views take their
+# shortest clock tree path from the registers (flow/lib/views.tcl).
+set view_registers_tree 1
+
+# clock
+# The SRAMs' clock pins hang on register leaves, never on a net into gates.
+set sram_leaf_registers_only 1
+
+# The tree keeps as many levels through a clock gate as beside it, so that
+# the gated branches are balanced with the free ones.
+set cts_options {-balance_levels}
+
+# The tree is built without skew on purpose: with it the partition's
+# registers spread over 50 ps and its clock latency grew, which the top's
+# tree could not make up for between the partitions (r064 to r070).
+set tree_skew 0
+
+# routed repair
+# The send CRC path from the send input register to the tx header is the
+# link's longest; repair aims 20 ps inside the period.
+set setup_margin 20
+set eco_setup_margin 20
+# Hold at the fast corner read 1.7 ps at sign-off with the stock margin.
+set eco_hold_margin 10
