@@ -14,27 +14,31 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # Release 1.2 is release 1.1 with spare cells at every level
 # (eco/spares.mk); make signoff of release 1.2 also signs off the metal-only
 # ECO run, which is no release. Release 2.0 is the 1.50 GHz grade, built
-# afresh in a tree of its own (flow/grade.mk).
-RELEASE ?= 2.0
+# afresh in a tree of its own (flow/grade.mk). Release 2.1 is release 2.0
+# with clock gates, built afresh in a tree of its own (flow/power.mk).
+RELEASE ?= 2.1
 RELEASE_CONFIGS_1.0 = cre_lane cre_link cre
 RELEASE_CONFIGS_1.1 = cre_lane_eco cre_link cre_eco
 RELEASE_CONFIGS_1.2 = cre_lane_spares cre_link_spares cre_spares
 RELEASE_CONFIGS_2.0 = cre_lane_1500 cre_link_1500 cre_1500
+RELEASE_CONFIGS_2.1 = cre_lane_lp cre_link_lp cre_lp
 RELEASE_CONFIGS = $(RELEASE_CONFIGS_$(RELEASE))
 SIGNOFF_CONFIGS = $(RELEASE_CONFIGS) $(if $(filter 1.2,$(RELEASE)),cre_lane_metal)
 RELEASE_MAKE_1.0 = $(MAKE) --no-print-directory
 RELEASE_MAKE_1.1 = $(ECO_MAKE) XPROP_RTL=$(ECO_RTL)
 RELEASE_MAKE_1.2 = $(SPARE_MAKE) XPROP_RTL=$(ECO_RTL)
 RELEASE_MAKE_2.0 = $(GRADE_MAKE) XPROP_RTL=$(ECO_RTL)
+RELEASE_MAKE_2.1 = $(LP_MAKE) XPROP_RTL=$(LP_RTL)
 RELEASE_MAKE = $(RELEASE_MAKE_$(RELEASE))
 RELEASE_LAYOUT_1.0 = all-final
 RELEASE_LAYOUT_1.1 = all-final eco
 RELEASE_LAYOUT_1.2 = all-final eco spares-links metal-eco
 RELEASE_LAYOUT_2.0 = all-final eco spares-links grade
+RELEASE_LAYOUT_2.1 = all-final eco spares-links lp
 RELEASE_LAYOUT = $(RELEASE_LAYOUT_$(RELEASE))
 
 # The landing runs the function checks of every release's configurations.
-CI_CONFIGS = $(foreach release,1.0 1.1 1.2 2.0,$(RELEASE_CONFIGS_$(release))) cre_lane_metal
+CI_CONFIGS = $(foreach release,1.0 1.1 1.2 2.0 2.1,$(RELEASE_CONFIGS_$(release))) cre_lane_metal
 CI_FUNCTION_JOBS ?= 3
 
 .PHONY: ci ci-lock ci-function ci-flow ci-eco ci-early ci-equiv ci-checks
@@ -74,27 +78,30 @@ ci-function: eco-rtl
 
 # Every release's layouts are built, since the equivalence checks of each
 # release read its final netlists: release 1.0 to 1.2 and the metal-only run
-# in one make, the grade in another beside it.
-ci-flow: eco-rtl outline
+# in one make, release 2.0 and release 2.1 each in another beside it.
+ci-flow: eco-rtl lp-rtl outline
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory $(foreach block,$(BLOCKS),$(block)-$(CI_STAGE_$(block))) eco spares-links metal-eco \
 	  > $(CI_OUT)-flow-releases.log 2>&1 & releases=$$!; \
-	$(MAKE) --no-print-directory grade > $(CI_OUT)-flow-grade.log 2>&1; grade=$$?; \
+	$(MAKE) --no-print-directory grade > $(CI_OUT)-flow-grade.log 2>&1 & grade_job=$$!; \
+	$(MAKE) --no-print-directory lp > $(CI_OUT)-flow-lp.log 2>&1; lp=$$?; \
+	wait $$grade_job; grade=$$?; \
 	wait $$releases; status=$$?; \
-	tail -5 $(CI_OUT)-flow-releases.log; tail -5 $(CI_OUT)-flow-grade.log; \
+	tail -5 $(CI_OUT)-flow-releases.log; tail -5 $(CI_OUT)-flow-grade.log; tail -5 $(CI_OUT)-flow-lp.log; \
 	[ $$status -eq 0 ] || { tail -40 $(CI_OUT)-flow-releases.log; exit 1; }; \
-	[ $$grade -eq 0 ] || { tail -40 $(CI_OUT)-flow-grade.log; exit 1; }
+	[ $$grade -eq 0 ] || { tail -40 $(CI_OUT)-flow-grade.log; exit 1; }; \
+	[ $$lp -eq 0 ] || { tail -40 $(CI_OUT)-flow-lp.log; exit 1; }
 
 ci-eco: ci-flow
 
-# constraints and taps of each placed level of the grade
+# constraints and taps of each placed level of the current release
 ci-early: ci-flow
 	@mkdir -p $(CI_OUT)
 	@for block in $(BLOCKS); do \
-	  echo "ci: early sign-off of $${block}_1500"; \
-	  signoff run signoff/$${block}_1500.toml --early $(GRADE_BUILD)/$$block/place/$$block.def --out $(CI_OUT)/early-$${block}_1500 \
-	    > $(CI_OUT)-early-$${block}_1500.log 2>&1 || { tail -40 $(CI_OUT)-early-$${block}_1500.log; exit 1; }; \
-	  tail -1 $(CI_OUT)-early-$${block}_1500.log; \
+	  echo "ci: early sign-off of $${block}_lp"; \
+	  signoff run signoff/$${block}_lp.toml --early $(LP_BUILD)/$$block/place/$$block.def --out $(CI_OUT)/early-$${block}_lp \
+	    > $(CI_OUT)-early-$${block}_lp.log 2>&1 || { tail -40 $(CI_OUT)-early-$${block}_lp.log; exit 1; }; \
+	  tail -1 $(CI_OUT)-early-$${block}_lp.log; \
 	done
 
 # A level whose proof does not conclude fails, unless signoff/pending lists it
@@ -112,19 +119,23 @@ ci-equiv: ci-flow
 	$(MAKE) --no-print-directory spares-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
 	$(MAKE) --no-print-directory metal-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
 	$(MAKE) --no-print-directory grade-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
+	$(MAKE) --no-print-directory lp-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
 
-# the project's own checks on the grade's tree, and the self-tests
+# the project's own checks on the current release's tree, and the self-tests
 ci-checks: ci-flow
-	$(GRADE_MAKE) check-floorplan-all STAGE=final
-	$(GRADE_MAKE) check-slvt STAGE=final
+	$(LP_MAKE) check-floorplan-all STAGE=final
+	$(LP_MAKE) check-slvt STAGE=final
 	$(MAKE) check-xprop XPROP_RTL=$(ECO_RTL)
+	$(MAKE) check-xprop XPROP_RTL=$(LP_RTL)
 	$(MAKE) checks-selftest
-	$(GRADE_MAKE) scan-shift BLOCK=cre_lane STAGE=final
-	$(GRADE_MAKE) scan-shift BLOCK=cre_link STAGE=final
+	$(LP_MAKE) scan-shift BLOCK=cre_lane STAGE=final
+	$(LP_MAKE) scan-shift BLOCK=cre_link STAGE=final
 	$(MAKE) scan-shift-selftest
 	$(MAKE) two-tile-selftest
 	$(GRADE_MAKE) slack-gate
+	$(LP_MAKE) slack-gate
 	$(MAKE) grade-bench-sim4
+	$(MAKE) lp-bench-sim4
 	$(MAKE) bench-sim4-base
 	$(MAKE) metal-masks-selftest
 
@@ -162,6 +173,8 @@ signoff-own:
 	  && $(METAL_MAKE) scan-shift BLOCK=cre_lane STAGE=final && $(METAL_MAKE) slack-gate BLOCKS=cre_lane \
 	  && $(MAKE) metal-masks-selftest)
 	$(if $(filter 2.0,$(RELEASE)),$(MAKE) grade-bench-sim4 && $(MAKE) grade-equiv && $(MAKE) grade-handoff)
+	$(if $(filter 2.1,$(RELEASE)),$(MAKE) lp-bench-sim4 && $(MAKE) lp-equiv && $(MAKE) lp-handoff \
+	  && $(MAKE) lp-power && $(MAKE) clock-measure CLOCK_BUILD=$(LP_BUILD) CLOCK_OUT=$(LP_BUILD)/clock-measure)
 
 # Flat timing across the levels at both corners, from the final netlists and
 # each copy's parasitics. Negative slack fails unless signoff/pending lists it
