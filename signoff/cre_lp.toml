@@ -246,6 +246,7 @@ sources.VSS = [
 sources.VDD_MON = [
   ["M9", 191.44, 92.424], ["M9", 191.44, 94.024], ["M9", 191.44, 95.624], ["M9", 191.44, 97.224], ["M9", 191.44, 98.824], ["M9", 191.44, 100.424], ["M9", 191.44, 102.024], ["M9", 191.44, 103.624], ["M9", 185.04, 92.424], ["M9", 185.04, 94.024], ["M9", 185.04, 95.624], ["M9", 185.04, 97.224], ["M9", 185.04, 98.824], ["M9", 185.04, 100.424], ["M9", 185.04, 102.024], ["M9", 185.04, 103.624], ["M9", 178.64, 92.424], ["M9", 178.64, 94.024], ["M9", 178.64, 95.624], ["M9", 178.64, 97.224], ["M9", 178.64, 98.824], ["M9", 178.64, 100.424], ["M9", 178.64, 102.024], ["M9", 178.64, 103.624],
 ]
-# power of each partition at its own workload at 666 ps (run s019)
-macro_mw.cre_lane = 39.0
-macro_mw.cre_link = 80.9
+# power of each partition of release 2.1 at its own workload at 666 ps,
+# rounded up (run p002: 32.821 and 66.204 mW)
+macro_mw.cre_lane = 32.9
+macro_mw.cre_link = 66.3

@@ -17,6 +17,7 @@ set tree_skew 0
 
 
 # routed repair
-# Scan paths between registers behind different clock gates need hold
-# repair; it aims 10 ps over zero.
-set eco_hold_margin 10
+# Scan paths between registers behind different clock gates are the
+# tightest in hold at the fast corner. Repair aims at 20 ps over zero; at 10
+# and at 20 the routed top read the same 3.1 ps in the flow (r074, r075).
+set eco_hold_margin 20
