@@ -57,7 +57,7 @@ ci-lock:
 # the command, seen once in a dry run of CI) is made once more, whole, and
 # says so; its first log is kept beside it. Any other failure, or the same
 # one again, fails.
-ci-function: eco-rtl
+ci-function: eco-rtl lp-rtl
 	@mkdir -p $(CI_OUT)
 	@echo $(sort $(CI_CONFIGS)) | tr ' ' '\n' | xargs -P $(CI_FUNCTION_JOBS) -I{} sh -c \
 	  'signoff run signoff/{}.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-{} \
