@@ -220,7 +220,7 @@ diff -ruN a/rtl/cre_issue.sv b/rtl/cre_issue.sv
 +      issue_data[SLICE_BITS*l +: SLICE_BITS] <= head_data[SLICE_BITS*l +: SLICE_BITS];
 +    end
 +
-+    a_issue_gate: assert property (@(posedge core_clk) disable iff (!rst_n) issue_valid[l] |-> $past(issue_enable));
++    a_issue_gate: assert property (@(posedge core_clk) issue && !mismatch |-> issue_enable);
    end
  
    // tx metadata
@@ -248,7 +248,7 @@ diff -ruN a/rtl/cre_issue.sv b/rtl/cre_issue.sv
      meta_fp32 <= fp32;
    end
  
-+  a_meta_gate: assert property (@(posedge core_clk) disable iff (!rst_n) meta_push |-> $past(meta_enable));
++  a_meta_gate: assert property (@(posedge core_clk) issue && sends && flit == '0 |-> meta_enable);
 +
    // operand beats and slots
    // A slot is given back two cycles after its flit issues, when the lane has
@@ -315,9 +315,9 @@ diff -ruN a/rtl/cre_lane.sv b/rtl/cre_lane.sv
      read_ring <= in_ring;
    end
  
-+  // A closed gate is never followed by a read. The check looks forward,
-+  // because $past has no defined value after a random start.
-+  a_read_gate: assert property (@(posedge core_clk) disable iff (!rst_sync_n) !read_enable |=> !read_valid);
++  // The gate is open in every cycle that sets the stage's valid, which
++  // alone lets the next stage read these registers.
++  a_read_gate: assert property (@(posedge core_clk) in_valid & ~flush_q |-> read_enable);
 +
    // staging data cycle
    logic  staged_valid;
@@ -347,7 +347,7 @@ diff -ruN a/rtl/cre_lane.sv b/rtl/cre_lane.sv
      staged_flit.ring <= read_ring;
    end
  
-+  a_staged_gate: assert property (@(posedge core_clk) disable iff (!rst_sync_n) !staged_enable |=> !staged_valid);
++  a_staged_gate: assert property (@(posedge core_clk) read_valid & ~flush_q |-> staged_enable);
 +
    assign staged_flit.operand = staged;
  
@@ -395,7 +395,7 @@ diff -ruN a/rtl/cre_lane.sv b/rtl/cre_lane.sv
      to_store_4 <= to_store_3;
    end
  
-+  a_control_gate: assert property (@(posedge core_clk) disable iff (!rst_sync_n) !control_enable |=> !(valid_1 || valid_2 || valid_3 || valid_4));
++  a_control_gate: assert property (@(posedge core_clk) issue | (valid_1 | valid_2 | valid_3) & ~flush_q |-> control_enable);
 +
    // passes
    function automatic logic last_pass(input logic fp32, input logic [INDEX_BITS-1:0] index);
@@ -436,7 +436,7 @@ diff -ruN a/rtl/cre_lane.sv b/rtl/cre_lane.sv
      end
    end
  
-+  a_result_gate: assert property (@(posedge core_clk) disable iff (!rst_sync_n) !result_enable |=> !(send_valid || store_valid));
++  a_result_gate: assert property (@(posedge core_clk) valid_4 & last_4 & (to_send_4 | to_store_4) & ~flush_q |-> result_enable);
 +
 +  // With a single pass every chunk loads in every cycle, so only the check above applies.
 +  if (PASSES_BF16 > 1) begin : g_chunk_check
@@ -597,7 +597,7 @@ diff -ruN a/rtl/cre_lane_staging.sv b/rtl/cre_lane_staging.sv
      read_data <= bank_rdata[read_bank_q];
    end
  
-+  a_data_gate: assert property (@(posedge clk) rst_n && read_valid && !flush |=> data_enable);
++  a_data_gate: assert property (@(posedge clk) data_load |-> data_enable);
 +
  endmodule
 diff -ruN a/rtl/cre_link.sv b/rtl/cre_link.sv
