@@ -149,6 +149,31 @@ cre_lane_eco,setup_slack_ns,0.036704
 cre_lane_eco,synth_cells,17828
 cre_lane_eco,timed_endpoints,19233
 cre_lane_eco,wire_length_um,134972
+cre_lane_lp,bench_cycles,5903
+cre_lane_lp,bench_latency_flit_later,12
+cre_lane_lp,bench_latency_operand_later,14
+cre_lane_lp,bench_link_ready_edge,5
+cre_lane_lp,bench_link_stop_cycles,4
+cre_lane_lp,bench_register_access_cycles,143
+cre_lane_lp,bench_ring_gbps,96.1
+cre_lane_lp,bench_ring_group_cycles,3063
+cre_lane_lp,bench_throttle_last_tx_cycle,9
+cre_lane_lp,bench_throttle_resume_tx_cycle,10
+cre_lane_lp,bench_workload_end_ns,1699.6
+cre_lane_lp,bench_workload_start_ns,1017.6
+cre_lane_lp,cell_area_um2,3409.55
+cre_lane_lp,core_area_um2,9613.7
+cre_lane_lp,die_area_um2,9653.59
+cre_lane_lp,excepted_endpoints,14
+cre_lane_lp,exceptions,7
+cre_lane_lp,hold_slack_ns,0.0074
+cre_lane_lp,max_delays_ns,5.666
+cre_lane_lp,period_ns,0.666
+cre_lane_lp,power_mw,32.8212
+cre_lane_lp,setup_slack_ns,0.02276
+cre_lane_lp,synth_cells,16550
+cre_lane_lp,timed_endpoints,19261
+cre_lane_lp,wire_length_um,145135
 cre_lane_metal,bench_cycles,5646
 cre_lane_metal,bench_latency_flit_later,12
 cre_lane_metal,bench_latency_operand_later,14
@@ -249,6 +274,31 @@ cre_link_1500,setup_slack_ns,0.015368
 cre_link_1500,synth_cells,40300
 cre_link_1500,timed_endpoints,42413
 cre_link_1500,wire_length_um,539007
+cre_link_lp,bench_cycles,5903
+cre_link_lp,bench_latency_flit_later,12
+cre_link_lp,bench_latency_operand_later,14
+cre_link_lp,bench_link_ready_edge,5
+cre_link_lp,bench_link_stop_cycles,4
+cre_link_lp,bench_register_access_cycles,143
+cre_link_lp,bench_ring_gbps,96.1
+cre_link_lp,bench_ring_group_cycles,3063
+cre_link_lp,bench_throttle_last_tx_cycle,9
+cre_link_lp,bench_throttle_resume_tx_cycle,10
+cre_link_lp,bench_workload_end_ns,1699.6
+cre_link_lp,bench_workload_start_ns,1017.6
+cre_link_lp,cell_area_um2,8311.18
+cre_link_lp,core_area_um2,23575.3
+cre_link_lp,die_area_um2,23765.4
+cre_link_lp,excepted_endpoints,14
+cre_link_lp,exceptions,7
+cre_link_lp,hold_slack_ns,0.004735
+cre_link_lp,max_delays_ns,5.666
+cre_link_lp,period_ns,0.666
+cre_link_lp,power_mw,66.2039
+cre_link_lp,setup_slack_ns,0.005722
+cre_link_lp,synth_cells,40312
+cre_link_lp,timed_endpoints,42541
+cre_link_lp,wire_length_um,552527
 cre_link_spares,bench_cycles,5646
 cre_link_spares,bench_latency_flit_later,12
 cre_link_spares,bench_latency_operand_later,14
@@ -274,6 +324,31 @@ cre_link_spares,setup_slack_ns,0.006739
 cre_link_spares,synth_cells,40023
 cre_link_spares,timed_endpoints,42413
 cre_link_spares,wire_length_um,527884
+cre_lp,bench_cycles,5903
+cre_lp,bench_latency_flit_later,12
+cre_lp,bench_latency_operand_later,14
+cre_lp,bench_link_ready_edge,5
+cre_lp,bench_link_stop_cycles,4
+cre_lp,bench_register_access_cycles,143
+cre_lp,bench_ring_gbps,96.1
+cre_lp,bench_ring_group_cycles,3063
+cre_lp,bench_throttle_last_tx_cycle,9
+cre_lp,bench_throttle_resume_tx_cycle,10
+cre_lp,bench_workload_end_ns,1699.6
+cre_lp,bench_workload_start_ns,1017.6
+cre_lp,cell_area_um2,7660.77
+cre_lp,core_area_um2,85696.1
+cre_lp,die_area_um2,88901.8
+cre_lp,excepted_endpoints,336
+cre_lp,exceptions,11
+cre_lp,hold_slack_ns,0.002746
+cre_lp,max_delays_ns,5.666
+cre_lp,period_ns,0.666
+cre_lp,power_mw,207.121
+cre_lp,setup_slack_ns,0.008955
+cre_lp,synth_cells,31591
+cre_lp,timed_endpoints,44278
+cre_lp,wire_length_um,396894
 cre_spares,bench_cycles,5646
 cre_spares,bench_latency_flit_later,12
 cre_spares,bench_latency_operand_later,14
