@@ -90,3 +90,25 @@ r061,cre_link,final,0.0,0.0,+9.1,not measured,0,not measured,52bec9d,release 2.0
 r061,cre,final,0.0,0.0,+10.4,not measured,0,not measured,52bec9d,release 2.0 layout; +15.1 ps; SLVT 5.3%; 99 clusters within 13.4 um; every top pin as in release 1.2
 r062,cre_link,final,0.0,0.0,+9.1,not measured,0,not measured,670c43b,a last routed repair with scan_en and test_mode free mended 16 pins of the scan enable tree (sign-off read 0.360 ns against 0.32 ns on r061); +5.4 ps; the timing model then read rx_data 38.3 ps from flat timing and the change was taken back (21dc6e3)
 r063,cre_link,final,0.0,0.0,+9.1,not measured,0,not measured,see runs/r063-scan-enable-slew.rst,the scan enable tree's drivers whose nets end over 290 ps with the case analysis lifted take their SLVT twin in the eco stage (2 INVx1); worst tree slew 372.7 to 288.2 ps in the flow; +5.4 ps unchanged; views and every other cell equal to r061's
+r064,cre_lane,final,-11.0,-11.0,+8.3,not measured,0,not measured,uncommitted on b6d0131,release 2.1's first gates; issue_valid pin into a gate 166 ps early in the tree; SLVT 11.6%
+r064,cre_link,final,-42.8,-1217.9,-1.7,not measured,0,not measured,uncommitted on b6d0131,gates enabled from the lanes' send_valid and rx_valid pins; SLVT 14.5%
+r064,cre,final,-121.2,-3289.6,-5.2,not measured,0,not measured,uncommitted on b6d0131,lane0 send_data to the link; partitions' views gave gate pins as the shortest clock path; tile registers spread 100 ps
+r065,cre_lane,final,+32.2,0.0,+10.1,not measured,0,not measured,uncommitted on b6d0131,no gate enabled from a pin; SLVT 7.3%
+r065,cre_link,final,-23.5,-2907.1,+1.4,not measured,0,not measured,uncommitted on b6d0131,issue_data outputs behind gates 40 ps late; SLVT 12.9%
+r065,cre,final,-46.3,-18029.5,-1.9,not measured,0,not measured,uncommitted on b6d0131,rx_data into the link; per-entry W FIFO gates from store_valid
+r066,cre_lane,final,+18.7,0.0,+9.8,not measured,0,not measured,uncommitted on b6d0131,views' shortest clock path from the registers; SRAMs on register leaves; SLVT 3.6%
+r066,cre_link,final,-11.3,-291.8,-0.6,not measured,0,not measured,uncommitted on b6d0131,tx_data outputs from gated registers 40 ps late; SLVT 14.4%
+r066,cre,final,-97.1,-19850.7,-2.0,not measured,0,not measured,uncommitted on b6d0131,W FIFO entry gates on the write pointer; lanes 425 to 505 ps flat
+r067,cre,final,-38.7,-7908.4,-12.8,not measured,0,not measured,uncommitted on b6d0131,top tree keeps levels through gates; rx_data into the link 39 ps
+r068,cre_link,final,-2.0,-13.4,+3.7,not measured,0,not measured,uncommitted on b6d0131,tx output registers on the free clock; send CRC to tx header; SLVT 12.8%
+r068,cre,final,-105.9,-18317.7,+1.2,not measured,0,not measured,uncommitted on b6d0131,W FIFO gates per quarter entry; tree skew 56 ps
+r069,cre,final,-50.1,-2102.1,+0.3,not measured,0,not measured,uncommitted on b6d0131,one W FIFO gate per station on write_open; top's own registers within 31 ps; lanes 389 to 450 ps flat
+r070,cre,final,-108.8,-998.5,+3.0,not measured,0,not measured,uncommitted on b6d0131,top tree without skew on purpose; lanes 0 2 3 40 ps late
+r071,cre_lane,final,+19.1,0.0,+8.2,not measured,0,not measured,uncommitted on b6d0131,lane tree without skew on purpose: registers 162 to 210 ps; SLVT 3.6%
+r071,cre_link,final,+2.0,0.0,+2.4,not measured,0,not measured,uncommitted on b6d0131,link tree without skew on purpose; repair 20 ps inside; SLVT 13.3%; sign-off +5.8 ps
+r071,cre,final,-23.9,-48.3,+1.2,not measured,0,not measured,uncommitted on b6d0131,rebuilt after the views were hashed by every timing stage; scan_in to u_axi 33 ps
+r072,cre,final,-80.6,-620.0,+3.7,not measured,0,not measured,uncommitted on 7de9e6b,chains start on an ungated register; taken back
+r073,cre,final,-37.7,-98.7,-4.8,not measured,0,not measured,uncommitted on 7de9e6b,top repair 30 ps inside; taken back
+r074,cre_lane,final,+18.4,0.0,+8.9,not measured,0,not measured,054c240,lane outputs closed 20 ps inside 400 ps; sign-off +22.8 ps setup +7.4 ps hold
+r074,cre_link,final,+2.0,0.0,+5.1,not measured,0,not measured,054c240,hold repair 10 ps; sign-off +5.7 ps setup +4.7 ps hold; with 15 ps (discarded) +5.6 and +4.0 ps and the top -107.5 ps
+r075,cre,final,+15.4,0.0,+3.1,not measured,0,not measured,054c240,top hold repair 20 ps; sign-off of r074's top +17.3 ps setup +2.7 ps hold
