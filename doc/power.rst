@@ -95,21 +95,20 @@ Levers
 ------
 
 Clock gates by register group
-  A group of registers that share one load condition gets one clock gate
+  A group of data registers that load together gets one clock gate
   (``cre_clock_gate``, the ICG with its test enable on ``test_mode``), whose
-  enable is that condition. The registers keep their own load condition as
-  well, so the gate cannot change what they hold. Each buffer, FIFO and skid
-  entry gets a gate of its own, enabled by a write to it, and each pipeline
-  register group by the valid that qualifies it. The groups are listed in
-  the table below.
+  enable is the group's load condition, one gate for each 128-bit slice
+  where a group spans the lanes. Each buffer, FIFO and skid entry gets a
+  gate of its own, enabled by a write to it, and each pipeline register
+  group by the valid that qualifies it. The groups are listed below.
 
 Whole units
   A lane, the send path and the W path are idle as units for long stretches
-  (the W stations for the whole of a REDUCE_PUT), but each unit's entry
-  groups are already gated on their own writes. A gate at a unit's root
-  would add an enable path that lands early in the tree, 170 to 250 ps
-  before the registers' clock at SS, for little more saving than the group
-  gates give. We use group gates only.
+  (the W stations for the whole of a REDUCE_PUT). A gate at a unit's root
+  lands early in the tree, so its enable must come from registers with a
+  cycle to spare. The W FIFOs use such a gate, with a registered enable that
+  is high from a write burst's request to its last beat; elsewhere the
+  group gates serve.
 
 The clock tree's structure
   The tree is built through the gates, so the branches below a closed gate
@@ -149,40 +148,145 @@ tile     113.2 / 81.1      about 57          about 13
 Gated groups
 ------------
 
-================================== ================================ ========================================
-register group                     gate enable                      reason
-================================== ================================ ========================================
-lane flit registers (``in_*``)     ``issue_valid``                  loads each issued flit only
-lane beat register                 ``operand_valid``                loads each operand beat only
-lane staging read and data groups  the stage's valid                loads each flit in flight only
-lane result register               adder stage 4 valid              loads each sum only
-lane skid head, each ring entry    its load (pop, or push to it)    fills only while throttled
-lane staging hold register         a beat blocked by a read         loads on a bank conflict only
-link receive input register        ``rx_valid``                     loads each ring flit only
-link receive buffer, each entry    a flit accepted into that entry  one entry in eight loads a flit
-link receive CRC and remainder     a flit accepted                  loads each accepted flit only
-link issue step record             a record taken                   loads once a descriptor chunk
-link issue output group            an issue                         loads each issued flit only
-link send input register           the lanes' valid                 loads each reduced flit only
-link send queue hold, slot data    its write or read                loads on a queue access only
-link tx output register            a send                           loads each sent flit only
-top R stations                     an R beat taken                  loads each operand beat only
-top W FIFO, each entry             a push to that entry             one entry in fourteen loads a slice
-top W presented registers          their load                       loads each W beat only
-================================== ================================ ========================================
+A gated group holds data and header registers only. Valid bits, pointers,
+counters and state registers stay on the free clock, since each of them can
+change on a reset, clear or flush, where a gate opened by a load would stay
+closed. Where a gated register has a synchronous reset or clear of its own
+(the W stations' strobes, the receive CRC), that term is part of its gate's
+enable.
+
+Groups that span the four lanes' slices (the issue bus, the send queue's
+hold and slot registers, the receive buffer) have one gate for each 128-bit
+slice, so that each gate sits with its slice. Every enable comes from
+registers. The tree builder put every gate 90 to 160 ps ahead of its
+registers, so a gate enabled straight from a partition input or a top port
+missed the pin's budget (r064): the registers that take the pins (the lanes'
+flit and beat registers, the link's receive and send input registers, the
+R stations) stay on the free clock, and so do the tx output registers, which
+as port registers behind a gate sat late in the tree and missed the ring's
+output budget (r066). Where the natural load condition is the link's issue
+decision, a long control path, the gate opens on a register that is high
+whenever that condition can be true (a step record held,
+``current_valid``). The W FIFO of each station has one gate, open while a
+write burst is requested or owes beats: the link requests each burst with
+the issue of its first flit, at least ten cycles before that flit's sum
+reaches the station, and the burst owes beats until its last one is on the
+bus. Per-entry gates there spread the top's registers over 66 ps and missed
+the top's budgets by 40 to 100 ps (r064 to r068).
+
+The release adds 14 gates to each lane, 65 to the link and 12 to the top,
+beside the eight adder gates of each lane. In release 2.1's RTL they are:
+
+.. list-table:: Clock gates of release 2.1 (flop counts at eight adders per lane)
+   :header-rows: 1
+
+   * - gate
+     - registers behind it
+     - enable
+     - reason
+   * - lane ``u_read_gate``, ``u_staged_gate``
+     - staging read and data stages of the flit (133 each)
+     - ``in_valid``, ``read_valid``
+     - loads each flit in flight only
+   * - lane ``u_staging.u_data_gate``
+     - staging data register (128)
+     - the lane's ``read_valid``
+     - loads each staged operand only
+   * - lane ``u_staging.u_hold_gate``
+     - staging hold register (137)
+     - ``beat_valid & beat_blocked``
+     - loads on a bank conflict only
+   * - lane ``u_skid.g_entry[0..6].u_entry_gate``
+     - one skid ring entry each (261)
+     - ``ring_push & write_pointer == i``
+     - fills only while the throttle holds flits
+   * - lane ``u_skid.u_head_gate``
+     - skid head (261)
+     - ``head_load``
+     - loads on a push into an empty skid or a pop
+   * - lane ``u_control_gate``
+     - stage flags of stages 1 to 4 (16)
+     - ``issue | valid_1 | valid_2 | valid_3``
+     - flags move only while a flit is in flight
+   * - lane ``u_result_gate``
+     - ``result_q`` (128)
+     - ``valid_4``
+     - loads each sum only, for any number of adders
+   * - link ``u_rx.u_crc_gate``
+     - frame index, CRC state and remainder (71)
+     - ``!rst_n | !running | accept``
+     - loads on an accepted flit, and clears on reset and link loss
+   * - link ``u_rx.g_entry[0..7]``, one header gate and four slice gates each
+     - one receive buffer entry (33 + 4 x 128)
+     - ``accept & write_pointer == i``
+     - one entry in eight loads a flit
+   * - link ``u_tx.u_crc_gate``
+     - send CRC state (32)
+     - ``!rst_n | stop | lane_in_valid``
+     - loads on each reduced flit, clears on reset and stop
+   * - link ``u_tx.g_meta[0..3]``
+     - chunk metadata of entry i (58)
+     - a push, poison or CRC write to entry i
+     - loads once a chunk
+   * - link ``u_send_queue.g_hold[0..3]``
+     - send queue hold register, one slice each (128)
+     - ``write_hold``
+     - loads on a bank conflict only
+   * - link ``u_send_queue.g_slot[0..1].g_slice[0..3]``
+     - send queue slot data, one slice each (128)
+     - ``reading[b]``
+     - loads on a queue read only
+   * - link ``u_issue.u_record_gate``
+     - step record (71)
+     - ``record_valid``, a superset of ``record_take``
+     - loads once a descriptor chunk
+   * - link ``u_issue.g_issue[0..3]``
+     - one lane's copy of the issue bus (142)
+     - ``current_valid``, a superset of an issue
+     - loads only while a step record is held
+   * - link ``u_issue.u_meta_gate``
+     - send metadata (25)
+     - ``current_valid``
+     - loads only while a step record is held
+   * - top ``u_axi.g_lane[k].u_write_station.u_fifo_gate``
+     - the station's W FIFO, 14 entries of 128 bits (1,792)
+     - ``write_open``: a write burst requested or owing W beats
+     - loads only while a store group writes
+   * - top ``u_axi.g_lane[k].u_write_station.g_presented[0..1]``
+     - one presented register with its strobes (144)
+     - ``!rst_n | load[r]``
+     - loads each W beat only, and clears the strobes on reset
+
+A lane's 16 W entries of the specification are the FIFO's 14 and the two
+presented registers. Left on the free clock on purpose: every valid,
+pointer, counter and state register; the AXI4 request registers, whose load
+condition is high at idle; the sequencer, descriptor queue, read-ahead and
+register blocks, which are small; the register node on ``reg_clk``; and
+every synchronizer.
 
 Data registers that loaded in every cycle (the input, pipeline and output
 data registers above) now load only with their valid, and hold their value
 in between. Nothing reads them without their valid, so every output that a
 valid qualifies is unchanged in every cycle. Data pins between transfers
-(``tx_data`` with ``tx_valid`` low, ``axi_wdata`` with ``axi_wvalid`` low)
-keep the last transfer's value instead of following the pipeline.
+(``tx_data`` with ``tx_valid`` low, and the partitions' issue, operand, send
+and store data) keep the last transfer's value instead of following the
+pipeline, as the interface specification states. In a PUT step the lanes
+ignore the issue bus's ring data, which now holds the last accepted ring
+flit where release 2.0 showed the receive input.
 
-Each gate's enable comes from registers through a few gates, so it reaches
-the gate, which sits near its registers at the end of the tree, with most of
-the cycle to spare. Sign-off times each enable as a clock-gating check.
+Each gate has an assertion beside it, checked in every bench run. Where the
+registers keep their own load condition, it states that the condition,
+written from the registers' code with its reset and clear terms, implies the
+enable. Where data registers now load only with their valid, it states that
+the condition that sets the valid qualifying their data, the valid's own
+next state, implies the enable in the same cycle. Both look at one cycle
+only, so a random start before the first reset cannot trip them. Each was
+seen to fire on a narrowed enable (doc/verification.rst).
 
-An assertion beside each gate, checked in every bench run, states that the
-gate is open in every cycle in which a register behind it loads. In test
-mode the gate is open, so the chains keep their count and order and shift
-through the gated registers.
+Sign-off's proof replaces a mutant that only widens a gate's enable, or that
+drops a load condition behind an exact gate, because neither changes an
+output (the mutant analysis reads the RTL without its assertions). Scan
+keeps its chains: test mode holds every gate open, the gates add no flop,
+and the flow builds and repairs the trees of ``scan_en`` and ``test_mode``
+for slew in the clock, route and eco stages, with their case analysis
+lifted.

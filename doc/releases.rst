@@ -41,6 +41,15 @@ spare cells at every level, for metal-only fixes (doc/spares.rst). Release
        placed with the logic
      - ``cre_lane_1500``, ``cre_link_1500``, ``cre_1500`` (runs in the
        README and ``runs/``)
+   * - 2.1
+     - the commit that the README names
+     - power recovery of the 1.50 GHz grade: clock gates on the register
+       groups that load only now and then (``eco/2.1/rtl.patch`` on release
+       1.1's RTL, doc/power.rst), built afresh at 666 ps in release 2.0's
+       outline and pins, with the scan enable and test mode trees repaired
+       in the flow and the trees built without skew on purpose
+     - ``cre_lane_lp``, ``cre_link_lp``, ``cre_lp``, and the idle power runs
+       of ``*_lp_idle`` (runs in the README and ``runs/``)
 
 Rebuilding a release
 --------------------
@@ -64,7 +73,8 @@ Release 1.1 adds the ECO on top of that build:
    make spares         # release 1.2 in build/r1.2/
    make metal-eco      # the metal-only run in build/metal/
    make grade          # release 2.0 in build/r2.0/
-   make signoff        # RELEASE=2.0 by default; RELEASE=1.2, 1.1 or 1.0 signs off an earlier one
+   make lp             # release 2.1 in build/r2.1/
+   make signoff        # RELEASE=2.1 by default; RELEASE=2.0, 1.2, 1.1 or 1.0 signs off an earlier one
 
 ``make eco`` applies the patches of ``eco/1.1`` to a copy of ``rtl/`` in
 ``build/r1.1/rtl``, synthesizes the lane from it with the base settings,
@@ -253,3 +263,13 @@ gave SIGNOFF PASS at ``cre_lane_1500``, ``cre_link_1500`` and ``cre_1500``
 gave SIGNOFF PASS at all three and passed every own check (s026). Releases
 1.0 to 1.2 pass their function checks with the mended bench at 0.714 ns,
 with their recorded figures unchanged.
+
+Release 2.1 takes release 1.1's patched tree (``build/r1.1/rtl``), applies
+``eco/2.1/rtl.patch`` to a copy in ``build/r2.1/rtl`` and builds every level
+afresh with ``GRADE=lp``: the grade's settings of release 2.0 and
+``flow/grade_lp/``. The flow's new steps (the test trees' repair, views from
+the registers, SRAM clock pins on register leaves, the tree without skew on
+purpose) run only where a ``flow/grade_lp`` file asks for them, so ``make
+grade`` runs release 2.0's commands as before. Its stages run again once,
+since the scripts that they hash changed.
+

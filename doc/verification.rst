@@ -669,6 +669,57 @@ passes at 0.666 ns, seed 1. The new case fails it at both periods
 passes it at both periods, with seeds 1 to 3 of the random start at
 0.666 ns. The top still meets its bar with nothing to spare.
 
+Clock gates of release 2.1
+--------------------------
+
+Release 2.1 adds clock gates (doc/power.rst) and runs the same locked bench,
+all six files as at commit 0655055. Each gate has an assertion beside it in
+the RTL, a concurrent property on the free clock that every bench run
+checks, in Verilator and in the four-state simulator alike. Where the
+registers keep their own load condition, it states that the condition
+implies the gate's enable. Where data registers load only with their valid,
+it states that whatever sets that valid for the next cycle implies the
+gate's enable in the same cycle, so no read can find the registers stale.
+Every property looks at one cycle: forms with ``$past`` or ``|=>`` fired
+from random starts before the first reset (at time 0 on seeds 1 to 3 in
+Verilator, and in sign-off's gate-level runs, where the RTL around the
+netlist starts at random too).
+
+Each kind was seen to fail on a narrowed enable, in a scratch copy of the
+RTL. The lane's result and stage flag checks failed so in their earlier
+forward form, before they were rewritten to one cycle, and were not tried
+again:
+
+* the lane's result gate opened only for sends: ``a_result_gate`` at
+  3,346 ns of ``test=steps +seed=1``, on the first result that is only
+  stored;
+* the lane's skid head gate without ``ring_pop``, and its stage flag gate
+  without ``issue``: ``a_head_gate`` and ``a_control_gate`` on the first
+  edges of a run, where the all-zero start moves the skid and stages before
+  reset acts;
+* the link's receive CRC gate without ``!running``: ``a_crc_gate`` at time 0
+  of ``test=linkloss`` and ``test=workload``;
+* the W presented registers' gate without the reset term:
+  ``a_presented_gate`` at 1,000 ps of ``test=workload``;
+* the W FIFO's gate opened by the address channel's busy flag alone:
+  ``a_fifo_gate`` at 3,248 ns of ``test=steps +seed=1``;
+* the link's issue bus gates opened only for steps with a ring:
+  ``a_issue_gate`` at 3,625 ns of ``test=steps +seed=1``, on the first PUT.
+
+The W FIFO's gate opens on a burst that is requested or owes beats. Opened
+on owed beats alone it passed every run tried, since the bench's address
+channel takes each request at once; no run shows that the request term is
+needed.
+
+With the gates, every run passes at 0.666 and 0.714 ns, two-state and
+four-state (``make lp-bench-sim4``), and prints release 2.0's figures at
+0.666 ns: cycles, latencies 12 and 14, ``ring_gbps`` 96.1, throttle, link
+stop, register access and ring group. The lane was also run with four adders
+in scratch copies of both releases: ``test=random +seed=1`` and
+``test=steps +seed=1`` gave the same figures in both, and ``test=workload``
+failed alike in both on its throughput (48.0 of 89.6 GB/s), as four adders
+must.
+
 Choices where the specification is open
 ---------------------------------------
 
