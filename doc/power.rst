@@ -145,6 +145,101 @@ top      28.4 / 24.2       about 9           about 3
 tile     113.2 / 81.1      about 57          about 13
 ======== ================= ================= =================
 
+Release 2.1, measured
+---------------------
+
+Sign-off's whole runs of release 2.1 (s028 lane, s029 link, s030 top) give
+the workload, and run p002 (``signoff run --only power`` of
+``signoff/*_lp_idle.toml``) the idle window, in milliwatts:
+
+========== ======== ======== ======= ========== ============= ======= ======= =======
+level      window   power    clock   sequential combinational macro   leakage logic
+========== ======== ======== ======= ========== ============= ======= ======= =======
+lane       workload 32.821   1.209   2.711      2.143         26.758  0.535   6.063
+lane       idle     27.912   0.655   0.566      0.021         26.671  0.540   1.241
+link       workload 66.204   3.171   7.633      11.394        44.007  0.906   22.197
+link       idle     52.078   2.692   5.261      0.119         44.006  0.946   8.072
+top        workload 207.121  1.332   1.979      4.709         199.100 0.114   8.021
+top        idle     202.282  1.315   1.758      0.108         199.100 0.120   3.182
+========== ======== ======== ======= ========== ============= ======= ======= =======
+
+The top's macro power holds the partitions at their own release 2.1
+workload power, rounded up (32.9 and 66.3 mW). The tile's logic power is
+54.5 mW on the workload, 51.9% below release 2.0's 113.2 mW (the target is
+at most 101.9 mW), and 16.2 mW at idle, 14.3% of release 2.0's workload
+figure (the target is at most 25%, 28.3 mW). Every level's ``power_mw`` is
+below its release 2.0 figure, which the limits files hold as a goal
+(``make lp-power`` judges the tile's two targets from the six reports).
+
+Each lever's share of the saving, release 2.0 less release 2.1 by group
+(negative is a rise), in milliwatts:
+
+===== ========= ============================ ============================= ========= ============
+level window    clock gates (sequential)     tree below the gates (clock)  sizing    Vt mix
+===== ========= ============================ ============================= ========= ============
+lane  workload  4.542                        1.452                         -0.113    -0.003
+lane  idle      5.045                        1.652                         -0.004    -0.003
+link  workload  11.065                       3.993                         -0.212    -0.007
+link  idle      12.649                       4.472                         -0.004    -0.011
+top   workload  15.096                       5.882                         -0.617    -0.040
+top   idle      15.132                       5.900                         -0.036    -0.041
+===== ========= ============================ ============================= ========= ============
+
+The gates' share is the fall of sequential power, the registers' own clock
+pins and internal power. The tree's share is the fall of clock power: the
+branches below a closed gate stop with it, and the trees are built through
+the gates without skew on purpose. Sizing and the Vt mix were not used; the
+combinational and leakage columns give what the rebuilt layouts moved by
+themselves (more repair cells, a little more SLVT). Where the saving went
+by unit: the lanes' skids fell from 3.82 to under 0.03 mW, the link's
+receive port from 9.08 to 2.09 mW and its send port from 6.63 to 3.22 mW
+on the workload, and the top's stations from 16.71 to 1.61 mW. At idle the
+largest parts left are the link's send port (2.59 mW, its free send input
+and tx output registers), the clock trees (0.64, 2.66 and 1.31 mW) and the
+free flit and beat registers of each lane (0.47 mW).
+
+Clock trees
+-----------
+
+``make clock-measure`` on release 2.1's layouts (run m002), insertion delay
+at SS by the midpoint of each register's early and late arrival:
+
+========== ============ ============ ======= ============================
+level      release 2.0  release 2.1  skew    gates (register sinks)
+========== ============ ============ ======= ============================
+lane       167 to 183   205 to 227   22.1    22 (4,525)
+link       228 to 257   251 to 287   35.9    64 (9,399)
+top        377 to 418   356 to 389   32.5    12 (9,250)
+tile flat  377 to 418   354 to 393   38.7    164 (36,749)
+========== ============ ============ ======= ============================
+
+The link's registers spread 35.9 ps by that midpoint (28.9 ps in release
+2.0). The gates sit 90 to 150 ps ahead of their registers in the partitions,
+so each partition's tree is 20 to 40 ps deeper than release 2.0's, and the
+views now give the registers' arrival as their shortest clock tree path
+(flow/lib/views.tcl), which the top balances to.
+
+Scan enable and test mode trees
+-------------------------------
+
+The flow builds and repairs both trees in the clock and route stages with
+their case analysis lifted, and checks them on the extracted wires of the
+eco stage. Worst slew at SS by the flow's own measure on the release's
+layouts (m002; it reads 3 to 9 ps above sign-off, whose extraction carries
+less capacitance, doc/grade_1500.rst), limit 320 ps:
+
+========== ========================= =========================
+level      scan enable               test mode
+========== ========================= =========================
+lane       181.6 ps, 138.4 ps margin 235.0 ps, 85.0 ps margin
+link       261.1 ps, 58.9 ps margin  256.4 ps, 63.6 ps margin
+top        79.5 ps, 240.5 ps margin  110.0 ps, 210.0 ps margin
+========== ========================= =========================
+
+Release 2.0 had 27 to 36 ps of margin on the lane's and the link's scan
+enable trees. Sign-off's electrical check passes at every level (s028 to
+s030).
+
 Gated groups
 ------------
 

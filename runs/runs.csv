@@ -112,3 +112,9 @@ r073,cre,final,-37.7,-98.7,-4.8,not measured,0,not measured,uncommitted on 7de9e
 r074,cre_lane,final,+18.4,0.0,+8.9,not measured,0,not measured,054c240,lane outputs closed 20 ps inside 400 ps; sign-off +22.8 ps setup +7.4 ps hold
 r074,cre_link,final,+2.0,0.0,+5.1,not measured,0,not measured,054c240,hold repair 10 ps; sign-off +5.7 ps setup +4.7 ps hold; with 15 ps (discarded) +5.6 and +4.0 ps and the top -107.5 ps
 r075,cre,final,+15.4,0.0,+3.1,not measured,0,not measured,054c240,top hold repair 20 ps; sign-off of r074's top +17.3 ps setup +2.7 ps hold
+p001,tile,power,not timed,not timed,not timed,not measured,not run,not measured,df64bf6,release 2.0 power on a4c9c75's layouts: logic 113.2 mW workload 81.1 mW idle (lane 11.945/7.935 link 37.044/25.189 top 28.381/24.176)
+s028,cre_lane,signoff,+22.8,0.0,+7.4,not measured,0,3409.5,39e9cf6,cre_lane_lp --record SIGNOFF PASS; power 32.821 mW (logic 6.063); utilisation 65.07%
+s029,cre_link,signoff,+5.7,0.0,+4.7,not measured,0,not measured,39e9cf6,cre_link_lp --record SIGNOFF PASS; power 66.204 mW (logic 22.197); hold under the release's +5 ps
+s030,cre,signoff,+9.0,0.0,+2.7,not measured,0,7660.8,39e9cf6,cre_lp --record SIGNOFF PASS with [frozen] and goals; power 207.121 mW (own 8.021); hold under the release's +5 ps
+p002,tile,power,not timed,not timed,not timed,not measured,not run,not measured,39e9cf6,release 2.1 power: logic 54.47 mW workload (51.9% below 2.0) 16.22 mW idle (14.3% of 2.0's workload); idle lane 1.241 link 8.072 top 3.182
+m002,tile,clock,not timed,not timed,not timed,not measured,not run,not measured,39e9cf6,clock measure of release 2.1: lane 205-227 link 251-287 (spread 35.9) tile 354-393 ps at SS; scan enable and test mode trees 58.9 ps margin or more

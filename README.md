@@ -8,30 +8,90 @@ or both, at one 64-byte flit per cycle. It is built as a top level (`cre`), a
 link partition (`cre_link`) and four copies of a reduce lane (`cre_lane`),
 with 22 SRAMs and a droop and temperature monitor macro. It comes in two
 speed grades: 1.40 GHz (89.6 GB/s a ring link, releases 1.0 to 1.2) and
-1.50 GHz (96.0 GB/s, release 2.0).
+1.50 GHz (96.0 GB/s, releases 2.0 and 2.1).
 
-![release 2.0, the routed top level, 365.040 x 243.540 um](runs/pictures/cre_1500_final.png)
+![release 2.1, the routed top level, 365.040 x 243.540 um](runs/pictures/cre_lp_final.png)
 
-The current release is 2.0, the 1.50 GHz grade: release 1.1's function
-cycle for cycle, built afresh at a 666 ps `core_clk` in release 1.2's
-outline and pins, with release 1.2's spare plan placed with the logic
-(doc/grade_1500.rst). It is **signed off** at every level: whole runs with
-`--record` gave SIGNOFF PASS at `cre_lane_1500`, `cre_link_1500` and
-`cre_1500` (s023, s024, s025), and `make signoff` of a clean checkout of
-its release commit b3dc678 gave SIGNOFF PASS at all three and passed every
-own check (run s026, 118 min). Its layouts are those of commit a4c9c75;
-the release commit adds the testbench's mend (its `reset_traffic` race,
-its `ring_gbps` figure and one case more in its steps run,
-doc/verification.rst), the grade's goal of 96.0 GB/s, and a scan shift
-compile that keeps `make signoff` within the machine's memory. Release 1.2, the 1.40 GHz grade with spare cells, is
-**signed off**: a `make signoff RELEASE=1.2` from a clean clone of commit
-26f67c4 gave SIGNOFF PASS at every level and passed all its own checks (run
-s018, 131 min). Releases 1.0, 1.1 and 1.2 stay buildable and signed off at
-1.40 GHz, and pass their function checks with the mended bench at 0.714 ns
-with their recorded figures unchanged.
+The current release is 2.1, the power recovery of the 1.50 GHz grade:
+release 2.0's function cycle for cycle at the same 666 ps period, outline
+and top pins, with clock gates on the register groups that load only now
+and then (doc/power.rst). Whole sign-off runs with `--record` gave
+**SIGNOFF PASS** at `cre_lane_lp`, `cre_link_lp` and `cre_lp` (s028, s029,
+s030) with every level's power goal passing, and the tile's logic power
+fell from 113.2 to 54.5 mW on the workload and from 81.1 to 16.2 mW at idle.
+Release 2.1 is **not signed off as a release**: `make signoff RELEASE=2.1`
+of a clean checkout was not run, and four of its own targets are missed by
+small amounts (hold at the fast corner of the link and the top, flat timing
+at SS and FF, 2 to 3 ps under +5 ps; the link's utilization, 65.1%; the
+tile's SLVT share, 8.7% against 7.6%). The figures below name their runs,
+all on the layouts of commit 39e9cf6 (flow runs r074 and r075).
 
+Release 2.0, the 1.50 GHz grade, is **signed off** at every level: whole
+runs with `--record` gave SIGNOFF PASS at `cre_lane_1500`, `cre_link_1500`
+and `cre_1500` (s023, s024, s025), and `make signoff RELEASE=2.0` of a
+clean checkout of its release commit b3dc678 gave SIGNOFF PASS at all three
+and passed every own check (run s026, 118 min). Release 1.2, the 1.40 GHz
+grade with spare cells, is **signed off**: a `make signoff RELEASE=1.2` from
+a clean clone of commit 26f67c4 gave SIGNOFF PASS at every level and passed
+all its own checks (run s018, 131 min). Releases 1.0 to 2.0 stay buildable
+from committed files; release 2.0's RTL is release 1.1's tree
+(`eco/1.1/rtl.patch` on `rtl/`), and release 2.1's is that tree with
+`eco/2.1/rtl.patch`.
 
-## Targets and results
+## Release 2.1: targets and results
+
+Timing is at SS and FF with extracted parasitics and 5% OCV. Figures that
+rest on the SRAMs' typical-only views or on the monitor's views are
+estimates; power is at the typical corner, sign-off's default.
+
+| target | release 2.1 target | release 2.1 | release 2.0 |
+|---|---|---|---|
+| function, cycle for cycle | locked bench 12 of 12 at 0.666 and 0.714 ns, two-state and four-state, every FIGURE at 0.666 ns equal to 2.0's | 12 of 12 at both periods in Verilator (s028 to s030 at 0.666 ns, the bench's runs at 0.714 ns) and four-state (`make lp-bench-sim4`); every figure equal | the same bench |
+| coverage and mutants | sign-off's bars | pass at every level (s028 to s030) | pass |
+| tile logic power, workload | at most 101.9 mW (10% below 2.0) | 54.5 mW, 51.9% below (s028 to s030) | 113.2 mW (p001, equal to s026) |
+| tile logic power, idle | at most 28.3 mW (25% of 2.0's workload) | 16.2 mW, 14.3% (p002) | 81.1 mW (p001) |
+| power_mw, workload | no level above 2.0 | lane 32.8, link 66.2, top 207.1 mW (goals pass) | 38.7, 81.1, 266.5 mW |
+| setup at SS | SIGNOFF PASS, at least +5 ps | lane +22.8, link +5.7, top +9.0 ps (s028 to s030) | +28.1, +15.4, +16.1 ps |
+| hold | at least +5 ps | lane +7.4, **link +4.7, top +2.7 ps** at FF | +9.3, +8.8, +10.2 ps |
+| flat timing | at least +5 ps at SS and FF | **setup +3.3 ps** (link's CRC paths), **hold +3.1 ps** (a W station's scan path) | +10.6, +9.1 ps |
+| two adjoining tiles | at least +5 ps | +136.2 ps at SS, +82.9 ps at FF | +144.3, +88.8 ps |
+| hand-off timing model | within 6 ps | 4.7 ps at SS, 3.1 ps at FF | 5.0, 3.8 ps |
+| outline and top pins | `[frozen]` to 2.0's | pass (s030, against release 1.2's DEF, to which release 2.0's were frozen) | |
+| utilization with spares | at most 2.0's plus one point | lane 65.1% (64.1%), **link 65.1% (63.8%)**, listed in `signoff/pending` | lane 64.1%, link 63.8% |
+| SLVT share of the tile | at most 7.6% | **8.7%** (lane 5.7%, link 13.2%, top 8.5%) | 7.6% |
+| spare plan | release 1.2's at every level, every register within 15 um | placed with the logic as in 2.0; sign-off passes; distances not measured | 12.9, 13.2, 13.4 um |
+| scan enable and test mode trees | built and repaired in the flow, worst slew and margin | lane 181.6/235.0 ps, link 261.1/256.4 ps, top 79.5/110.0 ps at SS (margins 58.9 ps and more, m002) | 27 to 36 ps margin |
+| clock trees | `make clock-measure` on the release's layouts | lane 205 to 227 ps, link 251 to 287 ps (spread 35.9 ps), tile 354 to 393 ps (m002) | 167 to 183, 228 to 257, 377 to 418 ps |
+| scan shift | every chain | lane and link clean; the top's 24 chains not run | clean |
+| equivalence, four-state reset | proved, pass | every level against release 2.1's RTL (sign-off's equiv and rtl checks); four-state reset check passes | |
+| `make signoff RELEASE=2.1` | SIGNOFF PASS and every own check, clean checkout | **not run** | s026 |
+
+### Power of each level
+
+Milliwatts by sign-off's groups (leakage is part of each group); logic is
+`power_mw` less `macro_power_mw`. Release 2.0: run p001 on its layouts;
+release 2.1: s028 to s030 (workload) and p002 (idle, 9,150 to 10,550 ns of
+the registers run). `runs/p001-p002-power.rst` has the units.
+
+| level | window | release | power | clock | sequential | combinational | macro | logic |
+|---|---|---|---|---|---|---|---|---|
+| lane | workload | 2.0 | 38.704 | 2.661 | 7.253 | 2.030 | 26.759 | 11.945 |
+| lane | workload | 2.1 | 32.821 | 1.209 | 2.711 | 2.143 | 26.758 | 6.063 |
+| lane | idle | 2.0 | 34.606 | 2.307 | 5.611 | 0.017 | 26.671 | 7.935 |
+| lane | idle | 2.1 | 27.912 | 0.655 | 0.566 | 0.021 | 26.671 | 1.241 |
+| link | workload | 2.0 | 81.050 | 7.164 | 18.698 | 11.182 | 44.007 | 37.044 |
+| link | workload | 2.1 | 66.204 | 3.171 | 7.633 | 11.394 | 44.007 | 22.197 |
+| link | idle | 2.0 | 69.195 | 7.164 | 17.910 | 0.115 | 44.006 | 25.189 |
+| link | idle | 2.1 | 52.078 | 2.692 | 5.261 | 0.119 | 44.006 | 8.072 |
+| top | workload | 2.0 | 266.481 | 7.214 | 17.075 | 4.092 | 238.100 | 28.381 |
+| top | workload | 2.1 | 207.121 | 1.332 | 1.979 | 4.709 | 199.100 | 8.021 |
+| top | idle | 2.0 | 262.276 | 7.215 | 16.890 | 0.072 | 238.100 | 24.176 |
+| top | idle | 2.1 | 202.282 | 1.315 | 1.758 | 0.108 | 199.100 | 3.182 |
+
+The top's macro column holds the partitions at their own workload power
+(release 2.1: 32.9 and 66.3 mW, rounded up) and the monitor's 1.2 mW.
+
+## Release 2.0 and 1.2: targets and results
 
 Release 2.0's figures come from `make signoff` of a clean checkout of
 its release commit b3dc678 (run s026: lane and top of flow run r061, link of
@@ -75,6 +135,42 @@ are estimates.
 | hand-off timing model | within 6 ps of flat timing | 5.0 ps at SS, 3.8 ps at FF (s026) | 4.4 ps at SS, 3.5 ps at FF |
 
 ## Status
+
+Release 2.1's three levels each passed a whole sign-off run with
+`--record` (s028 `cre_lane_lp`, s029 `cre_link_lp`, s030 `cre_lp` with its
+`[frozen]` table, `levels` and goals), on the bench locked for the job, and
+its power targets pass (`make lp-power`). Its RTL is release 1.1's tree
+with `eco/2.1/rtl.patch`, whose reason is the measured breakdown of release
+2.0 (p001): every register but the adders' took the clock in every cycle.
+The gating plan was reviewed before the RTL (doc/design_review.rst, P1 to
+P6). Own checks run on its layouts: floorplan (the link's utilization is a
+listed miss), SLVT, flat timing, two tiles, the scan shift of the lane's and
+the link's chains, the hand-off views with `handoff-check`, the clock
+measure and the four-state bench. Open on release 2.1:
+
+* `make signoff RELEASE=2.1` of a clean checkout was not run, nor the scan
+  shift of the top's 24 chains; the release is not signed off until they
+  pass.
+* Hold at FF is +4.7 ps at the link and +2.7 ps at the top against the
+  release's +5 ps, on scan paths between registers behind different clock
+  gates; flat timing is +3.3 ps at SS on the link's CRC paths and +3.1 ps at
+  FF on a W station's scan path. The link's hold repair at 5, 10 and 15 ps
+  gave 1.7, 4.7 and 4.0 ps, and the top's at 10 and 20 ps the same; every
+  change of the link moved the top by tens of picoseconds, so the release
+  keeps the best layouts (runs/r064-r075-release-2.1-layout.rst).
+* The link's utilization is 65.1% against the specification's 62% within 2
+  points and release 2.0's 63.8% plus one point (`signoff/pending`), and
+  the tile's SLVT share 8.7% against release 2.0's 7.6%; no build with
+  fewer cells was tried.
+* The spare clusters' distance to every register was not measured on
+  release 2.1; sign-off passes with the same spare plan as release 2.0.
+* The W FIFOs' gate opens on a burst that is requested or owes beats; with
+  owed beats alone every run tried still passed, so no run shows that the
+  request term is needed (doc/verification.rst).
+* The registers that take a partition's or the tile's pins (the lanes' flit
+  and beat registers, the link's receive, send input and tx output
+  registers, the R stations) stay ungated, since a gate enabled from a pin
+  missed the budget; at idle they are most of what is left.
 
 Release 2.0 is signed off at 666 ps at every level. Whole runs with
 `--record` gave SIGNOFF PASS at `cre_lane_1500` (s023), `cre_link_1500`
