@@ -227,16 +227,20 @@ Open and known weaknesses:
   commit 0394c34 and its reason, the search of the rest of the file for the
   same pattern, and the runs that show the mend are in doc/verification.rst.
   The bench's other files are as at 0394c34.
-* The flow's repair never times the scan enable and test mode trees, which
-  case analysis holds constant in both modes; only the link's eco stage of
-  the grade swaps drivers of those trees (r063). Sign-off's slew check
+* In release 2.0 the flow's repair never times the scan enable and test
+  mode trees, which case analysis holds constant in both modes; only the
+  link's eco stage of the grade swaps drivers of those trees (r063).
+  Release 2.1's flow builds and repairs both trees at every level. Sign-off's slew check
   passes at every level. Its worst pin at SS is on the scan enable tree in
   the lane, 0.2835 ns against 0.32 ns (36.5 ps margin, s023), and in the
   link, 0.2848 ns (35.2 ps, s024); at the top the level's worst pin,
   0.2777 ns, is off those trees, so they hold at least 42.3 ps (s025; the
   own measure m001 reads 193.2 ps on the top's scan enable tree). By the
   own measure the test mode trees read at most 180.9 ps. These are the
-  thinnest slew margins of the lane and the link.
+  thinnest slew margins of release 2.0's lane and link. The own measure
+  reads 3 to 9 ps above sign-off on the same pins because the flow's SPEF,
+  which it reads, carries about 9% more capacitance than sign-off's own
+  extraction of the same DEF (doc/grade_1500.rst).
 * `make signoff` of release 2.0 needs 32 GB of memory free for itself and
   about 20 GB of free disk. In s026 (118 min, alone on a machine of 47 GB)
   its clean build tree came to 18.2 GB, the machine's memory in use peaked
@@ -256,6 +260,8 @@ Open and known weaknesses:
   SLVT swap on the routed paths works around it. From run to run at 666 ps
   the link's flow slack moved between -2.9 and +10.8 ps with small changes
   elsewhere; the measure times one layout and does not explain that.
+  Release 2.1's runs record the link's flow and sign-off slack of each
+  build and what moved it (runs/r064-r075-release-2.1-layout.rst).
 * Release 1.1's top `[frozen]` table starts from release 1.0's final
   netlist, since its top DEF is release 1.0's file and sign-off takes a start
   equal to the final DEF as no start (run s012); `make eco-top-same` stands in
@@ -304,12 +310,10 @@ Open and known weaknesses:
 * At release 1.2's top, read station registers lie 20.3 um from the nearest
   cluster (doc/spares.rst); release 2.0 places its spares with the logic
   and has every top register within 13.4 um (r061).
-* The top's final stage of the base flow, which release 2.0 uses, now
-  hashes the partitions' GDS views that it merges (a stale merge in the
-  working build failed sign-off's LVS once, s025's record). The rules of
-  release 1.2's spare tree (`eco/spares.mk`) still leave them out: a clean
-  build is right, but an incremental one after a partition change that
-  keeps its LEF and timing views would keep the old merge.
+* The top's final stage hashes the partitions' GDS views that it merges, in
+  the base flow and, since release 2.1's landing, in release 1.2's spare
+  tree too (`eco/spares.mk`); a stale merge had failed sign-off's LVS once
+  (s025's record).
 * A dry run of CI on commit f853926 failed once in the sign-off command's
   mutants check of `cre_link_spares`: the command could not start one of
   its bench simulations (`prlimit: failed to execute ... Text file busy`),
@@ -328,6 +332,7 @@ Open and known weaknesses:
 | 1.1 | commit ea9c4e9 | functional ECO of `cre_lane`: a pass element registers an align shift of zero (`eco/1.1/rtl.patch`) | s013 (`make signoff` of a clean checkout: `cre_lane_eco`, `cre_link`, `cre_eco`), s014 (`--release`), s011, s012 | `make signoff RELEASE=1.1` |
 | 1.2 | commit e9efda9 | spare cells at every level of release 1.1 (`eco/1.2/spares.tcl`, `flow/lib/spares.tcl`); no RTL change | s016 (`cre_lane_spares`, `cre_link_spares`, `cre_spares`, and the metal-only run `cre_lane_metal`), s017 (`make signoff` of a clean checkout), s018 (`make signoff RELEASE=1.2` of a clean clone of 26f67c4) | `make signoff RELEASE=1.2` |
 | 2.0 | commit b3dc678 (layouts of a4c9c75) | the 1.50 GHz grade: release 1.1's RTL built afresh at 666 ps in release 1.2's outline and pins, stations held below their lanes, release 1.2's spare plan placed with the logic, SLVT on routed paths within 15 ps, the link's scan enable drivers over 290 ps on SLVT (`flow/grade.mk`, `flow/grade_1500/`); no RTL change; the testbench's `reset_traffic` and `ring_gbps` mended, the goal of 96.0 GB/s | s026 (`make signoff` of a clean checkout of b3dc678), s023 (lane), s024 (link) and s025 (top), whole runs with `--record`: SIGNOFF PASS at every level; flow runs r061 (lane, top) and r063 (link); s019, s020 and s022 on a4c9c75 with the bench of 0394c34: SIGNOFF OPEN on its `reset_traffic` race | `make signoff` (RELEASE=2.0) |
+| 2.1 | commit f2daf2f and later commits of this landing, not signed off as a release (layouts of runs r074 and r075) | power recovery of the 1.50 GHz grade: clock gates on the register groups that load only now and then (`eco/2.1/rtl.patch` on release 1.1's tree, doc/power.rst), built afresh at 666 ps in release 2.0's outline and pins with the test trees repaired in the flow and the trees built without skew on purpose (`flow/power.mk`, `flow/grade_lp/`) | s028 (lane), s029 (link), s030 (top), whole runs with `--record`: SIGNOFF PASS at every level; p001 and p002 (power); m002 (clock trees); `make signoff RELEASE=2.1` not run | `make signoff` (RELEASE=2.1) |
 
 `rtl/` stays as release 1.0 had it, and the constraints and flow build
 release 1.0's layout unless a grade's settings are given, so the base build
@@ -375,19 +380,18 @@ They run the sign-off command's lock, design, bench, coverage and mutants
 checks on every configuration of every release (1.0: `cre_lane`,
 `cre_link`, `cre`; 1.1: `cre_lane_eco`, `cre_eco`; 1.2: `cre_lane_spares`,
 `cre_link_spares`, `cre_spares` and the metal-only `cre_lane_metal`; 2.0:
-`cre_lane_1500`, `cre_link_1500`, `cre_1500`), three at a time. They build
-every release's layouts from committed files, release 2.0 in one make and
-releases 1.0 to 1.2 with the metal-only run in another beside it, and prove
-the last netlist of every level of every release equal to its RTL. On
-release 2.0's tree alone they run the early sign-off check of each placed
-level, and the project's own floorplan, SLVT, four-state reset, scan shift
-(lane and link), slack and four-state bench checks, with the self-tests.
-CI passed on the landing of commit b453d9e in 41 min (2,480 s), and a dry
-run of `.ci/run` on a clean clone of commit 76e5ce4 in 40 min (2,375 s),
-alone on the machine, within the 120 min that release 2.0 allows and over
-the 30 min aim; an earlier dry run
-of `.ci/run` on a clean clone of commit 52bec9d took 54 min beside whole
-sign-off runs. Other targets:
+`cre_lane_1500`, `cre_link_1500`, `cre_1500`; 2.1: `cre_lane_lp`,
+`cre_link_lp`, `cre_lp`), three at a time. They build every release's
+layouts from committed files, releases 1.0 to 1.2 with the metal-only run in
+one make and releases 2.0 and 2.1 in one each beside it, and prove the last
+netlist of every level of every release equal to its RTL. On release 2.1's
+tree alone they run the early sign-off check of each placed level, the
+project's own floorplan, SLVT, scan shift (lane and link) and slack checks,
+and the four-state reset check and four-state bench of releases 2.0 and 2.1,
+with the self-tests. For release 2.1 CI thus covers the function checks,
+the layouts to GDS at every level, equivalence and the own checks but the
+top's scan shift; for releases 1.0 to 2.0, the function checks, the layouts
+and equivalence. CI_RESULT_PLACEHOLDER Other targets:
 
 | target | what it does |
 |---|---|
@@ -412,8 +416,10 @@ sign-off runs. Other targets:
 | `make top-fill STAGE=final` | the top's own cells over its rows, by region |
 | `make grade`, `grade-<target>` | release 2.0 in `build/r2.0/`, and any base target on that tree (`grade-flat-timing`, `grade-two-tile`, `grade-cre-route`) |
 | `make grade-equiv`, `grade-handoff`, `grade-bench-sim4`, `grade-measure` | release 2.0's equivalence, hand-off views with spare lists, four-state bench at 0.666 ns, and the timing of release 1.2 at 666 ps by path class |
+| `make lp`, `lp-<target>` | release 2.1 in `build/r2.1/`, and any base target on that tree (`lp-flat-timing`, `lp-two-tile`, `lp-scan-shift`, `lp-check-floorplan-all`) |
+| `make lp-equiv`, `lp-handoff`, `lp-bench-sim4`, `lp-power` | release 2.1's equivalence, hand-off views, four-state bench at 0.666 ns, and its idle power runs with the tile's power targets (after the whole sign-off runs) |
 | `make clock-measure` | insertion delay, global skew and the timer's skew of each clock, and the slew of the scan enable and test mode trees, of each level and the tile flat at 666 ps, SS and FF, on release 2.0's tree (`CLOCK_BUILD` for another) |
-| `make signoff` | every level of release 2.0 rebuilt and signed off, one at a time, then the own checks, flat timing, the two-tile run, the four-state runs, the equivalence checks and the hand-off; `RELEASE=1.2`, `1.1` or `1.0` signs off an earlier release |
+| `make signoff` | every level of release 2.1 rebuilt and signed off, one at a time, then the own checks, flat timing, the two-tile run, the four-state runs, the equivalence checks, the hand-off, the power targets and the clock measure; `RELEASE=2.0`, `1.2`, `1.1` or `1.0` signs off an earlier release |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS counts), the team's synthesis, layout,
