@@ -419,6 +419,10 @@ Each adder has its own clock gate, ``cre_clock_gate`` around the kit's
 ``test_mode`` so that the chains shift through the adders. At N = 8 that is 32
 gates.
 
+Release 2.1 adds gates to the register groups that load only now and then:
+14 more in each lane, 64 in the link and 12 at the top, each with its
+enable and reason in the power plan (doc/power.rst, Gated groups).
+
 Floorplan
 ---------
 
