@@ -269,7 +269,7 @@ reaches the station, and the burst owes beats until its last one is on the
 bus. Per-entry gates there spread the top's registers over 66 ps and missed
 the top's budgets by 40 to 100 ps (r064 to r068).
 
-The release adds 14 gates to each lane, 65 to the link and 12 to the top,
+The release adds 14 gates to each lane, 64 to the link and 12 to the top,
 beside the eight adder gates of each lane. In release 2.1's RTL they are:
 
 .. list-table:: Clock gates of release 2.1 (flop counts at eight adders per lane)
