@@ -59,7 +59,7 @@ estimates; power is at the typical corner, sign-off's default.
 | outline and top pins | `[frozen]` to 2.0's | pass (s030, against release 1.2's DEF, to which release 2.0's were frozen) | |
 | utilization with spares | at most 2.0's plus one point | lane 65.1% (64.1%), **link 65.1% (63.8%)**, listed in `signoff/pending` | lane 64.1%, link 63.8% |
 | SLVT share of the tile | at most 7.6% | **8.7%** (lane 5.7%, link 13.2%, top 8.5%) | 7.6% |
-| spare plan | release 1.2's at every level, every register within 15 um | placed with the logic as in 2.0; sign-off passes; distances not measured | 12.9, 13.2, 13.4 um |
+| spare plan | release 1.2's at every level, every register within 15 um | placed with the logic as in 2.0; worst register to its nearest cluster lane 13.1, link 13.4, top 13.3 um (`reg_clk` 8.5 um), the final stage's spare report of r074 and r075 | 12.9, 13.2, 13.4 um |
 | scan enable and test mode trees | built and repaired in the flow, worst slew and margin | lane 181.6/235.0 ps, link 261.1/256.4 ps, top 79.5/110.0 ps at SS (margins 58.9 ps and more, m002) | 27 to 36 ps margin |
 | clock trees | `make clock-measure` on the release's layouts | lane 205 to 227 ps, link 251 to 287 ps (spread 35.9 ps), tile 354 to 393 ps (m002) | 167 to 183, 228 to 257, 377 to 418 ps |
 | scan shift | every chain | lane and link clean; the top's 24 chains not run | clean |
@@ -162,8 +162,6 @@ measure and the four-state bench. Open on release 2.1:
   points and release 2.0's 63.8% plus one point (`signoff/pending`), and
   the tile's SLVT share 8.7% against release 2.0's 7.6%; no build with
   fewer cells was tried.
-* The spare clusters' distance to every register was not measured on
-  release 2.1; sign-off passes with the same spare plan as release 2.0.
 * The W FIFOs' gate opens on a burst that is requested or owes beats; with
   owed beats alone every run tried still passed, so no run shows that the
   request term is needed (doc/verification.rst).
