@@ -202,9 +202,11 @@ gates in the RTL carry their fixes.
        showed the hazard: the tree builder put every gate 90 to 160 ps
        ahead of its registers, and the gates enabled from pins missed by up
        to 43 ps at the partitions and 32 ps at the top. Those registers went
-       back to the free clock, and the W FIFO entries' gates open on the
-       registered write pointer.
-     - sign-off's clock-gating checks at SS at every level, and flat timing
+       back to the free clock, and each W FIFO has one gate, opened by a
+       register-fed ``write_open`` while a write burst is requested or owes
+       beats (r064 to r069).
+     - sign-off's clock-gating checks at SS at every level (s028 to s030),
+       and flat timing
    * - P3
      - The test mode and scan enable trees are not planned, while more than
        60 new gate test pins join ``test_mode`` at the top alone.
