@@ -46,7 +46,7 @@ estimates; power is at the typical corner, sign-off's default.
 
 | target | release 2.1 target | release 2.1 | release 2.0 |
 |---|---|---|---|
-| function, cycle for cycle | locked bench 12 of 12 at 0.666 and 0.714 ns, two-state and four-state, every FIGURE at 0.666 ns equal to 2.0's | 12 of 12 at both periods in Verilator (s028 to s030 at 0.666 ns, the bench's runs at 0.714 ns) and four-state (`make lp-bench-sim4`); every figure equal | the same bench |
+| function, cycle for cycle | locked bench 12 of 12 at 0.666 and 0.714 ns, two-state and four-state, every FIGURE at 0.666 ns equal to 2.0's | 12 of 12 at both periods in Verilator (s028 to s030 at 0.666 ns, the bench's runs at 0.714 ns) and four-state at 0.666 ns (`make lp-bench-sim4`, CI dry run on 39e9cf6); every figure equal | the same bench |
 | coverage and mutants | sign-off's bars | pass at every level (s028 to s030) | pass |
 | tile logic power, workload | at most 101.9 mW (10% below 2.0) | 54.5 mW, 51.9% below (s028 to s030) | 113.2 mW (p001, equal to s026) |
 | tile logic power, idle | at most 28.3 mW (25% of 2.0's workload) | 16.2 mW, 14.3% (p002) | 81.1 mW (p001) |
@@ -63,7 +63,7 @@ estimates; power is at the typical corner, sign-off's default.
 | scan enable and test mode trees | built and repaired in the flow, worst slew and margin | lane 181.6/235.0 ps, link 261.1/256.4 ps, top 79.5/110.0 ps at SS (margins 58.9 ps and more, m002) | 27 to 36 ps margin |
 | clock trees | `make clock-measure` on the release's layouts | lane 205 to 227 ps, link 251 to 287 ps (spread 35.9 ps), tile 354 to 393 ps (m002) | 167 to 183, 228 to 257, 377 to 418 ps |
 | scan shift | every chain | lane and link clean; the top's 24 chains not run | clean |
-| equivalence, four-state reset | proved, pass | every level against release 2.1's RTL (sign-off's equiv and rtl checks); four-state reset check passes | |
+| equivalence, four-state reset | proved, pass | every level's final netlist proved equal to release 2.1's RTL (`make lp-equiv`) and sign-off's equiv and rtl checks; four-state reset check passes (both in the CI dry run on 39e9cf6) | |
 | `make signoff RELEASE=2.1` | SIGNOFF PASS and every own check, clean checkout | **not run** | s026 |
 
 ### Power of each level
