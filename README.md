@@ -330,7 +330,7 @@ Open and known weaknesses:
 | 1.1 | commit ea9c4e9 | functional ECO of `cre_lane`: a pass element registers an align shift of zero (`eco/1.1/rtl.patch`) | s013 (`make signoff` of a clean checkout: `cre_lane_eco`, `cre_link`, `cre_eco`), s014 (`--release`), s011, s012 | `make signoff RELEASE=1.1` |
 | 1.2 | commit e9efda9 | spare cells at every level of release 1.1 (`eco/1.2/spares.tcl`, `flow/lib/spares.tcl`); no RTL change | s016 (`cre_lane_spares`, `cre_link_spares`, `cre_spares`, and the metal-only run `cre_lane_metal`), s017 (`make signoff` of a clean checkout), s018 (`make signoff RELEASE=1.2` of a clean clone of 26f67c4) | `make signoff RELEASE=1.2` |
 | 2.0 | commit b3dc678 (layouts of a4c9c75) | the 1.50 GHz grade: release 1.1's RTL built afresh at 666 ps in release 1.2's outline and pins, stations held below their lanes, release 1.2's spare plan placed with the logic, SLVT on routed paths within 15 ps, the link's scan enable drivers over 290 ps on SLVT (`flow/grade.mk`, `flow/grade_1500/`); no RTL change; the testbench's `reset_traffic` and `ring_gbps` mended, the goal of 96.0 GB/s | s026 (`make signoff` of a clean checkout of b3dc678), s023 (lane), s024 (link) and s025 (top), whole runs with `--record`: SIGNOFF PASS at every level; flow runs r061 (lane, top) and r063 (link); s019, s020 and s022 on a4c9c75 with the bench of 0394c34: SIGNOFF OPEN on its `reset_traffic` race | `make signoff` (RELEASE=2.0) |
-| 2.1 | commit f2daf2f and later commits of this landing, not signed off as a release (layouts of runs r074 and r075) | power recovery of the 1.50 GHz grade: clock gates on the register groups that load only now and then (`eco/2.1/rtl.patch` on release 1.1's tree, doc/power.rst), built afresh at 666 ps in release 2.0's outline and pins with the test trees repaired in the flow and the trees built without skew on purpose (`flow/power.mk`, `flow/grade_lp/`) | s028 (lane), s029 (link), s030 (top), whole runs with `--record`: SIGNOFF PASS at every level; p001 and p002 (power); m002 (clock trees); `make signoff RELEASE=2.1` not run | `make signoff` (RELEASE=2.1) |
+| 2.1 | not signed off as a release; whole runs on commit 39e9cf6's layouts (runs r074 and r075), which a clean build of that commit reproduces byte for byte | power recovery of the 1.50 GHz grade: clock gates on the register groups that load only now and then (`eco/2.1/rtl.patch` on release 1.1's tree, doc/power.rst), built afresh at 666 ps in release 2.0's outline and pins with the test trees repaired in the flow and the trees built without skew on purpose (`flow/power.mk`, `flow/grade_lp/`) | s028 (lane), s029 (link), s030 (top), whole runs with `--record`: SIGNOFF PASS at every level; p001 and p002 (power); m002 (clock trees); `make signoff RELEASE=2.1` not run | `make signoff` (RELEASE=2.1) |
 
 `rtl/` stays as release 1.0 had it, and the constraints and flow build
 release 1.0's layout unless a grade's settings are given, so the base build
