@@ -21,3 +21,17 @@ set tree_skew 0
 # tightest in hold at the fast corner. Repair aims at 20 ps over zero; at 10
 # and at 20 the routed top read the same 3.1 ps in the flow (r074, r075).
 set eco_hold_margin 20
+
+# Cells of paths that end within 15 ps of their clock take their SLVT twin
+# (release 2.0's swap), then SLVT cells whose every path ends 60 ps or more
+# inside the clock take their LVT twin, and keep it while their paths keep
+# 40 ps: the tile's SLVT share was 8.7% against release 2.0's 7.6% (s030).
+# The first swap gave the W stations' registers an earlier clock-to-output
+# after the hold repair, and their scan paths read 3.1 ps at FF in the flow
+# against 16.6 ps before it (r075), so hold is repaired once more.
+proc block_eco {} {
+  source $::flow/lib/vt_swap.tcl
+  swap_to_slvt 15 4
+  swap_from_slvt 60 40 8 0
+}
+set eco_hold_after_edits 1

@@ -23,3 +23,13 @@ set cts_options {-balance_levels}
 # registers spread over 50 ps and its clock latency grew, which the top's
 # tree could not make up for between the partitions (r064 to r070).
 set tree_skew 0
+
+# routed repair
+# SLVT cells whose every path ends 60 ps or more inside the clock take their
+# LVT twin while their paths keep 40 ps, away from the paths that the timing
+# views model (flow/lib/vt_swap.tcl): the tile's SLVT share was 8.7% against
+# release 2.0's 7.6% (s028).
+proc block_eco {} {
+  source $::flow/lib/vt_swap.tcl
+  swap_from_slvt 60 40 8 1
+}

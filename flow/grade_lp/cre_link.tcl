@@ -8,9 +8,19 @@ set case_tree_slew_margin 40
 
 # The trees are repaired with the rest of the design, so the routed eco
 # stage keeps only the grade's SLVT swap on paths near their clock.
+# SLVT cells whose every path ends 60 ps or more inside the clock then take
+# their LVT twin while their paths keep 40 ps, away from the paths that the
+# timing views model (flow/lib/vt_swap.tcl): the tile's SLVT share was 8.7%
+# against release 2.0's 7.6% (s029). The first swap gives the tx CRC
+# registers an earlier clock-to-output after the hold repair, and their scan
+# paths read 5.1 ps at FF in the flow (r074); a second hold repair after the
+# swaps (eco_hold_after_edits) took them to 10.1 ps with 1,260 buffers, the
+# utilization to 65.5% and changed the link's views throughout (r076), so
+# the link does without it.
 proc block_eco {} {
   source $::flow/lib/vt_swap.tcl
   swap_to_slvt 15 4
+  swap_from_slvt 60 40 8 1
 }
 
 # views

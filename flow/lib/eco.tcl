@@ -55,6 +55,24 @@ if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $ec
 if {[llength [info procs block_eco]] > 0} {
   block_eco
 }
+# A threshold swap after the repair above gives a launching register an
+# earlier clock-to-output, which the repair never saw. A level that sets
+# eco_hold_after_edits repairs hold once more, hold alone: its setup aim lies
+# far below any slack, and slew and capacitance are left as they are.
+if {[info exists eco_hold_after_edits] && $eco_hold_after_edits} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  puts [format "hold after edits: worst hold slack %.1f ps, aim %.1f ps" [sta::worst_slack -min] $eco_hold_margin]
+  if {[sta::worst_slack -min] < $eco_hold_margin} {
+    repair_routed_timing -rounds 2 -setup_margin -1000 -hold_margin $eco_hold_margin -skip_design \
+      -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+      -route_args [list -output_drc $results/eco/drc.rpt]
+    set markers [check_markers $results/eco/drc.rpt]
+    if {$markers > 0} {
+      flow_error "$markers router markers after the hold repair, listed in $results/eco/drc.rpt"
+    }
+    puts [format "hold after edits: worst hold slack %.1f ps, setup %.1f ps" [sta::worst_slack -min] [sta::worst_slack -max]]
+  }
+}
 if {[info exists case_tree_slew_margin]} {
   check_case_trees final $case_tree_slew_limit
 }
