@@ -16,11 +16,19 @@ set case_tree_slew_margin 40
 # paths read 5.1 ps at FF in the flow (r074); a second hold repair after the
 # swaps (eco_hold_after_edits) took them to 10.1 ps with 1,260 buffers, the
 # utilization to 65.5% and changed the link's views throughout (r076), so
-# the link does without it.
+# the link does without it. A buffer ahead of each of the four scan inputs
+# under 8 ps took the link's hold to 6.4 ps in the flow, but its cells moved
+# the views' area and clock figures, and the top, placed anew, read 3.7 ps
+# of setup against 12.9 (r078). Instead, the SLVT registers that launch a
+# path ending under 8 ps, none of them on a path that the views model, take
+# their LVT twin where their setup paths keep 10 ps: the worst, a tx CRC
+# register, has 360 ps of setup slack. Sign-off read the link's worst hold
+# 0.4 ps under the flow (s029).
 proc block_eco {} {
   source $::flow/lib/vt_swap.tcl
   swap_to_slvt 15 4
   swap_from_slvt 60 40 8 1
+  hold_launchers_to_lvt 8 10 1
 }
 
 # views

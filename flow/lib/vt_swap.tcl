@@ -209,3 +209,56 @@ proc swap_from_slvt {min_slack keep_slack rounds keep_views} {
     $first $back [dict size $swapped] [sta::worst_slack -max] $setup_before]
   return [dict size $swapped]
 }
+
+# SLVT registers that launch a path ending under hold_aim (ps) take their
+# LVT twin, with its later clock-to-output, where
+# their every setup path keeps setup_keep (ps) with the LVT delay; a swap
+# that leaves a setup path of the register under setup_keep is taken back.
+# Same footprint, so the wires stay. Returns the count.
+proc hold_launchers_to_lvt {hold_aim setup_keep keep_views} {
+  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+  set count 0
+  set seen {}
+  # in a partition, registers on a path from an input or to an output keep
+  # their threshold, as the views model them
+  if {$keep_views} {
+    foreach inst [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
+                    [get_fanin -to [all_outputs] -only_cells]] {
+      dict set seen [get_full_name $inst] 1
+    }
+  }
+  foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                 -slack_max $hold_aim -sort_by_slack] {
+    set start [get_property $end startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set inst [get_cells -of_objects $start]
+    set name [get_full_name $inst]
+    set cell [get_property $inst ref_name]
+    if {[dict exists $seen $name] || ![regexp {^(.*)_ASAP7_75t_SL$} $cell -> base] ||
+        [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      continue
+    }
+    dict set seen $name 1
+    set hold_before [get_property $end slack]
+    replace_cell $inst [lindex [get_lib_cells */${base}_ASAP7_75t_L] 0]
+    set setup ""
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && ($setup eq "" || $slack < $setup)} {
+        set setup $slack
+      }
+    }
+    if {$setup ne "" && $setup < $setup_keep} {
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      puts [format "hold launcher: %s stays SLVT, its setup would end at %.1f ps" $name $setup]
+      continue
+    }
+    incr count
+    puts [format "hold launcher: %s to LVT, hold %.1f ps before, setup %s ps after" $name $hold_before $setup]
+  }
+  puts [format "hold launcher: %d registers to LVT, worst hold slack %.1f ps, worst setup slack %.1f ps" \
+    $count [sta::worst_slack -min] [sta::worst_slack -max]]
+  return $count
+}
