@@ -76,19 +76,22 @@ ci-function: eco-rtl lp-rtl
 	    || { tail -40 $(CI_OUT)-function-$$config.log; status=1; }; \
 	done; exit $$status
 
-# Every release's layouts are built, since the equivalence checks of each
-# release read its final netlists: release 1.0 to 1.2 and the metal-only run
-# in one make, release 2.0 and release 2.1 each in another beside it.
+# The landing builds the current release's layouts (release 2.1) and, of
+# the earlier releases, only their synthesized netlists, which their
+# equivalence checks read: release 1.0's three levels (built for the
+# outline), release 1.1's patched lane and release 2.0's three levels.
+# Release 1.2 has release 1.1's RTL and netlists, since its spare cells come
+# in after placement. Earlier releases' layouts, final netlists and whole
+# sign-off are left to make signoff RELEASE=... (README, section CI).
 ci-flow: eco-rtl lp-rtl outline
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory $(foreach block,$(BLOCKS),$(block)-$(CI_STAGE_$(block))) eco spares-links metal-eco \
-	  > $(CI_OUT)-flow-releases.log 2>&1 & releases=$$!; \
-	$(MAKE) --no-print-directory grade > $(CI_OUT)-flow-grade.log 2>&1 & grade_job=$$!; \
+	@$(MAKE) --no-print-directory eco-synth > $(CI_OUT)-flow-eco.log 2>&1 & eco_job=$$!; \
+	$(MAKE) --no-print-directory $(foreach block,$(BLOCKS),grade-$(block)-synth) > $(CI_OUT)-flow-grade.log 2>&1 & grade_job=$$!; \
 	$(MAKE) --no-print-directory lp > $(CI_OUT)-flow-lp.log 2>&1; lp=$$?; \
 	wait $$grade_job; grade=$$?; \
-	wait $$releases; status=$$?; \
-	tail -5 $(CI_OUT)-flow-releases.log; tail -5 $(CI_OUT)-flow-grade.log; tail -5 $(CI_OUT)-flow-lp.log; \
-	[ $$status -eq 0 ] || { tail -40 $(CI_OUT)-flow-releases.log; exit 1; }; \
+	wait $$eco_job; eco=$$?; \
+	tail -3 $(CI_OUT)-flow-eco.log; tail -3 $(CI_OUT)-flow-grade.log; tail -5 $(CI_OUT)-flow-lp.log; \
+	[ $$eco -eq 0 ] || { tail -40 $(CI_OUT)-flow-eco.log; exit 1; }; \
 	[ $$grade -eq 0 ] || { tail -40 $(CI_OUT)-flow-grade.log; exit 1; }; \
 	[ $$lp -eq 0 ] || { tail -40 $(CI_OUT)-flow-lp.log; exit 1; }
 
@@ -105,7 +108,9 @@ ci-early: ci-flow
 	done
 
 # A level whose proof does not conclude fails, unless signoff/pending lists it
-# under equiv-LEVEL with its reason.
+# under equiv-LEVEL with its reason. Releases 1.0, 1.1 and 2.0 are checked
+# on their synthesized netlists (each level's last netlist in a tree that
+# the landing builds up to synthesis), release 2.1 on its final netlists.
 CI_EQUIV_BUDGET ?= 600
 
 ci-equiv: ci-flow
@@ -115,10 +120,8 @@ ci-equiv: ci-flow
 	    echo "ci: equivalence of $$block not proved, a miss listed in signoff/pending"; \
 	  else exit 1; fi; \
 	done
-	$(MAKE) --no-print-directory eco-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
-	$(MAKE) --no-print-directory spares-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
-	$(MAKE) --no-print-directory metal-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
-	$(MAKE) --no-print-directory grade-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
+	$(ECO_MAKE) cre_lane-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
+	$(foreach block,$(BLOCKS),$(GRADE_MAKE) $(block)-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET) &&) true
 	$(MAKE) --no-print-directory lp-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
 
 # the project's own checks on the current release's tree, and the self-tests
@@ -131,13 +134,11 @@ ci-checks: ci-flow
 	$(LP_MAKE) scan-shift BLOCK=cre_lane STAGE=final
 	$(LP_MAKE) scan-shift BLOCK=cre_link STAGE=final
 	$(MAKE) scan-shift-selftest
-	$(MAKE) two-tile-selftest
-	$(GRADE_MAKE) slack-gate
+	$(MAKE) two-tile-selftest TWO_TILE_LAYOUT=$(LP_BUILD) TWO_TILE_CASE_OUT=$(LP_BUILD)/two_tile_cases
 	$(LP_MAKE) slack-gate
 	$(MAKE) grade-bench-sim4
 	$(MAKE) lp-bench-sim4
 	$(MAKE) bench-sim4-base
-	$(MAKE) metal-masks-selftest
 
 # Whole sign-off of every level of the release from a clean build,
 # partitions first, then the project's own checks on the final layouts. One
@@ -145,6 +146,8 @@ ci-checks: ci-flow
 # -j is given, so that the top's scan shift compile (scripts/scan.mk) meets
 # no other large job. RELEASE=1.0 signs off the base build alone.
 SIGNOFF_OUT = $(BUILD)/signoff
+# options of every whole run, such as --record
+SIGNOFF_RUN_ARGS ?=
 
 .PHONY: signoff signoff-own
 
@@ -153,7 +156,7 @@ signoff: tools-check
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: $$config"; \
-	  signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_OUT)/$$config.log 2>&1 || status=1; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_RUN_ARGS) --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_OUT)/$$config.log 2>&1 || status=1; \
 	  tail -1 $(SIGNOFF_OUT)/$$config.log; \
 	done; \
 	$(MAKE) -j1 signoff-own || status=1; \
