@@ -43,7 +43,17 @@ CI_FUNCTION_JOBS ?= 3
 
 .PHONY: ci ci-lock ci-function ci-flow ci-eco ci-early ci-equiv ci-checks
 
-ci: tools-check ci-lock ci-function ci-flow ci-eco ci-early ci-equiv ci-checks
+# The function checks run beside the layouts; the checks that read the
+# layouts follow.
+ci: tools-check ci-lock
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)-function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$function_job; function=$$?; \
+	cat $(CI_OUT)-function.log; \
+	[ $$function -eq 0 ] || { echo "ci: function checks FAIL"; exit 1; }; \
+	[ $$flow -eq 0 ] || { echo "ci: layouts FAIL"; exit 1; }
+	@$(MAKE) --no-print-directory ci-early ci-equiv ci-checks
 	@echo "ci: PASS"
 
 ci-lock:
