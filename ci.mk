@@ -44,8 +44,10 @@ CI_FUNCTION_JOBS ?= 3
 .PHONY: ci ci-lock ci-function ci-flow ci-eco ci-early ci-equiv ci-checks
 
 # The function checks run beside the layouts; the checks that read the
-# layouts follow.
-ci: tools-check ci-lock
+# layouts follow. The patched RTL trees and the outline are made first, so
+# that the two makes find them made and neither patches a tree that the
+# other reads.
+ci: tools-check ci-lock eco-rtl lp-rtl outline
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)-function.log 2>&1 & function_job=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
