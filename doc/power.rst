@@ -148,28 +148,34 @@ tile     113.2 / 81.1      about 57          about 13
 Release 2.1, measured
 ---------------------
 
-Sign-off's whole runs of release 2.1 (s028 lane, s029 link, s030 top) give
-the workload, and run p002 (``signoff run --only power`` of
-``signoff/*_lp_idle.toml``) the idle window, in milliwatts:
+``make signoff RELEASE=2.1`` of a clean clone of the release commit (run
+s031) gives the workload by its whole runs, and the idle window by the
+``--only power`` runs of ``signoff/*_lp_idle.toml`` that ``make lp-power``
+makes after them (run p003), in milliwatts:
 
 ========== ======== ======== ======= ========== ============= ======= ======= =======
 level      window   power    clock   sequential combinational macro   leakage logic
 ========== ======== ======== ======= ========== ============= ======= ======= =======
-lane       workload 32.821   1.209   2.711      2.143         26.758  0.535   6.063
-lane       idle     27.912   0.655   0.566      0.021         26.671  0.540   1.241
-link       workload 66.204   3.171   7.633      11.394        44.007  0.906   22.197
-link       idle     52.078   2.692   5.261      0.119         44.006  0.946   8.072
-top        workload 207.121  1.332   1.979      4.709         199.100 0.114   8.021
-top        idle     202.282  1.315   1.758      0.108         199.100 0.120   3.182
+lane       workload 32.818   1.209   2.711      2.140         26.758  0.533   6.060
+lane       idle     27.911   0.655   0.566      0.019         26.671  0.539   1.240
+link       workload 66.174   3.171   7.633      11.364        44.007  0.897   22.168
+link       idle     52.066   2.692   5.260      0.107         44.006  0.933   8.060
+top        workload 207.103  1.333   1.973      4.697         199.100 0.080   8.003
+top        idle     202.242  1.316   1.752      0.074         199.100 0.084   3.142
 ========== ======== ======== ======= ========== ============= ======= ======= =======
 
-The top's macro power holds the partitions at their own release 2.1
-workload power, rounded up (32.9 and 66.3 mW). The tile's logic power is
-54.5 mW on the workload, 51.9% below release 2.0's 113.2 mW (the target is
-at most 101.9 mW), and 16.2 mW at idle, 14.3% of release 2.0's workload
+The top's macro power holds the partitions at 32.9 and 66.3 mW: release
+2.1's first whole runs of the lane and the link (s028 32.821 mW, s029
+66.204 mW), rounded up. The link of the release draws 66.174 mW (s031),
+under the figure that the top counts. The tile's logic power is 54.4 mW
+on the workload, 51.9% below release 2.0's 113.2 mW (the target is at
+most 101.9 mW), and 16.2 mW at idle, 14.3% of release 2.0's workload
 figure (the target is at most 25%, 28.3 mW). Every level's ``power_mw`` is
 below its release 2.0 figure, which the limits files hold as a goal
 (``make lp-power`` judges the tile's two targets from the six reports).
+The first whole runs of release 2.1 (s028 to s030, layouts of r074 and
+r075, before the threshold swaps of r077 and r079) and their idle runs
+(p002) gave 54.5 and 16.2 mW.
 
 Each lever's share of the saving, release 2.0 less release 2.1 by group
 (negative is a rise), in milliwatts:
@@ -177,31 +183,39 @@ Each lever's share of the saving, release 2.0 less release 2.1 by group
 ===== ========= ============================ ============================= ========= ============
 level window    clock gates (sequential)     tree below the gates (clock)  sizing    Vt mix
 ===== ========= ============================ ============================= ========= ============
-lane  workload  4.542                        1.452                         -0.113    -0.003
-lane  idle      5.045                        1.652                         -0.004    -0.003
-link  workload  11.065                       3.993                         -0.212    -0.007
-link  idle      12.649                       4.472                         -0.004    -0.011
-top   workload  15.096                       5.882                         -0.617    -0.040
-top   idle      15.132                       5.900                         -0.036    -0.041
+lane  workload  4.542                        1.452                         -0.110    -0.001
+lane  idle      5.045                        1.652                         -0.002    -0.002
+link  workload  11.065                       3.993                         -0.182    0.002
+link  idle      12.650                       4.472                         0.008     0.002
+top   workload  15.102                       5.881                         -0.605    -0.006
+top   idle      15.138                       5.899                         -0.002    -0.005
 ===== ========= ============================ ============================= ========= ============
 
 The gates' share is the fall of sequential power, the registers' own clock
 pins and internal power. The tree's share is the fall of clock power: the
 branches below a closed gate stop with it, and the trees are built through
-the gates without skew on purpose. Sizing and the Vt mix were not used; the
-combinational and leakage columns give what the rebuilt layouts moved by
-themselves (more repair cells, a little more SLVT). Where the saving went
-by unit: the lanes' skids fell from 3.82 to under 0.03 mW, the link's
-receive port from 9.08 to 2.09 mW and its send port from 6.63 to 3.22 mW
-on the workload, and the top's stations from 16.71 to 1.61 mW. At idle the
-largest parts left are the link's send port (2.59 mW, its free send input
-and tx output registers), the clock trees (0.64, 2.66 and 1.31 mW) and the
-free flit and beat registers of each lane (0.47 mW).
+the gates without skew on purpose. The sizing column is the change of
+combinational power, and the Vt mix column the change of leakage. Sizing
+was not used as a lever; the rebuilt layouts have more repair cells. The
+Vt mix was used only on the routed databases, to bring the SLVT share back
+under release 2.0's: SLVT cells with 60 ps of setup slack took their LVT
+twin (lane 117, link 673, top 1,628 cells, r077), which took the top's
+leakage from 0.114 to 0.080 mW at the typical corner and the lane's and
+the link's by under 0.01 mW. Leakage at the typical corner, sign-off's
+power corner, is a small part of the whole, so the lever moves little
+here. Where the saving went by unit (p002): the lanes' skids fell from 3.82
+to under 0.03 mW, the link's receive port from 9.08 to 2.09 mW and its send
+port from 6.63 to 3.22 mW on the workload, and the top's stations from
+16.71 to 1.61 mW. At idle the largest parts left are the link's send port
+(2.59 mW, its free send input and tx output registers), the clock trees
+(0.64, 2.66 and 1.31 mW) and the free flit and beat registers of each lane
+(0.47 mW).
 
 Clock trees
 -----------
 
-``make clock-measure`` on release 2.1's layouts (run m002), insertion delay
+``make clock-measure`` on release 2.1's layouts (run m002 on r074 and r075,
+run m003 in s031 on r079, with the same figures at SS), insertion delay
 at SS by the midpoint of each register's early and late arrival:
 
 ========== ============ ============ ======= ============================
@@ -225,7 +239,7 @@ Scan enable and test mode trees
 The flow builds and repairs both trees in the clock and route stages with
 their case analysis lifted, and checks them on the extracted wires of the
 eco stage. Worst slew at SS by the flow's own measure on the release's
-layouts (m002; it reads 3 to 9 ps above sign-off, whose extraction carries
+layouts (m002, m003 the same; it reads 3 to 9 ps above sign-off, whose extraction carries
 less capacitance, doc/grade_1500.rst), limit 320 ps:
 
 ========== ========================= =========================
@@ -238,7 +252,7 @@ top        79.5 ps, 240.5 ps margin  110.0 ps, 210.0 ps margin
 
 Release 2.0 had 27 to 36 ps of margin on the lane's and the link's scan
 enable trees. Sign-off's electrical check passes at every level (s028 to
-s030).
+s030, s031).
 
 Gated groups
 ------------

@@ -273,3 +273,18 @@ purpose) run only where a ``flow/grade_lp`` file asks for them, so ``make
 grade`` runs release 2.0's commands as before. Its stages run again once,
 since the scripts that they hash changed.
 
+On the routed databases release 2.1 also turns SLVT cells with 60 ps of
+setup slack to LVT, away from the paths that a partition's timing views
+model, repairs the top's hold once more after its threshold swaps, and
+gives the link's SLVT registers that launch a hold path under 8 ps their
+LVT twin (``flow/lib/vt_swap.tcl``, ``eco_hold_after_edits`` in
+``flow/lib/eco.tcl``; runs r076 to r079). Release 2.1's files are commit
+4405c58; ``make signoff`` of a clean clone of it is run s031.
+
+CI builds only release 2.1's layouts. Of releases 1.0, 1.1 and 2.0 it
+builds the synthesized netlists and proves them equal to their RTL
+(release 1.2 has release 1.1's RTL and netlists), and it runs the function
+checks of every release's configurations. Their layouts, the equivalence
+of their final netlists and their own checks run in ``make signoff
+RELEASE=...``.
+

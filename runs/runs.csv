@@ -118,3 +118,18 @@ s029,cre_link,signoff,+5.7,0.0,+4.7,not measured,0,not measured,39e9cf6,cre_link
 s030,cre,signoff,+9.0,0.0,+2.7,not measured,0,7660.8,39e9cf6,cre_lp --record SIGNOFF PASS with [frozen] and goals; power 207.121 mW (own 8.021); hold under the release's +5 ps
 p002,tile,power,not timed,not timed,not timed,not measured,not run,not measured,39e9cf6,release 2.1 power: logic 54.47 mW workload (51.9% below 2.0) 16.22 mW idle (14.3% of 2.0's workload); idle lane 1.241 link 8.072 top 3.182
 m002,tile,clock,not timed,not timed,not timed,not measured,not run,not measured,39e9cf6,clock measure of release 2.1: lane 205-227 link 251-287 (spread 35.9) tile 354-393 ps at SS; scan enable and test mode trees 58.9 ps margin or more
+r076,cre_lane,final,+18.4,0.0,+8.9,not measured,0,not measured,uncommitted on bdb3762,SLVT to LVT at 60 ps (first version; views moved 0.26 ps in the clock pin's shortest period at FF and TT); SLVT 3.3%
+r076,cre_link,final,+1.3,0.0,+10.1,not measured,0,not measured,uncommitted on bdb3762,SLVT to LVT at 60 ps and a second hold repair: 1260 buffers; utilization 65.5%; views changed throughout; taken back
+r076,cre,final,-1.6,0.0,+7.8,not measured,0,not measured,uncommitted on bdb3762,placed anew on r076's views; SLVT to LVT 1643 cells; second hold repair from -1.8 ps; tile SLVT 6.7%
+r077,cre_lane,final,+18.4,0.0,+8.9,not measured,0,not measured,d142546,SLVT to LVT at 60 ps away from the views' paths and their neighbours: 117 cells; views equal to r074's; SLVT 5.1%
+r077,cre_link,final,+2.0,0.0,+5.1,not measured,0,not measured,d142546,SLVT to LVT: 673 cells; views differ from r074's by 0.01 ps in 4 entries; SLVT 12.1%
+r077,cre,final,+12.9,0.0,+19.2,not measured,0,not measured,d142546,placement tree and routing equal to r075's; SLVT to LVT 1628 cells; second hold repair 8.8 to 19.1 ps; sign-off (slack only) +8.9 ps setup +17.7 ps hold; tile SLVT 7.3%
+r078,cre_link,final,+2.0,0.0,+6.4,not measured,0,not measured,uncommitted on d142546,a buffer ahead of each of 4 scan inputs under 8 ps; views' area and clock figures moved; taken back
+r078,cre,final,+3.7,0.0,+19.2,not measured,0,not measured,uncommitted on d142546,placed anew on r078's link views; taken back
+r079,cre_link,final,+2.0,0.0,+6.4,not measured,0,not measured,8b6f673,4 SLVT registers launching hold paths under 8 ps to LVT; views differ from r074's by 0.01 ps in 5 entries; flat timing +3.3 ps setup +6.4 ps hold
+r079,cre,final,+12.9,0.0,+19.2,not measured,0,not measured,8b6f673,placement tree and routing equal to r075's; the release's layouts with r077's lane
+s031,cre_lane,signoff,+22.8,0.0,+7.4,not measured,0,3409.5,4405c58,make signoff RELEASE=2.1 of a clean clone; cre_lane_lp --record SIGNOFF PASS; power 32.818 mW (logic 6.060); utilisation 65.07%
+s031,cre_link,signoff,+5.7,0.0,+6.1,not measured,0,8311.2,4405c58,make signoff RELEASE=2.1 of a clean clone; cre_link_lp --record SIGNOFF PASS; power 66.174 mW (logic 22.168); utilisation 65.08%
+s031,cre,signoff,+8.9,0.0,+17.7,not measured,0,7677.6,4405c58,make signoff RELEASE=2.1 of a clean clone; cre_lp --record SIGNOFF PASS with [frozen] levels and goals; power 207.103 mW (own 8.003); every own check passed; 7098 s
+p003,tile,power,not timed,not timed,not timed,not measured,not run,not measured,4405c58,release 2.1 power in s031: logic 54.41 mW workload (51.9% below 2.0) 16.16 mW idle (14.3% of 2.0's workload); idle lane 1.240 link 8.060 top 3.142
+m003,tile,clock,not timed,not timed,not timed,not measured,not run,not measured,4405c58,clock measure of release 2.1 in s031: lane 205-227 link 251-287 (spread 35.9) tile 354-393 ps at SS; scan enable and test mode trees 58.9 ps margin or more

@@ -169,7 +169,7 @@ cre_lane_lp,exceptions,7
 cre_lane_lp,hold_slack_ns,0.0074
 cre_lane_lp,max_delays_ns,5.666
 cre_lane_lp,period_ns,0.666
-cre_lane_lp,power_mw,32.8212
+cre_lane_lp,power_mw,32.8179
 cre_lane_lp,setup_slack_ns,0.02276
 cre_lane_lp,synth_cells,16550
 cre_lane_lp,timed_endpoints,19261
@@ -291,11 +291,11 @@ cre_link_lp,core_area_um2,23575.3
 cre_link_lp,die_area_um2,23765.4
 cre_link_lp,excepted_endpoints,14
 cre_link_lp,exceptions,7
-cre_link_lp,hold_slack_ns,0.004735
+cre_link_lp,hold_slack_ns,0.006096
 cre_link_lp,max_delays_ns,5.666
 cre_link_lp,period_ns,0.666
-cre_link_lp,power_mw,66.2039
-cre_link_lp,setup_slack_ns,0.005722
+cre_link_lp,power_mw,66.1743
+cre_link_lp,setup_slack_ns,0.00569
 cre_link_lp,synth_cells,40312
 cre_link_lp,timed_endpoints,42541
 cre_link_lp,wire_length_um,552527
@@ -336,19 +336,19 @@ cre_lp,bench_throttle_last_tx_cycle,9
 cre_lp,bench_throttle_resume_tx_cycle,10
 cre_lp,bench_workload_end_ns,1699.6
 cre_lp,bench_workload_start_ns,1017.6
-cre_lp,cell_area_um2,7660.77
+cre_lp,cell_area_um2,7677.58
 cre_lp,core_area_um2,85696.1
 cre_lp,die_area_um2,88901.8
 cre_lp,excepted_endpoints,336
 cre_lp,exceptions,11
-cre_lp,hold_slack_ns,0.002746
+cre_lp,hold_slack_ns,0.017723
 cre_lp,max_delays_ns,5.666
 cre_lp,period_ns,0.666
-cre_lp,power_mw,207.121
-cre_lp,setup_slack_ns,0.008955
+cre_lp,power_mw,207.103
+cre_lp,setup_slack_ns,0.008947
 cre_lp,synth_cells,31591
 cre_lp,timed_endpoints,44278
-cre_lp,wire_length_um,396894
+cre_lp,wire_length_um,398206
 cre_spares,bench_cycles,5646
 cre_spares,bench_latency_flit_later,12
 cre_spares,bench_latency_operand_later,14
