@@ -88,3 +88,16 @@ r076, r078), so the release keeps these layouts and lists the miss.
 
 The link's utilization stays at 65.1%: any cell added to the link moves
 its views' area figure, and the top with it (r078).
+
+r080: fewer hold buffers in the link
+------------------------------------
+
+The link of release 2.1 holds 7,105 hold buffers against release 2.0's
+3,454, about a tenth of its cells: the gated branches of its tree arrive
+later than the free ones that feed them. r080, a scratch build of the link
+alone on a clone of be5a4d2, aimed its hold repair behind the tree and on
+the routes at 5 ps in place of 10 ps, and the eco stage's at 8 ps. It left
+6,903 hold buffers, took the design area from 15,342 to 15,312 um2 (0.1
+point of the core) and the flow's slack to -3.7 ps setup and +3.1 ps hold,
+so it was not kept. The hold buffers follow the tree's spread between
+gated and free registers (35.9 ps, m003), not the margin.

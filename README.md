@@ -15,16 +15,17 @@ speed grades: 1.40 GHz (89.6 GB/s a ring link, releases 1.0 to 1.2) and
 The current release is 2.1, the power recovery of the 1.50 GHz grade:
 release 2.0's function cycle for cycle at the same 666 ps period, outline
 and top pins, with clock gates on the register groups that load only now
-and then (doc/power.rst). Whole sign-off runs with `--record` gave
-**SIGNOFF PASS** at `cre_lane_lp`, `cre_link_lp` and `cre_lp` (s028, s029,
-s030) with every level's power goal passing, and the tile's logic power
-fell from 113.2 to 54.5 mW on the workload and from 81.1 to 16.2 mW at idle.
-Release 2.1 is **not signed off as a release**: `make signoff RELEASE=2.1`
-of a clean checkout was not run, and four of its own targets are missed by
-small amounts (hold at the fast corner of the link and the top, flat timing
-at SS and FF, 2 to 3 ps under +5 ps; the link's utilization, 65.1%; the
-tile's SLVT share, 8.7% against 7.6%). The figures below name their runs,
-all on the layouts of commit 39e9cf6 (flow runs r074 and r075).
+and then (doc/power.rst). `make signoff RELEASE=2.1` of a clean clone of
+its release commit 4405c58 (run s031, whole runs with `--record`) gave
+**SIGNOFF PASS** at `cre_lane_lp`, `cre_link_lp` and `cre_lp` with every
+level's power goal passing, and every own check passed. The tile's logic power fell from
+113.2 to 54.4 mW on the workload and from 81.1 to 16.2 mW at idle. Two
+of the release's own targets are not met, and stay listed: flat timing at
+SS, +3.3 ps on two of the link's CRC paths against +5 ps (the link alone
+reads them at +5.7 ps), and the link's utilization, 65.1% against the
+specification's 62% within 2 points and release 2.0's 63.8% plus one.
+The figures below name their runs, on the layouts of commit 8b6f673 (flow
+run r079), which the clean build of s031 reproduced.
 
 Release 2.0, the 1.50 GHz grade, is **signed off** at every level: whole
 runs with `--record` gave SIGNOFF PASS at `cre_lane_1500`, `cre_link_1500`
@@ -46,50 +47,53 @@ estimates; power is at the typical corner, sign-off's default.
 
 | target | release 2.1 target | release 2.1 | release 2.0 |
 |---|---|---|---|
-| function, cycle for cycle | locked bench 12 of 12 at 0.666 and 0.714 ns, two-state and four-state, every FIGURE at 0.666 ns equal to 2.0's | 12 of 12 at both periods in Verilator (s028 to s030 at 0.666 ns, the bench's runs at 0.714 ns) and four-state at 0.666 ns (`make lp-bench-sim4`, CI dry run on 39e9cf6); every figure equal | the same bench |
-| coverage and mutants | sign-off's bars | pass at every level (s028 to s030) | pass |
-| tile logic power, workload | at most 101.9 mW (10% below 2.0) | 54.5 mW, 51.9% below (s028 to s030) | 113.2 mW (p001, equal to s026) |
-| tile logic power, idle | at most 28.3 mW (25% of 2.0's workload) | 16.2 mW, 14.3% (p002) | 81.1 mW (p001) |
-| power_mw, workload | no level above 2.0 | lane 32.8, link 66.2, top 207.1 mW (goals pass) | 38.7, 81.1, 266.5 mW |
-| setup at SS | SIGNOFF PASS, at least +5 ps | lane +22.8, link +5.7, top +9.0 ps (s028 to s030) | +28.1, +15.4, +16.1 ps |
-| hold | at least +5 ps | lane +7.4, **link +4.7, top +2.7 ps** at FF | +9.3, +8.8, +10.2 ps |
-| flat timing | at least +5 ps at SS and FF | **setup +3.3 ps** (link's CRC paths), **hold +3.1 ps** (a W station's scan path) | +10.6, +9.1 ps |
-| two adjoining tiles | at least +5 ps | +136.2 ps at SS, +82.9 ps at FF | +144.3, +88.8 ps |
-| hand-off timing model | within 6 ps | 4.7 ps at SS, 3.1 ps at FF | 5.0, 3.8 ps |
-| outline and top pins | `[frozen]` to 2.0's | pass (s030, against release 1.2's DEF, to which release 2.0's were frozen) | |
-| utilization with spares | at most 2.0's plus one point | lane 65.1% (64.1%), **link 65.1% (63.8%)**, listed in `signoff/pending` | lane 64.1%, link 63.8% |
-| SLVT share of the tile | at most 7.6% | **8.7%** (lane 5.7%, link 13.2%, top 8.5%) | 7.6% |
-| spare plan | release 1.2's at every level, every register within 15 um | placed with the logic as in 2.0; worst register to its nearest cluster lane 13.1, link 13.4, top 13.3 um (`reg_clk` 8.5 um), the final stage's spare report of r074 and r075 | 12.9, 13.2, 13.4 um |
-| scan enable and test mode trees | built and repaired in the flow, worst slew and margin | lane 181.6/235.0 ps, link 261.1/256.4 ps, top 79.5/110.0 ps at SS (margins 58.9 ps and more, m002) | 27 to 36 ps margin |
-| clock trees | `make clock-measure` on the release's layouts | lane 205 to 227 ps, link 251 to 287 ps (spread 35.9 ps), tile 354 to 393 ps (m002) | 167 to 183, 228 to 257, 377 to 418 ps |
-| scan shift | every chain | lane and link clean; the top's 24 chains not run | clean |
-| equivalence, four-state reset | proved, pass | every level's final netlist proved equal to release 2.1's RTL (`make lp-equiv`) and sign-off's equiv and rtl checks; four-state reset check passes (both in the CI dry run on 39e9cf6) | |
-| `make signoff RELEASE=2.1` | SIGNOFF PASS and every own check, clean checkout | **not run** | s026 |
+| function, cycle for cycle | locked bench 12 of 12 at 0.666 and 0.714 ns, two-state and four-state, every FIGURE at 0.666 ns equal to 2.0's | 12 of 12 at 0.666 ns in Verilator at every level (s031) and at 0.714 ns (the bench's runs on the release's RTL, before s028), four-state 12 of 12 at 0.666 ns (`make lp-bench-sim4` in s031); every figure equal | the same bench |
+| coverage and mutants | sign-off's bars | pass at every level (s031): lines 100%, 100%, 99.6%; mutants lane 28/30 and 18/20, link 30/30 and 18/20, top 27/30 and 20/20 | pass |
+| tile logic power, workload | at most 101.9 mW (10% below 2.0) | 54.4 mW, 51.9% below (s031) | 113.2 mW (p001, equal to s026) |
+| tile logic power, idle | at most 28.3 mW (25% of 2.0's workload) | 16.2 mW, 14.3% (p003) | 81.1 mW (p001) |
+| power_mw, workload | no level above 2.0 | lane 32.8, link 66.2, top 207.1 mW (goals pass, s031) | 38.7, 81.1, 266.5 mW |
+| setup at SS | SIGNOFF PASS, at least +5 ps | lane +22.8, link +5.7, top +8.9 ps (s031) | +28.1, +15.4, +16.1 ps |
+| hold | at least +5 ps | lane +7.4, link +6.1, top +17.7 ps at FF (s031); before r076 the link read +4.7 and the top +2.7 ps (s029, s030) | +9.3, +8.8, +10.2 ps |
+| flat timing | at least +5 ps at SS and FF | **setup +3.3 ps** (two of the link's CRC paths, a listed miss), hold +6.4 ps (s031's own checks) | +10.6, +9.1 ps |
+| two adjoining tiles | at least +5 ps | +136.2 ps at SS, +82.9 ps at FF (s031) | +144.3, +88.8 ps |
+| hand-off timing model | within 6 ps | 4.7 ps at SS, 3.1 ps at FF (s031) | 5.0, 3.8 ps |
+| outline and top pins | `[frozen]` to 2.0's | pass (s031, against release 1.2's DEF, to which release 2.0's were frozen) | |
+| utilization with spares | at most 2.0's plus one point | lane 65.1% (64.1%), **link 65.1% (63.8%)**, a listed miss in `signoff/pending` | lane 64.1%, link 63.8% |
+| SLVT share of the tile | at most 7.6% | 7.3% (lane 5.1%, link 12.1%, top 5.4%; was 8.7% before r077) | 7.6% |
+| spare plan | release 1.2's at every level, every register within 15 um | placed with the logic as in 2.0; worst register to its nearest cluster lane 13.1, link 13.4, top 13.3 um (`reg_clk` 8.5 um), the final stage's spare reports of s031's build | 12.9, 13.2, 13.4 um |
+| scan enable and test mode trees | built and repaired in the flow, worst slew and margin | lane 181.6/235.0 ps, link 261.1/256.4 ps, top 79.5/110.0 ps at SS (margins 58.9 ps and more, m003 in s031) | 27 to 36 ps margin |
+| clock trees | `make clock-measure` on the release's layouts | lane 205 to 227 ps, link 251 to 287 ps (spread 35.9 ps), tile 354 to 393 ps (m003 in s031) | 167 to 183, 228 to 257, 377 to 418 ps |
+| scan shift | every chain | clean on all 32 chains: lane 4, link 4, top 24 (s031) | clean |
+| equivalence, four-state reset | proved, pass | every level's final netlist proved equal to release 2.1's RTL (`make lp-equiv` in s031) and sign-off's equiv and rtl checks; four-state reset check passes (s031) | |
+| `make signoff RELEASE=2.1` | SIGNOFF PASS and every own check, clean checkout | SIGNOFF PASS at every level and every own check passed (s031, a clean clone of 4405c58, 118 min) | s026 |
 
 ### Power of each level
 
 Milliwatts by sign-off's groups (leakage is part of each group); logic is
 `power_mw` less `macro_power_mw`. Release 2.0: run p001 on its layouts;
-release 2.1: s028 to s030 (workload) and p002 (idle, 9,150 to 10,550 ns of
-the registers run). `runs/p001-p002-power.rst` has the units.
+release 2.1: s031 (workload) and p003 (idle, 9,150 to 10,550 ns of the
+registers run), both in `make signoff RELEASE=2.1`.
+`runs/p001-p002-power.rst` has the units (of release 2.1's first layouts,
+p002).
 
 | level | window | release | power | clock | sequential | combinational | macro | logic |
 |---|---|---|---|---|---|---|---|---|
 | lane | workload | 2.0 | 38.704 | 2.661 | 7.253 | 2.030 | 26.759 | 11.945 |
-| lane | workload | 2.1 | 32.821 | 1.209 | 2.711 | 2.143 | 26.758 | 6.063 |
+| lane | workload | 2.1 | 32.818 | 1.209 | 2.711 | 2.140 | 26.758 | 6.060 |
 | lane | idle | 2.0 | 34.606 | 2.307 | 5.611 | 0.017 | 26.671 | 7.935 |
-| lane | idle | 2.1 | 27.912 | 0.655 | 0.566 | 0.021 | 26.671 | 1.241 |
+| lane | idle | 2.1 | 27.911 | 0.655 | 0.566 | 0.019 | 26.671 | 1.240 |
 | link | workload | 2.0 | 81.050 | 7.164 | 18.698 | 11.182 | 44.007 | 37.044 |
-| link | workload | 2.1 | 66.204 | 3.171 | 7.633 | 11.394 | 44.007 | 22.197 |
+| link | workload | 2.1 | 66.174 | 3.171 | 7.633 | 11.364 | 44.007 | 22.168 |
 | link | idle | 2.0 | 69.195 | 7.164 | 17.910 | 0.115 | 44.006 | 25.189 |
-| link | idle | 2.1 | 52.078 | 2.692 | 5.261 | 0.119 | 44.006 | 8.072 |
+| link | idle | 2.1 | 52.066 | 2.692 | 5.260 | 0.107 | 44.006 | 8.060 |
 | top | workload | 2.0 | 266.481 | 7.214 | 17.075 | 4.092 | 238.100 | 28.381 |
-| top | workload | 2.1 | 207.121 | 1.332 | 1.979 | 4.709 | 199.100 | 8.021 |
+| top | workload | 2.1 | 207.103 | 1.333 | 1.973 | 4.697 | 199.100 | 8.003 |
 | top | idle | 2.0 | 262.276 | 7.215 | 16.890 | 0.072 | 238.100 | 24.176 |
-| top | idle | 2.1 | 202.282 | 1.315 | 1.758 | 0.108 | 199.100 | 3.182 |
+| top | idle | 2.1 | 202.242 | 1.316 | 1.752 | 0.074 | 199.100 | 3.142 |
 
-The top's macro column holds the partitions at their own workload power
-(release 2.1: 32.9 and 66.3 mW, rounded up) and the monitor's 1.2 mW.
+The top's macro column holds the partitions at their first release 2.1
+workload power (s028, s029: 32.9 and 66.3 mW, rounded up; the release's
+link draws 66.174 mW) and the monitor's 1.2 mW.
 
 ## Release 2.0 and 1.2: targets and results
 
@@ -136,32 +140,43 @@ are estimates.
 
 ## Status
 
-Release 2.1's three levels each passed a whole sign-off run with
-`--record` (s028 `cre_lane_lp`, s029 `cre_link_lp`, s030 `cre_lp` with its
-`[frozen]` table, `levels` and goals), on the bench locked for the job, and
-its power targets pass (`make lp-power`). Its RTL is release 1.1's tree
-with `eco/2.1/rtl.patch`, whose reason is the measured breakdown of release
-2.0 (p001): every register but the adders' took the clock in every cycle.
-The gating plan was reviewed before the RTL (doc/design_review.rst, P1 to
-P6). Own checks run on its layouts: floorplan (the link's utilization is a
-listed miss), SLVT, flat timing, two tiles, the scan shift of the lane's and
-the link's chains, the hand-off views with `handoff-check`, the clock
-measure and the four-state bench. Open on release 2.1:
+Release 2.1 is signed off at 666 ps at every level: `make signoff
+RELEASE=2.1` of a clean clone of its release commit 4405c58 (s031) rebuilt
+releases 1.0 to 1.2 as its inputs and release 2.1's layouts, whose DEFs
+equal byte for byte those of flow run r079 (commit 8b6f673), and its whole runs with `--record` gave SIGNOFF PASS at
+`cre_lane_lp`, `cre_link_lp` and `cre_lp` (the top with its `[frozen]`
+table, `levels` and goals), on the bench locked for the job. Its own checks
+then passed: floorplan (the link's utilization a listed miss), SLVT,
+four-state reset, the scan shift of every chain, the slack gate, flat
+timing, two tiles, the four-state bench, the equivalence of every level's
+final netlist, the hand-off views with `handoff-check`, the power targets
+(`make lp-power`) and the clock measure. Its RTL is release 1.1's tree with
+`eco/2.1/rtl.patch`, whose reason is the measured breakdown of release 2.0
+(p001): every register but the adders' took the clock in every cycle. The
+gating plan was reviewed before the RTL (doc/design_review.rst, P1 to P6).
+Open on release 2.1:
 
-* `make signoff RELEASE=2.1` of a clean checkout was not run, nor the scan
-  shift of the top's 24 chains; the release is not signed off until they
-  pass.
-* Hold at FF is +4.7 ps at the link and +2.7 ps at the top against the
-  release's +5 ps, on scan paths between registers behind different clock
-  gates; flat timing is +3.3 ps at SS on the link's CRC paths and +3.1 ps at
-  FF on a W station's scan path. The link's hold repair at 5, 10 and 15 ps
-  gave 1.7, 4.7 and 4.0 ps, and the top's at 10 and 20 ps the same; every
-  change of the link moved the top by tens of picoseconds, so the release
-  keeps the best layouts (runs/r064-r075-release-2.1-layout.rst).
+* Flat timing at SS is +3.3 ps on two of the link's paths, from a register
+  that takes a pin (free clock) to the rx CRC and to the tx header behind a
+  gate, against the release's +5 ps; the link alone reads them at
+  +5.7 ps. The link's repair aims 20 ps inside the period and
+  reaches +2.0 ps in the flow, and each change that moved the link's views
+  moved the top by tens of picoseconds (r074, r076, r078), so the release
+  keeps r079's layouts (runs/r076-r079-release-2.1-slvt-hold.rst).
 * The link's utilization is 65.1% against the specification's 62% within 2
-  points and release 2.0's 63.8% plus one point (`signoff/pending`), and
-  the tile's SLVT share 8.7% against release 2.0's 7.6%; no build with
-  fewer cells was tried.
+  points and release 2.0's 63.8% plus one point (`signoff/pending`). It
+  holds 7,105 hold buffers against release 2.0's 3,454, since the gated
+  branches of its tree arrive later than the free registers that feed
+  them; a hold repair aimed at 5 ps in place of 10 ps left 6,903 and cost
+  setup (r080), and a link with other cells moves its views and the top
+  with them (r078). A tree that brings the gated and free branches closer
+  is the fix not yet tried.
+* Hold at FF had read +4.7 ps at the link and +2.7 ps at the top (s029,
+  s030): the SLVT swap that follows the routed hold repair gave the
+  launching registers of two scan paths an earlier clock-to-output. The
+  top now repairs hold once more after its swaps, and the link's SLVT
+  registers that launch a hold path under 8 ps take their LVT twin (r077,
+  r079).
 * The W FIFOs' gate opens on a burst that is requested or owes beats; with
   owed beats alone every run tried still passed, so no run shows that the
   request term is needed (doc/verification.rst).
@@ -214,7 +229,10 @@ top's grid against static IR, flat timing of one tile and of two adjoining
 tiles at SS and FF in both grades, the scan shift through the chains, the
 four-state reset check, the equivalence of every level of every release, the
 hand-off views of both grades, the sign-off of both grades at every level,
-and a measure of the clock trees of release 2.0 (`make clock-measure`).
+a measure of the clock trees of releases 2.0 and 2.1 (`make clock-measure`),
+and release 2.1's power recovery: the gates, the test trees' repair, the
+threshold swaps on the routed databases, its power measured on the
+workload and at idle, and its sign-off by `make signoff RELEASE=2.1`.
 
 Open and known weaknesses:
 
@@ -239,8 +257,13 @@ Open and known weaknesses:
   reads 3 to 9 ps above sign-off on the same pins because the flow's SPEF,
   which it reads, carries about 9% more capacitance than sign-off's own
   extraction of the same DEF (doc/grade_1500.rst).
-* `make signoff` of release 2.0 needs 32 GB of memory free for itself and
-  about 20 GB of free disk. In s026 (118 min, alone on a machine of 47 GB)
+* `make signoff` of release 2.1 or 2.0 needs 32 GB of memory free for
+  itself and about 20 GB of free disk. In s031 (release 2.1, 118 min,
+  7,098 s, on a machine of 47 GB with dry runs of CI beside it for 64 of
+  those minutes)
+  the clean build tree came to 19.1 GB, the machine's memory in use peaked
+  at 29.4 GB (sampled every 5 s), and the largest process was again the
+  top's scan shift compile, 28.9 GB. In s026 (118 min, alone on a machine of 47 GB)
   its clean build tree came to 18.2 GB, the machine's memory in use peaked
   at 29.8 GB (sampled every 5 s), and its largest process was the compile
   of the top's scan shift simulation's symbol table, 28.3 GB. That compile
@@ -259,21 +282,24 @@ Open and known weaknesses:
   the link's flow slack moved between -2.9 and +10.8 ps with small changes
   elsewhere; the measure times one layout and does not explain that.
   Release 2.1's runs record the link's flow and sign-off slack of each
-  build and what moved it (runs/r064-r075-release-2.1-layout.rst).
+  build and what moved it (runs/r064-r075-release-2.1-layout.rst,
+  runs/r076-r079-release-2.1-slvt-hold.rst).
 * Release 1.1's top `[frozen]` table starts from release 1.0's final
   netlist, since its top DEF is release 1.0's file and sign-off takes a start
   equal to the final DEF as no start (run s012); `make eco-top-same` stands in
   for placement and pins there.
 * The scan shift through all 24 chains of the final top netlist takes about
   an hour and runs in `make signoff`, not in CI, which shifts the
-  partitions' chains of release 2.0. On release 2.0 it passed in s022 and
-  s026.
+  partitions' chains of release 2.1. On release 2.0 it passed in s022 and
+  s026, on release 2.1 in s031.
 * `make signoff RELEASE=1.0` and `RELEASE=1.1` were not run on their own;
   `RELEASE=1.2` (s018) rebuilt their layouts as its inputs.
-* CI rebuilds the layouts of every release but runs the early sign-off,
-  scan, floorplan, SLVT and slack checks on release 2.0's tree alone, and
-  no longer runs `eco-top-same-selftest`; each earlier release keeps its
-  function and equivalence checks.
+* CI builds release 2.1's layouts alone and runs the early sign-off, scan,
+  floorplan, SLVT and slack checks on them; releases 1.0 to 2.0 keep their
+  function checks and the equivalence of their synthesized netlists, and
+  their layouts, final-netlist equivalence, slack gate, release 1.2's mask
+  comparison self-test and `eco-top-same-selftest` run only in `make
+  signoff RELEASE=...`.
 * Surviving mutants: none can be seen at the ports, and each is explained in
   `doc/verification.rst`; the top meets its mutant bar with nothing to spare
   (26 of 30). Sign-off's mutants run two-state, so a mutant of release 1.1's
@@ -319,8 +345,9 @@ Open and known weaknesses:
   now makes such a run once more, whole, and prints that it did, keeping
   the first log; a second failure, or any other, fails CI (`ci.mk`).
 * The ECO's patch finder matches nets by 4,096 random values; only the
-  equivalence proof of the patched lane makes the result sure, and CI runs
-  that proof on every landing.
+  equivalence proof of the patched lane makes the result sure. CI no
+  longer runs that proof (it proves the patched RTL's synthesized lane);
+  `make signoff RELEASE=1.1` and `RELEASE=1.2` do.
 
 ## Releases
 
@@ -330,7 +357,7 @@ Open and known weaknesses:
 | 1.1 | commit ea9c4e9 | functional ECO of `cre_lane`: a pass element registers an align shift of zero (`eco/1.1/rtl.patch`) | s013 (`make signoff` of a clean checkout: `cre_lane_eco`, `cre_link`, `cre_eco`), s014 (`--release`), s011, s012 | `make signoff RELEASE=1.1` |
 | 1.2 | commit e9efda9 | spare cells at every level of release 1.1 (`eco/1.2/spares.tcl`, `flow/lib/spares.tcl`); no RTL change | s016 (`cre_lane_spares`, `cre_link_spares`, `cre_spares`, and the metal-only run `cre_lane_metal`), s017 (`make signoff` of a clean checkout), s018 (`make signoff RELEASE=1.2` of a clean clone of 26f67c4) | `make signoff RELEASE=1.2` |
 | 2.0 | commit b3dc678 (layouts of a4c9c75) | the 1.50 GHz grade: release 1.1's RTL built afresh at 666 ps in release 1.2's outline and pins, stations held below their lanes, release 1.2's spare plan placed with the logic, SLVT on routed paths within 15 ps, the link's scan enable drivers over 290 ps on SLVT (`flow/grade.mk`, `flow/grade_1500/`); no RTL change; the testbench's `reset_traffic` and `ring_gbps` mended, the goal of 96.0 GB/s | s026 (`make signoff` of a clean checkout of b3dc678), s023 (lane), s024 (link) and s025 (top), whole runs with `--record`: SIGNOFF PASS at every level; flow runs r061 (lane, top) and r063 (link); s019, s020 and s022 on a4c9c75 with the bench of 0394c34: SIGNOFF OPEN on its `reset_traffic` race | `make signoff` (RELEASE=2.0) |
-| 2.1 | not signed off as a release; whole runs on commit 39e9cf6's layouts (runs r074 and r075), which a clean build of that commit reproduces byte for byte | power recovery of the 1.50 GHz grade: clock gates on the register groups that load only now and then (`eco/2.1/rtl.patch` on release 1.1's tree, doc/power.rst), built afresh at 666 ps in release 2.0's outline and pins with the test trees repaired in the flow and the trees built without skew on purpose (`flow/power.mk`, `flow/grade_lp/`) | s028 (lane), s029 (link), s030 (top), whole runs with `--record`: SIGNOFF PASS at every level; p001 and p002 (power); m002 (clock trees); `make signoff RELEASE=2.1` not run | `make signoff` (RELEASE=2.1) |
+| 2.1 | commit 4405c58 (layouts of flow run r079, commit 8b6f673) | power recovery of the 1.50 GHz grade: clock gates on the register groups that load only now and then (`eco/2.1/rtl.patch` on release 1.1's tree, doc/power.rst), built afresh at 666 ps in release 2.0's outline and pins with the test trees repaired in the flow, the trees built without skew on purpose, SLVT cells with 60 ps of slack turned to LVT and hold repaired after the swaps (`flow/power.mk`, `flow/grade_lp/`, `flow/lib/vt_swap.tcl`) | s031 (`make signoff RELEASE=2.1` of a clean clone of 4405c58, whole runs with `--record`): SIGNOFF PASS at every level and every own check; s028 to s030 on r074 and r075; p001, p003 (power); m003 (clock trees) | `make signoff` (RELEASE=2.1) |
 
 `rtl/` stays as release 1.0 had it, and the constraints and flow build
 release 1.0's layout unless a grade's settings are given, so the base build
@@ -379,23 +406,32 @@ checks on every configuration of every release (1.0: `cre_lane`,
 `cre_link`, `cre`; 1.1: `cre_lane_eco`, `cre_eco`; 1.2: `cre_lane_spares`,
 `cre_link_spares`, `cre_spares` and the metal-only `cre_lane_metal`; 2.0:
 `cre_lane_1500`, `cre_link_1500`, `cre_1500`; 2.1: `cre_lane_lp`,
-`cre_link_lp`, `cre_lp`), three at a time. They build every release's
-layouts from committed files, releases 1.0 to 1.2 with the metal-only run in
-one make and releases 2.0 and 2.1 in one each beside it, and prove the last
-netlist of every level of every release equal to its RTL. On release 2.1's
-tree alone they run the early sign-off check of each placed level, the
-project's own floorplan, SLVT, scan shift (lane and link) and slack checks,
-and the four-state reset check and four-state bench of releases 2.0 and 2.1,
-with the self-tests. For release 2.1 CI thus covers the function checks,
-the layouts to GDS at every level, equivalence and the own checks but the
-top's scan shift; for releases 1.0 to 2.0, the function checks, the layouts
-and equivalence. A dry run of `.ci/run` on a clean clone of
-commit 39e9cf6 passed in 45 min (2,680 s), nearly alone on the machine,
-within the 45 min that release 2.1 allows and over the 30 min aim; its
-clean build gave release 2.1's three DEFs byte for byte equal to those that
-s028 to s030 signed off, and release 2.0's equal to its release layouts.
-Earlier, CI passed on the landing of commit b453d9e in 41 min and a dry run
-on commit 76e5ce4 in 40 min, before release 2.1's layouts were added.
+`cre_link_lp`, `cre_lp`), three at a time. They build release 2.1's layouts
+from committed files and prove the final netlist of each of its levels
+equal to its RTL. Of the earlier releases they build only the synthesized
+netlists and prove those equal to their RTL: release 1.0's three levels,
+release 1.1's patched lane and release 2.0's three levels (release 1.2 has
+release 1.1's RTL and netlists, its spare cells coming in after
+placement). On release 2.1's tree they run the early sign-off check of each
+placed level, the project's own floorplan, SLVT, scan shift (lane and link)
+and slack checks, and the four-state reset check and four-state bench of
+releases 2.0 and 2.1, with the self-tests. For release 2.1 CI thus covers
+the function checks, the layouts to GDS at every level, equivalence and the
+own checks but the top's scan shift; for releases 1.0 to 2.0, the function
+checks and the equivalence of their synthesized netlists. Their layouts,
+the equivalence of their final netlists (the lane's functional ECO of
+release 1.1 among them), their own checks and their sign-off are left to
+`make signoff RELEASE=...`. `.ci/run` stops at once if less than 20 GB are
+free where it builds. A dry run of `.ci/run` on a clean clone of commit
+be5a4d2, which runs the function checks beside the layouts, passed in
+35 min (2,116 s), within the 45 min that release 2.1 allows and over the
+30 min aim, its build tree taking 6.7 GB; `make signoff` (s031) ran beside
+it for its first 14 minutes. A dry run of 4405c58, whose CI ran the
+function checks before the layouts, passed in 42 min (2,496 s) with s031
+beside it throughout. The landing of bdb3762 had stopped
+after 25 min with no space left on the device, when CI still built every
+release's layouts (about 16 GB); a dry run of that CI on a clean clone of
+commit 39e9cf6 had passed in 45 min (2,680 s).
 Other targets:
 
 | target | what it does |
