@@ -99,5 +99,18 @@ alone on a clone of be5a4d2, aimed its hold repair behind the tree and on
 the routes at 5 ps in place of 10 ps, and the eco stage's at 8 ps. It left
 6,903 hold buffers, took the design area from 15,342 to 15,312 um2 (0.1
 point of the core) and the flow's slack to -3.7 ps setup and +3.1 ps hold,
-so it was not kept. The hold buffers follow the tree's spread between
-gated and free registers (35.9 ps, m003), not the margin.
+so it was not kept.
+
+Where the hold buffers sit, counted from the final netlists by the
+register pin that each chain of hold buffers ends on (a buffer may reach
+several): in release 2.0's link 447 scan inputs, 1,888 data pins and
+1,119 logic pins; in release 2.1's, 2,726 scan inputs, 2,276 data pins and
+2,187 logic pins. The scan inputs of the rx buffer entries alone take
+1,443 (release 2.0: 39), the send queue's 428 (101), the tx output
+registers' 253 (135) and the issue bus's 197 (31). The chains are stitched
+by place, so a chain runs from registers behind one gate, or on the free
+clock, to registers behind another, and in shift mode those hops hold as
+far apart as the branches arrive. Stitching the chains within each gate's
+group first is the fix that this record leaves for a later build; it
+changes every level's chains and the link's views, so the top has to close
+again after it.

@@ -165,12 +165,14 @@ Open on release 2.1:
   keeps r079's layouts (runs/r076-r079-release-2.1-slvt-hold.rst).
 * The link's utilization is 65.1% against the specification's 62% within 2
   points and release 2.0's 63.8% plus one point (`signoff/pending`). It
-  holds 7,105 hold buffers against release 2.0's 3,454, since the gated
-  branches of its tree arrive later than the free registers that feed
-  them; a hold repair aimed at 5 ps in place of 10 ps left 6,903 and cost
-  setup (r080), and a link with other cells moves its views and the top
-  with them (r078). A tree that brings the gated and free branches closer
-  is the fix not yet tried.
+  holds 7,105 hold buffers against release 2.0's 3,454; most of the new
+  ones sit ahead of scan inputs where a chain, stitched by place, hops
+  between registers behind different gates (the rx buffer entries' alone
+  take 1,443, against 39). A hold repair aimed at 5 ps in place of 10 ps
+  left 6,903 and cost setup (r080), and a link with other cells moves its
+  views and the top with them (r078). Stitching the chains within each
+  gate's group is the fix not yet tried
+  (runs/r076-r079-release-2.1-slvt-hold.rst).
 * Hold at FF had read +4.7 ps at the link and +2.7 ps at the top (s029,
   s030): the SLVT swap that follows the routed hold repair gave the
   launching registers of two scan paths an earlier clock-to-output. The
