@@ -101,7 +101,8 @@ the routes at 5 ps in place of 10 ps, and the eco stage's at 8 ps. It left
 point of the core) and the flow's slack to -3.7 ps setup and +3.1 ps hold,
 so it was not kept.
 
-Where the hold buffers sit, counted from the final netlists by the
+Where the hold buffers sit, counted by ``scripts/hold_buffers.py`` from the
+final netlists (release 2.0 of a4c9c75's layout, release 2.1 of r079) by the
 register pin that each chain of hold buffers ends on (a buffer may reach
 several): in release 2.0's link 447 scan inputs, 1,888 data pins and
 1,119 logic pins; in release 2.1's, 2,726 scan inputs, 2,276 data pins and
