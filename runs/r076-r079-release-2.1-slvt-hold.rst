@@ -111,7 +111,15 @@ several): in release 2.0's link 447 scan inputs, 1,888 data pins and
 registers' 253 (135) and the issue bus's 197 (31). The chains are stitched
 by place, so a chain runs from registers behind one gate, or on the free
 clock, to registers behind another, and in shift mode those hops hold as
-far apart as the branches arrive. Stitching the chains within each gate's
-group first is the fix that this record leaves for a later build; it
-changes every level's chains and the link's views, so the top has to close
-again after it.
+far apart as the branches arrive.
+
+r081, a second scratch build of the link alone, walked each chain's stripe
+one clock net at a time (the registers behind one gate, or on the free
+clock, in a snake of their own). The link then held 5,366 hold buffers,
+550 of them ending on scan inputs, and the flow read +11.7 ps setup and
++11.0 ps hold against r079's +2.0 and +6.4 ps. The design area fell only
+from 15,342 to 15,321 um2, since a hold buffer is small and the repair
+that aims 20 ps inside the period spent more elsewhere (SLVT 15.3%
+against 12.1%). It changes the chains and the link's views, so the top
+has to close again after it, and release 2.1's sign-off (s031) was
+already made; it is left for a later build, with its sign-off.

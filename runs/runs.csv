@@ -134,3 +134,4 @@ s031,cre,signoff,+8.9,0.0,+17.7,not measured,0,7677.6,4405c58,make signoff RELEA
 p003,tile,power,not timed,not timed,not timed,not measured,not run,not measured,4405c58,release 2.1 power in s031: logic 54.41 mW workload (51.9% below 2.0) 16.16 mW idle (14.3% of 2.0's workload); idle lane 1.240 link 8.060 top 3.142
 m003,tile,clock,not timed,not timed,not timed,not measured,not run,not measured,4405c58,clock measure of release 2.1 in s031: lane 205-227 link 251-287 (spread 35.9) tile 354-393 ps at SS; scan enable and test mode trees 58.9 ps margin or more
 r080,cre_link,final,-3.7,not measured,+3.1,not measured,0,not measured,uncommitted on be5a4d2,scratch clone: hold repair behind the tree and on routes at 5 ps (was 10) and 8 ps in the eco stage; 6903 hold buffers against 7105; design area 15312 against 15342 um2; taken back
+r081,cre_link,final,+11.7,0.0,+11.0,not measured,0,not measured,uncommitted on caf23c8,scratch clone: each chain stripe walked one clock gate's group at a time (scan_group_by_gate); 5366 hold buffers against 7105 (scan inputs 550 against 2726); design area 15321 against 15342 um2; SLVT 15.3%; top not built

@@ -170,8 +170,11 @@ Open on release 2.1:
   between registers behind different gates (the rx buffer entries' alone
   take 1,443, against 39). A hold repair aimed at 5 ps in place of 10 ps
   left 6,903 and cost setup (r080), and a link with other cells moves its
-  views and the top with them (r078). Stitching the chains within each
-  gate's group is the fix not yet tried
+  views and the top with them (r078). Hold buffers are small, so they are
+  only part of it: a scratch build of the link whose chains walk one
+  gate's group at a time (r081) left 5,366 of them, and read +11.7 ps of
+  setup and +11.0 ps of hold in the flow, but its design area fell by
+  only 21 um2; it has not been built with the top or signed off
   (runs/r076-r079-release-2.1-slvt-hold.rst).
 * Hold at FF had read +4.7 ps at the link and +2.7 ps at the top (s029,
   s030): the SLVT swap that follows the routed hold repair gave the
