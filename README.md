@@ -465,7 +465,7 @@ Other targets:
 | `make lp`, `lp-<target>` | release 2.1 in `build/r2.1/`, and any base target on that tree (`lp-flat-timing`, `lp-two-tile`, `lp-scan-shift`, `lp-check-floorplan-all`) |
 | `make lp-equiv`, `lp-handoff`, `lp-bench-sim4`, `lp-power` | release 2.1's equivalence, hand-off views, four-state bench at 0.666 ns, and its idle power runs with the tile's power targets (after the whole sign-off runs) |
 | `make clock-measure` | insertion delay, global skew and the timer's skew of each clock, and the slew of the scan enable and test mode trees, of each level and the tile flat at 666 ps, SS and FF, on release 2.0's tree (`CLOCK_BUILD` for another) |
-| `make signoff` | every level of release 2.1 rebuilt and signed off, one at a time, then the own checks, flat timing, the two-tile run, the four-state runs, the equivalence checks, the hand-off, the power targets and the clock measure; `RELEASE=2.0`, `1.2`, `1.1` or `1.0` signs off an earlier release |
+| `make signoff` | every level of release 2.1 rebuilt and signed off, one at a time, then the own checks, flat timing, the two-tile run, the four-state runs, the equivalence checks, the hand-off, the power targets and the clock measure; `RELEASE=2.0`, `1.2`, `1.1` or `1.0` signs off an earlier release, and `SIGNOFF_RUN_ARGS=--record` passes options to its whole runs |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS counts), the team's synthesis, layout,
