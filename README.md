@@ -428,10 +428,10 @@ the equivalence of their final netlists (the lane's functional ECO of
 release 1.1 among them), their own checks and their sign-off are left to
 `make signoff RELEASE=...`. `.ci/run` stops at once if less than 20 GB are
 free where it builds. A dry run of `.ci/run` on a clean clone of commit
-be5a4d2, which runs the function checks beside the layouts, passed in
-35 min (2,116 s), within the 45 min that release 2.1 allows and over the
-30 min aim, its build tree taking 6.7 GB; `make signoff` (s031) ran beside
-it for its first 14 minutes. A dry run of 4405c58, whose CI ran the
+4e9e35b, alone on the machine, passed in 35 min (2,110 s), within the 45
+min that release 2.1 allows and over the 30 min aim, its build tree taking
+6.7 GB; one on be5a4d2, with `make signoff` (s031) beside it for its first
+14 minutes, took 2,116 s. A dry run of 4405c58, whose CI ran the
 function checks before the layouts, passed in 42 min (2,496 s) with s031
 beside it throughout. The landing of bdb3762 had stopped
 after 25 min with no space left on the device, when CI still built every
