@@ -233,10 +233,17 @@ gates in the RTL carry their fixes.
        prover can model the level.
      - sign-off's mutants at every level
    * - P6
-     - Data pins now hold the last transfer's value between transfers, and
-       may be unknown after reset, which the interface specification does not
-       say.
+     - The gates change what data pins show between transfers and after
+       reset, which the interface specification does not say.
      - minor
-     - The interface specification says it, after the port table.
+     - The interface specification says after the port table that a data
+       pin carries meaning only while its valid is high, and may change or
+       be unknown in between and after a reset. The power plan gives each
+       pin: ``tx_header`` and ``tx_data`` load in every cycle, ``axi_wdata``
+       and ``axi_wstrb`` switch between two presented registers with each
+       beat taken, the issue bus loads in every cycle of a step record, the
+       lanes' operand data follow ``axi_rdata``, their send and store data
+       load with every sum, and ``wr_req_block`` follows the issue stage
+       while no write request waits.
      - doc/interface.rst; the four-state reset check, whose list of control
        outputs holds no data pin

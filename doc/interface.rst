@@ -28,7 +28,8 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.40 GHz (714 ps)
+     - core clock, 1.40 GHz (714 ps) in releases 1.0 to 1.2, 1.50 GHz
+       (666 ps) from release 2.0
    * - ``core_rst_n``
      - in
      - 1
@@ -139,9 +140,8 @@ Ports
      - 24 scan chains
 
 The data and header outputs (``tx_header``, ``tx_data``, ``axi_wdata``,
-``axi_wstrb``) carry meaning only while their
-valid is high. In between they hold the last transfer's value, and after a
-reset they may be unknown until the first transfer. The same holds at the
+``axi_wstrb``) carry meaning only while their valid is high, and may change
+or be unknown in between and after a reset. The same holds at the
 partitions' pins for the issue, operand, send and store data.
 
 Data layout
@@ -154,7 +154,7 @@ scratchpad (AXI4 little-endian order). Element ``e`` of a flit is
 (16 elements). Reduce lane ``k`` owns ``data[128k+127:128k]``.
 
 A chunk is 128 flits (8 KB). Flit ``i`` of chunk ``j`` of a descriptor lies at
-``address + 8192 j + 64 i``.
+``address + 8192 j + 64 i``. Addresses wrap modulo 2^32.
 
 Arithmetic
 ----------
@@ -206,7 +206,8 @@ treats the other's signal falling as the link going down.
   credit, and each flit spends one credit. The receive buffer has 8 entries,
   and each flit that leaves it returns one credit as a one-cycle pulse.
 * A flit that arrives while the receive buffer is full, or while the link is
-  down, is discarded and sets ``ERROR.rx_overrun``.
+  down, is discarded and sets ``ERROR.rx_overrun``, except while the tile is
+  stopped, when flits still on the wires are discarded without it.
 
 Once ``ready`` or ``active`` falls, it stays low for at least 16 cycles,
 longer than the link's round trip. Every flit and credit pulse sent before the
@@ -368,7 +369,8 @@ then chunk 1 of every descriptor, and so on. Within a chunk, flits run from 0
 to 127. This order of (chunk, descriptor, flit) is the issue order. When the
 last flit of the group has been issued, every send has left the tx port and
 every write has its response, the group's descriptors leave the queue,
-``IRQ_STATUS.group_done`` is set and the next group may start.
+``IRQ_STATUS.group_done`` is set and the next group may start. Clearing
+``CONTROL.run`` starts no new group, and the active group runs to its end.
 
 Flits are issued strictly in issue order. Sends leave the tx port in issue
 order, and writes are issued in issue order. Operand reads run ahead of issue
@@ -380,8 +382,9 @@ write issued for them has its response. This is how a step that reads data an
 earlier step stored sees the stored data.
 
 A descriptor with the interrupt flag sets ``IRQ_STATUS.step_done`` once its
-last chunk has been issued, every send of it has left the tx port and every
-write of it has its response. Several such events may set the bit once.
+last chunk has been issued, every send issued up to its last flit has left
+the tx port and every write issued up to it has its response, earlier steps'
+included. Several such events may set the bit once.
 
 Results that a step stores may overlap the operands of a later step only
 behind a fence. Without a fence the order of a read and an earlier write to
@@ -408,8 +411,9 @@ AXI4 manager
   apart from the first 6 edges after reset given in `Resets`_, because
   staging slots are reserved before a read is issued.
 * ``RRESP`` or ``BRESP`` of SLVERR or DECERR sets ``ERROR.axi_read`` or
-  ``ERROR.axi_write``. The beat's data are used as delivered, and the group
-  goes on, so the ring stays framed.
+  ``ERROR.axi_write``, also for a burst that completes after a stop. The
+  beat's data are used as delivered, and the group goes on, so the ring
+  stays framed.
 * Outstanding reads are limited by the 512 staging slots of each lane (32
   bursts), and outstanding writes by the 16 write-station entries of each lane.
 * ``core_rst_n`` is the port's ARESETn. The scratchpad port is reset with it,
@@ -491,7 +495,7 @@ bits are cleared by writing 1.
      - 0
      - [0] run; [1] restart, write 1 to leave the stopped state, reads 0;
        [2] clear_queue, write 1 to empty the descriptor queue while no group
-       is active, reads 0
+       is active, acts before a run or restart written with it, reads 0
    * - 0x02
      - STATUS
      - RO
@@ -556,7 +560,9 @@ bits are cleared by writing 1.
      - MONITOR
      - RO
      - 0
-     - [7:0] droop code; [15:8] temperature code (last captured); [16] throttle active
+     - [7:0] droop code; [15:8] temperature code; [16] throttle active.
+       Both codes are captured in every cycle, and may take any value while
+       the monitor enable (MONITOR_CONTROL[0]) is clear.
    * - 0x43
      - MONITOR_CONTROL
      - RW
@@ -577,7 +583,8 @@ Errors and the stopped state
 The tile stops on ``rx_header``, ``bad_descriptor``, and on the loss of either
 ring link while a group is active (``rx_link_lost``, ``tx_link_lost``). A link
 is lost when it goes down while a group is active, whether or not a chunk is in
-progress.
+progress. A stop records in ERROR the causes seen up to the cycle in which
+the tile stops, and links that fall after it record nothing.
 
 When the tile stops it issues no more flits, drops ``rx_ready`` and
 ``tx_active`` at once, and keeps them low until software restarts it. The drop
@@ -588,7 +595,8 @@ completed, and their beats not yet presented on the W channel go out with
 ``axi_wstrb`` all zero. Reads already issued complete and their data are
 discarded. The receive buffer, the send queue, the staging banks and the write
 stations are emptied, and the active group is abandoned, with its descriptors
-left in the queue. STATUS.drained is set when no AXI4 transfer is outstanding.
+left in the queue. STATUS.drained is set once no AXI4 transfer is
+outstanding, and no earlier than 16 cycles after the stop.
 
 Writing CONTROL.restart while STATUS.stopped and STATUS.drained are set
 leaves the stopped state. ``rx_ready`` and ``tx_active`` rise, the links come

@@ -373,15 +373,55 @@ condition is high at idle; the sequencer, descriptor queue, read-ahead and
 register blocks, which are small; the register node on ``reg_clk``; and
 every synchronizer.
 
-Data registers that loaded in every cycle (the input, pipeline and output
-data registers above) now load only with their valid, and hold their value
-in between. Nothing reads them without their valid, so every output that a
-valid qualifies is unchanged in every cycle. Data pins between transfers
-(``tx_data`` with ``tx_valid`` low, and the partitions' issue, operand, send
-and store data) keep the last transfer's value instead of following the
-pipeline, as the interface specification states. In a PUT step the lanes
-ignore the issue bus's ring data, which now holds the last accepted ring
-flit where release 2.0 showed the receive input.
+The gated data registers load with their valid, or with a registered
+superset of it, and keep their value otherwise. Nothing reads them without
+their valid, so every output that a valid qualifies is the same as in
+release 2.0 in every cycle. A data pin carries meaning only while its valid
+is high, as the interface specification states. In between, the pins of
+release 2.1's RTL behave as follows:
+
+.. list-table:: Data pins between transfers
+   :header-rows: 1
+   :widths: 30 70
+
+   * - pins
+     - between transfers
+   * - ``tx_header``, ``tx_data``
+     - The tx output registers load in every cycle, so the pins change
+       between flits and in the cycle after the last flit. Between flits
+       ``tx_data`` shows the send queue's head slot, which is unknown in
+       four-state simulation until a flit has been read into it.
+   * - ``axi_wdata``, ``axi_wstrb``
+     - Each lane's slice is driven by one of its W station's two presented
+       registers, and the pins switch to the other register with every beat
+       taken, so they change in the cycle after the last W beat. A presented
+       register loads only with a beat. Its data are unknown after reset
+       until its first beat, and its strobes reset to zero.
+   * - link to lanes, the issue bus (``issue_op``, ``issue_fp32``,
+       ``issue_slot``, ``issue_to_send``, ``issue_to_store``,
+       ``issue_data``)
+     - Each lane's copy loads in every cycle while the issue stage holds a
+       step record, so it changes between issues, and keeps its value
+       between records. ``issue_data`` then shows the receive head (a
+       buffered flit, or the receive input register while the buffer is
+       empty), also in a PUT step, where the lanes ignore it. The bus is
+       unknown after reset until the first record.
+   * - top to lanes, ``operand_data``
+     - The R stations' data registers take ``axi_rdata`` in every cycle, so
+       the pins follow the R channel one cycle later whether or not a beat
+       is taken.
+   * - lanes to link and top, ``send_data``, ``store_data``
+     - Both are driven by the lane's result register, which loads with every
+       sum (``valid_4``). Each output therefore also changes for a sum that
+       goes only to the other one or that a stop discards, and, with fewer
+       than eight adders, with each pass of a slice. Between sums the
+       register keeps its value, and it is unknown after reset until the
+       first sum.
+   * - link to top, ``rd_req_block``, ``wr_req_block``, ``csr_rdata``
+     - ``rd_req_block`` loads only with a new read request, and
+       ``csr_rdata`` at the end of each register access, and both keep their
+       value in between. ``wr_req_block`` loads in every cycle in which no
+       write request waits, so it changes while ``wr_req_valid`` is low.
 
 Each gate has an assertion beside it, checked in every bench run. Where the
 registers keep their own load condition, it states that the condition,

@@ -50,6 +50,14 @@ spare cells at every level, for metal-only fixes (doc/spares.rst). Release
        in the flow and the trees built without skew on purpose
      - ``cre_lane_lp``, ``cre_link_lp``, ``cre_lp``, and the idle power runs
        of ``*_lp_idle`` (runs in the README and ``runs/``)
+   * - 2.2
+     - the commit that the README names
+     - the interface specification corrected where it was false of the
+       design and completed where it was open, with the data pins between
+       transfers in the power plan and the design review; no RTL, flow or
+       layout change
+     - none of its own: its RTL and layouts are release 2.1's, signed off
+       by that release's runs
 
 Rebuilding a release
 --------------------

@@ -730,8 +730,6 @@ Choices where the specification is open
 * ``STATUS`` resets to 0, but drained and the two link-up bits follow the
   port at once. The bench leaves those three bits out of the reset value and
   checks the link bits separately.
-* ``MONITOR`` resets to 0 but shows the last captured codes. The bench expects
-  the stimulus codes a few cycles after reset.
 * The forwarding delay "1 to 3 cycles after it has taken the last word in"
   may count from the edge that takes the word or from the cycle after it. The
   bench accepts 1 to 4 cycles from the cycle in which the last word is at the
@@ -744,8 +742,6 @@ Choices where the specification is open
 * "At once" for the stop has no cycle count. The bench allows 4 cycles from
   the neighbor's level change at our pins to our level falling on the other
   link.
-* Whether a tile's own stop on rx_header also records a lost link is not
-  said. The header cases accept either.
 * The specification does not order step_done and group_done when both
   fall due on the same response. After group_done of a group with an
   interrupting descriptor, the bench reads ``IRQ_STATUS`` once more before
