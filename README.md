@@ -8,11 +8,18 @@ or both, at one 64-byte flit per cycle. It is built as a top level (`cre`), a
 link partition (`cre_link`) and four copies of a reduce lane (`cre_lane`),
 with 22 SRAMs and a droop and temperature monitor macro. It comes in two
 speed grades: 1.40 GHz (89.6 GB/s a ring link, releases 1.0 to 1.2) and
-1.50 GHz (96.0 GB/s, releases 2.0 and 2.1).
+1.50 GHz (96.0 GB/s, releases 2.0 to 2.2).
 
 ![release 2.1, the routed top level, 365.040 x 243.540 um](runs/pictures/cre_lp_final.png)
 
-The current release is 2.1, the power recovery of the 1.50 GHz grade:
+The current release is 2.2, which corrects the interface specification
+(doc/interface.rst) where it was false of the design and settles eight
+rules that it left open: the data pins between transfers, the step_done
+snapshot, both grades' clock, and rules on the stopped state, the queue,
+addresses and the monitor codes (commit 619fa7c). Only documents change,
+so its RTL, layouts and sign-off are release 2.1's.
+
+Release 2.1 is the power recovery of the 1.50 GHz grade:
 release 2.0's function cycle for cycle at the same 666 ps period, outline
 and top pins, with clock gates on the register groups that load only now
 and then (doc/power.rst). `make signoff RELEASE=2.1` of a clean clone of
@@ -363,6 +370,7 @@ Open and known weaknesses:
 | 1.2 | commit e9efda9 | spare cells at every level of release 1.1 (`eco/1.2/spares.tcl`, `flow/lib/spares.tcl`); no RTL change | s016 (`cre_lane_spares`, `cre_link_spares`, `cre_spares`, and the metal-only run `cre_lane_metal`), s017 (`make signoff` of a clean checkout), s018 (`make signoff RELEASE=1.2` of a clean clone of 26f67c4) | `make signoff RELEASE=1.2` |
 | 2.0 | commit b3dc678 (layouts of a4c9c75) | the 1.50 GHz grade: release 1.1's RTL built afresh at 666 ps in release 1.2's outline and pins, stations held below their lanes, release 1.2's spare plan placed with the logic, SLVT on routed paths within 15 ps, the link's scan enable drivers over 290 ps on SLVT (`flow/grade.mk`, `flow/grade_1500/`); no RTL change; the testbench's `reset_traffic` and `ring_gbps` mended, the goal of 96.0 GB/s | s026 (`make signoff` of a clean checkout of b3dc678), s023 (lane), s024 (link) and s025 (top), whole runs with `--record`: SIGNOFF PASS at every level; flow runs r061 (lane, top) and r063 (link); s019, s020 and s022 on a4c9c75 with the bench of 0394c34: SIGNOFF OPEN on its `reset_traffic` race | `make signoff` (RELEASE=2.0) |
 | 2.1 | commit 4405c58 (layouts of flow run r079, commit 8b6f673) | power recovery of the 1.50 GHz grade: clock gates on the register groups that load only now and then (`eco/2.1/rtl.patch` on release 1.1's tree, doc/power.rst), built afresh at 666 ps in release 2.0's outline and pins with the test trees repaired in the flow, the trees built without skew on purpose, SLVT cells with 60 ps of slack turned to LVT and hold repaired after the swaps (`flow/power.mk`, `flow/grade_lp/`, `flow/lib/vt_swap.tcl`) | s031 (`make signoff RELEASE=2.1` of a clean clone of 4405c58, whole runs with `--record`): SIGNOFF PASS at every level and every own check; s028 to s030 on r074 and r075; p001, p003 (power); m003 (clock trees) | `make signoff` (RELEASE=2.1) |
+| 2.2 | commit 619fa7c | the interface specification corrected and completed: data pins carry meaning only while their valid is high, the step_done snapshot, both grades in the `core_clk` row, `rx_overrun` while stopped, clearing run, clear_queue with run or restart, address wrap, the monitor capture, error responses after a stop, STATUS.drained, the causes a stop records; the power plan and the design review say what each data pin does between transfers; no RTL, flow or layout change | none of its own: its design and layouts are release 2.1's, signed off by s031 | `make signoff` (RELEASE=2.1) |
 
 `rtl/` stays as release 1.0 had it, and the constraints and flow build
 release 1.0's layout unless a grade's settings are given, so the base build
