@@ -81,6 +81,8 @@ case_lane_sparse = $(PYTHON) scripts/check_floorplan.py cre_lane $(CASES)/floorp
   $(CASE_LEFS) --settings $(CASES)/floorplan_settings_good.tcl
 case_top = $(PYTHON) scripts/check_floorplan.py cre $(CASES)/floorplan_top_$(1).def --mode $(2) \
   $(CASE_LEFS) --partition cre_lane=$(CASES)/floorplan_lane_$(1).def
+case_sdc = $(PYTHON) scripts/check_sdc_budgets.py --level tile=$(CASES)/sdc_budgets/tile.toml \
+  --sdc-dir $(CASES)/sdc_budgets/$(1) --modes func --corners $(2)
 SELFTEST_LOG = $(CHECKS_DIR)/selftest.log
 
 # $(1) name, $(2) command
@@ -119,4 +121,8 @@ checks-selftest:
 	$(call expect_pass,xprop reset flop,$(call xprop_run,rtl/cre_pkg.sv $(CASES)/xprop_reset_cre.sv,xprop_reset))
 	$(call expect_fail,xprop unreset flop,$(call xprop_run,rtl/cre_pkg.sv $(CASES)/xprop_unreset_cre.sv,xprop_unreset),\
 	  'rx_credit unknown')
+	$(call expect_pass,hand-off SDC budgets,$(call case_sdc,good,ss ff))
+	$(call expect_fail,hand-off SDC with repair margins,$(call case_sdc,bad,ss ff),\
+	  'axi_awvalid -max 315 ps. budget 270 ps' 'axi_rdata.0. -min -20 ps' 'differs between corners')
+	$(call expect_fail,hand-off SDC missing,$(call case_sdc,good,ss tt),'tile func tt: .*No such file')
 	@echo "checks-selftest: PASS"
