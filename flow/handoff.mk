@@ -23,6 +23,13 @@ define handoff_session
 	  || { tail -30 $(abspath $(HANDOFF))/logs/$(notdir $@).log; exit 1; }
 endef
 
+# With HANDOFF_SDC_CONFIGS (LEVEL=CONFIG for each level), a level's SDC is
+# written with the variables of the sign-off mode, which set the budgets that
+# sign-off timed: the stages' own, such as a partition's output budget
+# closed inside the signed-off one, stay out of the delivered files.
+HANDOFF_SDC_CONFIGS ?=
+sdc_config = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_SDC_CONFIGS)))
+
 # views of one level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).lef $(1).v \
   $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef \
@@ -50,10 +57,11 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final/$(1).odb
 	cp $(BUILD)/$(1)/final/$(1)_$$(spef_corner_$$*).spef $$@
 
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final/$(1).odb $(SDC_$(1)) flow/lib/handoff_sdc.tcl flow/lib/setup.tcl \
-  $(if $(BLACKBOXES_$(1)),$(VIEWS))
+  $(if $(BLACKBOXES_$(1)),$(VIEWS)) $(call sdc_config,$(1))
 	$$(call handoff_session,handoff_sdc,HANDOFF_MODE=$$(word 1,$$(subst _, ,$$*)) \
 	  HANDOFF_CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_SDC=$$(abspath $$@) \
-	  HANDOFF_SPEF=$$(abspath $(BUILD)/$(1)/final/$(1)_$$(spef_corner_$$(word 2,$$(subst _, ,$$*))).spef))
+	  HANDOFF_SPEF=$$(abspath $(BUILD)/$(1)/final/$(1)_$$(spef_corner_$$(word 2,$$(subst _, ,$$*))).spef) \
+	  $(if $(call sdc_config,$(1)),HANDOFF_VARS="$$(shell $(PYTHON) scripts/signoff_mode_vars.py $(call sdc_config,$(1)) $$(word 1,$$(subst _, ,$$*)))"))
 endef
 $(foreach block,$(BLOCKS),$(eval $(call handoff_rules,$(block))))
 
@@ -142,11 +150,21 @@ define check_corner
 	  tail -1 $(CHECK_DIR)/compare_$(1).log
 endef
 
+# The delivered SDCs must carry the budgets that sign-off timed: with
+# HANDOFF_SDC_CONFIGS, every port delay of every mode and corner is compared
+# with the level's sign-off configuration.
+HANDOFF_SDC_FILES = $(foreach block,$(BLOCKS),$(foreach corner,$(VIEW_CORNERS),\
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(block)/$(block)_$(mode)_$(corner).sdc)))
+
 # Both corners are compared before the result counts, and a report that is
 # missing counts as a failure.
 handoff-check: $(foreach corner,ss ff,$(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP)_$(corner).lib) \
-  $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final/$(block).odb)
-	@rm -rf $(CHECK_DIR) $(HANDOFF)/timing_model_*.txt; mkdir -p $(CHECK_DIR)
+  $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final/$(block).odb) $(if $(HANDOFF_SDC_CONFIGS),$(HANDOFF_SDC_FILES))
+	@rm -rf $(CHECK_DIR) $(HANDOFF)/timing_model_*.txt $(HANDOFF)/sdc_budgets.txt; mkdir -p $(CHECK_DIR)
+	$(if $(HANDOFF_SDC_CONFIGS),@$(PYTHON) scripts/check_sdc_budgets.py --sdc-dir $(HANDOFF) \
+	  $(foreach config,$(HANDOFF_SDC_CONFIGS),--level $(config)) > $(HANDOFF)/sdc_budgets.txt 2>&1; \
+	  status=$$?; tail -1 $(HANDOFF)/sdc_budgets.txt; \
+	  [ $$status -eq 0 ] || { head -20 $(HANDOFF)/sdc_budgets.txt; echo "handoff-check: FAIL, see $(HANDOFF)/sdc_budgets.txt"; exit 1; })
 	$(call check_corner,ss)
 	$(call check_corner,ff)
 	$(call check_session,wires,slow,$(CHECK_DIR)/wires.txt,CHECK_DB=$(call final_file,$(HANDOFF_TOP),.odb))

@@ -6,6 +6,13 @@ set corners [dict get {ss slow tt typical ff fast} $view_corner]
 source $::env(FLOW)/lib/setup.tcl
 source $flow/lib/checks.tcl
 
+# The level's block_constraints adds the flow's repair margins to the port
+# delays of the stages that repair. A view carries the budgets that sign-off
+# times, so they stay out here.
+if {[llength [info procs block_constraints]] > 0} {
+  rename block_constraints {}
+}
+
 # The view is written from the SDC without its set_driving_cell lines,
 # because the clock port's driver would else be counted into every arc.
 set source [open $::env(SDC)]
