@@ -26,6 +26,10 @@ BENCH_RUNS := \
   test=random,seed=1 \
   test=random,seed=2
 
+# The release with the mends runs two more, a link lost as a group retires
+# and AXI_ID rewritten with bursts open. Release 2.1's RTL fails both.
+BENCH_RUNS_MENDED := $(BENCH_RUNS) test=retire_loss test=axi_id
+
 VERILATOR ?= verilator
 BENCH_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
   --top-module cre_tb -Itb -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS)

@@ -74,6 +74,28 @@ module cre_axi_memory (
   bit quiet = 0;
   logic [3:0] read_id = 0;
   logic [3:0] write_id = 0;
+
+  // Open bursts per channel (0 for no limit), all addresses held off, and
+  // responses of the newest ID ahead of older bursts of other IDs
+  int read_limit = 0;
+  int write_limit = 0;
+  bit newest_first = 0;
+  bit hold_addresses = 0;
+
+  // B responses that may still be given (-1 for no limit), and a cycle in
+  // which one more is given
+  int b_allowed = -1;
+  int b_release_cycle = -1;
+
+  // AXI_ID rewritten in traffic: a burst whose valid rose by id_change_cycle
+  // may still carry the ID from before
+  logic [3:0] read_id_before = 0;
+  logic [3:0] write_id_before = 0;
+  int id_change_cycle = -1;
+
+  // the ID given in the responses of a 1 KB block, in place of its burst's own
+  logic [3:0] read_id_answer [int unsigned];
+  logic [3:0] write_id_answer [int unsigned];
   logic [63:0] seed = 64'h2545_F491_4F6C_DD1D;
 
   // statistics
@@ -86,6 +108,10 @@ module cre_axi_memory (
   int unexpected_stores = 0;
   int r_beat_cycle [int unsigned];
   int last_activity = 0;
+  int write_responses = 0;
+  int b_cycle = -1;
+  int reads_reordered = 0;
+  int writes_reordered = 0;
 
   typedef struct {
     logic [31:0] address;
@@ -105,6 +131,9 @@ module cre_axi_memory (
   int aw_presented = 0;
   int w_accepted = 0;
   bit last_aw_handshake = 0;
+  bit last_ar_handshake = 0;
+  int ar_rise = 0;
+  int aw_rise = 0;
   burst_t aw_queue[$];
   burst_t b_queue[$];
   beat_t w_queue[$];
@@ -124,9 +153,11 @@ module cre_axi_memory (
   logic last_arvalid = 0;
   logic last_arready = 0;
   logic [31:0] last_araddr;
+  logic [3:0] last_arid;
   logic last_awvalid = 0;
   logic last_awready = 0;
   logic [31:0] last_awaddr;
+  logic [3:0] last_awid;
   logic last_wvalid = 0;
   logic last_wready = 0;
   logic [511:0] last_wdata;
@@ -157,6 +188,53 @@ module cre_axi_memory (
 
   function automatic int outstanding();
     return read_queue.size() + aw_queue.size() + b_queue.size() + w_queue.size() + (write_beat != 0);
+  endfunction
+
+  function automatic int open_writes();
+    return aw_queue.size() + b_queue.size();
+  endfunction
+
+  // the ID a burst may carry, given when its valid rose
+  function automatic logic [3:0] id_wanted(input logic [3:0] id, input int rise, input logic [3:0] now,
+                                           input logic [3:0] previous);
+    return id_change_cycle >= 0 && rise <= id_change_cycle && id == previous ? previous : now;
+  endfunction
+
+  // Oldest read of the newest ID to the front, with its data. Called between bursts only.
+  function automatic void read_newest_first();
+    burst_t burst;
+    logic [511:0] beats[$];
+    int k;
+    if (read_queue.size() < 2) return;
+    k = 0;
+    while (read_queue[k].id != read_queue[read_queue.size() - 1].id) k++;
+    if (k == 0) return;
+    burst = read_queue[k];
+    read_queue.delete(k);
+    read_queue.push_front(burst);
+    for (int n = 0; n < 16; n++) beats.push_back(read_snapshot[16 * k + n]);
+    for (int n = 0; n < 16; n++) read_snapshot.delete(16 * k);
+    for (int n = 15; n >= 0; n--) read_snapshot.push_front(beats[n]);
+    reads_reordered++;
+  endfunction
+
+  // The same for B responses. While the newest burst still waits for W
+  // beats, older bursts of other IDs get no response.
+  function automatic bit write_newest_first();
+    burst_t burst;
+    logic [3:0] newest;
+    int k;
+    if (b_queue.size() == 0) return 1;
+    newest = aw_queue.size() > 0 ? aw_queue[aw_queue.size() - 1].id : b_queue[b_queue.size() - 1].id;
+    if (b_queue[0].id == newest) return 1;
+    k = 0;
+    while (k < b_queue.size() && b_queue[k].id != newest) k++;
+    if (k == b_queue.size()) return 0;
+    burst = b_queue[k];
+    b_queue.delete(k);
+    b_queue.push_front(burst);
+    writes_reordered++;
+    return 1;
   endfunction
 
   // check a burst's fields
@@ -232,6 +310,7 @@ module cre_axi_memory (
     last_arvalid = 0;
     last_awvalid = 0;
     last_wvalid = 0;
+    last_ar_handshake = 0;
   endfunction
 
   initial begin
@@ -262,6 +341,7 @@ module cre_axi_memory (
     logic [511:0] data;
     int unsigned line;
     int unsigned block;
+    bit answer;
     if (!rst_n) begin
       arready = 0;
       rvalid = 0;
@@ -275,6 +355,10 @@ module cre_axi_memory (
       if (last_arvalid && !last_arready && (!arvalid || araddr != last_araddr)) fail("AR valid or address changed before ready");
       if (last_awvalid && !last_awready && (!awvalid || awaddr != last_awaddr)) fail("AW valid or address changed before ready");
       if (last_wvalid && !last_wready && (!wvalid || wdata != last_wdata)) fail("W valid or data changed before ready");
+      if (last_arvalid && !last_arready && arvalid && arid != last_arid) fail($sformatf("ARID changed from %0d to %0d before ready", last_arid, arid));
+      if (last_awvalid && !last_awready && awvalid && awid != last_awid) fail($sformatf("AWID changed from %0d to %0d before ready", last_awid, awid));
+      if (arvalid && (!last_arvalid || last_ar_handshake)) ar_rise = cycle;
+      if (awvalid && (!last_awvalid || last_aw_handshake)) aw_rise = cycle;
 
       // a W beat only after its burst's address was presented in an earlier cycle
       if (wvalid && w_accepted / 16 >= aw_presented)
@@ -282,9 +366,9 @@ module cre_axi_memory (
       if (awvalid && (!last_awvalid || last_aw_handshake)) aw_presented++;
 
       // read address
-      arready = !stall(ar_hold, ar_stall);
+      arready = !stall(ar_hold, ar_stall) && !hold_addresses && (read_limit == 0 || read_queue.size() < read_limit);
       if (arvalid && arready) begin
-        check_burst("AR", araddr, arlen, arsize, arburst, arid, read_id);
+        check_burst("AR", araddr, arlen, arsize, arburst, arid, id_wanted(arid, ar_rise, read_id, read_id_before));
         block = araddr >> 10;
         if (fenced.exists(block) && pending_writes.exists(block) && pending_writes[block] > 0)
           fail($sformatf("fenced read of %h while a write there has no response", araddr));
@@ -303,11 +387,13 @@ module cre_axi_memory (
       end
 
       // read data
+      if (newest_first && !r_presented && read_beat == 0) read_newest_first();
       if (!r_presented && read_queue.size() > 0 && read_queue[0].due <= cycle && !hold_reads && !stall(r_hold, r_stall)) begin
         line = (read_queue[0].address >> 6) + read_beat;
         block = read_queue[0].address >> 10;
         rdata = read_snapshot[0];
         rid = (read_wrong_id.exists(block) && read_wrong_id[block]) ? ~read_queue[0].id : read_queue[0].id;
+        if (read_id_answer.exists(block)) rid = read_id_answer[block];
         rresp = read_response.exists(block) ? read_response[block] : 2'b00;
         rlast = read_beat == 15;
         r_presented = 1;
@@ -329,9 +415,9 @@ module cre_axi_memory (
 
       // write address
       if (aw_long_stall > 0 && aw_hold == 0 && random_below(1000) < aw_long_stall) aw_hold = 100 + random_below(200);
-      awready = !stall(aw_hold, aw_stall);
+      awready = !stall(aw_hold, aw_stall) && !hold_addresses && (write_limit == 0 || open_writes() < write_limit);
       if (awvalid && awready) begin
-        check_burst("AW", awaddr, awlen, awsize, awburst, awid, write_id);
+        check_burst("AW", awaddr, awlen, awsize, awburst, awid, id_wanted(awid, aw_rise, write_id, write_id_before));
         aw_queue.push_back('{awaddr, awid, 0});
         block = awaddr >> 10;
         if (pending_writes.exists(block)) pending_writes[block]++;
@@ -358,9 +444,14 @@ module cre_axi_memory (
       end
 
       // write response
-      if (!b_presented && b_queue.size() > 0 && b_queue[0].due <= cycle && !stall(b_hold, b_stall)) begin
+      answer = 1;
+      if (newest_first && !b_presented) answer = write_newest_first();
+      if (!b_presented && b_queue.size() > 0 && b_queue[0].due <= cycle && answer && (b_allowed != 0 || cycle == b_release_cycle) &&
+          !stall(b_hold, b_stall)) begin
         block = b_queue[0].address >> 10;
         bid = (write_wrong_id.exists(block) && write_wrong_id[block]) ? ~b_queue[0].id : b_queue[0].id;
+        if (write_id_answer.exists(block)) bid = write_id_answer[block];
+        b_cycle = cycle;
         bresp = write_response.exists(block) ? write_response[block] : 2'b00;
         b_presented = 1;
       end
@@ -371,16 +462,21 @@ module cre_axi_memory (
         pending_writes[block]--;
         void'(b_queue.pop_front());
         b_presented = 0;
+        write_responses++;
+        if (b_allowed > 0) b_allowed--;
         last_activity = cycle;
       end
 
       last_aw_handshake = awvalid && awready;
+      last_ar_handshake = arvalid && arready;
       last_arvalid = arvalid;
       last_arready = arready;
       last_araddr = araddr;
+      last_arid = arid;
       last_awvalid = awvalid;
       last_awready = awready;
       last_awaddr = awaddr;
+      last_awid = awid;
       last_wvalid = wvalid;
       last_wready = wready;
       last_wdata = wdata;

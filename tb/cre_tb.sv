@@ -311,6 +311,7 @@ module cre_tb;
   int west_ready_fall_cycle = 0;
   bit west_active_out = 0;
   int west_active_fall_cycle = -100;
+  int west_drop_cycle = -1;
 
   // ------------------------------------------------------------------
   // east neighbor: receiver on our tx link
@@ -333,7 +334,13 @@ module cre_tb;
   bit east_ready_out = 0;
   bit east_junk = 0;
   int east_ready_fall_cycle = -100;
+  int east_valid_cycle = -100;
   bit scramble = 0;
+
+  // falls and a flit taken in set cycles, and a limit on flits taken (-1 for none)
+  int east_drop_cycle = -1;
+  int east_take_cycle = -1;
+  int east_take_limit = -1;
 
   // ring tiles beyond the east neighbor, for the ring run
   bit ring_mode = 0;
@@ -403,6 +410,7 @@ module cre_tb;
     flit_t f;
 
     // east link state; a level that falls stays low for 16 cycles
+    if (core_cycle == east_drop_cycle) east_enable = 0;
     if (east_ready_out && !east_enable) east_ready_fall_cycle = core_cycle;
     east_ready_out = east_enable && (east_ready_out || core_cycle - east_ready_fall_cycle >= LOW_CYCLES);
     tx_ready = east_ready_out;
@@ -419,6 +427,7 @@ module cre_tb;
     if (tx_valid === 1'b1 && core_rst_n === 1'b1 && core_release_edge > 5) begin
       f.header = tx_header;
       f.data = tx_data;
+      east_valid_cycle = core_cycle;
       if (tx_active !== 1'b1) fail("tx_valid while tx_active is low");
       if (!east_up) begin
         if (core_cycle - east_down_cycle > 1) fail("tx flit while the east link is down");
@@ -470,9 +479,11 @@ module cre_tb;
       // send queues onto the links, one flit a cycle
       if (ring_b_send.size() > 0 && ring_c_fifo.size() < RX_CREDITS) ring_c_fifo.push_back(ring_b_send.pop_front());
       if (ring_c_send.size() > 0 && west_stream.size() < 2) west_stream.push_back(ring_c_send.pop_front());
-    end else if (east_buffer.size() > 0 && random_below(100) < east_consume_percent) begin
+    end else if (east_buffer.size() > 0 &&
+                 (core_cycle == east_take_cycle || (east_take_limit != 0 && random_below(100) < east_consume_percent))) begin
       void'(east_buffer.pop_front());
       east_credits_due++;
+      if (east_take_limit > 0) east_take_limit--;
     end
 
     // east credit pulses
@@ -490,6 +501,7 @@ module cre_tb;
     end
 
     // west link state, on the ready and credit registered last cycle
+    if (core_cycle == west_drop_cycle) west_enable = 0;
     if (west_active_out && !west_enable) west_active_fall_cycle = core_cycle;
     west_active_out = west_enable && (west_active_out || core_cycle - west_active_fall_cycle >= LOW_CYCLES);
     rx_active = west_active_out;
@@ -1213,6 +1225,8 @@ module cre_tb;
       "reset_sweep": test_reset_sweep();
       "registers": test_registers();
       "random": test_random();
+      "retire_loss": test_retire_loss();
+      "axi_id": test_axi_id();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

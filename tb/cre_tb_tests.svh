@@ -1738,3 +1738,291 @@
     droop_random = 0;
     cre_monitor_stim_pkg::droop_code = 0;
   endtask
+
+  // ------------------------------------------------------------------
+  // retire_loss: a ring link falls in the cycles around a group's retire
+
+  localparam int OUTCOME_STOPPED = 0;
+  localparam int OUTCOME_DONE = 1;
+  localparam int OUTCOME_BOTH = 2;
+  localparam int OUTCOME_NEITHER = 3;
+
+  // A restart that finds no group at the queue head leaves the west's flits in
+  // our receive buffer, so the queue is cleared and both links bounced to empty it.
+  task automatic recover_ring();
+    west_stream.delete();
+    east_expect.delete();
+    east_label.delete();
+    reg_write(REG_CONTROL, 32'h5);
+    west_enable = 0;
+    east_enable = 0;
+    core_cycles(LOW_CYCLES + 4);
+    west_enable = 1;
+    east_enable = 1;
+    core_cycles(40);
+    reg_write(REG_ERROR, 32'h1FF);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  // One group held just short of its end: case A holds the 8th B response of
+  // a REDUCE_STORE, case B the last credit for flit 127 of a PUT. The held
+  // event comes at the anchor cycle and the neighbor's level falls offset
+  // cycles from it, both driven at the same falling edge for offset 0.
+  task automatic retire_trial(input bit put_case, input bit west_side, input int offset, input int trial,
+                              output int outcome);
+    descriptor_t group[$];
+    logic [31:0] address, status, irq, error, lost;
+    int anchor, fall, base, waited, tries;
+    string what, seen;
+    what = $sformatf("retire_loss %s %s fall %0d", put_case ? "B" : "A", west_side ? "rx" : "tx", offset);
+    lost = 1 << (west_side ? ERROR_RX_LINK_LOST : ERROR_TX_LINK_LOST);
+
+    address = 32'h0800_0000 + 32'h0002_0000 * trial;
+    group.push_back(make_descriptor(put_case ? PUT : REDUCE_STORE, 1, 8'h01, 8'h02, 1, address, address + 32'h0001_0000));
+    group[0].group_end = 1;
+    plan_group(group, 5);
+    start_streams();
+
+    // run up to the held event
+    base = put_case ? east_received : u_memory.write_responses;
+    if (put_case) east_take_limit = FLITS - RX_CREDITS - 1;
+    else u_memory.b_allowed = 7;
+    push_group(group);
+    waited = 0;
+    while (waited < 4000 && (put_case ? east_received - base < FLITS - 1 || u_memory.outstanding() != 0 :
+                             u_memory.write_responses - base < 7 || u_memory.b_queue.size() != 1 || u_memory.aw_queue.size() != 0)) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 4000) fail($sformatf("%s: the group did not reach its held event", what));
+    core_cycles(40);
+
+    // held event and fall
+    anchor = core_cycle + 10;
+    fall = anchor + offset;
+    if (put_case) east_take_cycle = anchor;
+    else u_memory.b_release_cycle = anchor;
+    if (west_side) west_drop_cycle = fall;
+    else east_drop_cycle = fall;
+    core_cycles(10 + (offset > 0 ? offset : 0) + 30);
+    if ((west_side ? west_active_fall_cycle : east_ready_fall_cycle) != fall)
+      fail($sformatf("%s: the neighbor's level fell in cycle %0d, planned %0d", what,
+                     west_side ? west_active_fall_cycle : east_ready_fall_cycle, fall));
+    if (!put_case && u_memory.b_cycle != anchor)
+      fail($sformatf("%s: the last B response came in cycle %0d, planned %0d", what, u_memory.b_cycle, anchor));
+    east_take_limit = -1;
+    east_take_cycle = -1;
+    east_drop_cycle = -1;
+    west_drop_cycle = -1;
+    u_memory.b_allowed = -1;
+    u_memory.b_release_cycle = -1;
+
+    // outcome
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_STOPPED]) begin
+      wait_stopped(what);
+      reg_read(REG_STATUS, status);
+    end else begin
+      tries = 0;
+      while ((status[STATUS_ACTIVE] || status[15:8] != 0) && tries < 20) begin
+        reg_read(REG_STATUS, status);
+        tries++;
+      end
+    end
+    reg_read(REG_IRQ_STATUS, irq);
+    reg_read(REG_ERROR, error);
+    if (status[STATUS_STOPPED] && status[15:8] == 1 && !irq[IRQ_GROUP_DONE]) begin
+      outcome = OUTCOME_STOPPED;
+      seen = "stopped, kept";
+    end else if (!status[STATUS_STOPPED] && status[15:8] == 0 && irq[IRQ_GROUP_DONE]) begin
+      outcome = OUTCOME_DONE;
+      seen = "completed";
+    end else if (status[STATUS_STOPPED]) begin
+      outcome = OUTCOME_BOTH;
+      seen = "stopped, group retired";
+    end else begin
+      outcome = OUTCOME_NEITHER;
+      seen = "neither stopped nor completed";
+    end
+    if (put_case && outcome != OUTCOME_STOPPED) seen = $sformatf("%s, flit 127 at %0d", seen, east_valid_cycle - anchor);
+    note($sformatf("%s: %s (STATUS %h IRQ_STATUS %h ERROR %h)", what, seen, status, irq, error));
+
+    case (outcome)
+      OUTCOME_STOPPED: begin
+        if (error !== lost || irq !== 1 << IRQ_ERROR)
+          fail($sformatf("%s: stopped with ERROR %h IRQ_STATUS %h, want %h %h", what, error, irq, lost, 1 << IRQ_ERROR));
+      end
+      OUTCOME_DONE: begin
+        if (error !== 0 || irq !== 1 << IRQ_GROUP_DONE)
+          fail($sformatf("%s: completed with ERROR %h IRQ_STATUS %h", what, error, irq));
+
+        // A fall at the pins by the cycle of flit 127 on tx loses that flit at
+        // the east, and a fall before the last response comes while the group waits for it.
+        if (put_case && fall <= east_valid_cycle)
+          fail($sformatf("%s: completed though the link fell in cycle %0d and flit 127 was sent in cycle %0d",
+                         what, fall, east_valid_cycle));
+        if (!put_case && fall < anchor)
+          fail($sformatf("%s: completed though the link fell %0d cycles before the last B response", what, anchor - fall));
+        if (east_expect.size() != 0) fail($sformatf("%s: completed with %0d tx flits lost", what, east_expect.size()));
+        check_stores(what);
+      end
+      OUTCOME_BOTH:
+        fail($sformatf("%s: the tile stopped and the group left the queue: STATUS %h IRQ_STATUS %h ERROR %h",
+                       what, status, irq, error));
+      default:
+        fail($sformatf("%s: neither stopped nor completed: STATUS %h IRQ_STATUS %h ERROR %h", what, status, irq, error));
+    endcase
+
+    // Software restarts a stopped tile, and its neighbors run the group again from its start.
+    if (status[STATUS_STOPPED]) begin
+      restart(0, 1);
+      waited = 0;
+      while ((east_expect.size() != 0 || west_stream.size() != 0 || !stores_done()) && waited < 3000) begin
+        core_cycles(16);
+        waited += 16;
+      end
+      if (waited < 3000) begin
+        wait_group_done({what, ", restarted"});
+        check_stores({what, ", restarted"});
+        expect_error_bits(0, 0, {what, ", restarted"});
+      end else begin
+        reg_read(REG_STATUS, status);
+        fail($sformatf("%s, restarted: the ring hangs, STATUS %h, %0d rx flits not taken, %0d tx flits missing",
+                       what, status, west_stream.size(), east_expect.size()));
+        recover_ring();
+      end
+    end else begin
+      west_enable = 1;
+      east_enable = 1;
+      core_cycles(LOW_CYCLES + 24);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      if (outcome == OUTCOME_NEITHER) recover_ring();
+      else expect_error_bits(0, 0, {what, ", link back"});
+    end
+  endtask
+
+  // Both links in turn, a fresh group per cycle, until the group completes
+  // at least twice past the held event.
+  task automatic retire_sweep(input bit put_case, input bit west_side, input int first, input int last, inout int trial);
+    int outcome, completions, last_stop;
+    completions = 0;
+    last_stop = first - 1;
+    for (int offset = first; offset <= last || (completions < 2 && offset <= last + 10); offset++) begin
+      retire_trial(put_case, west_side, offset, trial, outcome);
+      trial++;
+      if (outcome == OUTCOME_STOPPED) last_stop = offset;
+      if (outcome == OUTCOME_DONE) completions++;
+    end
+    if (last_stop < first) fail($sformatf("retire_loss %s %s: no trial stopped the tile", put_case ? "B" : "A", west_side ? "rx" : "tx"));
+    if (completions == 0) fail($sformatf("retire_loss %s %s: no trial let the group complete", put_case ? "B" : "A", west_side ? "rx" : "tx"));
+    $display("FIGURE retire_loss_%s_%s_last_stop %0d", put_case ? "b" : "a", west_side ? "rx" : "tx", last_stop);
+  endtask
+
+  task automatic test_retire_loss();
+    int trial;
+    watchdog_ns = 250000;
+    start_up();
+    reg_write(REG_CONTROL, 32'h1);
+    trial = 0;
+    for (int side = 0; side < 2; side++) retire_sweep(0, side[0], -6, 3, trial);
+    for (int side = 0; side < 2; side++) retire_sweep(1, side[0], -6, 3, trial);
+    short_group(0, "group after the sweeps");
+  endtask
+
+  // ------------------------------------------------------------------
+  // axi_id: AXI_ID rewritten while bursts are open
+
+  // The memory answers 200 cycles after each address and takes at most two
+  // bursts until AXI_ID has been written, then four. It answers a burst of
+  // the newest ID ahead of older bursts of other IDs. With wrong_answer the
+  // second burst, issued with the old ID, is answered with the new one.
+  task automatic id_change_group(input bit writes, input logic [7:0] old_ids, input logic [7:0] new_ids,
+                                 input bit wrong_answer, input int region, input string what);
+    descriptor_t group[$];
+    int waited, beats, reordered;
+    int unsigned block;
+    note(what);
+    configure_ids(old_ids[3:0], old_ids[7:4]);
+    group.push_back(make_descriptor(writes ? STORE : REDUCE_PUT, 1, 8'h01, 8'h02, 4,
+                                    32'h0C00_0000 + 32'h0010_0000 * region, 32'h0E00_0000 + 32'h0010_0000 * region));
+    group[0].group_end = 1;
+    plan_group(group, 5);
+    start_streams();
+
+    // slow scratchpad
+    u_memory.newest_first = 1;
+    if (writes) begin
+      u_memory.write_latency = 200;
+      u_memory.write_limit = 2;
+    end else begin
+      u_memory.read_latency = 200;
+      u_memory.read_limit = 2;
+    end
+    block = (writes ? group[0].result : group[0].operand) >> 10;
+    if (wrong_answer && writes) u_memory.write_id_answer[block + 1] = new_ids[7:4];
+    if (wrong_answer && !writes) u_memory.read_id_answer[block + 1] = new_ids[3:0];
+    reordered = writes ? u_memory.writes_reordered : u_memory.reads_reordered;
+
+    // Hold the first addresses until just before the AXI_ID write, because the
+    // write takes most of the 200 cycles.
+    u_memory.hold_addresses = 1;
+    reg_write(REG_CONTROL, 32'h0);
+    push_group(group);
+    reg_write(REG_CONTROL, 32'h1);
+    waited = 0;
+    while ((writes ? axi_awvalid : axi_arvalid) !== 1'b1 && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(20);
+    u_memory.hold_addresses = 0;
+    core_cycles(10);
+
+    // new IDs with two bursts open
+    if ((writes ? u_memory.open_writes() : u_memory.read_queue.size()) != 2)
+      fail($sformatf("%s: %0d bursts open, want 2", what, writes ? u_memory.open_writes() : u_memory.read_queue.size()));
+    beats = writes ? u_memory.write_responses : u_memory.read_beats;
+    u_memory.read_id_before = old_ids[3:0];
+    u_memory.write_id_before = old_ids[7:4];
+    u_memory.read_id = new_ids[3:0];
+    u_memory.write_id = new_ids[7:4];
+    u_memory.id_change_cycle = 32'h7FFF_FFFF;
+    reg_write(REG_AXI_ID, {24'b0, new_ids});
+    u_memory.id_change_cycle = core_cycle;
+    if ((writes ? u_memory.open_writes() : u_memory.read_queue.size()) < 2 ||
+        (writes ? u_memory.write_responses : u_memory.read_beats) != beats)
+      fail($sformatf("%s: a burst was answered before AXI_ID had been written", what));
+    if (writes) u_memory.write_limit = 4;
+    else u_memory.read_limit = 4;
+
+    wait_streams(20000, what);
+    wait_group_done(what);
+    check_stores(what);
+    expect_error_bits(wrong_answer ? 1 << (writes ? ERROR_AXI_WRITE : ERROR_AXI_READ) : 0, 0, what);
+    note($sformatf("%s: %0d responses given ahead of older bursts of another ID", what,
+                   (writes ? u_memory.writes_reordered : u_memory.reads_reordered) - reordered));
+
+    u_memory.newest_first = 0;
+    u_memory.read_latency = 4;
+    u_memory.write_latency = 2;
+    u_memory.read_limit = 0;
+    u_memory.write_limit = 0;
+    u_memory.id_change_cycle = -1;
+    u_memory.read_id_answer.delete();
+    u_memory.write_id_answer.delete();
+    reg_write(REG_ERROR, 32'h1FF);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  task automatic test_axi_id();
+    watchdog_ns = 60000;
+    start_up();
+
+    // Writes go first, because the bad sums of a faulty read side end the run at 30 errors.
+    id_change_group(1, 8'h00, 8'h55, 0, 0, "write ID changed with write bursts open");
+    id_change_group(0, 8'h00, 8'h55, 0, 1, "read ID changed with read bursts open");
+
+    // a response whose ID differs from its own burst's is still an error
+    id_change_group(0, 8'h55, 8'hAA, 1, 2, "old read burst answered with the new ID");
+    id_change_group(1, 8'hAA, 8'h55, 1, 3, "old write burst answered with the new ID");
+  endtask
