@@ -201,3 +201,4 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/spares.mk
 include flow/power.mk
+include flow/fix.mk
