@@ -16,12 +16,16 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # ECO run, which is no release. Release 2.0 is the 1.50 GHz grade, built
 # afresh in a tree of its own (flow/grade.mk). Release 2.1 is release 2.0
 # with clock gates, built afresh in a tree of its own (flow/power.mk).
-RELEASE ?= 2.1
+# Release 2.2 changed only documents. Release 2.3 is release 2.1 with the
+# mends of the sequencer and the AXI4 manager, built afresh in a tree of its
+# own (flow/fix.mk).
+RELEASE ?= 2.3
 RELEASE_CONFIGS_1.0 = cre_lane cre_link cre
 RELEASE_CONFIGS_1.1 = cre_lane_eco cre_link cre_eco
 RELEASE_CONFIGS_1.2 = cre_lane_spares cre_link_spares cre_spares
 RELEASE_CONFIGS_2.0 = cre_lane_1500 cre_link_1500 cre_1500
 RELEASE_CONFIGS_2.1 = cre_lane_lp cre_link_lp cre_lp
+RELEASE_CONFIGS_2.3 = cre_lane_fix cre_link_fix cre_fix
 RELEASE_CONFIGS = $(RELEASE_CONFIGS_$(RELEASE))
 SIGNOFF_CONFIGS = $(RELEASE_CONFIGS) $(if $(filter 1.2,$(RELEASE)),cre_lane_metal)
 RELEASE_MAKE_1.0 = $(MAKE) --no-print-directory
@@ -29,16 +33,18 @@ RELEASE_MAKE_1.1 = $(ECO_MAKE) XPROP_RTL=$(ECO_RTL)
 RELEASE_MAKE_1.2 = $(SPARE_MAKE) XPROP_RTL=$(ECO_RTL)
 RELEASE_MAKE_2.0 = $(GRADE_MAKE) XPROP_RTL=$(ECO_RTL)
 RELEASE_MAKE_2.1 = $(LP_MAKE) XPROP_RTL=$(LP_RTL)
+RELEASE_MAKE_2.3 = $(FIX_MAKE) XPROP_RTL=$(FIX_RTL)
 RELEASE_MAKE = $(RELEASE_MAKE_$(RELEASE))
 RELEASE_LAYOUT_1.0 = all-final
 RELEASE_LAYOUT_1.1 = all-final eco
 RELEASE_LAYOUT_1.2 = all-final eco spares-links metal-eco
 RELEASE_LAYOUT_2.0 = all-final eco spares-links grade
 RELEASE_LAYOUT_2.1 = all-final eco spares-links lp
+RELEASE_LAYOUT_2.3 = all-final eco spares-links fix
 RELEASE_LAYOUT = $(RELEASE_LAYOUT_$(RELEASE))
 
 # The landing runs the function checks of every release's configurations.
-CI_CONFIGS = $(foreach release,1.0 1.1 1.2 2.0 2.1,$(RELEASE_CONFIGS_$(release))) cre_lane_metal
+CI_CONFIGS = $(foreach release,1.0 1.1 1.2 2.0 2.1 2.3,$(RELEASE_CONFIGS_$(release))) cre_lane_metal
 CI_FUNCTION_JOBS ?= 3
 
 .PHONY: ci ci-lock ci-function ci-flow ci-eco ci-early ci-equiv ci-checks
@@ -47,7 +53,7 @@ CI_FUNCTION_JOBS ?= 3
 # layouts follow. The patched RTL trees and the outline are made first, so
 # that the two makes find them made and neither patches a tree that the
 # other reads.
-ci: tools-check ci-lock eco-rtl lp-rtl outline
+ci: tools-check ci-lock eco-rtl lp-rtl fix-rtl outline
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)-function.log 2>&1 & function_job=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
@@ -69,7 +75,7 @@ ci-lock:
 # the command, seen once in a dry run of CI) is made once more, whole, and
 # says so; its first log is kept beside it. Any other failure, or the same
 # one again, fails.
-ci-function: eco-rtl lp-rtl
+ci-function: eco-rtl lp-rtl fix-rtl
 	@mkdir -p $(CI_OUT)
 	@echo $(sort $(CI_CONFIGS)) | tr ' ' '\n' | xargs -P $(CI_FUNCTION_JOBS) -I{} sh -c \
 	  'signoff run signoff/{}.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function-{} \
@@ -88,24 +94,26 @@ ci-function: eco-rtl lp-rtl
 	    || { tail -40 $(CI_OUT)-function-$$config.log; status=1; }; \
 	done; exit $$status
 
-# The landing builds the current release's layouts (release 2.1) and, of
+# The landing builds the current release's layouts (release 2.3) and, of
 # the earlier releases, only their synthesized netlists, which their
 # equivalence checks read: release 1.0's three levels (built for the
-# outline), release 1.1's patched lane and release 2.0's three levels.
-# Release 1.2 has release 1.1's RTL and netlists, since its spare cells come
-# in after placement. Earlier releases' layouts, final netlists and whole
-# sign-off are left to make signoff RELEASE=... (README, section CI).
-ci-flow: eco-rtl lp-rtl outline
+# outline), release 1.1's patched lane, and the three levels of releases
+# 2.0 and 2.1. Release 1.2 has release 1.1's RTL and netlists, since its
+# spare cells come in after placement. Earlier releases' layouts, final
+# netlists and whole sign-off are left to make signoff RELEASE=... (README,
+# section CI).
+ci-flow: eco-rtl lp-rtl fix-rtl outline
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory eco-synth > $(CI_OUT)-flow-eco.log 2>&1 & eco_job=$$!; \
-	$(MAKE) --no-print-directory $(foreach block,$(BLOCKS),grade-$(block)-synth) > $(CI_OUT)-flow-grade.log 2>&1 & grade_job=$$!; \
-	$(MAKE) --no-print-directory lp > $(CI_OUT)-flow-lp.log 2>&1; lp=$$?; \
+	{ $(MAKE) --no-print-directory $(foreach block,$(BLOCKS),grade-$(block)-synth) \
+	  && $(MAKE) --no-print-directory $(foreach block,$(BLOCKS),lp-$(block)-synth); } > $(CI_OUT)-flow-grade.log 2>&1 & grade_job=$$!; \
+	$(MAKE) --no-print-directory fix > $(CI_OUT)-flow-fix.log 2>&1; fix=$$?; \
 	wait $$grade_job; grade=$$?; \
 	wait $$eco_job; eco=$$?; \
-	tail -3 $(CI_OUT)-flow-eco.log; tail -3 $(CI_OUT)-flow-grade.log; tail -5 $(CI_OUT)-flow-lp.log; \
+	tail -3 $(CI_OUT)-flow-eco.log; tail -3 $(CI_OUT)-flow-grade.log; tail -5 $(CI_OUT)-flow-fix.log; \
 	[ $$eco -eq 0 ] || { tail -40 $(CI_OUT)-flow-eco.log; exit 1; }; \
 	[ $$grade -eq 0 ] || { tail -40 $(CI_OUT)-flow-grade.log; exit 1; }; \
-	[ $$lp -eq 0 ] || { tail -40 $(CI_OUT)-flow-lp.log; exit 1; }
+	[ $$fix -eq 0 ] || { tail -40 $(CI_OUT)-flow-fix.log; exit 1; }
 
 ci-eco: ci-flow
 
@@ -113,16 +121,17 @@ ci-eco: ci-flow
 ci-early: ci-flow
 	@mkdir -p $(CI_OUT)
 	@for block in $(BLOCKS); do \
-	  echo "ci: early sign-off of $${block}_lp"; \
-	  signoff run signoff/$${block}_lp.toml --early $(LP_BUILD)/$$block/place/$$block.def --out $(CI_OUT)/early-$${block}_lp \
-	    > $(CI_OUT)-early-$${block}_lp.log 2>&1 || { tail -40 $(CI_OUT)-early-$${block}_lp.log; exit 1; }; \
-	  tail -1 $(CI_OUT)-early-$${block}_lp.log; \
+	  echo "ci: early sign-off of $${block}_fix"; \
+	  signoff run signoff/$${block}_fix.toml --early $(FIX_BUILD)/$$block/place/$$block.def --out $(CI_OUT)/early-$${block}_fix \
+	    > $(CI_OUT)-early-$${block}_fix.log 2>&1 || { tail -40 $(CI_OUT)-early-$${block}_fix.log; exit 1; }; \
+	  tail -1 $(CI_OUT)-early-$${block}_fix.log; \
 	done
 
 # A level whose proof does not conclude fails, unless signoff/pending lists it
-# under equiv-LEVEL with its reason. Releases 1.0, 1.1 and 2.0 are checked
-# on their synthesized netlists (each level's last netlist in a tree that
-# the landing builds up to synthesis), release 2.1 on its final netlists.
+# under equiv-LEVEL with its reason. Releases 1.0, 1.1, 2.0 and 2.1 are
+# checked on their synthesized netlists (each level's last netlist in a tree
+# that the landing builds up to synthesis), release 2.3 on its final
+# netlists.
 CI_EQUIV_BUDGET ?= 600
 
 ci-equiv: ci-flow
@@ -134,22 +143,24 @@ ci-equiv: ci-flow
 	done
 	$(ECO_MAKE) cre_lane-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
 	$(foreach block,$(BLOCKS),$(GRADE_MAKE) $(block)-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET) &&) true
-	$(MAKE) --no-print-directory lp-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
+	$(foreach block,$(BLOCKS),$(LP_MAKE) $(block)-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET) &&) true
+	$(MAKE) --no-print-directory fix-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
 
 # the project's own checks on the current release's tree, and the self-tests
 ci-checks: ci-flow
-	$(LP_MAKE) check-floorplan-all STAGE=final
-	$(LP_MAKE) check-slvt STAGE=final
+	$(FIX_MAKE) check-floorplan-all STAGE=final
+	$(FIX_MAKE) check-slvt STAGE=final
 	$(MAKE) check-xprop XPROP_RTL=$(ECO_RTL)
 	$(MAKE) check-xprop XPROP_RTL=$(LP_RTL)
+	$(MAKE) check-xprop XPROP_RTL=$(FIX_RTL)
 	$(MAKE) checks-selftest
-	$(LP_MAKE) scan-shift BLOCK=cre_lane STAGE=final
-	$(LP_MAKE) scan-shift BLOCK=cre_link STAGE=final
+	$(FIX_MAKE) scan-shift BLOCK=cre_lane STAGE=final
+	$(FIX_MAKE) scan-shift BLOCK=cre_link STAGE=final
 	$(MAKE) scan-shift-selftest
-	$(MAKE) two-tile-selftest TWO_TILE_LAYOUT=$(LP_BUILD) TWO_TILE_CASE_OUT=$(LP_BUILD)/two_tile_cases
-	$(LP_MAKE) slack-gate
+	$(MAKE) two-tile-selftest TWO_TILE_LAYOUT=$(FIX_BUILD) TWO_TILE_CASE_OUT=$(FIX_BUILD)/two_tile_cases
+	$(FIX_MAKE) slack-gate
 	$(MAKE) grade-bench-sim4
-	$(MAKE) lp-bench-sim4
+	$(MAKE) fix-bench-sim4
 	$(MAKE) bench-sim4-base
 
 # Whole sign-off of every level of the release from a clean build,
@@ -190,6 +201,8 @@ signoff-own:
 	$(if $(filter 2.0,$(RELEASE)),$(MAKE) grade-bench-sim4 && $(MAKE) grade-equiv && $(MAKE) grade-handoff)
 	$(if $(filter 2.1,$(RELEASE)),$(MAKE) lp-bench-sim4 && $(MAKE) lp-equiv && $(MAKE) lp-handoff \
 	  && $(MAKE) lp-power && $(MAKE) clock-measure CLOCK_BUILD=$(LP_BUILD) CLOCK_OUT=$(LP_BUILD)/clock-measure)
+	$(if $(filter 2.3,$(RELEASE)),$(MAKE) fix-bench-sim4 && $(MAKE) fix-equiv && $(MAKE) fix-handoff \
+	  && $(MAKE) fix-power && $(MAKE) clock-measure CLOCK_BUILD=$(FIX_BUILD) CLOCK_OUT=$(FIX_BUILD)/clock-measure)
 
 # Flat timing across the levels at both corners, from the final netlists and
 # each copy's parasitics. Negative slack fails unless signoff/pending lists it
