@@ -44,7 +44,9 @@ RELEASE_LAYOUT_2.3 = all-final eco spares-links fix
 RELEASE_LAYOUT = $(RELEASE_LAYOUT_$(RELEASE))
 
 # The landing runs the function checks of every release's configurations.
-CI_CONFIGS = $(foreach release,1.0 1.1 1.2 2.0 2.1 2.3,$(RELEASE_CONFIGS_$(release))) cre_lane_metal
+# The metal-only ECO run of release 1.2, which no later layout needs, is left
+# to make signoff RELEASE=1.2.
+CI_CONFIGS = $(foreach release,1.0 1.1 1.2 2.0 2.1 2.3,$(RELEASE_CONFIGS_$(release)))
 CI_FUNCTION_JOBS ?= 3
 
 .PHONY: ci ci-lock ci-function ci-flow ci-eco ci-early ci-equiv ci-checks
