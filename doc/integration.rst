@@ -40,6 +40,16 @@ them. Its timing model, SDC and parasitics are those of a 666 ps
 which the top's ``[frozen]`` table checks, so a chip that placed release
 1.2 places the grade in the same site; everything inside the outline is new.
 
+Release 2.3 is handed off by ``make fix-handoff``, into
+``build/r2.3/handoff/``, with release 2.0's outline and top pins, 666 ps
+views and spare lists. Its SDCs are the first whose port delays are the
+signed-off budgets at every corner. Those of releases 1.0 to 2.2 carry the
+flow's repair margins at SS and FF (AXI4 outputs 315 ps and scan outputs
+295 ps at SS, AXI4 input minimum -20 ps at FF), and from release 2.0 the
+partitions' files carry the period's 60% split in place of the grade's
+budgets, so a chip that budgets from them takes what no sign-off of the
+tile covers.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 26 34 26
@@ -134,7 +144,10 @@ arrival at the corner, with the extracted wires read first, as sign-off
 reads them. It differs from corner to corner, and the partitions' SRAM
 derates differ too, so each mode comes in one file a corner. The func and
 shift files differ only in the clock periods, the reset bounds and the
-values of ``scan_en`` and ``test_mode``.
+values of ``scan_en`` and ``test_mode``. Every port delay in them is the
+budget that sign-off timed, the same at every corner: ``make handoff-check``
+compares each one with the level's sign-off configuration before the views
+are handed off.
 
 Using the timing model
 ----------------------

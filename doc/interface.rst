@@ -396,10 +396,13 @@ AXI4 manager
 * Every burst is 16 beats of 64 bytes (``axi_arlen``/``axi_awlen`` = 15,
   ``axi_arsize``/``axi_awsize`` = 6, ``axi_arburst``/``axi_awburst`` = INCR),
   on a 1 KB aligned address, so no burst crosses a 4 KB boundary.
-* Reads carry ``AXI_ID.read_id`` and writes ``AXI_ID.write_id``. Responses of
-  one ID return in order, so all reads complete in order and all writes
-  complete in order. A response whose ID differs sets ``ERROR.axi_read`` or
-  ``ERROR.axi_write`` and is taken as if its ID matched.
+* Reads carry ``AXI_ID.read_id`` and writes ``AXI_ID.write_id``. A burst
+  with a new ID is issued only once every burst of the old ID on its channel
+  has been answered, so the open bursts of a channel share one ID. Responses
+  of one ID return in order, so all reads complete in order and all writes
+  complete in order. A response whose ID differs from that of the burst it
+  answers sets ``ERROR.axi_read`` or ``ERROR.axi_write`` and is taken as if
+  its ID matched.
 * ``axi_wstrb`` is all ones, except for beats sent to complete a burst after
   the tile stopped (below), which have ``axi_wstrb`` all zero.
 * The W beats of a burst follow its address: the first one is presented at
@@ -550,7 +553,7 @@ bits are cleared by writing 1.
      - AXI_ID
      - RW
      - 0
-     - [3:0] read_id; [7:4] write_id
+     - [3:0] read_id; [7:4] write_id; a new ID waits until the old ID's bursts are answered
    * - 0x41
      - THROTTLE
      - RW
@@ -595,7 +598,8 @@ completed, and their beats not yet presented on the W channel go out with
 ``axi_wstrb`` all zero. Reads already issued complete and their data are
 discarded. The receive buffer, the send queue, the staging banks and the write
 stations are emptied, and the active group is abandoned, with its descriptors
-left in the queue. STATUS.drained is set once no AXI4 transfer is
+left in the queue. An abandoned group does not also end, so
+IRQ_STATUS.group_done stays clear. STATUS.drained is set once no AXI4 transfer is
 outstanding, and no earlier than 16 cycles after the stop.
 
 Writing CONTROL.restart while STATUS.stopped and STATUS.drained are set

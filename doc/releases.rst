@@ -58,6 +58,16 @@ spare cells at every level, for metal-only fixes (doc/spares.rst). Release
        layout change
      - none of its own: its RTL and layouts are release 2.1's, signed off
        by that release's runs
+   * - 2.3
+     - the commit that the README names
+     - release 2.1 with two RTL mends (``eco/2.3/rtl.patch``): a group's
+       retire waits on a link loss, so a group either ends or is abandoned,
+       and a burst with a new AXI ID waits until every burst of the old ID
+       on its channel is answered, each response checked against its own
+       burst's ID; the hand-off SDCs written with the signed-off budgets.
+       Built afresh with release 2.1's settings, outline and pins
+     - ``cre_lane_fix``, ``cre_link_fix``, ``cre_fix``, and the idle power
+       runs of ``*_fix_idle`` (runs in the README and ``runs/``)
 
 Rebuilding a release
 --------------------
@@ -82,7 +92,8 @@ Release 1.1 adds the ECO on top of that build:
    make metal-eco      # the metal-only run in build/metal/
    make grade          # release 2.0 in build/r2.0/
    make lp             # release 2.1 in build/r2.1/
-   make signoff        # RELEASE=2.1 by default; RELEASE=2.0, 1.2, 1.1 or 1.0 signs off an earlier one
+   make fix            # release 2.3 in build/r2.3/
+   make signoff        # RELEASE=2.3 by default; RELEASE=2.1, 2.0, 1.2, 1.1 or 1.0 signs off an earlier one
 
 ``make eco`` applies the patches of ``eco/1.1`` to a copy of ``rtl/`` in
 ``build/r1.1/rtl``, synthesizes the lane from it with the base settings,
@@ -289,10 +300,26 @@ LVT twin (``flow/lib/vt_swap.tcl``, ``eco_hold_after_edits`` in
 ``flow/lib/eco.tcl``; runs r076 to r079). Release 2.1's files are commit
 4405c58; ``make signoff`` of a clean clone of it is run s031.
 
-CI builds only release 2.1's layouts. Of releases 1.0, 1.1 and 2.0 it
+Release 2.3 applies ``eco/2.3/rtl.patch`` to a copy of release 2.1's tree
+in ``build/r2.3/rtl`` and builds every level afresh with release 2.1's
+settings (``make fix``, ``flow/fix.mk``). The patch changes the sequencer
+and the AXI4 manager, so the lane's RTL is release 2.1's. Its layout needs
+none of the earlier releases' ECO stages, but ``make signoff RELEASE=2.3``
+still builds releases 1.0 to 1.2, because the top's ``[frozen]`` table
+compares its outline and pins with release 1.2's DEF. The hand-off of
+release 2.3 writes every level's SDC with the variables of its sign-off
+mode and without the flow's repair margins, and ``handoff-check`` compares
+every port delay of the written files with the sign-off configuration
+(``scripts/check_sdc_budgets.py``). The hand-off SDCs of releases 1.0 to
+2.2 carry the top's repair margins at SS and FF, and from release 2.0 those
+of the partitions fall back to the 60% split of the period (the link's ring
+outputs 400 ps against 435, every input's minimum 0 against 25 ps), so they
+differ from what sign-off timed.
+
+CI builds only release 2.3's layouts. Of releases 1.0, 1.1, 2.0 and 2.1 it
 builds the synthesized netlists and proves them equal to their RTL
 (release 1.2 has release 1.1's RTL and netlists), and it runs the function
-checks of every release's configurations. Their layouts, the equivalence
-of their final netlists and their own checks run in ``make signoff
-RELEASE=...``.
+checks of every release's configurations but the metal-only run's. Their
+layouts, the equivalence of their final netlists and their own checks run
+in ``make signoff RELEASE=...``.
 

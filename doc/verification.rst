@@ -296,6 +296,23 @@ clock from the first one after the reset pin rises.
        latencies, credits, gaps, throttle pulses and fences
      - all of the above
      -
+   * - ``test=retire_loss`` (release 2.3 on)
+     - a neighbor's fall swept cycle by cycle from 6 cycles before a group's
+       last event to at least 3 after, on both links: the 8th B response of
+       a REDUCE_STORE, and the last credit for flit 127 of a PUT. Every trial
+       either stops the tile with the group queued and no group_done, or ends
+       the group without a stop, and a fall by the cycle of flit 127 on tx
+       stops. The stopped tile is restarted and finishes the group.
+     - Errors and the stopped state
+     -
+   * - ``test=axi_id`` (release 2.3 on)
+     - ``AXI_ID`` written with write bursts open and then with read bursts
+       open, behind a memory that answers the newest ID first whenever
+       bursts of two IDs are open; sums, stores and ERROR must be right. A
+       response with a wrong ID still sets ``ERROR.axi_read`` and
+       ``ERROR.axi_write``.
+     - AXI4 manager, Registers
+     -
 
 The review findings R5, R6, R8 and R9 concern timing, layout and IR drop.
 They are covered by the sign-off runs and the floorplan checks, not by the
@@ -719,6 +736,33 @@ in scratch copies of both releases: ``test=random +seed=1`` and
 ``test=steps +seed=1`` gave the same figures in both, and ``test=workload``
 failed alike in both on its throughput (48.0 of 89.6 GB/s), as four adders
 must.
+
+The runs of release 2.3
+-----------------------
+
+Release 2.3 runs fourteen: the twelve, and ``test=retire_loss`` and
+``test=axi_id`` (``BENCH_RUNS_MENDED`` in ``tb/bench.mk``, the plusargs of
+the release's sign-off configurations). Release 2.1's RTL fails both, and so
+does every earlier release, whose sequencer and AXI4 manager are the same
+there. ``make fix-bench-sim4`` runs the fourteen four-state on the release's
+RTL.
+
+In ``test=retire_loss`` on release 2.3, a fall up to 2 cycles after the
+last B response of case A, and up to 3 cycles after the last credit pulse of
+case B (flit 127 is on tx in cycle 3), stops the tile with the group queued.
+Later falls end the group. The four sweeps print the last offset that stops
+as ``FIGURE retire_loss_CASE_LINK_last_stop``, the same on both links and at
+0.666 and 0.714 ns. The run fails a trial that ends the group after a fall
+that came before the last B response of case A, which reads the rule that a
+group waiting for its last response is still active.
+
+Release 2.3 never opens bursts of two IDs at once, so the memory's
+newest-ID-first answer order is used only against earlier releases' RTL. The
+wrong-ID check covers one direction on each channel, an old burst answered
+with the new ID. The bench's models share one random stream, so a change
+to how often any of them draws moves the traffic of other runs too. The new
+settings draw nothing while they are off, and the twelve runs' logs on
+release 2.1's RTL are unchanged by them.
 
 Choices where the specification is open
 ---------------------------------------
