@@ -153,6 +153,10 @@ endef
 # The delivered SDCs must carry the budgets that sign-off timed: with
 # HANDOFF_SDC_CONFIGS, every port delay of every mode and corner is compared
 # with the level's sign-off configuration.
+check_sdc_budgets = @$(PYTHON) scripts/check_sdc_budgets.py --sdc-dir $(HANDOFF) \
+  $(foreach config,$(HANDOFF_SDC_CONFIGS),--level $(config)) > $(HANDOFF)/sdc_budgets.txt 2>&1; \
+  status=$$?; tail -1 $(HANDOFF)/sdc_budgets.txt; \
+  [ $$status -eq 0 ] || { head -20 $(HANDOFF)/sdc_budgets.txt; echo "handoff-check: FAIL, see $(HANDOFF)/sdc_budgets.txt"; exit 1; }
 HANDOFF_SDC_FILES = $(foreach block,$(BLOCKS),$(foreach corner,$(VIEW_CORNERS),\
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(block)/$(block)_$(mode)_$(corner).sdc)))
 
@@ -161,10 +165,7 @@ HANDOFF_SDC_FILES = $(foreach block,$(BLOCKS),$(foreach corner,$(VIEW_CORNERS),\
 handoff-check: $(foreach corner,ss ff,$(HANDOFF)/$(HANDOFF_TOP)/$(HANDOFF_TOP)_$(corner).lib) \
   $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final/$(block).odb) $(if $(HANDOFF_SDC_CONFIGS),$(HANDOFF_SDC_FILES))
 	@rm -rf $(CHECK_DIR) $(HANDOFF)/timing_model_*.txt $(HANDOFF)/sdc_budgets.txt; mkdir -p $(CHECK_DIR)
-	$(if $(HANDOFF_SDC_CONFIGS),@$(PYTHON) scripts/check_sdc_budgets.py --sdc-dir $(HANDOFF) \
-	  $(foreach config,$(HANDOFF_SDC_CONFIGS),--level $(config)) > $(HANDOFF)/sdc_budgets.txt 2>&1; \
-	  status=$$?; tail -1 $(HANDOFF)/sdc_budgets.txt; \
-	  [ $$status -eq 0 ] || { head -20 $(HANDOFF)/sdc_budgets.txt; echo "handoff-check: FAIL, see $(HANDOFF)/sdc_budgets.txt"; exit 1; })
+	$(if $(HANDOFF_SDC_CONFIGS),$(check_sdc_budgets))
 	$(call check_corner,ss)
 	$(call check_corner,ff)
 	$(call check_session,wires,slow,$(CHECK_DIR)/wires.txt,CHECK_DB=$(call final_file,$(HANDOFF_TOP),.odb))
