@@ -79,16 +79,14 @@
       "+test=steps +seed=1 +period_ns=0.666",
       "+test=ring +period_ns=0.666",
       "+test=latency +period_ns=0.666",
-      "+test=errors +period_ns=0.666",
-      "+test=linkloss +period_ns=0.666",
+      "+test=errors +then=axi_id +period_ns=0.666",
+      "+test=linkloss +then=retire_loss +period_ns=0.666",
       "+test=reset_traffic +period_ns=0.666",
       "+test=reset_minimum +period_ns=0.666",
       "+test=reset_sweep +period_ns=0.666",
       "+test=registers +period_ns=0.666",
       "+test=random +seed=1 +period_ns=0.666",
-      "+test=random +seed=2 +period_ns=0.666",
-      "+test=retire_loss +period_ns=0.666",
-      "+test=axi_id +period_ns=0.666"
+      "+test=random +seed=2 +period_ns=0.666"
     ]
   },
   "spec": "doc/interface.rst",

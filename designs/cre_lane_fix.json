@@ -26,29 +26,29 @@
   "bench": {
     "top": "cre_tb",
     "files": [
-      "build/r2.1/rtl/cre.sv",
-      "build/r2.1/rtl/cre_axi_manager.sv",
-      "build/r2.1/rtl/cre_link.sv",
-      "build/r2.1/rtl/cre_monitor_if.sv",
-      "build/r2.1/rtl/cre_reg_bridge.sv",
-      "build/r2.1/rtl/cre_reg_node.sv",
-      "build/r2.1/rtl/cre_top_csr.sv",
-      "build/r2.1/rtl/cre_axi_read_station.sv",
-      "build/r2.1/rtl/cre_axi_request.sv",
-      "build/r2.1/rtl/cre_axi_write_station.sv",
-      "build/r2.1/rtl/cre_desc_queue.sv",
-      "build/r2.1/rtl/cre_issue.sv",
-      "build/r2.1/rtl/cre_link_csr.sv",
-      "build/r2.1/rtl/cre_rx_port.sv",
-      "build/r2.1/rtl/cre_seq_read_ahead.sv",
-      "build/r2.1/rtl/cre_sequencer.sv",
-      "build/r2.1/rtl/cre_tx_port.sv",
-      "build/r2.1/rtl/cre_sync2.sv",
-      "build/r2.1/rtl/cre_reg_parser.sv",
-      "build/r2.1/rtl/cre_sram_128x64.sv",
-      "build/r2.1/rtl/cre_crc32_flit.sv",
-      "build/r2.1/rtl/cre_send_queue.sv",
-      "build/r2.1/rtl/cre_sram_64x256.sv",
+      "build/r2.3/rtl/cre.sv",
+      "build/r2.3/rtl/cre_axi_manager.sv",
+      "build/r2.3/rtl/cre_link.sv",
+      "build/r2.3/rtl/cre_monitor_if.sv",
+      "build/r2.3/rtl/cre_reg_bridge.sv",
+      "build/r2.3/rtl/cre_reg_node.sv",
+      "build/r2.3/rtl/cre_top_csr.sv",
+      "build/r2.3/rtl/cre_axi_read_station.sv",
+      "build/r2.3/rtl/cre_axi_request.sv",
+      "build/r2.3/rtl/cre_axi_write_station.sv",
+      "build/r2.3/rtl/cre_desc_queue.sv",
+      "build/r2.3/rtl/cre_issue.sv",
+      "build/r2.3/rtl/cre_link_csr.sv",
+      "build/r2.3/rtl/cre_rx_port.sv",
+      "build/r2.3/rtl/cre_seq_read_ahead.sv",
+      "build/r2.3/rtl/cre_sequencer.sv",
+      "build/r2.3/rtl/cre_tx_port.sv",
+      "build/r2.3/rtl/cre_sync2.sv",
+      "build/r2.3/rtl/cre_reg_parser.sv",
+      "build/r2.3/rtl/cre_sram_128x64.sv",
+      "build/r2.3/rtl/cre_crc32_flit.sv",
+      "build/r2.3/rtl/cre_send_queue.sv",
+      "build/r2.3/rtl/cre_sram_64x256.sv",
       "macros/cre_monitor_stim_pkg.sv",
       "macros/droop_temp_monitor.sv",
       "macros/fakeram_256x64.v",
@@ -67,16 +67,14 @@
       "+test=steps +seed=1 +period_ns=0.666",
       "+test=ring +period_ns=0.666",
       "+test=latency +period_ns=0.666",
-      "+test=errors +period_ns=0.666",
-      "+test=linkloss +period_ns=0.666",
+      "+test=errors +then=axi_id +period_ns=0.666",
+      "+test=linkloss +then=retire_loss +period_ns=0.666",
       "+test=reset_traffic +period_ns=0.666",
       "+test=reset_minimum +period_ns=0.666",
       "+test=reset_sweep +period_ns=0.666",
       "+test=registers +period_ns=0.666",
       "+test=random +seed=1 +period_ns=0.666",
-      "+test=random +seed=2 +period_ns=0.666",
-      "+test=retire_loss +period_ns=0.666",
-      "+test=axi_id +period_ns=0.666"
+      "+test=random +seed=2 +period_ns=0.666"
     ],
     "instance": "dut.u_lane0"
   },

@@ -33,23 +33,23 @@
   "bench": {
     "top": "cre_tb",
     "files": [
-      "build/r2.1/rtl/cre.sv",
-      "build/r2.1/rtl/cre_axi_manager.sv",
-      "build/r2.1/rtl/cre_lane.sv",
-      "build/r2.1/rtl/cre_monitor_if.sv",
-      "build/r2.1/rtl/cre_reg_bridge.sv",
-      "build/r2.1/rtl/cre_reg_node.sv",
-      "build/r2.1/rtl/cre_top_csr.sv",
-      "build/r2.1/rtl/cre_axi_read_station.sv",
-      "build/r2.1/rtl/cre_axi_request.sv",
-      "build/r2.1/rtl/cre_axi_write_station.sv",
-      "build/r2.1/rtl/cre_fp32_add.sv",
-      "build/r2.1/rtl/cre_lane_skid.sv",
-      "build/r2.1/rtl/cre_lane_staging.sv",
-      "build/r2.1/rtl/cre_sync2.sv",
-      "build/r2.1/rtl/cre_reg_parser.sv",
-      "build/r2.1/rtl/cre_clock_gate.sv",
-      "build/r2.1/rtl/cre_sram_256x64.sv",
+      "build/r2.3/rtl/cre.sv",
+      "build/r2.3/rtl/cre_axi_manager.sv",
+      "build/r2.3/rtl/cre_lane.sv",
+      "build/r2.3/rtl/cre_monitor_if.sv",
+      "build/r2.3/rtl/cre_reg_bridge.sv",
+      "build/r2.3/rtl/cre_reg_node.sv",
+      "build/r2.3/rtl/cre_top_csr.sv",
+      "build/r2.3/rtl/cre_axi_read_station.sv",
+      "build/r2.3/rtl/cre_axi_request.sv",
+      "build/r2.3/rtl/cre_axi_write_station.sv",
+      "build/r2.3/rtl/cre_fp32_add.sv",
+      "build/r2.3/rtl/cre_lane_skid.sv",
+      "build/r2.3/rtl/cre_lane_staging.sv",
+      "build/r2.3/rtl/cre_sync2.sv",
+      "build/r2.3/rtl/cre_reg_parser.sv",
+      "build/r2.3/rtl/cre_clock_gate.sv",
+      "build/r2.3/rtl/cre_sram_256x64.sv",
       "macros/cre_monitor_stim_pkg.sv",
       "macros/droop_temp_monitor.sv",
       "macros/fakeram_256x64.v",
@@ -68,16 +68,14 @@
       "+test=steps +seed=1 +period_ns=0.666",
       "+test=ring +period_ns=0.666",
       "+test=latency +period_ns=0.666",
-      "+test=errors +period_ns=0.666",
-      "+test=linkloss +period_ns=0.666",
+      "+test=errors +then=axi_id +period_ns=0.666",
+      "+test=linkloss +then=retire_loss +period_ns=0.666",
       "+test=reset_traffic +period_ns=0.666",
       "+test=reset_minimum +period_ns=0.666",
       "+test=reset_sweep +period_ns=0.666",
       "+test=registers +period_ns=0.666",
       "+test=random +seed=1 +period_ns=0.666",
-      "+test=random +seed=2 +period_ns=0.666",
-      "+test=retire_loss +period_ns=0.666",
-      "+test=axi_id +period_ns=0.666"
+      "+test=random +seed=2 +period_ns=0.666"
     ],
     "instance": "dut.u_link"
   },

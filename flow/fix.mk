@@ -47,12 +47,12 @@ fix-handoff: fix
 	  HANDOFF_SDC_CONFIGS="$(foreach block,$(BLOCKS),$(block)=signoff/$(block)_fix.toml)"
 	$(foreach block,$(BLOCKS),cp $(FIX_BUILD)/$(block)/final/spares.csv $(FIX_BUILD)/handoff/$(block)/$(block)_spares.csv &&) true
 
-# The fourteen bench runs four-state on the release's RTL at 666 ps: the
-# twelve of every release and the two that show the mends. A run that fails
-# is a miss unless signoff/pending lists it as bench-sim4-fix-<run>.
+# The release's twelve bench runs four-state on its RTL at 666 ps, two of
+# them followed by the tests that show the mends. A run that fails is a miss
+# unless signoff/pending lists it as bench-sim4-fix-<run>.
 FIX_BENCH_SIM4_LOGS = $(BENCH_SIM4_DIR)/r2.3
 fix-bench-sim4: fix-rtl
-	@test -n '$(filter test=retire_loss,$(BENCH_RUNS_MENDED))' || { echo "fix-bench-sim4: FAIL, tb/bench.mk lists no mended runs"; exit 1; }
+	@test -n '$(filter %then=retire_loss,$(BENCH_RUNS_MENDED))' || { echo "fix-bench-sim4: FAIL, tb/bench.mk lists no mended runs"; exit 1; }
 	@$(MAKE) --no-print-directory bench-sim4 PERIOD_NS=0.666 BENCH_SIM4_RTL=$(FIX_RTL) \
 	  BENCH_SIM4_LOGS=$(FIX_BENCH_SIM4_LOGS) BENCH_RUNS="$(BENCH_RUNS_MENDED)" || true
 	@status=0; for run in $(BENCH_RUNS_MENDED); do \

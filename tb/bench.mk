@@ -26,9 +26,12 @@ BENCH_RUNS := \
   test=random,seed=1 \
   test=random,seed=2
 
-# The release with the mends runs two more, a link lost as a group retires
-# and AXI_ID rewritten with bursts open. Release 2.1's RTL fails both.
-BENCH_RUNS_MENDED := $(BENCH_RUNS) test=retire_loss test=axi_id
+comma := ,
+
+# The release with the mends runs two more tests, a link lost as a group
+# retires and AXI_ID rewritten with bursts open, each after one of the
+# twelve, since sign-off allows twelve runs. Release 2.1's RTL fails both.
+BENCH_RUNS_MENDED := $(subst test=linkloss,test=linkloss$(comma)then=retire_loss,$(subst test=errors,test=errors$(comma)then=axi_id,$(BENCH_RUNS)))
 
 VERILATOR ?= verilator
 BENCH_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
@@ -177,4 +180,3 @@ bench-cases:
 	done; \
 	exit $$status
 
-comma := ,
