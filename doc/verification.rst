@@ -296,7 +296,7 @@ clock from the first one after the reset pin rises.
        latencies, credits, gaps, throttle pulses and fences
      - all of the above
      -
-   * - ``test=retire_loss`` (release 2.3 on)
+   * - ``then=retire_loss`` (release 2.3 on)
      - a neighbor's fall swept cycle by cycle from 6 cycles before a group's
        last event to at least 3 after, on both links: the 8th B response of
        a REDUCE_STORE, and the last credit for flit 127 of a PUT. Every trial
@@ -305,7 +305,7 @@ clock from the first one after the reset pin rises.
        stops. The stopped tile is restarted and finishes the group.
      - Errors and the stopped state
      -
-   * - ``test=axi_id`` (release 2.3 on)
+   * - ``then=axi_id`` (release 2.3 on)
      - ``AXI_ID`` written with write bursts open and then with read bursts
        open, behind a memory that answers the newest ID first whenever
        bursts of two IDs are open; sums, stores and ERROR must be right. A
@@ -740,12 +740,14 @@ must.
 The runs of release 2.3
 -----------------------
 
-Release 2.3 runs fourteen: the twelve, and ``test=retire_loss`` and
-``test=axi_id`` (``BENCH_RUNS_MENDED`` in ``tb/bench.mk``, the plusargs of
-the release's sign-off configurations). Release 2.1's RTL fails both, and so
-does every earlier release, whose sequencer and AXI4 manager are the same
-there. ``make fix-bench-sim4`` runs the fourteen four-state on the release's
-RTL.
+Release 2.3 runs two more tests, ``retire_loss`` and ``axi_id``. Sign-off
+allows twelve runs, so each follows one of the twelve in the same run,
+from a fresh reset: ``test=linkloss,then=retire_loss`` and
+``test=errors,then=axi_id`` (``BENCH_RUNS_MENDED`` in ``tb/bench.mk``, the
+plusargs of the release's sign-off configurations). Release 2.1's RTL fails
+both tests, and so does every earlier release, whose sequencer and AXI4
+manager are the same there. ``make fix-bench-sim4`` runs the twelve
+four-state on the release's RTL.
 
 In ``test=retire_loss`` on release 2.3, a fall up to 2 cycles after the
 last B response of case A, and up to 3 cycles after the last credit pulse of

@@ -135,3 +135,7 @@ p003,tile,power,not timed,not timed,not timed,not measured,not run,not measured,
 m003,tile,clock,not timed,not timed,not timed,not measured,not run,not measured,4405c58,clock measure of release 2.1 in s031: lane 205-227 link 251-287 (spread 35.9) tile 354-393 ps at SS; scan enable and test mode trees 58.9 ps margin or more
 r080,cre_link,final,-3.7,not measured,+3.1,not measured,0,not measured,uncommitted on be5a4d2,scratch clone: hold repair behind the tree and on routes at 5 ps (was 10) and 8 ps in the eco stage; 6903 hold buffers against 7105; design area 15312 against 15342 um2; taken back
 r081,cre_link,final,+11.7,0.0,+11.0,not measured,0,not measured,uncommitted on caf23c8,scratch clone: each chain stripe walked one clock gate's group at a time (scan_group_by_gate); 5366 hold buffers against 7105 (scan inputs 550 against 2726); design area 15321 against 15342 um2; SLVT 15.3%; top not built
+r082,cre_lane,final,+18.4,0.0,+8.9,not measured,0,6256,68459c1,release 2.3 (make fix): release 2.1's settings; the lane's RTL and flow figures are release 2.1's; sign-off timing +22.8/+7.4
+r082,cre_link,final,+1.4,0.0,+8.1,not measured,0,15452,68459c1,release 2.3: the sequencer mend; worst paths tx header and rx CRC as in 2.1; 66% utilization in the flow report; sign-off timing +3.0/+7.7; flat +1.4 SS setup +8.1 FF hold
+r082,cre,final,+6.8,0.0,+20.0,not measured,0,70669,68459c1,release 2.3: the AXI4 manager mend; sign-off timing +9.3/+18.8; hand-off SDCs of 990004c's script fail the budget check (120 findings) and of 3bd49c8's pass (31548 delays); timing model within 3.2/2.8 ps
+p004,partitions,power,not timed,not timed,not timed,not measured,not run,not measured,68459c1,release 2.3 partitions at their own workload (--only power): lane 32.818 link 66.370 mW; rounded up into cre_fix.toml
