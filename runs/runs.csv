@@ -139,3 +139,8 @@ r082,cre_lane,final,+18.4,0.0,+8.9,not measured,0,6256,68459c1,release 2.3 (make
 r082,cre_link,final,+1.4,0.0,+8.1,not measured,0,15452,68459c1,release 2.3: the sequencer mend; worst paths tx header and rx CRC as in 2.1; 66% utilization in the flow report; sign-off timing +3.0/+7.7; flat +1.4 SS setup +8.1 FF hold
 r082,cre,final,+6.8,0.0,+20.0,not measured,0,70669,68459c1,release 2.3: the AXI4 manager mend; sign-off timing +9.3/+18.8; hand-off SDCs of 990004c's script fail the budget check (120 findings) and of 3bd49c8's pass (31548 delays); timing model within 3.2/2.8 ps
 p004,partitions,power,not timed,not timed,not timed,not measured,not run,not measured,68459c1,release 2.3 partitions at their own workload (--only power): lane 32.818 link 66.370 mW; rounded up into cre_fix.toml
+s032,cre_lane,signoff,+22.8,0.0,+7.4,not measured,0,not measured,0d6cf34,make signoff RELEASE=2.3 of a clean clone; cre_lane_fix --record SIGNOFF PASS; power 32.818 mW; DEFs equal r082's
+s032,cre_link,signoff,+3.0,0.0,+7.7,not measured,0,not measured,0d6cf34,cre_link_fix --record SIGNOFF PASS; power 66.370 mW; utilization 65.5% a listed miss; setup under the release's +5 ps a listed miss
+s032,cre,signoff,+9.3,0.0,+18.8,not measured,0,not measured,0d6cf34,cre_fix --record SIGNOFF PASS with [frozen] levels and goals; power 207.118 mW; flat +1.4/+8.1; two tiles +142.4/+91.6; hand-off SDC check and timing model pass; 11456 s
+p005,tile,power,not timed,not timed,not timed,not measured,not run,not measured,0d6cf34,release 2.3 power in s032: logic 54.52 mW workload (51.8% below 2.0) 16.33 mW idle (14.4% of 2.0's workload); idle lane 1.240 link 8.192 top 3.183
+m004,tile,clock,not timed,not timed,not timed,not measured,not run,not measured,0d6cf34,clock measure of release 2.3 in s032: lane 205-227 link 253-291 (spread 38.1) tile 340-385 ps at SS; scan enable and test mode trees 85.0 ps margin or more

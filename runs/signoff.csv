@@ -74,6 +74,35 @@ cre_eco,setup_slack_ns,0.003735
 cre_eco,synth_cells,30937
 cre_eco,timed_endpoints,44254
 cre_eco,wire_length_um,452936
+cre_fix,bench_cycles,5903
+cre_fix,bench_latency_flit_later,12
+cre_fix,bench_latency_operand_later,14
+cre_fix,bench_link_ready_edge,5
+cre_fix,bench_link_stop_cycles,4
+cre_fix,bench_register_access_cycles,143
+cre_fix,bench_retire_loss_a_rx_last_stop,2
+cre_fix,bench_retire_loss_a_tx_last_stop,2
+cre_fix,bench_retire_loss_b_rx_last_stop,3
+cre_fix,bench_retire_loss_b_tx_last_stop,3
+cre_fix,bench_ring_gbps,96.1
+cre_fix,bench_ring_group_cycles,3063
+cre_fix,bench_throttle_last_tx_cycle,9
+cre_fix,bench_throttle_resume_tx_cycle,10
+cre_fix,bench_workload_end_ns,1699.6
+cre_fix,bench_workload_start_ns,1017.6
+cre_fix,cell_area_um2,7642.02
+cre_fix,core_area_um2,85696.1
+cre_fix,die_area_um2,88901.8
+cre_fix,excepted_endpoints,336
+cre_fix,exceptions,11
+cre_fix,hold_slack_ns,0.018759
+cre_fix,max_delays_ns,5.666
+cre_fix,period_ns,0.666
+cre_fix,power_mw,207.118
+cre_fix,setup_slack_ns,0.00925
+cre_fix,synth_cells,31419
+cre_fix,timed_endpoints,44310
+cre_fix,wire_length_um,393283
 cre_lane,bench_cycles,5646
 cre_lane,bench_latency_flit_later,12
 cre_lane,bench_latency_operand_later,14
@@ -149,6 +178,35 @@ cre_lane_eco,setup_slack_ns,0.036704
 cre_lane_eco,synth_cells,17828
 cre_lane_eco,timed_endpoints,19233
 cre_lane_eco,wire_length_um,134972
+cre_lane_fix,bench_cycles,5903
+cre_lane_fix,bench_latency_flit_later,12
+cre_lane_fix,bench_latency_operand_later,14
+cre_lane_fix,bench_link_ready_edge,5
+cre_lane_fix,bench_link_stop_cycles,4
+cre_lane_fix,bench_register_access_cycles,143
+cre_lane_fix,bench_retire_loss_a_rx_last_stop,2
+cre_lane_fix,bench_retire_loss_a_tx_last_stop,2
+cre_lane_fix,bench_retire_loss_b_rx_last_stop,3
+cre_lane_fix,bench_retire_loss_b_tx_last_stop,3
+cre_lane_fix,bench_ring_gbps,96.1
+cre_lane_fix,bench_ring_group_cycles,3063
+cre_lane_fix,bench_throttle_last_tx_cycle,9
+cre_lane_fix,bench_throttle_resume_tx_cycle,10
+cre_lane_fix,bench_workload_end_ns,1699.6
+cre_lane_fix,bench_workload_start_ns,1017.6
+cre_lane_fix,cell_area_um2,3409.55
+cre_lane_fix,core_area_um2,9613.7
+cre_lane_fix,die_area_um2,9653.59
+cre_lane_fix,excepted_endpoints,14
+cre_lane_fix,exceptions,7
+cre_lane_fix,hold_slack_ns,0.0074
+cre_lane_fix,max_delays_ns,5.666
+cre_lane_fix,period_ns,0.666
+cre_lane_fix,power_mw,32.8179
+cre_lane_fix,setup_slack_ns,0.02276
+cre_lane_fix,synth_cells,16550
+cre_lane_fix,timed_endpoints,19261
+cre_lane_fix,wire_length_um,145135
 cre_lane_lp,bench_cycles,5903
 cre_lane_lp,bench_latency_flit_later,12
 cre_lane_lp,bench_latency_operand_later,14
@@ -274,6 +332,35 @@ cre_link_1500,setup_slack_ns,0.015368
 cre_link_1500,synth_cells,40300
 cre_link_1500,timed_endpoints,42413
 cre_link_1500,wire_length_um,539007
+cre_link_fix,bench_cycles,5903
+cre_link_fix,bench_latency_flit_later,12
+cre_link_fix,bench_latency_operand_later,14
+cre_link_fix,bench_link_ready_edge,5
+cre_link_fix,bench_link_stop_cycles,4
+cre_link_fix,bench_register_access_cycles,143
+cre_link_fix,bench_retire_loss_a_rx_last_stop,2
+cre_link_fix,bench_retire_loss_a_tx_last_stop,2
+cre_link_fix,bench_retire_loss_b_rx_last_stop,3
+cre_link_fix,bench_retire_loss_b_tx_last_stop,3
+cre_link_fix,bench_ring_gbps,96.1
+cre_link_fix,bench_ring_group_cycles,3063
+cre_link_fix,bench_throttle_last_tx_cycle,9
+cre_link_fix,bench_throttle_resume_tx_cycle,10
+cre_link_fix,bench_workload_end_ns,1699.6
+cre_link_fix,bench_workload_start_ns,1017.6
+cre_link_fix,cell_area_um2,8421.06
+cre_link_fix,core_area_um2,23575.3
+cre_link_fix,die_area_um2,23765.4
+cre_link_fix,excepted_endpoints,14
+cre_link_fix,exceptions,7
+cre_link_fix,hold_slack_ns,0.007687
+cre_link_fix,max_delays_ns,5.666
+cre_link_fix,period_ns,0.666
+cre_link_fix,power_mw,66.3702
+cre_link_fix,setup_slack_ns,0.002986
+cre_link_fix,synth_cells,40347
+cre_link_fix,timed_endpoints,42541
+cre_link_fix,wire_length_um,563550
 cre_link_lp,bench_cycles,5903
 cre_link_lp,bench_latency_flit_later,12
 cre_link_lp,bench_latency_operand_later,14

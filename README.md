@@ -8,11 +8,35 @@ or both, at one 64-byte flit per cycle. It is built as a top level (`cre`), a
 link partition (`cre_link`) and four copies of a reduce lane (`cre_lane`),
 with 22 SRAMs and a droop and temperature monitor macro. It comes in two
 speed grades: 1.40 GHz (89.6 GB/s a ring link, releases 1.0 to 1.2) and
-1.50 GHz (96.0 GB/s, releases 2.0 to 2.2).
+1.50 GHz (96.0 GB/s, releases 2.0 to 2.3).
 
-![release 2.1, the routed top level, 365.040 x 243.540 um](runs/pictures/cre_lp_final.png)
+![release 2.3, the routed top level, 365.040 x 243.540 um](runs/pictures/cre_fix_final.png)
 
-The current release is 2.2, which corrects the interface specification
+The current release is 2.3, release 2.1 with three faults mended and laid
+out afresh once with release 2.1's settings, outline and pins (`make fix`,
+commit 0d6cf34):
+
+1. A ring link lost in the cycles in which a group retired both stopped the
+   tile and removed the group from the queue, so that after the restart
+   the ring hung. The group's retire now waits on a link loss, so a group
+   either ends or is abandoned.
+2. `AXI_ID` written while bursts were open let bursts of two IDs be open
+   together; a subordinate that answered the newer ID first had its beats
+   added to the wrong flits, and responses were checked against the
+   register's current ID. A burst with a new ID now waits until every
+   burst of the old ID on its channel is answered, and each response is
+   checked against its own burst's ID.
+3. The hand-off SDCs carried the flow's repair margins at SS and FF, and
+   the partitions' files the period's 60% split in place of the signed-off
+   budgets. They are now written with each level's sign-off variables, and
+   `handoff-check` compares every port delay with the configuration.
+
+Faults 1 and 2 are in the RTL of every release from 1.0 to 2.2, and fault 3
+in their hand-off SDCs. The RTL mends are `eco/2.3/rtl.patch` on release
+2.1's tree; the bench's new tests, which release 2.1's RTL fails, follow two
+of the twelve runs (`doc/verification.rst`). `make signoff RELEASE=2.3` of a clean clone of 0d6cf34 (run s032, whole runs with `--record`) gave **SIGNOFF PASS** at `cre_lane_fix`, `cre_link_fix` and `cre_fix`, and every own check passed, the hand-off's SDC check among them. Two of the release's own targets are not met and stay listed: setup at SS, +3.0 ps at the link in sign-off and +1.4 ps in flat timing against +5 ps, and the link's utilization, 65.5%. The figures below name their runs, on the layouts of flow run r082, which s032 rebuilt byte for byte.
+
+Release 2.2 corrects the interface specification
 (doc/interface.rst) where it was false of the design and settles eight
 rules that it left open: the data pins between transfers, the step_done
 snapshot, both grades' clock, and rules on the stopped state, the queue,
@@ -41,10 +65,36 @@ clean checkout of its release commit b3dc678 gave SIGNOFF PASS at all three
 and passed every own check (run s026, 118 min). Release 1.2, the 1.40 GHz
 grade with spare cells, is **signed off**: a `make signoff RELEASE=1.2` from
 a clean clone of commit 26f67c4 gave SIGNOFF PASS at every level and passed
-all its own checks (run s018, 131 min). Releases 1.0 to 2.0 stay buildable
+all its own checks (run s018, 131 min). Releases 1.0 to 2.1 stay buildable
 from committed files; release 2.0's RTL is release 1.1's tree
-(`eco/1.1/rtl.patch` on `rtl/`), and release 2.1's is that tree with
-`eco/2.1/rtl.patch`.
+(`eco/1.1/rtl.patch` on `rtl/`), release 2.1's is that tree with
+`eco/2.1/rtl.patch`, and release 2.3's is release 2.1's with
+`eco/2.3/rtl.patch`.
+
+## Release 2.3: targets and results
+
+Release 2.3 keeps release 2.1's targets, and adds the mends. Timing is at
+SS and FF with extracted parasitics and 5% OCV; figures name their runs,
+on the layouts of flow run r082, which the clean build of s032 rebuilt
+byte for byte (the lane, link and top DEFs).
+
+| target | release 2.3 target | release 2.3 | release 2.1 |
+|---|---|---|---|
+| a link lost as a group retires | the tile stops with the group queued, or the group ends, never both | `retire_loss` passes: falls up to +2 (case A) and +3 cycles (case B, flit 127 on tx at +3) stop, later ones end the group, on both links, at 0.666 and 0.714 ns, two-state and four-state | both outcomes for two adjacent cycles of each sweep, and the ring hangs after the restart |
+| AXI_ID written with bursts open | every operand on its own flit; ERROR only for a wrong ID | `axi_id` passes | wrong sums from chunk 0 flit 16 on, ERROR.axi_write set by correct responses |
+| hand-off SDCs | every port delay the signed-off budget, at every corner | 31,548 delays of 18 files equal (`handoff-check`, s032) | 120 findings on files written by the old script (r082) |
+| function, cycle for cycle | twelve runs at 0.666 and 0.714 ns, two-state and four-state, every figure of the twelve equal to 2.1's | 12 of 12 at every level in sign-off (s032), and in Verilator at 0.666 and 0.714 ns and four-state at both periods on the release's RTL; the twelve runs' figures equal 2.1's | 12 of 12 |
+| coverage and mutants | sign-off's bars | pass at every level (s032): lines 100%, 100%, 99.7%; mutants lane 28/30 and 18/20, link 30/30 and 18/20, top 27/30 and 20/20, the same survivors as s031 | pass (s031) |
+| setup at SS | SIGNOFF PASS, at least +5 ps | lane +22.8, **link +3.0**, top +9.3 ps (s032); the link a listed miss | +22.8, +5.7, +8.9 ps |
+| hold | at least +5 ps | lane +7.4, link +7.7, top +18.8 ps at FF (s032) | +7.4, +6.1, +17.7 ps |
+| flat timing | at least +5 ps at SS and FF | **setup +1.4 ps** at SS (the link's tx header and rx CRC, a listed miss), hold +8.1 ps at FF (s032) | +3.3, +6.4 ps |
+| two adjoining tiles | at least +5 ps | +142.4 ps at SS, +91.6 ps at FF (s032) | +136.2, +82.9 ps |
+| hand-off timing model | within 6 ps | 3.2 ps at SS, 2.8 ps at FF (s032) | 4.7, 3.1 ps |
+| power_mw, workload | no level above 2.0 | lane 32.8, link 66.4, top 207.1 mW (goals pass, s032) | 32.8, 66.2, 207.1 mW |
+| tile logic power | workload at most 101.9 mW, idle at most 28.3 mW | 54.5 mW on the workload (51.8% below 2.0), 16.3 mW at idle (14.4%) (`make fix-power` in s032) | 54.4, 16.2 mW |
+| utilization, SLVT | 2.1's targets | lane 65.1%, **link 65.5%** (a listed miss); SLVT 6.7% of the tile (lane 5.1%, link 12.3%, top 2.8%) | link 65.1% (a listed miss), SLVT 7.3% |
+| scan shift, equivalence, four-state reset | clean, proved, pass | scan shift clean on all 32 chains; every level's final netlist proved equal to release 2.3's RTL; four-state reset passes; clock trees lane 205 to 227, link 253 to 291, tile 340 to 385 ps at SS (s032) | pass |
+| `make signoff RELEASE=2.3` | SIGNOFF PASS and every own check, clean clone | SIGNOFF PASS at every level and every own check passed (s032, a clean clone of 0d6cf34, 191 min with a dry run of CI beside it for 52 of them) | s031 |
 
 ## Release 2.1: targets and results
 
@@ -146,6 +196,39 @@ are estimates.
 | hand-off timing model | within 6 ps of flat timing | 5.0 ps at SS, 3.8 ps at FF (s026) | 4.4 ps at SS, 3.5 ps at FF |
 
 ## Status
+
+Release 2.3 is signed off at 666 ps at every level: `make signoff
+RELEASE=2.3` of a clean clone of its release commit 0d6cf34 (s032) rebuilt
+releases 1.0 to 1.2 as its inputs and release 2.3's layouts, whose DEFs
+equal byte for byte those of flow run r082, and its whole runs with
+`--record` gave SIGNOFF PASS at `cre_lane_fix`, `cre_link_fix` and
+`cre_fix` (the top with its `[frozen]` table, `levels` and goals). Its own checks then passed: floorplan (the link's utilization a listed miss), SLVT, four-state reset, the scan shift of every chain, the slack gate, flat timing, two tiles, the four-state bench, the equivalence of every level's final netlist, the hand-off views with `handoff-check` and its SDC budget check, the power targets (`make fix-power`) and the clock measure.
+Its RTL is release 2.1's tree with `eco/2.3/rtl.patch`, whose reasons are
+the bench's tests `retire_loss` and `axi_id`, which release 2.1's RTL fails
+(commit 470bbc4). Open on release 2.3:
+
+* Setup at SS is +3.0 ps at the link in sign-off and +1.4 ps in flat
+  timing, against the release's +5 ps (release 2.1: +5.7 and +3.3 ps), on
+  the tx header and rx CRC paths that set release 2.1's figures; the link
+  laid out afresh with release 2.1's settings landed there, and no setting
+  was changed for it (`signoff/pending`, runs/r082-release-2.3-layout.rst).
+* The link's utilization is 65.5% against the specification's 62% within
+  2 points (release 2.1: 65.1%), the row that release 2.1 lists
+  (`signoff/pending`).
+* The bench's two tests follow `linkloss` and `errors` in the same runs,
+  from a fresh reset, because sign-off allows twelve runs. Release 2.3
+  never opens bursts of two IDs at once, so the memory's newest-ID-first
+  order is used only against earlier releases' RTL, and the wrong-ID check
+  covers one direction on each channel (doc/verification.rst).
+* The constraints document and the floorplan notes give the scan ports 357
+  ps outside the tile; the SDC, sign-off and the hand-off files give 250 ps.
+  The documents were not changed here.
+* The hand-off SDCs of releases 1.0 to 2.2, as they were handed off, carry
+  the flow's margins and, from release 2.0, the partitions' 60% split
+  (doc/releases.rst). Rebuilt at this commit, their top files carry the
+  budgets, but the partitions' files of releases 2.0 and 2.1 still carry
+  the split, since only release 2.3's hand-off passes the sign-off
+  variables and runs the SDC check.
 
 Release 2.1 is signed off at 666 ps at every level: `make signoff
 RELEASE=2.1` of a clean clone of its release commit 4405c58 (s031) rebuilt
@@ -371,6 +454,7 @@ Open and known weaknesses:
 | 2.0 | commit b3dc678 (layouts of a4c9c75) | the 1.50 GHz grade: release 1.1's RTL built afresh at 666 ps in release 1.2's outline and pins, stations held below their lanes, release 1.2's spare plan placed with the logic, SLVT on routed paths within 15 ps, the link's scan enable drivers over 290 ps on SLVT (`flow/grade.mk`, `flow/grade_1500/`); no RTL change; the testbench's `reset_traffic` and `ring_gbps` mended, the goal of 96.0 GB/s | s026 (`make signoff` of a clean checkout of b3dc678), s023 (lane), s024 (link) and s025 (top), whole runs with `--record`: SIGNOFF PASS at every level; flow runs r061 (lane, top) and r063 (link); s019, s020 and s022 on a4c9c75 with the bench of 0394c34: SIGNOFF OPEN on its `reset_traffic` race | `make signoff` (RELEASE=2.0) |
 | 2.1 | commit 4405c58 (layouts of flow run r079, commit 8b6f673) | power recovery of the 1.50 GHz grade: clock gates on the register groups that load only now and then (`eco/2.1/rtl.patch` on release 1.1's tree, doc/power.rst), built afresh at 666 ps in release 2.0's outline and pins with the test trees repaired in the flow, the trees built without skew on purpose, SLVT cells with 60 ps of slack turned to LVT and hold repaired after the swaps (`flow/power.mk`, `flow/grade_lp/`, `flow/lib/vt_swap.tcl`) | s031 (`make signoff RELEASE=2.1` of a clean clone of 4405c58, whole runs with `--record`): SIGNOFF PASS at every level and every own check; s028 to s030 on r074 and r075; p001, p003 (power); m003 (clock trees) | `make signoff` (RELEASE=2.1) |
 | 2.2 | commit 619fa7c | the interface specification corrected and completed: data pins carry meaning only while their valid is high, the step_done snapshot, both grades in the `core_clk` row, `rx_overrun` while stopped, clearing run, clear_queue with run or restart, address wrap, the monitor capture, error responses after a stop, STATUS.drained, the causes a stop records; the power plan and the design review say what each data pin does between transfers; no RTL, flow or layout change | none of its own: its design and layouts are release 2.1's, signed off by s031 | `make signoff` (RELEASE=2.1) |
+| 2.3 | commit 0d6cf34 (layouts of flow run r082) | release 2.1 with the group's retire held off by a link loss and AXI4 bursts of a new ID held until the old ID's are answered (`eco/2.3/rtl.patch` on release 2.1's tree), laid out afresh with release 2.1's settings (`flow/fix.mk`); hand-off SDCs written with the sign-off budgets and checked against them; the bench's tests `retire_loss` and `axi_id` after two of the twelve runs | s032 (`make signoff RELEASE=2.3` of a clean clone of 0d6cf34, whole runs with `--record`): SIGNOFF PASS at every level and every own check; flow run r082; p004 (partitions' power) | `make signoff` (RELEASE=2.3) |
 
 `rtl/` stays as release 1.0 had it, and the constraints and flow build
 release 1.0's layout unless a grade's settings are given, so the base build
@@ -387,9 +471,14 @@ off, and `doc/spares.rst` the spare plan and the metal-only ECO.
 `make handoff` builds release 1.0's views into `build/handoff/`, `make
 eco-handoff` release 1.1's into `build/r1.1/handoff/`, `make
 spares-handoff` release 1.2's into `build/r1.2/handoff/` and `make
-grade-handoff` release 2.0's, at 666 ps, into `build/r2.0/handoff/`, one folder a level
-and one for the monitor, and checks the tile's timing model against flat
-timing (`doc/integration.rst` lists each view, its use and its command):
+grade-handoff` release 2.0's, at 666 ps, into `build/r2.0/handoff/`, and
+`make fix-handoff` release 2.3's into `build/r2.3/handoff/`, one folder a
+level and one for the monitor, and checks the tile's timing model against
+flat timing (`doc/integration.rst` lists each view, its use and its
+command). Release 2.3's hand-off also writes every level's SDC with its
+sign-off mode's variables and compares each port delay of the written files
+with the sign-off configuration (`sdc_budgets.txt`); the SDCs of releases
+1.0 to 2.2 differ from what sign-off timed (doc/releases.rst).
 
 | view | files |
 |---|---|
@@ -406,7 +495,7 @@ timing (`doc/integration.rst` lists each view, its use and its command):
 The timing model of release 1.2 agrees with flat timing within 4.4 ps at SS
 and 3.5 ps at FF at each interface's worst ports (tolerance 6 ps, build of
 e9efda9), as those of releases 1.0 and 1.1 did. Release 2.0's agrees within
-5.0 ps at SS, 3.8 ps at FF (s026).
+5.0 ps at SS, 3.8 ps at FF (s026), and release 2.3's within 3.2 ps at SS, 2.8 ps at FF (s032).
 
 ## Building and testing
 
@@ -417,34 +506,34 @@ The landing checks, which CI runs on a clean checkout, are
 They run the sign-off command's lock, design, bench, coverage and mutants
 checks on every configuration of every release (1.0: `cre_lane`,
 `cre_link`, `cre`; 1.1: `cre_lane_eco`, `cre_eco`; 1.2: `cre_lane_spares`,
-`cre_link_spares`, `cre_spares` and the metal-only `cre_lane_metal`; 2.0:
-`cre_lane_1500`, `cre_link_1500`, `cre_1500`; 2.1: `cre_lane_lp`,
-`cre_link_lp`, `cre_lp`), three at a time. They build release 2.1's layouts
-from committed files and prove the final netlist of each of its levels
-equal to its RTL. Of the earlier releases they build only the synthesized
-netlists and prove those equal to their RTL: release 1.0's three levels,
-release 1.1's patched lane and release 2.0's three levels (release 1.2 has
-release 1.1's RTL and netlists, its spare cells coming in after
-placement). On release 2.1's tree they run the early sign-off check of each
-placed level, the project's own floorplan, SLVT, scan shift (lane and link)
-and slack checks, and the four-state reset check and four-state bench of
-releases 2.0 and 2.1, with the self-tests. For release 2.1 CI thus covers
-the function checks, the layouts to GDS at every level, equivalence and the
-own checks but the top's scan shift; for releases 1.0 to 2.0, the function
-checks and the equivalence of their synthesized netlists. Their layouts,
-the equivalence of their final netlists (the lane's functional ECO of
-release 1.1 among them), their own checks and their sign-off are left to
-`make signoff RELEASE=...`. `.ci/run` stops at once if less than 20 GB are
-free where it builds. A dry run of `.ci/run` on a clean clone of commit
-4e9e35b, alone on the machine, passed in 35 min (2,110 s), within the 45
-min that release 2.1 allows and over the 30 min aim, its build tree taking
-6.7 GB; one on be5a4d2, with `make signoff` (s031) beside it for its first
-14 minutes, took 2,116 s. A dry run of 4405c58, whose CI ran the
-function checks before the layouts, passed in 42 min (2,496 s) with s031
-beside it throughout. The landing of bdb3762 had stopped
-after 25 min with no space left on the device, when CI still built every
-release's layouts (about 16 GB); a dry run of that CI on a clean clone of
-commit 39e9cf6 had passed in 45 min (2,680 s).
+`cre_link_spares`, `cre_spares`; 2.0: `cre_lane_1500`, `cre_link_1500`,
+`cre_1500`; 2.1: `cre_lane_lp`, `cre_link_lp`, `cre_lp`; 2.3:
+`cre_lane_fix`, `cre_link_fix`, `cre_fix`), three at a time. They build
+release 2.3's layouts from committed files and prove the final netlist of
+each of its levels equal to its RTL. Of the earlier releases they build
+only the synthesized netlists and prove those equal to their RTL: release
+1.0's three levels, release 1.1's patched lane and the three levels of
+releases 2.0 and 2.1 (release 1.2 has release 1.1's RTL and netlists, its
+spare cells coming in after placement). On release 2.3's tree they run the
+early sign-off check of each placed level, the project's own floorplan,
+SLVT, scan shift (lane and link) and slack checks, and the four-state
+reset check and four-state bench of releases 2.0 and 2.3, with the
+self-tests. For release 2.3 CI thus covers the function checks, the
+layouts to GDS at every level, equivalence and the own checks but the
+top's scan shift; for releases 1.0 to 2.1, the function checks and the
+equivalence of their synthesized netlists. Their layouts, the equivalence
+of their final netlists (the lane's functional ECO of release 1.1 among
+them), their own checks and their sign-off are left to `make signoff
+RELEASE=...`. The ECO stages that release 2.3's layout does not need stay
+in the tree outside CI: the functional ECO of release 1.1 (`eco/eco.mk`)
+and the spare stage of release 1.2 (`eco/spares.mk`) still run in `make
+signoff RELEASE=2.3`, which builds release 1.2's DEF for the top's
+`[frozen]` table, and the metal-only ECO run (`make metal-eco`, its
+configuration `cre_lane_metal`) runs only in `make signoff RELEASE=1.2`,
+last at commit 26f67c4 (s018). `.ci/run` stops at once if less than 20 GB
+are free where it builds. A dry run of `.ci/run` on a clean clone of commit 0d6cf34 passed in 52 min (3,134 s), its build tree taking 8.1 GB, with `make signoff` (s032) beside it throughout, over the 30 min aim. Earlier dry runs: 4e9e35b (release 2.1)
+passed in 35 min (2,110 s) alone on the machine, its build tree taking 6.7
+GB; 4405c58 in 42 min (2,496 s) with `make signoff` beside it.
 Other targets:
 
 | target | what it does |
@@ -472,8 +561,10 @@ Other targets:
 | `make grade-equiv`, `grade-handoff`, `grade-bench-sim4`, `grade-measure` | release 2.0's equivalence, hand-off views with spare lists, four-state bench at 0.666 ns, and the timing of release 1.2 at 666 ps by path class |
 | `make lp`, `lp-<target>` | release 2.1 in `build/r2.1/`, and any base target on that tree (`lp-flat-timing`, `lp-two-tile`, `lp-scan-shift`, `lp-check-floorplan-all`) |
 | `make lp-equiv`, `lp-handoff`, `lp-bench-sim4`, `lp-power` | release 2.1's equivalence, hand-off views, four-state bench at 0.666 ns, and its idle power runs with the tile's power targets (after the whole sign-off runs) |
+| `make fix`, `fix-<target>` | release 2.3 in `build/r2.3/`, and any base target on that tree (`fix-cre_link-route`) |
+| `make fix-equiv`, `fix-handoff`, `fix-bench-sim4`, `fix-power` | release 2.3's equivalence, hand-off views with the SDC budget check, four-state bench at 0.666 ns with the two chained tests, and its idle power runs with the tile's power targets |
 | `make clock-measure` | insertion delay, global skew and the timer's skew of each clock, and the slew of the scan enable and test mode trees, of each level and the tile flat at 666 ps, SS and FF, on release 2.0's tree (`CLOCK_BUILD` for another) |
-| `make signoff` | every level of release 2.1 rebuilt and signed off, one at a time, then the own checks, flat timing, the two-tile run, the four-state runs, the equivalence checks, the hand-off, the power targets and the clock measure; `RELEASE=2.0`, `1.2`, `1.1` or `1.0` signs off an earlier release, and `SIGNOFF_RUN_ARGS=--record` passes options to its whole runs |
+| `make signoff` | every level of release 2.3 rebuilt and signed off, one at a time, then the own checks, flat timing, the two-tile run, the four-state runs, the equivalence checks, the hand-off, the power targets and the clock measure; `RELEASE=2.1`, `2.0`, `1.2`, `1.1` or `1.0` signs off an earlier release, and `SIGNOFF_RUN_ARGS=--record` passes options to its whole runs |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS counts), the team's synthesis, layout,
@@ -490,7 +581,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `macros/` | models of the SRAMs and the monitor, the monitor's LEF and Liberty and their generator |
 | `tb/` | the top testbench and the reference model |
 | `murphi/` | protocol models |
-| `eco/` | the RTL patch and spare plan of each ECO release and the make rules that build it on the routed base |
+| `eco/` | the RTL patches of releases 1.1, 2.1 and 2.3, the spare plan, and the make rules that build the ECO releases on the routed base |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | the layout flow: shared stages in `flow/lib`, each level's setup, floorplan, clock and ECO files, the hand-off rules |
 | `tools/` | the tool include, the synthesis script and the tool notes |
