@@ -531,7 +531,7 @@ signoff RELEASE=2.3`, which builds release 1.2's DEF for the top's
 `[frozen]` table, and the metal-only ECO run (`make metal-eco`, its
 configuration `cre_lane_metal`) runs only in `make signoff RELEASE=1.2`,
 last at commit 26f67c4 (s018). `.ci/run` stops at once if less than 20 GB
-are free where it builds. A dry run of `.ci/run` on a clean clone of commit 0d6cf34 passed in 52 min (3,134 s), its build tree taking 8.1 GB, with `make signoff` (s032) beside it throughout, over the 30 min aim. Earlier dry runs: 4e9e35b (release 2.1)
+are free where it builds. A dry run of `.ci/run` on a clean clone of commit cbb7436, alone on the machine, passed in 50 min (2,972 s), its build tree taking 8.1 GB, over the 30 min aim; one of 0d6cf34 with `make signoff` (s032) beside it took 52 min (3,134 s). Against release 2.1's landing (35 min) it runs the function checks of two more configurations and synthesizes release 2.1's three levels; how the 15 minutes divide among them was not measured. Earlier dry runs: 4e9e35b (release 2.1)
 passed in 35 min (2,110 s) alone on the machine, its build tree taking 6.7
 GB; 4405c58 in 42 min (2,496 s) with `make signoff` beside it.
 Other targets:
