@@ -47,6 +47,12 @@ LAYOUT_LIBERTY_TYPICAL = $(foreach vt,$(LAYOUT_VT_LIST),$(call kit_liberty,$(vt)
 # and settings (flow/grade.mk).
 include flow/grade.mk
 
+# Timing checks of finished layouts (flat timing, two tiles, the hand-off's
+# timing model) run at TIMING_PERIOD, in ps, by default the period that the
+# layouts were built to. No stage hashes it, so a layout can be timed at a
+# slower rate without being built again.
+TIMING_PERIOD ?= $(or $(CORE_PERIOD),714)
+
 # sources: each level's RTL is the file list of its design description
 PACKAGES = $(sort $(wildcard rtl/*_pkg.sv))
 RTL = $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))

@@ -122,7 +122,7 @@ CHECK_MACRO_LIBERTY_fast = $(abspath $(MACRO_LIBERTY_cre_lane) $(MACRO_LIBERTY_c
 final_file = $(abspath $(BUILD)/$(1)/final/$(1)$(2))
 
 # $(1) corner
-check_environment = THREADS=$(THREADS) CHECK_CORNER=$(1) CHECK_TOP=$(HANDOFF_TOP) \
+check_environment = THREADS=$(THREADS) CORE_PERIOD=$(TIMING_PERIOD) CHECK_CORNER=$(1) CHECK_TOP=$(HANDOFF_TOP) \
   CHECK_LIBERTY="$(CHECK_LIBERTY_$(1))" CHECK_MACRO_LIBERTY="$(CHECK_MACRO_LIBERTY_$(1))" \
   CHECK_SDC=$(abspath $(SDC_$(HANDOFF_TOP))) CHECK_PORTS="$(CHECK_PORTS)" \
   CHECK_NETLISTS="$(foreach block,$(BLOCKS),$(call final_file,$(block),.v))" \

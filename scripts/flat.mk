@@ -21,7 +21,7 @@ TWO_TILE_WIRES_fast = hold
 # $(1) corner
 define two_tile_session
 	@echo "two-tile $(1)"
-	@FLAT_CORNER=$(1) THREADS=$(TWO_TILE_THREADS) TWO_TILE_LAYOUT=$(abspath $(TWO_TILE_LAYOUT)) \
+	@FLAT_CORNER=$(1) CORE_PERIOD=$(TIMING_PERIOD) THREADS=$(TWO_TILE_THREADS) TWO_TILE_LAYOUT=$(abspath $(TWO_TILE_LAYOUT)) \
 	  TWO_TILE_WORK=$(abspath $(TWO_TILE_OUT)) FLAT_REPORT=$(abspath $(TWO_TILE_OUT))/$(1).txt \
 	  TWO_TILE_RING_SPEF="$(abspath $(TWO_TILE_OUT))/ring_$(TWO_TILE_WIRES_$(1)).spef $(abspath $(TWO_TILE_EXTRA_SPEF))" \
 	  FLAT_LIBERTY="$(TWO_TILE_LIBERTY_$(1))" \
