@@ -145,7 +145,7 @@ tools-check:
 define run_flat_timing
 	@mkdir -p $(BUILD)/flat
 	@echo "flat timing $(1)"
-	@FLAT_CORNER=$(1) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS) FLAT_REPORT=$(abspath $(BUILD))/flat/$(1).txt \
+	@FLAT_CORNER=$(1) CORE_PERIOD=$(TIMING_PERIOD) BUILD=$(abspath $(BUILD)) THREADS=$(THREADS) FLAT_REPORT=$(abspath $(BUILD))/flat/$(1).txt \
 	  FLAT_LIBERTY="$(LAYOUT_LIBERTY_$(if $(filter slow,$(1)),SLOW,FAST))" \
 	  FLAT_MACRO_LIBERTY="$(MACRO_LIBERTY_cre_lane) $(MACRO_LIBERTY_cre_link) $(MACRO_LIBERTY_$(if $(filter slow,$(1)),,FAST_)cre)" \
 	  $(LAYPNR) -exit scripts/flat_timing.tcl > $(BUILD)/flat/$(1).log 2>&1 \
