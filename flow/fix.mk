@@ -47,13 +47,14 @@ fix-handoff: fix
 	  HANDOFF_SDC_CONFIGS="$(foreach block,$(BLOCKS),$(block)=signoff/$(block)_fix.toml)"
 	$(foreach block,$(BLOCKS),cp $(FIX_BUILD)/$(block)/final/spares.csv $(FIX_BUILD)/handoff/$(block)/$(block)_spares.csv &&) true
 
-# The release's twelve bench runs four-state on its RTL at 666 ps, two of
-# them followed by the tests that show the mends. A run that fails is a miss
-# unless signoff/pending lists it as bench-sim4-fix-<run>.
-FIX_BENCH_SIM4_LOGS = $(BENCH_SIM4_DIR)/r2.3
+# The release's twelve bench runs four-state on its RTL at FIX_BENCH_PERIOD
+# (ns), two of them followed by the tests that show the mends. A run that
+# fails is a miss unless signoff/pending lists it as bench-sim4-fix-<run>.
+FIX_BENCH_PERIOD ?= 0.666
+FIX_BENCH_SIM4_LOGS = $(BENCH_SIM4_DIR)/r2.3_$(FIX_BENCH_PERIOD)
 fix-bench-sim4: fix-rtl
 	@test -n '$(filter %then=retire_loss,$(BENCH_RUNS_MENDED))' || { echo "fix-bench-sim4: FAIL, tb/bench.mk lists no mended runs"; exit 1; }
-	@$(MAKE) --no-print-directory bench-sim4 PERIOD_NS=0.666 BENCH_SIM4_RTL=$(FIX_RTL) \
+	@$(MAKE) --no-print-directory bench-sim4 PERIOD_NS=$(FIX_BENCH_PERIOD) BENCH_SIM4_RTL=$(FIX_RTL) \
 	  BENCH_SIM4_LOGS=$(FIX_BENCH_SIM4_LOGS) BENCH_RUNS="$(BENCH_RUNS_MENDED)" || true
 	@status=0; for run in $(BENCH_RUNS_MENDED); do \
 	  log=$(FIX_BENCH_SIM4_LOGS)/$$(echo $$run | tr ',=' '_-').log; \
@@ -61,9 +62,9 @@ fix-bench-sim4: fix-rtl
 	  last=$$(grep -v -e '^- ' -e '^[a-z]*: ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then continue; fi; \
 	  if grep -q "^bench-sim4-fix-$$run " signoff/pending; then \
-	    echo "$$run: FAIL at 0.666 ns, a miss listed in signoff/pending"; \
+	    echo "$$run: FAIL at $(FIX_BENCH_PERIOD) ns, a miss listed in signoff/pending"; \
 	  else \
-	    echo "$$run: FAIL at 0.666 ns"; grep -m 3 "BENCH FAIL" $$log; status=1; \
+	    echo "$$run: FAIL at $(FIX_BENCH_PERIOD) ns"; grep -m 3 "BENCH FAIL" $$log; status=1; \
 	  fi; \
 	done; exit $$status
 
@@ -80,3 +81,18 @@ fix-power:
 	python3 scripts/power_targets.py \
 	  --workload $(foreach level,cre_lane cre_link cre,$(LP_POWER_OUT)/$(level)_fix/report.json) \
 	  --idle $(foreach level,cre_lane cre_link cre,$(LP_POWER_OUT)/$(level)_fix_idle/report.json)
+
+# Release 2.4 offers release 2.3's layouts at 1.40 GHz as well. They are
+# timed at 714 ps against the specification's own limits
+# (signoff/*_fix_1400.toml), and their hand-off SDCs and timing model are
+# written and checked at that period in a folder of their own. Nothing is
+# laid out again.
+FIX_1400_MAKE = $(FIX_MAKE) TIMING_PERIOD=714
+FIX_1400_HANDOFF = $(FIX_BUILD)/handoff_1400
+
+.PHONY: fix-1400-handoff
+
+fix-1400-handoff: fix
+	$(FIX_1400_MAKE) handoff HANDOFF=$(FIX_1400_HANDOFF) HANDOFF_BUDGET_ARGS="--budget-max 400 --budget-min 25" \
+	  HANDOFF_SDC_CONFIGS="$(foreach block,$(BLOCKS),$(block)=signoff/$(block)_fix_1400.toml)"
+	$(foreach block,$(BLOCKS),cp $(FIX_BUILD)/$(block)/final/spares.csv $(FIX_1400_HANDOFF)/$(block)/$(block)_spares.csv &&) true
