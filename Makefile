@@ -204,7 +204,9 @@ slack-gate:
 
 -include ci.mk
 include flow/handoff.mk
-include eco/eco.mk
-include eco/spares.mk
+# Release 1.1's routed-database ECO and release 1.2's spare and metal-only
+# ECOs (eco/eco.mk, eco/spares.mk) are no longer part of the build; they run
+# at commit 184ac1b (README).
+include eco/rtl.mk
 include flow/power.mk
 include flow/fix.mk

@@ -8,45 +8,25 @@ CI_STAGE_cre ?= final
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-# Release 1.1 is the base build of release 1.0 with the lane's functional
-# ECO (eco/eco.mk). Its sign-off configurations are the lane's and the top's
-# ECO configurations and the link's own, since the link did not change.
-# Release 1.2 is release 1.1 with spare cells at every level
-# (eco/spares.mk); make signoff of release 1.2 also signs off the metal-only
-# ECO run, which is no release. Release 2.0 is the 1.50 GHz grade, built
-# afresh in a tree of its own (flow/grade.mk). Release 2.1 is release 2.0
-# with clock gates, built afresh in a tree of its own (flow/power.mk).
-# Release 2.2 changed only documents. Release 2.3 is release 2.1 with the
-# mends of the sequencer and the AXI4 manager, built afresh in a tree of its
-# own (flow/fix.mk).
-RELEASE ?= 2.3
-RELEASE_CONFIGS_1.0 = cre_lane cre_link cre
-RELEASE_CONFIGS_1.1 = cre_lane_eco cre_link cre_eco
-RELEASE_CONFIGS_1.2 = cre_lane_spares cre_link_spares cre_spares
-RELEASE_CONFIGS_2.0 = cre_lane_1500 cre_link_1500 cre_1500
-RELEASE_CONFIGS_2.1 = cre_lane_lp cre_link_lp cre_lp
+# Release 2.4 is release 2.3's tree and layouts, offered at 1.50 GHz and
+# at 1.40 GHz. Release 2.3 (flow/fix.mk) is release 2.1 with the mends of
+# the sequencer and the AXI4 manager, built afresh in a tree of its own;
+# release 2.1 (flow/power.mk) is release 2.0 with clock gates, and release
+# 2.0 (flow/grade.mk) the 1.50 GHz grade of release 1.1's RTL tree. Only
+# release 2.4 is signed off here. make signoff RELEASE=1.0 to 2.3 runs at
+# commit 184ac1b, together with the ECO scripts of releases 1.1 and 1.2
+# (README, section Releases).
+RELEASE ?= 2.4
 RELEASE_CONFIGS_2.3 = cre_lane_fix cre_link_fix cre_fix
-RELEASE_CONFIGS = $(RELEASE_CONFIGS_$(RELEASE))
-SIGNOFF_CONFIGS = $(RELEASE_CONFIGS) $(if $(filter 1.2,$(RELEASE)),cre_lane_metal)
-RELEASE_MAKE_1.0 = $(MAKE) --no-print-directory
-RELEASE_MAKE_1.1 = $(ECO_MAKE) XPROP_RTL=$(ECO_RTL)
-RELEASE_MAKE_1.2 = $(SPARE_MAKE) XPROP_RTL=$(ECO_RTL)
-RELEASE_MAKE_2.0 = $(GRADE_MAKE) XPROP_RTL=$(ECO_RTL)
-RELEASE_MAKE_2.1 = $(LP_MAKE) XPROP_RTL=$(LP_RTL)
-RELEASE_MAKE_2.3 = $(FIX_MAKE) XPROP_RTL=$(FIX_RTL)
-RELEASE_MAKE = $(RELEASE_MAKE_$(RELEASE))
-RELEASE_LAYOUT_1.0 = all-final
-RELEASE_LAYOUT_1.1 = all-final eco
-RELEASE_LAYOUT_1.2 = all-final eco spares-links metal-eco
-RELEASE_LAYOUT_2.0 = all-final eco spares-links grade
-RELEASE_LAYOUT_2.1 = all-final eco spares-links lp
-RELEASE_LAYOUT_2.3 = all-final eco spares-links fix
-RELEASE_LAYOUT = $(RELEASE_LAYOUT_$(RELEASE))
+RELEASE_CONFIGS_2.4 = cre_lane_fix_1400 cre_link_fix_1400 cre_fix_1400
+SIGNOFF_CONFIGS = $(RELEASE_CONFIGS_2.4)
+RELEASE_MAKE = $(FIX_1400_MAKE) XPROP_RTL=$(FIX_RTL)
+RELEASE_LAYOUT = fix
 
-# The landing runs the function checks of every release's configurations.
-# The metal-only ECO run of release 1.2, which no later layout needs, is left
-# to make signoff RELEASE=1.2.
-CI_CONFIGS = $(foreach release,1.0 1.1 1.2 2.0 2.1 2.3,$(RELEASE_CONFIGS_$(release)))
+# The landing runs the function checks of releases 2.0, 2.1 and 2.3's
+# configurations, and of release 2.4's at 714 ps.
+CI_CONFIGS = cre_lane_1500 cre_link_1500 cre_1500 cre_lane_lp cre_link_lp cre_lp \
+  $(RELEASE_CONFIGS_2.3) $(RELEASE_CONFIGS_2.4)
 CI_FUNCTION_JOBS ?= 3
 
 .PHONY: ci ci-lock ci-function ci-flow ci-eco ci-early ci-equiv ci-checks
@@ -96,44 +76,38 @@ ci-function: eco-rtl lp-rtl fix-rtl
 	    || { tail -40 $(CI_OUT)-function-$$config.log; status=1; }; \
 	done; exit $$status
 
-# The landing builds the current release's layouts (release 2.3) and, of
-# the earlier releases, only their synthesized netlists, which their
-# equivalence checks read: release 1.0's three levels (built for the
-# outline), release 1.1's patched lane, and the three levels of releases
-# 2.0 and 2.1. Release 1.2 has release 1.1's RTL and netlists, since its
-# spare cells come in after placement. Earlier releases' layouts, final
-# netlists and whole sign-off are left to make signoff RELEASE=... (README,
-# section CI).
+# The landing builds the current release's layouts (release 2.3's, which
+# release 2.4 offers) and, of releases 2.0 and 2.1, only the synthesized
+# netlists that their equivalence checks read. Release 1.0's three levels
+# are synthesized for the outline.
 ci-flow: eco-rtl lp-rtl fix-rtl outline
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory eco-synth > $(CI_OUT)-flow-eco.log 2>&1 & eco_job=$$!; \
-	{ $(MAKE) --no-print-directory $(foreach block,$(BLOCKS),grade-$(block)-synth) \
+	@{ $(MAKE) --no-print-directory $(foreach block,$(BLOCKS),grade-$(block)-synth) \
 	  && $(MAKE) --no-print-directory $(foreach block,$(BLOCKS),lp-$(block)-synth); } > $(CI_OUT)-flow-grade.log 2>&1 & grade_job=$$!; \
 	$(MAKE) --no-print-directory fix > $(CI_OUT)-flow-fix.log 2>&1; fix=$$?; \
 	wait $$grade_job; grade=$$?; \
-	wait $$eco_job; eco=$$?; \
-	tail -3 $(CI_OUT)-flow-eco.log; tail -3 $(CI_OUT)-flow-grade.log; tail -5 $(CI_OUT)-flow-fix.log; \
-	[ $$eco -eq 0 ] || { tail -40 $(CI_OUT)-flow-eco.log; exit 1; }; \
+	tail -3 $(CI_OUT)-flow-grade.log; tail -5 $(CI_OUT)-flow-fix.log; \
 	[ $$grade -eq 0 ] || { tail -40 $(CI_OUT)-flow-grade.log; exit 1; }; \
 	[ $$fix -eq 0 ] || { tail -40 $(CI_OUT)-flow-fix.log; exit 1; }
 
 ci-eco: ci-flow
 
-# constraints and taps of each placed level of the current release
+# constraints and taps of each placed level of the current release, at
+# both rates
 ci-early: ci-flow
 	@mkdir -p $(CI_OUT)
-	@for block in $(BLOCKS); do \
-	  echo "ci: early sign-off of $${block}_fix"; \
-	  signoff run signoff/$${block}_fix.toml --early $(FIX_BUILD)/$$block/place/$$block.def --out $(CI_OUT)/early-$${block}_fix \
-	    > $(CI_OUT)-early-$${block}_fix.log 2>&1 || { tail -40 $(CI_OUT)-early-$${block}_fix.log; exit 1; }; \
-	  tail -1 $(CI_OUT)-early-$${block}_fix.log; \
+	@for config in $(foreach block,$(BLOCKS),$(block)_fix $(block)_fix_1400); do \
+	  block=$${config%_fix*}; \
+	  echo "ci: early sign-off of $$config"; \
+	  signoff run signoff/$$config.toml --early $(FIX_BUILD)/$$block/place/$$block.def --out $(CI_OUT)/early-$$config \
+	    > $(CI_OUT)-early-$$config.log 2>&1 || { tail -40 $(CI_OUT)-early-$$config.log; exit 1; }; \
+	  tail -1 $(CI_OUT)-early-$$config.log; \
 	done
 
 # A level whose proof does not conclude fails, unless signoff/pending lists it
-# under equiv-LEVEL with its reason. Releases 1.0, 1.1, 2.0 and 2.1 are
-# checked on their synthesized netlists (each level's last netlist in a tree
-# that the landing builds up to synthesis), release 2.3 on its final
-# netlists.
+# under equiv-LEVEL with its reason. Releases 1.0, 2.0 and 2.1 are checked
+# on their synthesized netlists (each level's last netlist in a tree that
+# the landing builds up to synthesis), release 2.3 on its final netlists.
 CI_EQUIV_BUDGET ?= 600
 
 ci-equiv: ci-flow
@@ -143,7 +117,6 @@ ci-equiv: ci-flow
 	    echo "ci: equivalence of $$block not proved, a miss listed in signoff/pending"; \
 	  else exit 1; fi; \
 	done
-	$(ECO_MAKE) cre_lane-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
 	$(foreach block,$(BLOCKS),$(GRADE_MAKE) $(block)-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET) &&) true
 	$(foreach block,$(BLOCKS),$(LP_MAKE) $(block)-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET) &&) true
 	$(MAKE) --no-print-directory fix-equiv EQUIV_BUDGET=$(CI_EQUIV_BUDGET)
@@ -163,13 +136,12 @@ ci-checks: ci-flow
 	$(FIX_MAKE) slack-gate
 	$(MAKE) grade-bench-sim4
 	$(MAKE) fix-bench-sim4
-	$(MAKE) bench-sim4-base
 
-# Whole sign-off of every level of the release from a clean build,
-# partitions first, then the project's own checks on the final layouts. One
+# Whole sign-off of release 2.4 at 1.40 GHz from a clean build, partitions
+# first, then the project's own checks on the final layouts at 714 ps. One
 # sign-off runs at a time, and the own checks run one after another whatever
 # -j is given, so that the top's scan shift compile (scripts/scan.mk) meets
-# no other large job. RELEASE=1.0 signs off the base build alone.
+# no other large job.
 SIGNOFF_OUT = $(BUILD)/signoff
 # options of every whole run, such as --record
 SIGNOFF_RUN_ARGS ?=
@@ -177,6 +149,7 @@ SIGNOFF_RUN_ARGS ?=
 .PHONY: signoff signoff-own
 
 signoff: tools-check
+	@test "$(RELEASE)" = 2.4 || { echo "signoff: release $(RELEASE) is signed off at commit 184ac1b"; exit 1; }
 	$(MAKE) $(RELEASE_LAYOUT)
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
@@ -195,16 +168,10 @@ signoff-own:
 	$(RELEASE_MAKE) slack-gate
 	$(RELEASE_MAKE) flat-timing
 	$(RELEASE_MAKE) two-tile
-	$(if $(filter 1.1 1.2,$(RELEASE)),$(MAKE) bench-sim4 && $(MAKE) bench-sim4-base && $(MAKE) eco-equiv)
-	$(if $(filter 1.1,$(RELEASE)),$(MAKE) eco-top-same)
-	$(if $(filter 1.2,$(RELEASE)),$(MAKE) spares-equiv && $(MAKE) spares-handoff && $(MAKE) metal-equiv \
-	  && $(METAL_MAKE) scan-shift BLOCK=cre_lane STAGE=final && $(METAL_MAKE) slack-gate BLOCKS=cre_lane \
-	  && $(MAKE) metal-masks-selftest)
-	$(if $(filter 2.0,$(RELEASE)),$(MAKE) grade-bench-sim4 && $(MAKE) grade-equiv && $(MAKE) grade-handoff)
-	$(if $(filter 2.1,$(RELEASE)),$(MAKE) lp-bench-sim4 && $(MAKE) lp-equiv && $(MAKE) lp-handoff \
-	  && $(MAKE) lp-power && $(MAKE) clock-measure CLOCK_BUILD=$(LP_BUILD) CLOCK_OUT=$(LP_BUILD)/clock-measure)
-	$(if $(filter 2.3,$(RELEASE)),$(MAKE) fix-bench-sim4 && $(MAKE) fix-equiv && $(MAKE) fix-handoff \
-	  && $(MAKE) fix-power && $(MAKE) clock-measure CLOCK_BUILD=$(FIX_BUILD) CLOCK_OUT=$(FIX_BUILD)/clock-measure)
+	$(MAKE) fix-bench-sim4 FIX_BENCH_PERIOD=0.714
+	$(MAKE) fix-equiv
+	$(MAKE) fix-1400-handoff
+	$(MAKE) clock-measure CLOCK_BUILD=$(FIX_BUILD) CLOCK_OUT=$(FIX_BUILD)/clock-measure CLOCK_PERIOD=714
 
 # Flat timing across the levels at both corners, from the final netlists and
 # each copy's parasitics. Negative slack fails unless signoff/pending lists it

@@ -94,9 +94,10 @@ grade-bench-sim4: eco-rtl
 	done; exit $$status
 
 # Setup slack of a build tree's routed layouts at the grade's period, STA
-# only, at each level and flat, by path class. By default the tree is
-# release 1.2's, the measure that the grade's plan starts from.
-MEASURE_BUILD ?= $(SPARE_BUILD)
+# only, at each level and flat, by path class. The grade's plan started
+# from release 1.2's tree (build/r1.2, built at commit 184ac1b); by default
+# the measure now reads the current release's.
+MEASURE_BUILD ?= $(FIX_BUILD)
 MEASURE_OUT ?= $(BUILD)/grade-measure
 MEASURE_SLACK_LIMIT ?= 120
 MEASURE_LIBERTY = $(LAYOUT_LIBERTY_SLOW)
