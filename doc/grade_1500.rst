@@ -5,8 +5,13 @@ The processor's faster bin runs the core clock and the ring at 1.50 GHz, so
 the ring moves 96.0 GB/s on each link at one flit per cycle. Release 2.0 is
 that grade of the engine: release 1.1's function cycle for cycle, the same
 tile outline (365.040 x 243.540 um) and the same top pins, closed at a
-core_clk period of 666 ps instead of 714 ps. Releases 1.0 to 1.2 stay as
-they were and are still built and signed off at 1.40 GHz.
+core_clk period of 666 ps instead of 714 ps.
+
+Release 2.4 serves both rates: release 2.3's layouts, which are this
+grade's flow on the mended RTL, are signed off at 666 ps and at 714 ps
+(doc/releases.rst). Releases 1.0 to 1.2 (1.40 GHz) and 2.0 to 2.2 (1.50
+GHz) carry the group retire and ``AXI_ID`` faults, and are no longer
+offered. They still build at the commits that doc/releases.rst names.
 
 The grade is built afresh from release 1.1's RTL tree (``build/r1.1/rtl``,
 ``rtl/`` with the patch of ``eco/1.1``) in ``build/r2.0`` by ``make grade``.

@@ -50,6 +50,15 @@ partitions' files carry the period's 60% split in place of the grade's
 budgets, so a chip that budgets from them takes what no sign-off of the
 tile covers.
 
+Release 2.4 is release 2.3's layout at either clock rate. ``make
+fix-handoff`` writes its 1.50 GHz views, as above, and ``make
+fix-1400-handoff`` its 1.40 GHz views into ``build/r2.3/handoff_1400/``.
+The two folders hold the same GDS, LEF, netlists, SPEF and Liberty files.
+Only the SDCs differ: those of 1.40 GHz carry a 714 ps ``core_clk`` with
+the same port budgets in picoseconds, and the timing model is checked
+against flat timing at that period. A chip that placed release 1.2 or 2.0
+places release 2.4 in the same site with the same pins.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 26 34 26

@@ -68,6 +68,15 @@ spare cells at every level, for metal-only fixes (doc/spares.rst). Release
        Built afresh with release 2.1's settings, outline and pins
      - ``cre_lane_fix``, ``cre_link_fix``, ``cre_fix``, and the idle power
        runs of ``*_fix_idle`` (runs in the README and ``runs/``)
+   * - 2.4
+     - the commit that the README names
+     - release 2.3's RTL and layouts, offered at 1.40 GHz as well as at
+       1.50 GHz: signed off at 714 ps against the specification's own
+       limits, with hand-off SDCs and timing model at that period; nothing
+       is laid out again
+     - ``cre_lane_fix_1400``, ``cre_link_fix_1400``, ``cre_fix_1400``
+       (runs in the README and ``runs/``), and at 666 ps release 2.3's
+       runs on the same layouts
 
 Rebuilding a release
 --------------------
@@ -82,20 +91,27 @@ therefore rebuilds release 1.0's layout, which is also the start of release
 (run s013) are equal byte for byte to those of the CI build of commit
 3491b4b. Both ran with ``THREADS=4``, which the stage hashes include.
 
-Release 1.1 adds the ECO on top of that build:
+At this commit make builds these trees:
 
 .. code-block:: sh
 
    make all-final      # release 1.0, the base build in build/
-   make eco            # release 1.1 in build/r1.1/
-   make spares         # release 1.2 in build/r1.2/
-   make metal-eco      # the metal-only run in build/metal/
    make grade          # release 2.0 in build/r2.0/
    make lp             # release 2.1 in build/r2.1/
-   make fix            # release 2.3 in build/r2.3/
-   make signoff        # RELEASE=2.3 by default; RELEASE=2.1, 2.0, 1.2, 1.1 or 1.0 signs off an earlier one
+   make fix            # releases 2.3 and 2.4 in build/r2.3/
+   make signoff        # release 2.4 at 714 ps
 
-``make eco`` applies the patches of ``eco/1.1`` to a copy of ``rtl/`` in
+The ECO stages of releases 1.1 and 1.2 (``eco/eco.mk``, ``eco/spares.mk``,
+with ``flow/lib/functional_eco.tcl``, ``flow/lib/spares.tcl``,
+``flow/lib/metal_eco.tcl`` and ``scripts/eco_patch.py``) stay in the tree,
+but no later layout needs them, so they are outside the build and CI. They
+run at commit 184ac1b, where ``make eco``, ``make spares``, ``make
+metal-eco`` and ``make signoff RELEASE=1.0`` to ``RELEASE=2.3`` build and
+sign off every release up to 2.3. The patches of ``eco/1.1``, ``eco/2.1``
+and ``eco/2.3`` stay in the build, since release 2.4's RTL is ``rtl/`` with
+all three.
+
+At commit 184ac1b, ``make eco`` applies the patches of ``eco/1.1`` to a copy of ``rtl/`` in
 ``build/r1.1/rtl``, synthesizes the lane from it with the base settings,
 runs the ECO stage on the routed lane of the base build, runs the base
 flow's final stage and views on the result, and merges the top's GDS of the
@@ -305,7 +321,7 @@ in ``build/r2.3/rtl`` and builds every level afresh with release 2.1's
 settings (``make fix``, ``flow/fix.mk``). The patch changes the sequencer
 and the AXI4 manager, so the lane's RTL is release 2.1's. Its layout needs
 none of the earlier releases' ECO stages, but ``make signoff RELEASE=2.3``
-still builds releases 1.0 to 1.2, because the top's ``[frozen]`` table
+(commit 184ac1b) builds releases 1.0 to 1.2 first, because the top's ``[frozen]`` table
 compares its outline and pins with release 1.2's DEF. The hand-off of
 release 2.3 writes every level's SDC with the variables of its sign-off
 mode and without the flow's repair margins, and ``handoff-check`` compares
@@ -316,10 +332,37 @@ of the partitions fall back to the 60% split of the period (the link's ring
 outputs 400 ps against 435, every input's minimum 0 against 25 ps), so they
 differ from what sign-off timed.
 
-CI builds only release 2.3's layouts. Of releases 1.0, 1.1, 2.0 and 2.1 it
-builds the synthesized netlists and proves them equal to their RTL
-(release 1.2 has release 1.1's RTL and netlists), and it runs the function
-checks of every release's configurations but the metal-only run's. Their
-layouts, the equivalence of their final netlists and their own checks run
-in ``make signoff RELEASE=...``.
+Release 2.4
+-----------
 
+Release 2.4 is release 2.3's tree and layouts, offered at 1.40 GHz as well
+as at 1.50 GHz, so that no offered release carries the group retire and
+``AXI_ID`` faults. Releases 1.0 to 1.2 (1.40 GHz) and 2.0 to 2.2 (1.50 GHz)
+carry both, and from 1.0 to 2.2 their hand-off SDCs differ from what
+sign-off timed. None of them is offered any longer.
+
+A layout closed at 666 ps meets 714 ps with the 48 ps that the period
+gives every register-to-register path, and hold does not depend on the
+period. The port budgets keep their values in picoseconds: the tile's are
+the specification's at both rates, and the partitions' stay those that
+release 2.3 was built to, so each partition keeps 48 ps more inside. The
+configurations ``cre_lane_fix_1400``, ``cre_link_fix_1400`` and
+``cre_fix_1400`` include each level's locked limits unchanged (714 ps, and
+``bench_ring_gbps`` of at least 89.6 at the top) and read release 2.3's
+files; the bench runs at 0.714 ns. The top's configuration has no
+``[frozen]`` table, since release 2.3's sign-off already held the same DEF
+to release 1.2's outline and pins, and the partitions' power in it is
+their own at 714 ps. ``make signoff`` runs the three whole runs and the own
+checks at 714 ps (``TIMING_PERIOD=714`` for flat timing, the two-tile run
+and the hand-off's timing model), with the four-state bench at 0.714 ns.
+``make fix-1400-handoff`` writes the hand-off into
+``build/r2.3/handoff_1400/``: the same layout views as release 2.3's, with
+SDCs written from the 714 ps configurations and checked against them, and
+the timing model checked against flat timing at 714 ps.
+
+CI builds release 2.3's layouts, which release 2.4 offers. Of releases 1.0,
+2.0 and 2.1 it builds the synthesized netlists, which the outline and the
+equivalence checks read, and proves them equal to their RTL. It runs the function checks of releases 2.0, 2.1 and 2.3's
+configurations and of release 2.4's at 0.714 ns, and the early check of
+each placed level at both rates. Releases 1.0 to 1.2 and their ECO stages
+are no longer in CI.
