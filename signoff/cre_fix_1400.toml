@@ -238,7 +238,7 @@ sources.VSS = [
 sources.VDD_MON = [
   ["M9", 191.44, 92.424], ["M9", 191.44, 94.024], ["M9", 191.44, 95.624], ["M9", 191.44, 97.224], ["M9", 191.44, 98.824], ["M9", 191.44, 100.424], ["M9", 191.44, 102.024], ["M9", 191.44, 103.624], ["M9", 185.04, 92.424], ["M9", 185.04, 94.024], ["M9", 185.04, 95.624], ["M9", 185.04, 97.224], ["M9", 185.04, 98.824], ["M9", 185.04, 100.424], ["M9", 185.04, 102.024], ["M9", 185.04, 103.624], ["M9", 178.64, 92.424], ["M9", 178.64, 94.024], ["M9", 178.64, 95.624], ["M9", 178.64, 97.224], ["M9", 178.64, 98.824], ["M9", 178.64, 100.424], ["M9", 178.64, 102.024], ["M9", 178.64, 103.624],
 ]
-# power of each partition of release 2.3 at its own workload at 666 ps,
-# rounded up (run p004: 32.818 and 66.370 mW)
-macro_mw.cre_lane = 32.9
-macro_mw.cre_link = 66.4
+# power of each partition of release 2.3 at its own workload at 714 ps,
+# rounded up (run p006: 31.528 and 63.854 mW)
+macro_mw.cre_lane = 31.6
+macro_mw.cre_link = 63.9
