@@ -69,12 +69,12 @@ are easily met.
      - 5 fF
    * - ``scan_in[22:0]``, ``scan_out[22:0]``
      - ``core_clk``
-     - 357 ps
+     - 250 ps
      - BUFx2_ASAP7_75t_R
      - 5 fF
    * - ``scan_in[23]``, ``scan_out[23]``
      - ``reg_clk``
-     - 357 ps
+     - 250 ps
      - BUFx2_ASAP7_75t_R
      - 5 fF
    * - ``core_rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode``
@@ -89,7 +89,10 @@ are easily met.
      -
 
 The top's ring, AXI4 and register ring budgets are the locked limits. The
-scan budget is half a ``core_clk`` period. We take chain 23 to be the top's
+scan ports get 250 ps outside the tile at both clock rates, since the
+chains are quiet in the functional mode. That leaves the top's wire from the
+north edge across the link strip to a lane 150 ps of the lane's 400 ps
+input budget (178 ps of 428 ps in releases 1.0 to 1.2). We take chain 23 to be the top's
 own chain on ``reg_clk`` and every other chain to be on ``core_clk``.
 
 Every partition port is registered on its side of the boundary, except

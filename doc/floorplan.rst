@@ -349,12 +349,13 @@ The ring ports have 360 ps outside the tile, measured from the mean clock
 arrival, and the buffer and its 3 um of wire on each side take about 20 ps
 of that.
 
-The scan ports have 357 ps outside the tile, and a partition keeps 40% of the
-period inside, so the top's wire from a scan port to a partition gets about
-70 ps. From the centre column to ``u_lane0`` that wire took 150 ps, and from
-the north edge across the strip to the link's south edge 95 ps. Each
-partition's scan ports therefore stand over it, and the link's scan pins lie
-on its north edge under the top's ports, where the nets are 3 um long.
+The scan ports have 250 ps outside the tile, and a partition's scan inputs 400
+ps outside the partition (428 ps in releases 1.0 to 1.2), so the top's wire
+from a scan port to a partition gets about 150 ps (178 ps). From the centre
+column to ``u_lane0`` that wire took 150 ps, and from the north edge across
+the strip to the link's south edge 95 ps. Each partition's scan ports
+therefore stand over it, and the link's scan pins lie on its north edge under
+the top's ports, where the nets are 3 um long.
 
 Routing layers and the chip's M7 tracks
 ----------------------------------------

@@ -483,17 +483,18 @@ synthesized netlists (doc/floorplan.rst, Sizes).
 Clocks
 ------
 
-``core_clk`` (1.40 GHz) and ``reg_clk`` (200 MHz, asynchronous) enter on the
-north edge and are expected to be driven by a buffer as strong as
-``BUFx8_ASAP7_75t_R``. The block's own insertion from the ``core_clk`` pin to
-its registers is 311 to 399 ps at SS in flat timing of the routed tile (run
-r036), the shortest to the lanes' registers and the longest to the write
-stations on the south edge. It is not charged to the port budgets, which
-count from the mean clock arrival at the block's registers, and each
-interface's port registers stand within sign-off's port skew bar of 30 ps of
-that mean (sign-off clocks check). In the ``shift`` mode both clocks run at 100 MHz, with ``scan_en``
-and ``test_mode`` at 1, and the 24 scan chains shift from ``scan_in`` to
-``scan_out``.
+``core_clk`` (1.40 GHz or 1.50 GHz, release 2.4 at either, releases 1.0 to 1.2
+at 1.40 GHz and 2.0 to 2.3 at 1.50 GHz) and ``reg_clk`` (200 MHz,
+asynchronous) enter on the north edge and are expected to be driven by a
+buffer as strong as ``BUFx8_ASAP7_75t_R``. The block's own insertion from the
+``core_clk`` pin to its registers is 311 to 399 ps at SS in flat timing of the
+routed tile (run r036), the shortest to the lanes' registers and the longest
+to the write stations on the south edge. It is not charged to the port
+budgets, which count from the mean clock arrival at the block's registers, and
+each interface's port registers stand within sign-off's port skew bar of 30 ps
+of that mean (sign-off clocks check). In the ``shift`` mode both clocks run at
+100 MHz, with ``scan_en`` and ``test_mode`` at 1, and the 24 scan chains shift
+from ``scan_in`` to ``scan_out``.
 
 Because the ring budgets of two neighbors meet at their pins, the chip must
 deliver ``core_clk`` to the clock pins of adjoining tiles at the same time. Any

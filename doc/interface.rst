@@ -386,7 +386,9 @@ earlier step stored sees the stored data.
 A descriptor with the interrupt flag sets ``IRQ_STATUS.step_done`` once its
 last chunk has been issued, every send issued up to its last flit has left
 the tx port and every write issued up to it has its response, earlier steps'
-included. Several such events may set the bit once.
+included. If another descriptor with the flag issues its last flit before
+then, the bit also waits for that descriptor's sends and writes, and is set
+once for both.
 
 Results that a step stores may overlap the operands of a later step only
 behind a fence. Without a fence the order of a read and an earlier write to
