@@ -7,9 +7,9 @@ that grade of the engine: release 1.1's function cycle for cycle, the same
 tile outline (365.040 x 243.540 um) and the same top pins, closed at a
 core_clk period of 666 ps instead of 714 ps.
 
-Release 2.4 serves both rates: release 2.3's layouts, which are this
-grade's flow on the mended RTL, are signed off at 666 ps and at 714 ps
-(doc/releases.rst). Releases 1.0 to 1.2 (1.40 GHz) and 2.0 to 2.2 (1.50
+From release 2.4 on one layout serves both rates: release 2.3's layouts,
+which are this grade's flow on the mended RTL, are signed off at 666 ps
+and at 714 ps (doc/releases.rst). Releases 1.0 to 1.2 (1.40 GHz) and 2.0 to 2.2 (1.50
 GHz) carry the group retire and ``AXI_ID`` faults, and are no longer
 offered. They still build at the commits that doc/releases.rst names.
 

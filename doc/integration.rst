@@ -483,8 +483,8 @@ synthesized netlists (doc/floorplan.rst, Sizes).
 Clocks
 ------
 
-``core_clk`` (1.40 GHz or 1.50 GHz, release 2.4 at either, releases 1.0 to 1.2
-at 1.40 GHz and 2.0 to 2.3 at 1.50 GHz) and ``reg_clk`` (200 MHz,
+``core_clk`` (1.40 GHz or 1.50 GHz, releases from 2.4 on at either, releases
+1.0 to 1.2 at 1.40 GHz and 2.0 to 2.3 at 1.50 GHz) and ``reg_clk`` (200 MHz,
 asynchronous) enter on the north edge and are expected to be driven by a
 buffer as strong as ``BUFx8_ASAP7_75t_R``. The block's own insertion from the
 ``core_clk`` pin to its registers is 311 to 399 ps at SS in flat timing of the

@@ -28,8 +28,8 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.40 GHz (714 ps) or 1.50 GHz (666 ps), both served by
-       release 2.4 (release 2.3 serves 1.50 GHz); releases 1.0 to 1.2
+     - core clock, 1.40 GHz (714 ps) or 1.50 GHz (666 ps), both served
+       from release 2.4 on (release 2.3 serves 1.50 GHz); releases 1.0 to 1.2
        (1.40 GHz) and 2.0 to 2.2 (1.50 GHz) carry the group retire and
        ``AXI_ID`` faults (doc/releases.rst)
    * - ``core_rst_n``
