@@ -144,3 +144,8 @@ s032,cre_link,signoff,+3.0,0.0,+7.7,not measured,0,not measured,0d6cf34,cre_link
 s032,cre,signoff,+9.3,0.0,+18.8,not measured,0,not measured,0d6cf34,cre_fix --record SIGNOFF PASS with [frozen] levels and goals; power 207.118 mW; flat +1.4/+8.1; two tiles +142.4/+91.6; hand-off SDC check and timing model pass; 11456 s
 p005,tile,power,not timed,not timed,not timed,not measured,not run,not measured,0d6cf34,release 2.3 power in s032: logic 54.52 mW workload (51.8% below 2.0) 16.33 mW idle (14.4% of 2.0's workload); idle lane 1.240 link 8.192 top 3.183
 m004,tile,clock,not timed,not timed,not timed,not measured,not run,not measured,0d6cf34,clock measure of release 2.3 in s032: lane 205-227 link 253-291 (spread 38.1) tile 340-385 ps at SS; scan enable and test mode trees 85.0 ps margin or more
+p006,partitions,power,+70.8,0.0,+7.4,not measured,not run,not measured,059e7cb,release 2.4 configurations on release 2.3's layouts (--only timing power goals sdc): lane at 714 ps setup +70.8 hold +7.4 power 31.528 mW; link setup +51.0 hold +7.7 power 63.854 mW; rounded up into cre_fix_1400.toml (a56effa); top --only timing sdc +57.3/+18.8; flat +49.4/+8.1 and two tiles +190.4/+91.6 at 714 ps; hand-off at 714 ps 31548 delays equal and timing model 3.2/2.8 ps
+s033,cre_lane,signoff,+70.8,0.0,+7.4,not measured,0,not measured,a56effa,make signoff (release 2.4 at 714 ps) of a clean clone; cre_lane_fix_1400 --record SIGNOFF PASS; power 31.528 mW; IR 0.55%; DEFs equal r082's and s032's
+s033,cre_link,signoff,+51.0,0.0,+7.7,not measured,0,not measured,a56effa,cre_link_fix_1400 --record SIGNOFF PASS; power 63.854 mW; IR 0.68%; utilization 65.5% a listed miss
+s033,cre,signoff,+57.3,0.0,+18.8,not measured,0,not measured,a56effa,cre_fix_1400 --record SIGNOFF PASS with levels and goals (89.6 GB/s; 88902 um2); power 199.096 mW; IR 1.11%; flat +49.4/+8.1; two tiles +190.4/+91.6; four-state bench 12 of 12 at 0.714 ns; hand-off at 714 ps 31548 delays equal and timing model 3.2/2.8 ps; 10427 s
+m005,tile,clock,not timed,not timed,not timed,not measured,not run,not measured,a56effa,clock measure of release 2.4 at 714 ps in s033: lane 205-227 link 253-291 (spread 38.1) tile 340-385 ps at SS as m004; scan enable and test mode trees 85.0 ps margin or more

@@ -103,6 +103,35 @@ cre_fix,setup_slack_ns,0.00925
 cre_fix,synth_cells,31419
 cre_fix,timed_endpoints,44310
 cre_fix,wire_length_um,393283
+cre_fix_1400,bench_cycles,5646
+cre_fix_1400,bench_latency_flit_later,12
+cre_fix_1400,bench_latency_operand_later,14
+cre_fix_1400,bench_link_ready_edge,5
+cre_fix_1400,bench_link_stop_cycles,4
+cre_fix_1400,bench_register_access_cycles,133
+cre_fix_1400,bench_retire_loss_a_rx_last_stop,2
+cre_fix_1400,bench_retire_loss_a_tx_last_stop,2
+cre_fix_1400,bench_retire_loss_b_rx_last_stop,3
+cre_fix_1400,bench_retire_loss_b_tx_last_stop,3
+cre_fix_1400,bench_ring_gbps,89.6
+cre_fix_1400,bench_ring_group_cycles,2906
+cre_fix_1400,bench_throttle_last_tx_cycle,9
+cre_fix_1400,bench_throttle_resume_tx_cycle,10
+cre_fix_1400,bench_workload_end_ns,1762.9
+cre_fix_1400,bench_workload_start_ns,1031.7
+cre_fix_1400,cell_area_um2,7642.02
+cre_fix_1400,core_area_um2,85696.1
+cre_fix_1400,die_area_um2,88901.8
+cre_fix_1400,excepted_endpoints,336
+cre_fix_1400,exceptions,11
+cre_fix_1400,hold_slack_ns,0.018759
+cre_fix_1400,max_delays_ns,5.714
+cre_fix_1400,period_ns,0.714
+cre_fix_1400,power_mw,199.096
+cre_fix_1400,setup_slack_ns,0.057251
+cre_fix_1400,synth_cells,31419
+cre_fix_1400,timed_endpoints,44310
+cre_fix_1400,wire_length_um,393283
 cre_lane,bench_cycles,5646
 cre_lane,bench_latency_flit_later,12
 cre_lane,bench_latency_operand_later,14
@@ -207,6 +236,35 @@ cre_lane_fix,setup_slack_ns,0.02276
 cre_lane_fix,synth_cells,16550
 cre_lane_fix,timed_endpoints,19261
 cre_lane_fix,wire_length_um,145135
+cre_lane_fix_1400,bench_cycles,5646
+cre_lane_fix_1400,bench_latency_flit_later,12
+cre_lane_fix_1400,bench_latency_operand_later,14
+cre_lane_fix_1400,bench_link_ready_edge,5
+cre_lane_fix_1400,bench_link_stop_cycles,4
+cre_lane_fix_1400,bench_register_access_cycles,133
+cre_lane_fix_1400,bench_retire_loss_a_rx_last_stop,2
+cre_lane_fix_1400,bench_retire_loss_a_tx_last_stop,2
+cre_lane_fix_1400,bench_retire_loss_b_rx_last_stop,3
+cre_lane_fix_1400,bench_retire_loss_b_tx_last_stop,3
+cre_lane_fix_1400,bench_ring_gbps,89.6
+cre_lane_fix_1400,bench_ring_group_cycles,2906
+cre_lane_fix_1400,bench_throttle_last_tx_cycle,9
+cre_lane_fix_1400,bench_throttle_resume_tx_cycle,10
+cre_lane_fix_1400,bench_workload_end_ns,1762.9
+cre_lane_fix_1400,bench_workload_start_ns,1031.7
+cre_lane_fix_1400,cell_area_um2,3409.55
+cre_lane_fix_1400,core_area_um2,9613.7
+cre_lane_fix_1400,die_area_um2,9653.59
+cre_lane_fix_1400,excepted_endpoints,14
+cre_lane_fix_1400,exceptions,7
+cre_lane_fix_1400,hold_slack_ns,0.0074
+cre_lane_fix_1400,max_delays_ns,5.714
+cre_lane_fix_1400,period_ns,0.714
+cre_lane_fix_1400,power_mw,31.5284
+cre_lane_fix_1400,setup_slack_ns,0.07076
+cre_lane_fix_1400,synth_cells,16550
+cre_lane_fix_1400,timed_endpoints,19261
+cre_lane_fix_1400,wire_length_um,145135
 cre_lane_lp,bench_cycles,5903
 cre_lane_lp,bench_latency_flit_later,12
 cre_lane_lp,bench_latency_operand_later,14
@@ -361,6 +419,35 @@ cre_link_fix,setup_slack_ns,0.002986
 cre_link_fix,synth_cells,40347
 cre_link_fix,timed_endpoints,42541
 cre_link_fix,wire_length_um,563550
+cre_link_fix_1400,bench_cycles,5646
+cre_link_fix_1400,bench_latency_flit_later,12
+cre_link_fix_1400,bench_latency_operand_later,14
+cre_link_fix_1400,bench_link_ready_edge,5
+cre_link_fix_1400,bench_link_stop_cycles,4
+cre_link_fix_1400,bench_register_access_cycles,133
+cre_link_fix_1400,bench_retire_loss_a_rx_last_stop,2
+cre_link_fix_1400,bench_retire_loss_a_tx_last_stop,2
+cre_link_fix_1400,bench_retire_loss_b_rx_last_stop,3
+cre_link_fix_1400,bench_retire_loss_b_tx_last_stop,3
+cre_link_fix_1400,bench_ring_gbps,89.6
+cre_link_fix_1400,bench_ring_group_cycles,2906
+cre_link_fix_1400,bench_throttle_last_tx_cycle,9
+cre_link_fix_1400,bench_throttle_resume_tx_cycle,10
+cre_link_fix_1400,bench_workload_end_ns,1762.9
+cre_link_fix_1400,bench_workload_start_ns,1031.7
+cre_link_fix_1400,cell_area_um2,8421.06
+cre_link_fix_1400,core_area_um2,23575.3
+cre_link_fix_1400,die_area_um2,23765.4
+cre_link_fix_1400,excepted_endpoints,14
+cre_link_fix_1400,exceptions,7
+cre_link_fix_1400,hold_slack_ns,0.007687
+cre_link_fix_1400,max_delays_ns,5.714
+cre_link_fix_1400,period_ns,0.714
+cre_link_fix_1400,power_mw,63.8541
+cre_link_fix_1400,setup_slack_ns,0.050986
+cre_link_fix_1400,synth_cells,40347
+cre_link_fix_1400,timed_endpoints,42541
+cre_link_fix_1400,wire_length_um,563550
 cre_link_lp,bench_cycles,5903
 cre_link_lp,bench_latency_flit_later,12
 cre_link_lp,bench_latency_operand_later,14
