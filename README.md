@@ -6,72 +6,74 @@ ring link, adds them in FP32 or BF16 to local operands read from the tile
 scratchpad over AXI4, and sends the sums to the east neighbor, stores them,
 or both, at one 64-byte flit per cycle. It is built as a top level (`cre`), a
 link partition (`cre_link`) and four copies of a reduce lane (`cre_lane`),
-with 22 SRAMs and a droop and temperature monitor macro. It comes in two
-speed grades: 1.40 GHz (89.6 GB/s a ring link, releases 1.0 to 1.2) and
-1.50 GHz (96.0 GB/s, releases 2.0 to 2.3).
+with 22 SRAMs and a droop and temperature monitor macro. It runs at 1.40
+GHz (89.6 GB/s a ring link) or at 1.50 GHz (96.0 GB/s).
 
-![release 2.3, the routed top level, 365.040 x 243.540 um](runs/pictures/cre_fix_final.png)
+![release 2.4, the routed top level, 365.040 x 243.540 um](runs/pictures/cre_fix_final.png)
 
-The current release is 2.3, release 2.1 with three faults mended and laid
-out afresh once with release 2.1's settings, outline and pins (`make fix`,
-commit 0d6cf34):
+The current release is 2.5 (commit 3b7ded3), release 2.4 with corrected
+documents. Release 2.4 (commit a56effa) serves both clock rates with one
+tree and one layout, release 2.3's, signed off at each rate:
 
-1. A ring link lost in the cycles in which a group retired both stopped the
-   tile and removed the group from the queue, so that after the restart
-   the ring hung. The group's retire now waits on a link loss, so a group
-   either ends or is abandoned.
-2. `AXI_ID` written while bursts were open let bursts of two IDs be open
-   together; a subordinate that answered the newer ID first had its beats
-   added to the wrong flits, and responses were checked against the
-   register's current ID. A burst with a new ID now waits until every
-   burst of the old ID on its channel is answered, and each response is
-   checked against its own burst's ID.
-3. The hand-off SDCs carried the flow's repair margins at SS and FF, and
-   the partitions' files the period's 60% split in place of the signed-off
-   budgets. They are now written with each level's sign-off variables, and
-   `handoff-check` compares every port delay with the configuration.
+| `core_clk` | release | sign-off |
+|---|---|---|
+| 1.40 GHz, 714 ps | 2.4, 2.5 | s033, `make signoff` of a clean clone of a56effa, whole runs with `--record`: **SIGNOFF PASS** at `cre_lane_fix_1400`, `cre_link_fix_1400` and `cre_fix_1400`, against the specification's own limits, and every own check passed (the link's utilization a listed miss) |
+| 1.50 GHz, 666 ps | 2.4, 2.5, and 2.3 | s032, `make signoff RELEASE=2.3` of a clean clone of 0d6cf34 with `--record`: **SIGNOFF PASS** at `cre_lane_fix`, `cre_link_fix` and `cre_fix`, on layouts equal byte for byte to release 2.4's, and every own check passed (the link's utilization a listed miss) |
 
-Faults 1 and 2 are in the RTL of every release from 1.0 to 2.2, and fault 3
-in their hand-off SDCs. The RTL mends are `eco/2.3/rtl.patch` on release
-2.1's tree; the bench's new tests, which release 2.1's RTL fails, follow two
-of the twelve runs (`doc/verification.rst`). `make signoff RELEASE=2.3` of a clean clone of 0d6cf34 (run s032, whole runs with `--record`) gave **SIGNOFF PASS** at `cre_lane_fix`, `cre_link_fix` and `cre_fix`, and every own check passed, the hand-off's SDC check among them. Two of the release's own targets are not met and stay listed: setup at SS, +3.0 ps at the link in sign-off and +1.4 ps in flat timing against +5 ps, and the link's utilization, 65.5%. The figures below name their runs, on the layouts of flow run r082, which s032 rebuilt byte for byte.
+Releases 1.0 to 1.2 (1.40 GHz) and 2.0 to 2.2 (1.50 GHz) carry two faults
+of the RTL and are no longer offered:
 
-Release 2.2 corrects the interface specification
-(doc/interface.rst) where it was false of the design and settles eight
-rules that it left open: the data pins between transfers, the step_done
-snapshot, both grades' clock, and rules on the stopped state, the queue,
-addresses and the monitor codes (commit 619fa7c). Only documents change,
-so its RTL, layouts and sign-off are release 2.1's.
+1. A ring link lost in the cycles in which a group retires both stops the
+   tile and removes the group from the queue, so the ring hangs after the
+   restart.
+2. `AXI_ID` written while bursts are open lets bursts of two IDs be open
+   together, so a subordinate that answers the newer ID first has its beats
+   added to the wrong flits, and responses are checked against the
+   register's current ID.
 
-Release 2.1 is the power recovery of the 1.50 GHz grade:
-release 2.0's function cycle for cycle at the same 666 ps period, outline
-and top pins, with clock gates on the register groups that load only now
-and then (doc/power.rst). `make signoff RELEASE=2.1` of a clean clone of
-its release commit 4405c58 (run s031, whole runs with `--record`) gave
-**SIGNOFF PASS** at `cre_lane_lp`, `cre_link_lp` and `cre_lp` with every
-level's power goal passing, and every own check passed. The tile's logic power fell from
-113.2 to 54.4 mW on the workload and from 81.1 to 16.2 mW at idle. Two
-of the release's own targets are not met, and stay listed: flat timing at
-SS, +3.3 ps on two of the link's CRC paths against +5 ps (the link alone
-reads them at +5.7 ps), and the link's utilization, 65.1% against the
-specification's 62% within 2 points and release 2.0's 63.8% plus one.
-The figures below name their runs, on the layouts of commit 8b6f673 (flow
-run r079), which the clean build of s031 reproduced.
+Their hand-off SDCs also differ from the budgets that sign-off timed
+(doc/releases.rst). Release 2.3's RTL is release 2.1's tree with
+`eco/2.3/rtl.patch`, in which a group's retire waits on a link loss and a
+burst with a new ID waits until every burst of the old ID on its channel is
+answered. The earlier releases still build, at commit 184ac1b
+(doc/releases.rst).
 
-Release 2.0, the 1.50 GHz grade, is **signed off** at every level: whole
-runs with `--record` gave SIGNOFF PASS at `cre_lane_1500`, `cre_link_1500`
-and `cre_1500` (s023, s024, s025), and `make signoff RELEASE=2.0` of a
-clean checkout of its release commit b3dc678 gave SIGNOFF PASS at all three
-and passed every own check (run s026, 118 min). Release 1.2, the 1.40 GHz
-grade with spare cells, is **signed off**: a `make signoff RELEASE=1.2` from
-a clean clone of commit 26f67c4 gave SIGNOFF PASS at every level and passed
-all its own checks (run s018, 131 min). Releases 1.0 to 2.1 stay buildable
-from committed files; release 2.0's RTL is release 1.1's tree
-(`eco/1.1/rtl.patch` on `rtl/`), release 2.1's is that tree with
-`eco/2.1/rtl.patch`, and release 2.3's is release 2.1's with
-`eco/2.3/rtl.patch`.
+Two of the 1.50 GHz rate's own targets are not met and stay listed: setup
+at SS of +5 ps (the link +3.0 ps in sign-off and +1.4 ps in flat timing,
+s032), and, at both rates, the link's utilization, 65.5% against the
+specification's 62% within 2 points.
 
-## Release 2.3: targets and results
+## Release 2.4 at 1.40 GHz: targets and results
+
+The targets are the specification's, with each level's locked limits
+unchanged; release 1.2, the last release built for 1.40 GHz, is given for
+comparison. Timing is at SS and FF with extracted parasitics and 5% OCV,
+and figures that rest on the SRAMs' typical-only views or on the monitor's
+views are estimates. Figures name their runs, on release 2.3's layouts
+(flow run r082), which s033 rebuilt byte for byte.
+
+| target | specification | release 2.4 at 714 ps | release 1.2 |
+|---|---|---|---|
+| `core_clk` period in func | 714 ps | 714 ps, the layout closed at 666 ps | 714 ps |
+| group retire on a link loss, `AXI_ID` with bursts open | the tile stops with the group queued or the group ends; every operand on its own flit | `retire_loss` and `axi_id` pass at 0.714 ns in sign-off's bench and four-state (s033) | both faults |
+| setup at SS | >= 0 | lane +70.8, link +51.0, top +57.3 ps (s033) | lane +36.7, link +6.7, top +3.8 ps |
+| hold at SS and FF | >= 0 | lane +7.4, link +7.7, top +18.8 ps at FF (s033) | +9.9, +10.2, +10.8 ps |
+| flat timing across the levels | >= 0 at SS and FF | setup +49.4 ps at SS, hold +8.1 ps at FF (s033) | +12.9, +10.1 ps |
+| two adjoining tiles, flat | >= 0 at SS and FF | setup +190.4 ps at SS, hold +91.6 ps at FF (s033) | +169.1, +99.4 ps |
+| bench runs (twelve), two-state and four-state | pass | 12 of 12 at 0.714 ns on the RTL and on the synthesized and final netlists, and four-state (s033) | 12 of 12 |
+| ring throughput, sustained BF16 REDUCE_PUT | 89.6 GB/s | 89.6 GB/s (s033) | 89.6 GB/s |
+| coverage, lines and branches | >= 90% | lines 100%, 100%, 99.7%; branches 94.4%, 96.7%, 96.7% (lane, link, top) (s033) | pass |
+| mutants caught, all and control | >= 85%, >= 70% | lane 28/30 and 18/20, link 30/30 and 18/20, top 27/30 and 20/20 (s033) | pass |
+| latency, flit or operand later; droop to adder stop | <= 16 cycles; <= 5 cycles | 12 and 14; no add from cycle 4 | the same |
+| SLVT share | <= 32% | tile 6.7% (lane 5.1%, link 12.3%, top 2.8%) | tile 8.9% |
+| utilization | lanes 64%, link 62% | lane 65.1%, **link 65.5%**, a listed miss | lane 64.0%, link 63.4% |
+| die area (goal) | <= 92,000 um2 | 88,902 um2, release 1.2's outline and pins | 88,902 um2 |
+| static IR | top 2%, partitions 1%, VDD_MON 2% | top 1.11%, lane 0.55%, link 0.68% (worst net of each level) (s033) | top 1.31%, lane 0.38%, link 0.68% |
+| power, bench workload | | lane 31.5, link 63.9, top 199.1 mW (s033) | lane 37.1, link 77.2, top 255.7 mW |
+| hand-off SDCs and timing model | every port delay the budget; model within 6 ps | 31,548 delays of 18 files equal at 714 ps; model within 3.2 ps at SS and 2.8 ps at FF (s033) | margins of the flow in the SDCs |
+| equivalence, scan shift, four-state reset | proved, every chain, pass | every level's final netlist proved equal to its RTL; all 32 chains clean; reset check passes (s033) | pass (s018) |
+
+## Release 2.3, and 2.4 at 1.50 GHz: targets and results
 
 Release 2.3 keeps release 2.1's targets, and adds the mends. Timing is at
 SS and FF with extracted parasitics and 5% OCV; figures name their runs,
@@ -197,6 +199,36 @@ are estimates.
 
 ## Status
 
+Release 2.5 (commit 3b7ded3) corrects three statements of the documents
+that were false of release 2.4: the step_done rule, which now says that a
+later flagged descriptor whose last flit issues first makes the bit wait
+for its sends and writes too and set once for both; the clocks of the
+integration notes, which gave 1.40 GHz only; and the scan ports' budget of
+the constraints page and the floorplan notes, which gave 357 ps where the
+SDC, sign-off and the hand-off carry 250 ps. Only documents change, so its
+design, layouts and sign-off are release 2.4's.
+
+Release 2.4 is signed off at 714 ps at every level: `make signoff` of a
+clean clone of its release commit a56effa (s033) rebuilt release 2.3's
+layouts, whose DEFs equal byte for byte those of flow run r082, and its
+whole runs with `--record` gave SIGNOFF PASS at `cre_lane_fix_1400`, `cre_link_fix_1400` and `cre_fix_1400`, the top with `levels` and both goals. Its own checks, at 714 ps, then
+passed: floorplan (the link's utilization a listed miss), SLVT, four-state reset, the scan shift of every chain, the slack gate, flat timing, two tiles, the four-state bench at 0.714 ns, the equivalence of every level's final netlist, the 1.40 GHz hand-off with `handoff-check` and its SDC budget check, and the clock measure (runs/s033-release-2.4-signoff.rst, 174 min). At 666 ps the same layouts are signed off by s032, whose
+two misses of the release's own targets (setup +5 ps, the link's
+utilization) stay open on release 2.4 at 1.50 GHz; at 1.40 GHz the link's
+utilization is its one miss. The ECO stages of releases 1.1 and 1.2 no
+longer run in the build or CI; they run at commit 184ac1b, where `make
+signoff RELEASE=1.0` to `2.3` signs off every earlier release. Open on
+release 2.4:
+
+* The top's configuration at 714 ps has no `[frozen]` table, since its
+  start, release 1.2's DEF, would need the ECO stages in the build; s032
+  held the same DEF to release 1.2's outline and pins.
+* The partitions' port budgets at 714 ps keep their values of 666 ps in
+  picoseconds (400 ps outside, ring outputs 435 ps, inputs' minimum 25
+  ps), not the 60% split of releases 1.0 to 1.2.
+* CI runs the function checks of release 2.3's configurations at 666 ps
+  and of release 2.4's at 714 ps, on the same RTL.
+
 Release 2.3 is signed off at 666 ps at every level: `make signoff
 RELEASE=2.3` of a clean clone of its release commit 0d6cf34 (s032) rebuilt
 releases 1.0 to 1.2 as its inputs and release 2.3's layouts, whose DEFs
@@ -220,15 +252,13 @@ the bench's tests `retire_loss` and `axi_id`, which release 2.1's RTL fails
   never opens bursts of two IDs at once, so the memory's newest-ID-first
   order is used only against earlier releases' RTL, and the wrong-ID check
   covers one direction on each channel (doc/verification.rst).
-* The constraints document and the floorplan notes give the scan ports 357
-  ps outside the tile; the SDC, sign-off and the hand-off files give 250 ps.
-  The documents were not changed here.
 * The hand-off SDCs of releases 1.0 to 2.2, as they were handed off, carry
   the flow's margins and, from release 2.0, the partitions' 60% split
-  (doc/releases.rst). Rebuilt at this commit, their top files carry the
-  budgets, but the partitions' files of releases 2.0 and 2.1 still carry
-  the split, since only release 2.3's hand-off passes the sign-off
-  variables and runs the SDC check.
+  (doc/releases.rst). Rebuilt at this commit (`make handoff`,
+  `grade-handoff`, `lp-handoff`), the top files of releases 1.0, 2.0 and
+  2.1 carry the budgets, but the partitions' files of releases 2.0 and 2.1 still carry
+  the split, since only release 2.3's and 2.4's hand-offs pass the sign-off
+  variables and run the SDC check.
 
 Release 2.1 is signed off at 666 ps at every level: `make signoff
 RELEASE=2.1` of a clean clone of its release commit 4405c58 (s031) rebuilt
@@ -389,12 +419,11 @@ Open and known weaknesses:
   s026, on release 2.1 in s031.
 * `make signoff RELEASE=1.0` and `RELEASE=1.1` were not run on their own;
   `RELEASE=1.2` (s018) rebuilt their layouts as its inputs.
-* CI builds release 2.1's layouts alone and runs the early sign-off, scan,
-  floorplan, SLVT and slack checks on them; releases 1.0 to 2.0 keep their
-  function checks and the equivalence of their synthesized netlists, and
-  their layouts, final-netlist equivalence, slack gate, release 1.2's mask
-  comparison self-test and `eco-top-same-selftest` run only in `make
-  signoff RELEASE=...`.
+* CI builds release 2.4's layouts alone and runs the early sign-off at
+  both rates, scan, floorplan, SLVT and slack checks on them; releases 2.0
+  and 2.1 keep their function checks and the equivalence of their
+  synthesized netlists. Releases 1.0 to 1.2, release 1.2's mask comparison
+  self-test and `eco-top-same-selftest` run only at commit 184ac1b.
 * Surviving mutants: none can be seen at the ports, and each is explained in
   `doc/verification.rst`; the top meets its mutant bar with nothing to spare
   (26 of 30). Sign-off's mutants run two-state, so a mutant of release 1.1's
@@ -441,44 +470,51 @@ Open and known weaknesses:
   the first log; a second failure, or any other, fails CI (`ci.mk`).
 * The ECO's patch finder matches nets by 4,096 random values; only the
   equivalence proof of the patched lane makes the result sure. CI no
-  longer runs that proof (it proves the patched RTL's synthesized lane);
-  `make signoff RELEASE=1.1` and `RELEASE=1.2` do.
+  longer runs that proof, nor the synthesis of the patched lane; `make
+  signoff RELEASE=1.1` and `RELEASE=1.2` at commit 184ac1b do.
 
 ## Releases
 
 | release | files signed off | change | sign-off runs | rebuilt by |
 |---|---|---|---|---|
-| 1.0 | commit 3491b4b | the design as closed | s009 (lane, link), s010 (top), `--release` | `make signoff RELEASE=1.0` on any later commit, or on 3491b4b |
-| 1.1 | commit ea9c4e9 | functional ECO of `cre_lane`: a pass element registers an align shift of zero (`eco/1.1/rtl.patch`) | s013 (`make signoff` of a clean checkout: `cre_lane_eco`, `cre_link`, `cre_eco`), s014 (`--release`), s011, s012 | `make signoff RELEASE=1.1` |
-| 1.2 | commit e9efda9 | spare cells at every level of release 1.1 (`eco/1.2/spares.tcl`, `flow/lib/spares.tcl`); no RTL change | s016 (`cre_lane_spares`, `cre_link_spares`, `cre_spares`, and the metal-only run `cre_lane_metal`), s017 (`make signoff` of a clean checkout), s018 (`make signoff RELEASE=1.2` of a clean clone of 26f67c4) | `make signoff RELEASE=1.2` |
-| 2.0 | commit b3dc678 (layouts of a4c9c75) | the 1.50 GHz grade: release 1.1's RTL built afresh at 666 ps in release 1.2's outline and pins, stations held below their lanes, release 1.2's spare plan placed with the logic, SLVT on routed paths within 15 ps, the link's scan enable drivers over 290 ps on SLVT (`flow/grade.mk`, `flow/grade_1500/`); no RTL change; the testbench's `reset_traffic` and `ring_gbps` mended, the goal of 96.0 GB/s | s026 (`make signoff` of a clean checkout of b3dc678), s023 (lane), s024 (link) and s025 (top), whole runs with `--record`: SIGNOFF PASS at every level; flow runs r061 (lane, top) and r063 (link); s019, s020 and s022 on a4c9c75 with the bench of 0394c34: SIGNOFF OPEN on its `reset_traffic` race | `make signoff` (RELEASE=2.0) |
-| 2.1 | commit 4405c58 (layouts of flow run r079, commit 8b6f673) | power recovery of the 1.50 GHz grade: clock gates on the register groups that load only now and then (`eco/2.1/rtl.patch` on release 1.1's tree, doc/power.rst), built afresh at 666 ps in release 2.0's outline and pins with the test trees repaired in the flow, the trees built without skew on purpose, SLVT cells with 60 ps of slack turned to LVT and hold repaired after the swaps (`flow/power.mk`, `flow/grade_lp/`, `flow/lib/vt_swap.tcl`) | s031 (`make signoff RELEASE=2.1` of a clean clone of 4405c58, whole runs with `--record`): SIGNOFF PASS at every level and every own check; s028 to s030 on r074 and r075; p001, p003 (power); m003 (clock trees) | `make signoff` (RELEASE=2.1) |
-| 2.2 | commit 619fa7c | the interface specification corrected and completed: data pins carry meaning only while their valid is high, the step_done snapshot, both grades in the `core_clk` row, `rx_overrun` while stopped, clearing run, clear_queue with run or restart, address wrap, the monitor capture, error responses after a stop, STATUS.drained, the causes a stop records; the power plan and the design review say what each data pin does between transfers; no RTL, flow or layout change | none of its own: its design and layouts are release 2.1's, signed off by s031 | `make signoff` (RELEASE=2.1) |
-| 2.3 | commit 0d6cf34 (layouts of flow run r082) | release 2.1 with the group's retire held off by a link loss and AXI4 bursts of a new ID held until the old ID's are answered (`eco/2.3/rtl.patch` on release 2.1's tree), laid out afresh with release 2.1's settings (`flow/fix.mk`); hand-off SDCs written with the sign-off budgets and checked against them; the bench's tests `retire_loss` and `axi_id` after two of the twelve runs | s032 (`make signoff RELEASE=2.3` of a clean clone of 0d6cf34, whole runs with `--record`): SIGNOFF PASS at every level and every own check; flow run r082; p004 (partitions' power) | `make signoff` (RELEASE=2.3) |
+| 1.0 | commit 3491b4b | the design as closed | s009 (lane, link), s010 (top), `--release` | `make signoff RELEASE=1.0` at 184ac1b, or on 3491b4b |
+| 1.1 | commit ea9c4e9 | functional ECO of `cre_lane`: a pass element registers an align shift of zero (`eco/1.1/rtl.patch`) | s013 (`make signoff` of a clean checkout: `cre_lane_eco`, `cre_link`, `cre_eco`), s014 (`--release`), s011, s012 | `make signoff RELEASE=1.1` at 184ac1b |
+| 1.2 | commit e9efda9 | spare cells at every level of release 1.1 (`eco/1.2/spares.tcl`, `flow/lib/spares.tcl`); no RTL change | s016 (`cre_lane_spares`, `cre_link_spares`, `cre_spares`, and the metal-only run `cre_lane_metal`), s017 (`make signoff` of a clean checkout), s018 (`make signoff RELEASE=1.2` of a clean clone of 26f67c4) | `make signoff RELEASE=1.2` at 184ac1b |
+| 2.0 | commit b3dc678 (layouts of a4c9c75) | the 1.50 GHz grade: release 1.1's RTL built afresh at 666 ps in release 1.2's outline and pins, stations held below their lanes, release 1.2's spare plan placed with the logic, SLVT on routed paths within 15 ps, the link's scan enable drivers over 290 ps on SLVT (`flow/grade.mk`, `flow/grade_1500/`); no RTL change; the testbench's `reset_traffic` and `ring_gbps` mended, the goal of 96.0 GB/s | s026 (`make signoff` of a clean checkout of b3dc678), s023 (lane), s024 (link) and s025 (top), whole runs with `--record`: SIGNOFF PASS at every level; flow runs r061 (lane, top) and r063 (link); s019, s020 and s022 on a4c9c75 with the bench of 0394c34: SIGNOFF OPEN on its `reset_traffic` race | `make signoff RELEASE=2.0` at 184ac1b |
+| 2.1 | commit 4405c58 (layouts of flow run r079, commit 8b6f673) | power recovery of the 1.50 GHz grade: clock gates on the register groups that load only now and then (`eco/2.1/rtl.patch` on release 1.1's tree, doc/power.rst), built afresh at 666 ps in release 2.0's outline and pins with the test trees repaired in the flow, the trees built without skew on purpose, SLVT cells with 60 ps of slack turned to LVT and hold repaired after the swaps (`flow/power.mk`, `flow/grade_lp/`, `flow/lib/vt_swap.tcl`) | s031 (`make signoff RELEASE=2.1` of a clean clone of 4405c58, whole runs with `--record`): SIGNOFF PASS at every level and every own check; s028 to s030 on r074 and r075; p001, p003 (power); m003 (clock trees) | `make signoff RELEASE=2.1` at 184ac1b |
+| 2.2 | commit 619fa7c | the interface specification corrected and completed: data pins carry meaning only while their valid is high, the step_done snapshot, both grades in the `core_clk` row, `rx_overrun` while stopped, clearing run, clear_queue with run or restart, address wrap, the monitor capture, error responses after a stop, STATUS.drained, the causes a stop records; the power plan and the design review say what each data pin does between transfers; no RTL, flow or layout change | none of its own: its design and layouts are release 2.1's, signed off by s031 | `make signoff RELEASE=2.1` at 184ac1b |
+| 2.3 | commit 0d6cf34 (layouts of flow run r082) | release 2.1 with the group's retire held off by a link loss and AXI4 bursts of a new ID held until the old ID's are answered (`eco/2.3/rtl.patch` on release 2.1's tree), laid out afresh with release 2.1's settings (`flow/fix.mk`); hand-off SDCs written with the sign-off budgets and checked against them; the bench's tests `retire_loss` and `axi_id` after two of the twelve runs | s032 (`make signoff RELEASE=2.3` of a clean clone of 0d6cf34, whole runs with `--record`): SIGNOFF PASS at every level and every own check; flow run r082; p004 (partitions' power) | `make signoff RELEASE=2.3` at 184ac1b |
+| 2.4 | commit a56effa (layouts of flow run r082, release 2.3's) | release 2.3's RTL and layouts offered at 1.40 GHz as well as 1.50 GHz: signed off at 714 ps against each level's locked limits (`signoff/*_fix_1400.toml`), with its hand-off at 714 ps (`make fix-1400-handoff`); the ECO stages of releases 1.1 and 1.2 leave the build and CI; nothing laid out again | s033 (`make signoff` of a clean clone of a56effa, whole runs with `--record`): SIGNOFF PASS at `cre_lane_fix_1400`, `cre_link_fix_1400` and `cre_fix_1400`, the top with `levels` and both goals; p006 (trial timing and the partitions' power at 714 ps); at 666 ps, s032 of release 2.3 | `make signoff` |
+| 2.5 | commit 3b7ded3 | documents corrected: step_done when a later flagged descriptor issues its last flit first, both `core_clk` rates in the integration notes, the scan ports' 250 ps in the constraints page and the floorplan notes; no RTL, flow or layout change | none of its own: its design and layouts are release 2.4's, signed off by s033 (714 ps) and s032 (666 ps) | `make signoff` |
 
 `rtl/` stays as release 1.0 had it, and the constraints and flow build
 release 1.0's layout unless a grade's settings are given, so the base build
 of any later commit is release 1.0's layout: the lane, link and top DEFs of
 the base build after release 2.0's flow changes equal those of s018 byte for
-byte. `make eco` then builds release 1.1 in `build/r1.1/` from that base,
-`make spares` release 1.2 in `build/r1.2/` from release 1.1's layouts, and
-`make grade` release 2.0 in `build/r2.0/`. CI rebuilds every release's
-layouts from committed files on each landing. `doc/releases.rst` describes each release and how it is signed
-off, and `doc/spares.rst` the spare plan and the metal-only ECO.
+byte. `make grade` builds release 2.0 in `build/r2.0/`, `make lp` release
+2.1 in `build/r2.1/` and `make fix` releases 2.3 and 2.4 in `build/r2.3/`.
+The ECO stages of releases 1.1 and 1.2 (`eco/eco.mk`, `eco/spares.mk`, the
+functional, spare and metal-only ECO scripts they run) stay in the tree,
+but release 2.4's layout needs none of them, so they are outside the build
+and CI; they run at commit 184ac1b, where `make eco`, `make spares`, `make
+metal-eco` and `make signoff RELEASE=1.0` to `2.3` build and sign off
+every earlier release. `doc/releases.rst` describes each release and how it
+is signed off, and `doc/spares.rst` the spare plan and the metal-only ECO.
 
 ## Hand-off views
 
-`make handoff` builds release 1.0's views into `build/handoff/`, `make
-eco-handoff` release 1.1's into `build/r1.1/handoff/`, `make
-spares-handoff` release 1.2's into `build/r1.2/handoff/` and `make
-grade-handoff` release 2.0's, at 666 ps, into `build/r2.0/handoff/`, and
-`make fix-handoff` release 2.3's into `build/r2.3/handoff/`, one folder a
-level and one for the monitor, and checks the tile's timing model against
-flat timing (`doc/integration.rst` lists each view, its use and its
-command). Release 2.3's hand-off also writes every level's SDC with its
-sign-off mode's variables and compares each port delay of the written files
-with the sign-off configuration (`sdc_budgets.txt`); the SDCs of releases
-1.0 to 2.2 differ from what sign-off timed (doc/releases.rst).
+Release 2.4 is handed off at either rate: `make fix-1400-handoff` writes
+its views for 1.40 GHz into `build/r2.3/handoff_1400/`, and `make
+fix-handoff` those for 1.50 GHz into `build/r2.3/handoff/`, one folder a
+level and one for the monitor. The two folders hold the same layout views
+(GDS, LEF, netlists, SPEF, Liberty); their SDCs are written with the
+variables of each rate's sign-off configuration, every port delay is
+compared with that configuration (`sdc_budgets.txt`), and the tile's
+timing model is checked against flat timing at the rate's period
+(`doc/integration.rst` lists each view, its use and its command). `make
+handoff`, `grade-handoff` and `lp-handoff` still build the views of
+releases 1.0, 2.0 and 2.1, whose SDCs differ from what sign-off timed
+(doc/releases.rst).
 
 | view | files |
 |---|---|
@@ -490,12 +526,13 @@ with the sign-off configuration (`sdc_budgets.txt`); the SDCs of releases
 | stand-alone SDC of each mode and corner | `cre/cre_{func,shift}_{ss,tt,ff}.sdc` |
 | partition views, monitor views | `cre_lane/`, `cre_link/`, `droop_temp_monitor/` |
 | partition budgets with flat slack at each boundary | `partition_budgets.rst` |
-| spare list of each level (instance, cell, function, cluster, place, tie net), releases 1.2 and 2.0 | `<level>/<level>_spares.csv` |
+| spare list of each level (instance, cell, function, cluster, place, tie net), releases 1.2 to 2.4 | `<level>/<level>_spares.csv` |
 
 The timing model of release 1.2 agrees with flat timing within 4.4 ps at SS
 and 3.5 ps at FF at each interface's worst ports (tolerance 6 ps, build of
 e9efda9), as those of releases 1.0 and 1.1 did. Release 2.0's agrees within
-5.0 ps at SS, 3.8 ps at FF (s026), and release 2.3's within 3.2 ps at SS, 2.8 ps at FF (s032).
+5.0 ps at SS, 3.8 ps at FF (s026), and release 2.4's within 3.2 ps at SS
+and 2.8 ps at FF at 666 ps (s032) and within 3.2 ps at SS and 2.8 ps at FF at 714 ps (s033).
 
 ## Building and testing
 
@@ -504,34 +541,32 @@ The landing checks, which CI runs on a clean checkout, are
     make ci
 
 They run the sign-off command's lock, design, bench, coverage and mutants
-checks on every configuration of every release (1.0: `cre_lane`,
-`cre_link`, `cre`; 1.1: `cre_lane_eco`, `cre_eco`; 1.2: `cre_lane_spares`,
-`cre_link_spares`, `cre_spares`; 2.0: `cre_lane_1500`, `cre_link_1500`,
-`cre_1500`; 2.1: `cre_lane_lp`, `cre_link_lp`, `cre_lp`; 2.3:
-`cre_lane_fix`, `cre_link_fix`, `cre_fix`), three at a time. They build
-release 2.3's layouts from committed files and prove the final netlist of
-each of its levels equal to its RTL. Of the earlier releases they build
-only the synthesized netlists and prove those equal to their RTL: release
-1.0's three levels, release 1.1's patched lane and the three levels of
-releases 2.0 and 2.1 (release 1.2 has release 1.1's RTL and netlists, its
-spare cells coming in after placement). On release 2.3's tree they run the
-early sign-off check of each placed level, the project's own floorplan,
-SLVT, scan shift (lane and link) and slack checks, and the four-state
-reset check and four-state bench of releases 2.0 and 2.3, with the
-self-tests. For release 2.3 CI thus covers the function checks, the
+checks on the configurations of releases 2.0 (`cre_lane_1500`,
+`cre_link_1500`, `cre_1500`), 2.1 (`cre_lane_lp`, `cre_link_lp`, `cre_lp`),
+2.3 (`cre_lane_fix`, `cre_link_fix`, `cre_fix`, which release 2.4 takes at
+666 ps) and 2.4 at 714 ps (`cre_lane_fix_1400`, `cre_link_fix_1400`,
+`cre_fix_1400`), three at a time. They build release 2.4's layouts (release
+2.3's) from committed files and prove the final netlist of each level equal
+to its RTL. Of releases 1.0, 2.0 and 2.1 they build only the synthesized
+netlists and prove those equal to their RTL. On release 2.4's tree they run
+the early sign-off check of each placed level at both rates, the project's
+own floorplan, SLVT, scan shift (lane and link) and slack checks, and the
+four-state reset check and four-state bench of releases 2.0 and 2.3, with
+the self-tests. For release 2.4 CI thus covers the function checks, the
 layouts to GDS at every level, equivalence and the own checks but the
-top's scan shift; for releases 1.0 to 2.1, the function checks and the
-equivalence of their synthesized netlists. Their layouts, the equivalence
-of their final netlists (the lane's functional ECO of release 1.1 among
-them), their own checks and their sign-off are left to `make signoff
-RELEASE=...`. The ECO stages that release 2.3's layout does not need stay
-in the tree outside CI: the functional ECO of release 1.1 (`eco/eco.mk`)
-and the spare stage of release 1.2 (`eco/spares.mk`) still run in `make
-signoff RELEASE=2.3`, which builds release 1.2's DEF for the top's
-`[frozen]` table, and the metal-only ECO run (`make metal-eco`, its
-configuration `cre_lane_metal`) runs only in `make signoff RELEASE=1.2`,
-last at commit 26f67c4 (s018). `.ci/run` stops at once if less than 20 GB
-are free where it builds. A dry run of `.ci/run` on a clean clone of commit cbb7436, alone on the machine, passed in 50 min (2,972 s), its build tree taking 8.1 GB, over the 30 min aim; one of 0d6cf34 with `make signoff` (s032) beside it took 52 min (3,134 s). Against release 2.1's landing (35 min) it runs the function checks of two more configurations and synthesizes release 2.1's three levels; how the 15 minutes divide among them was not measured. Earlier dry runs: 4e9e35b (release 2.1)
+top's scan shift; for releases 2.0 and 2.1, the function checks and the
+equivalence of their synthesized netlists. Everything else is left to
+`make signoff`. Releases 1.0 to 1.2 and the ECO stages of 1.1 and 1.2 are
+outside CI; they run at commit 184ac1b (section Releases). `.ci/run` stops at once if less than 20 GB
+are free where it builds. A dry run of `.ci/run` on a clean clone of
+commit a56effa, release 2.4's, passed in 55 min (3,301 s) with `make
+signoff` (s033) beside it, over the 30 min aim; it runs twelve
+configurations' function checks (release 2.3's landing ran seventeen, eight
+of them of releases 1.0 to 1.2) and six early checks, and how its time
+divides was not measured. Release
+2.3's landing, cbb7436, passed in 50 min (2,972 s) alone on the machine, its
+build tree taking 8.1 GB, and 0d6cf34 in 52 min (3,134 s) with s032 beside
+it. Earlier dry runs: 4e9e35b (release 2.1)
 passed in 35 min (2,110 s) alone on the machine, its build tree taking 6.7
 GB; 4405c58 in 42 min (2,496 s) with `make signoff` beside it.
 Other targets:
@@ -550,21 +585,17 @@ Other targets:
 | `make flat-timing`, `make two-tile` | flat timing of one tile and of two adjoining tiles at SS and FF |
 | `make scan-shift BLOCK=<block> STAGE=final` | shift simulation through every scan chain |
 | `make handoff`, `make handoff-check` | the hand-off views and the check of the timing model |
-| `make bench-sim4`, `make bench-sim4-base` | the testbench four-state in the team simulator on release 1.1's RTL (all runs pass), and on release 1.0's (the five STORE and STORE_PUT runs must fail) |
-| `make eco` | release 1.1 in `build/r1.1/`: the patched RTL, its synthesis, the ECO stage on the routed lane, the lane's views and the top's GDS merge |
-| `make eco-equiv`, `eco-flat-timing`, `eco-two-tile`, `eco-handoff` | those checks and views on release 1.1's build tree |
-| `make spares` | release 1.2 in `build/r1.2/`: the spare stage at every level on release 1.1's layouts, the final stage and the partitions' views |
-| `make spares-equiv`, `spares-flat-timing`, `spares-two-tile`, `spares-handoff` | those checks and views on release 1.2's build tree, the hand-off with the spare lists |
-| `make metal-eco`, `metal-equiv`, `metal-masks-selftest` | the metal-only ECO run in `build/metal/` with its mask comparison, its equivalence, and the comparison's self-test |
+| `make bench-sim4`, `make bench-sim4-base` | the testbench four-state in the team simulator on release 1.1's RTL (all runs pass), and on release 1.0's (the five STORE and STORE_PUT runs must fail; outside CI) |
 | `make top-fill STAGE=final` | the top's own cells over its rows, by region |
 | `make grade`, `grade-<target>` | release 2.0 in `build/r2.0/`, and any base target on that tree (`grade-flat-timing`, `grade-two-tile`, `grade-cre-route`) |
 | `make grade-equiv`, `grade-handoff`, `grade-bench-sim4`, `grade-measure` | release 2.0's equivalence, hand-off views with spare lists, four-state bench at 0.666 ns, and the timing of release 1.2 at 666 ps by path class |
 | `make lp`, `lp-<target>` | release 2.1 in `build/r2.1/`, and any base target on that tree (`lp-flat-timing`, `lp-two-tile`, `lp-scan-shift`, `lp-check-floorplan-all`) |
 | `make lp-equiv`, `lp-handoff`, `lp-bench-sim4`, `lp-power` | release 2.1's equivalence, hand-off views, four-state bench at 0.666 ns, and its idle power runs with the tile's power targets (after the whole sign-off runs) |
-| `make fix`, `fix-<target>` | release 2.3 in `build/r2.3/`, and any base target on that tree (`fix-cre_link-route`) |
-| `make fix-equiv`, `fix-handoff`, `fix-bench-sim4`, `fix-power` | release 2.3's equivalence, hand-off views with the SDC budget check, four-state bench at 0.666 ns with the two chained tests, and its idle power runs with the tile's power targets |
-| `make clock-measure` | insertion delay, global skew and the timer's skew of each clock, and the slew of the scan enable and test mode trees, of each level and the tile flat at 666 ps, SS and FF, on release 2.0's tree (`CLOCK_BUILD` for another) |
-| `make signoff` | every level of release 2.3 rebuilt and signed off, one at a time, then the own checks, flat timing, the two-tile run, the four-state runs, the equivalence checks, the hand-off, the power targets and the clock measure; `RELEASE=2.1`, `2.0`, `1.2`, `1.1` or `1.0` signs off an earlier release, and `SIGNOFF_RUN_ARGS=--record` passes options to its whole runs |
+| `make fix`, `fix-<target>` | releases 2.3 and 2.4 in `build/r2.3/`, and any base target on that tree (`fix-cre_link-route`) |
+| `make fix-equiv`, `fix-handoff`, `fix-bench-sim4`, `fix-power` | release 2.3's equivalence, hand-off views at 666 ps with the SDC budget check, four-state bench with the two chained tests (at 0.666 ns, or `FIX_BENCH_PERIOD`), and its idle power runs with the tile's power targets |
+| `make fix-1400-handoff` | release 2.4's hand-off views at 714 ps in `build/r2.3/handoff_1400/`, with the SDC budget check against the 714 ps configurations and the timing model checked at 714 ps |
+| `make clock-measure` | insertion delay, global skew and the timer's skew of each clock, and the slew of the scan enable and test mode trees, of each level and the tile flat at 666 ps (`CLOCK_PERIOD` for another), SS and FF, on release 2.0's tree (`CLOCK_BUILD` for another) |
+| `make signoff` | every level of release 2.4 rebuilt and signed off at 714 ps, one at a time, then the own checks, flat timing and the two-tile run at 714 ps, the four-state runs at 0.714 ns, the equivalence checks, the 714 ps hand-off and the clock measure; `SIGNOFF_RUN_ARGS=--record` passes options to its whole runs, and earlier releases are signed off at commit 184ac1b |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS counts), the team's synthesis, layout,
@@ -581,7 +612,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `macros/` | models of the SRAMs and the monitor, the monitor's LEF and Liberty and their generator |
 | `tb/` | the top testbench and the reference model |
 | `murphi/` | protocol models |
-| `eco/` | the RTL patches of releases 1.1, 2.1 and 2.3, the spare plan, and the make rules that build the ECO releases on the routed base |
+| `eco/` | the RTL patches of releases 1.1, 2.1 and 2.3 with the rule that applies release 1.1's, the spare plan, and the make rules of the ECO releases 1.1 and 1.2, which run at commit 184ac1b |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | the layout flow: shared stages in `flow/lib`, each level's setup, floorplan, clock and ECO files, the hand-off rules |
 | `tools/` | the tool include, the synthesis script and the tool notes |
