@@ -207,9 +207,9 @@ Release 1.1's change made metal-only
 
 The run takes release 1.0's lane, inserts the spare plan by the same stage
 (``build/metal/spared``), and makes release 1.1's patch on it
-(``build/metal/cre_lane``). It is not a release. ``make signoff`` builds it
-and signs it off as ``cre_lane_metal``, and CI runs its function checks and
-equivalence.
+(``build/metal/cre_lane``). It is not a release. ``make signoff
+RELEASE=1.2`` at commit 184ac1b builds it and signs it off as
+``cre_lane_metal``; neither the build nor CI runs it from release 2.4 on.
 
 .. list-table:: Release 1.1's change, placed cells against spares
    :header-rows: 1

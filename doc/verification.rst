@@ -378,7 +378,9 @@ RTL of commit 3d82daf, as the bench counted them:
      - 0
      - 128
 
-CI runs both targets. The mutants of sign-off run two-state, so a mutant
+CI ran both targets up to release 2.3. It now runs the four-state bench
+on the RTL of releases 2.0 and 2.3, and ``make bench-sim4-base`` runs by
+hand. The mutants of sign-off run two-state, so a mutant
 that only a four-state run can see would survive there. The new select of
 release 1.1 is such a place: stuck at 0 it gives release 1.0's RTL back,
 which ``make bench-sim4-base`` shows failing, and stuck at 1 it zeroes every
