@@ -357,7 +357,10 @@ hand-off views of both grades, the sign-off of both grades at every level,
 a measure of the clock trees of releases 2.0 and 2.1 (`make clock-measure`),
 and release 2.1's power recovery: the gates, the test trees' repair, the
 threshold swaps on the routed databases, its power measured on the
-workload and at idle, and its sign-off by `make signoff RELEASE=2.1`.
+workload and at idle, and its sign-off by `make signoff RELEASE=2.1`;
+release 2.3's mends of the group retire and `AXI_ID` faults with their
+tests and its hand-off SDC check, and release 2.4's sign-off of those
+layouts at 714 ps (s033) beside release 2.3's at 666 ps (s032).
 
 Open and known weaknesses:
 
@@ -559,8 +562,10 @@ equivalence of their synthesized netlists. Everything else is left to
 `make signoff`. Releases 1.0 to 1.2 and the ECO stages of 1.1 and 1.2 are
 outside CI; they run at commit 184ac1b (section Releases). `.ci/run` stops at once if less than 20 GB
 are free where it builds. A dry run of `.ci/run` on a clean clone of
-commit a56effa, release 2.4's, passed in 55 min (3,301 s) with `make
-signoff` (s033) beside it, over the 30 min aim; it runs twelve
+commit 1b3495b, alone on the machine, passed in 59 min (3,568 s), over the
+30 min aim; only documents changed after that commit. One of a56effa,
+release 2.4's, passed in 55 min (3,301 s) with `make signoff` (s033)
+beside it; it runs twelve
 configurations' function checks (release 2.3's landing ran seventeen, eight
 of them of releases 1.0 to 1.2) and six early checks, and how its time
 divides was not measured. Release
